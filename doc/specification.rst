@@ -1,0 +1,438 @@
+Glazingbar-TTC specification
+============================
+
+Glazingbar-TTC is a 16-link timing, trigger and control fan-out chip in IHP SG13G2.
+It receives one 16-bit TTC word per bunch crossing on a forwarded 40.08 MHz clock, moves it into the 120.24 MHz core clock through a deterministic-latency elastic buffer, merges broadcast and scheduled commands for each link, and drives 16 front-end downlinks as DDR data with two forwarded link clocks.
+An orbit schedule in eight 512x64 SRAM banks holds a 4-bit command code per link for each of 4,096 bunch slots.
+Registers are reached through a daisy-chained serial ring on a 10 MHz clock.
+What is seen at the pins and in the registers is given in the interface document, which is part of this specification.
+
+A crossing is three core cycles (24.95 ns).
+The core cycle is 8.316 ns, written 0.7 ps shorter than the true period.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - content
+     - size estimate
+   * - ``glazingbar``
+     - chip with pad ring, 8 SRAM banks, 16 framer instances and the shared logic
+     - 10,000 own cells
+   * - ``link_framer``
+     - hardened block, one per link
+     - 1,300 cells
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - registers
+   * - ``core_clk``
+     - ``core_clk`` pad
+     - 8.316 ns
+     - everything but the groups below
+   * - ``ttc_clk``
+     - ``ttc_clk`` pad, through ``u_ttc_clock_mux``
+     - 24.95 ns
+     - TTC buffer entries and write pointer, next to the TTC pads
+   * - ``ring_clk``
+     - ``ring_clk`` pad, through ``u_ring_clock_mux``
+     - 100 ns
+     - serial side of the ring slave, next to the ring pads
+   * - ``link_div_clk0``, ``link_div_clk1``
+     - output gate ``u_clock_or`` of ``u_div0`` and ``u_div1``, edges 1, 4 and 7 of ``core_clk``, through ``u_link_clock_mux0`` and ``u_link_clock_mux1``
+     - 24.95 ns
+     - the DDR registers of links 0 to 7 and 8 to 15 and of their link clocks
+   * - ``link_fwd_clk0``, ``link_fwd_clk1``
+     - ``link_clk[0]`` and ``link_clk[1]`` ports
+     - 24.95 ns
+     - forwarded, no registers
+
+``ttc_clk`` shares its source with ``core_clk`` but has an unknown phase, so it is treated as asynchronous.
+In test mode the four clock multiplexers select ``core_clk``, which is then the only clock (40 ns in shift).
+
+The ``core_clk`` tree starts at a root buffer at the SW pad, runs a trunk to the core centre and is balanced from there.
+The SRAM clock pins, the 16 framer clock pins and the two dividers are sinks of that tree.
+The targets are an insertion delay within 3.5 ns from the pad and a skew within 0.6 ns at every corner, SRAM clock pins and framer-internal registers included.
+The two dividers sit side by side and are fed by one ``core_clk`` buffer, so the two link groups share their clock path up to the dividers.
+Each divided clock has a small local tree to its nine DDR register pairs.
+
+Crossing phase
+--------------
+
+The crossing timer counts the core cycles of a crossing as phase 0, 1 and 2.
+Phase 0 is the read strobe, the cycle in which the selected copy of the synchronized TTC write pointer first shows a new value.
+Every register on the path of a TTC word loads once per crossing at a fixed phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit
+     - loads at the end of
+   * - read register
+     - ``gb_ttc_capture``
+     - phase 0 of crossing Y (word Y)
+   * - decode register
+     - ``gb_ttc_decode``
+     - phase 1 of Y
+   * - bunch register, distribution register
+     - ``gb_bunch_counter``, ``gb_link_stage``
+     - phase 2 of Y
+   * - framer input register
+     - ``link_framer``
+     - phase 0 of Y+1
+   * - framer symbol register
+     - ``link_framer``
+     - phase 1 of Y+1
+   * - alignment register
+     - ``gb_link_stage``
+     - phase 2 of Y+1
+   * - DDR rising register, A bit
+     - ``gb_link_out``
+     - phase 0 of Y+2 (rising edge of ``link_div_clk``)
+   * - DDR falling register, B bit
+     - ``gb_link_out``
+     - middle of phase 2 of Y+2 (falling edge of ``link_div_clk``)
+
+The schedule works against the same phases.
+A schedule read's address and enables load at the end of phase 2, the SRAM reads at the clock edge that ends phase 0, and the 64-bit read register captures at the end of phase 2, two cycles later.
+The distribution register of word Y takes the codes captured in crossing Y-1.
+
+L1A latency
+-----------
+
+The latency runs from the ``ttc_clk`` edge at its pin that captures the word to the ``link_clk`` edge at its pin that opens the half carrying the A bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles or ns
+   * - capture into a buffer entry and pointer change at the same edge, until the first sampling edge of the selected copy
+     - 0 to 1 cycle
+   * - synchronization: two stages (rising copy), or two falling stages and a rising retiming stage (falling copy)
+     - 1 cycle, or 1.5 cycles
+   * - read strobe, read register
+     - 1 cycle
+   * - decode, distribution, framer input, framer symbol, alignment, DDR rising registers
+     - 6 cycles
+   * - clock insertion, divider, DDR register, XOR gate and pad into 10 pF
+     - about 8.7 ns at the slow corner
+
+The sum is 8 to 9 cycles with the rising copy and 8.5 to 9.5 cycles with the falling copy, plus the output path, which is at most 9.5 x 8.316 + 8.7 = 87.7 ns against the limit of 5 crossings (124.7 ns).
+The margin of 37 ns allows one repeater stage across the die if the framer column needs it.
+The latency in cycles depends only on where the TTC edge falls in the core cycle and on the selected copy, both fixed for a board, so it is the same on all links and after every reset.
+
+Units
+-----
+
+Every module but the two level tops has the prefix ``gb_``.
+Resets are active low and asynchronous, released through ``gb_reset_sync``.
+The reset domains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - asserted by
+   * - ``core_hard_rst_n``
+     - ``core_clk``
+     - ``rst_n``
+   * - ``core_rst_n``
+     - ``core_clk``
+     - ``rst_n``, core soft reset
+   * - ``ttc_rst_n``
+     - ``ttc_clk``
+     - ``rst_n``, TTC soft reset
+   * - ``ring_hard_rst_n``
+     - ``ring_clk``
+     - ``rst_n``
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - ``rst_n``, ring soft reset
+
+The hard core domain holds the crossing timer, the latency monitor, the dividers, the output stage, the reset sequencer, the core side of the ring handshake and the hard registers of the register map.
+
+Top-level instances
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+   * - ``u_reset_ctrl``
+     - ``gb_reset_ctrl``
+   * - ``u_capture``
+     - ``gb_ttc_capture``
+   * - ``u_monitor``
+     - ``gb_latency_monitor``
+   * - ``u_timer``
+     - ``gb_crossing_timer``
+   * - ``u_decode``
+     - ``gb_ttc_decode``
+   * - ``u_bunch``
+     - ``gb_bunch_counter``
+   * - ``u_schedule`` with ``g_bank[k].u_bank``
+     - ``gb_schedule``, ``gb_sram_bank`` (SRAM instance ``u_sram``)
+   * - ``u_regs``
+     - ``gb_register_file``
+   * - ``u_ring``
+     - ``gb_ring_slave``
+   * - ``g_link[n].u_stage``, ``g_link[n].u_framer``
+     - ``gb_link_stage``, ``link_framer``
+   * - ``u_div0``, ``u_div1``
+     - ``gb_clock_div3``
+   * - ``u_out0``, ``u_out1``
+     - ``gb_link_out``
+   * - ``u_ttc_clock_mux``, ``u_ring_clock_mux``, ``u_link_clock_mux0``, ``u_link_clock_mux1``
+     - ``gb_clock_mux``
+   * - ``u_pad_ttc_clk``, ``u_pad_core_clk``, ``u_pad_rst_n``, ``u_pad_test_mode``, ``u_pad_scan_en``, ``u_pad_ring_clk``, ``u_pad_ring_in``, ``u_pad_ring_out``
+     - signal pads of the scalar ports
+   * - ``g_ttc_data[n].u_pad``, ``g_link_data[n].u_pad``, ``g_link_clk[k].u_pad``, ``g_status[k].u_pad``
+     - signal pads of the bus ports
+   * - ``u_pad_vdd_west_0``, ``u_pad_iovss_east_1`` and so on
+     - supply pads, named by supply (``vdd``, ``vss``, ``iovdd``, ``iovss``), edge and index from south to north or west to east
+
+Wrappers
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - parameters
+     - ports
+     - function
+   * - ``gb_sync``
+     - ``WIDTH`` (1), ``FALLING`` (0), ``RESET_VALUE`` (0)
+     - ``clk``, ``rst_n``, ``d``, ``q``
+     - two-stage synchronizer on the rising edge, or on the falling edge when ``FALLING`` is 1
+   * - ``gb_reset_sync``
+     -
+     - ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
+     - asynchronous assertion, release after two rising edges; in test mode ``rst_out_n`` follows ``rst_in_n`` directly
+   * - ``gb_clock_gate``
+     -
+     - ``clk``, ``enable``, ``test_enable``, ``gclk``
+     - kit cell ``sg13g2_slgcp_1``; ``test_enable`` is ``scan_en``
+   * - ``gb_clock_mux``
+     -
+     - ``clk0``, ``clk1``, ``select``, ``clk_out``
+     - kit cell ``sg13g2_mux2_2``; ``select`` 1 gives ``clk1``
+
+gb_reset_ctrl
+~~~~~~~~~~~~~
+
+Ports: ``core_clk``, ``ttc_clock``, ``ring_clock``, ``rst_n`` (from the pad), ``test_mode``, ``core_reset_start`` and ``ttc_reset_start`` (one-cycle pulses in the hard core domain), ``ring_reset_start`` (one-cycle pulse in the ring domain); outputs the five resets, ``core_drain``, ``core_busy``, ``ttc_busy``, ``ttc_reset_seen`` and ``sram_allow``.
+
+A core soft reset runs as a sequence in the hard core domain: drain for 246 cycles (82 crossings, ``core_drain`` and ``core_busy`` high), then ``sram_allow`` low for one cycle, then the soft reset source high for 16 cycles, then released.
+``sram_allow`` returns one cycle after ``core_rst_n`` has been released, and ``core_busy`` falls with it.
+The drain covers the longest remaining frame (15 crossings after an internal RESYNC), a full delay line (``COARSE_DEPTH`` up to 64 crossings) and the three-crossing pipeline.
+The TTC soft reset source is high for 12 core cycles (four ``ttc_clk`` cycles, two more than its reset synchronizer needs).
+``ttc_reset_seen`` is 1 while the TTC soft reset source is high or the TTC domain's reset, synchronized into ``core_clk``, is asserted.
+The source term is needed because the TTC reset clears the buffer entries at once, two cycles before its synchronized copy reaches the reader.
+``ttc_busy`` is high from the start of a TTC soft reset until ``ttc_reset_seen`` falls.
+The ring soft reset source is high for 4 ``ring_clk`` cycles from ``ring_reset_start``.
+Each soft reset source is a register cleared only by ``rst_n`` and is gated off in test mode.
+A start pulse while the same reset runs is ignored.
+
+gb_ttc_capture
+~~~~~~~~~~~~~~
+
+Write side (``ttc_clock``, ``ttc_rst_n``): eight 16-bit entries, which are the capture registers of the ``ttc_data`` pads, and a 3-bit Gray write pointer.
+At each rising edge the entry that the pointer selects takes the word and the pointer advances, so the pointer changes at the edge that writes the entry.
+Each entry has its own clock gate, enabled by the decoded pointer.
+
+Synchronizers (hard core domain): the Gray pointer is synchronized twice, by two rising stages (rising copy) and by two falling stages followed by one rising stage (falling copy).
+Outputs ``rise_pointer``, ``fall_pointer`` (binary) and the pulses ``rise_arrival`` and ``fall_arrival``, high in the cycle in which the copy's last stage first shows a new value.
+
+Reader (core domain): inputs ``strobe`` (phase 0 and locked), ``copy_select`` and ``ttc_reset_seen``; the read pointer ``read_pointer`` and the flag ``aligned`` are cleared by the core reset.
+The selected pointer w is the rising or falling copy.
+At each strobe:
+
+#. while ``ttc_reset_seen`` is high or was high in the two cycles before, or the core has just left reset (``aligned`` is 0), an idle word is delivered without a count, and once ``ttc_reset_seen`` has been low for two cycles the read pointer is set to w and ``aligned`` to 1;
+#. otherwise, if w - ``read_pointer`` equals the read distance (1, modulo 8), entry ``read_pointer`` is loaded into the read register and ``read_pointer`` advances;
+#. otherwise an idle word is delivered, ``distance_error`` pulses and the read pointer is set to w, so that no entry is ever read twice.
+
+The read distance is 1 because the reader takes the entry written at the edge that moved the pointer.
+Outputs: ``word[15:0]``, ``word_valid``, ``word_ready`` (one-cycle pulse in phase 1, the cycle after every strobe), ``distance_error``.
+The entries are read at least two core cycles after they were written and stay for eight ``ttc_clk`` cycles, and the synchronized pointer qualifies them.
+Their path into the read register is bounded by set_max_delay.
+
+gb_crossing_timer
+~~~~~~~~~~~~~~~~~
+
+Hard core domain.
+Inputs ``lock_request`` (pulse from a ``LOCK`` write with bit 1 set), ``copy_select``, ``rise_arrival``, ``fall_arrival``.
+Outputs ``phase[1:0]``, ``locked``, ``lock_event``, ``strobe``.
+After reset the phase runs 0, 1, 2 freely.
+A lock request arms the timer, and the next arrival of the selected copy locks it: ``lock_event`` is high in that cycle, the next cycle gets phase 1, and the timer runs freely from then on, so every later arrival of the selected copy falls in phase 0.
+``strobe`` is phase 0 while locked.
+Requests after lock are ignored until ``rst_n``.
+
+gb_latency_monitor
+~~~~~~~~~~~~~~~~~~
+
+Hard core domain.
+Inputs ``phase``, ``locked``, ``copy_select``, ``rise_arrival``, ``fall_arrival``, ``distance_error``.
+For each copy it notes the phase of its arrival in every crossing (phases 0 to 2 of the timer), 3 for none.
+Before lock it pulses ``rise_change`` or ``fall_change`` at the end of a crossing in which that copy's phase differs from the crossing before, counting a copy only from its first arrival after reset, because the TTC domain leaves reset later than the core.
+In the first whole crossing after lock it records both phases.
+After that, at the end of each crossing, it pulses ``latency_error`` when the selected copy's phase differs from the recorded one or ``distance_error`` was seen, ``arrival_error`` when the selected copy's phase differs, and ``other_change`` when the other copy's phase differs.
+``in_step`` is 1 after the recording while the last crossing had no ``latency_error``.
+Outputs also give the live and recorded phases for ``ARRIVAL``.
+Only the selected copy and the read distance can set the error status or clear ready, so jitter on the other copy is only counted.
+
+gb_ttc_decode
+~~~~~~~~~~~~~
+
+Core domain.
+At ``word_ready`` it checks the parity and loads the decode register: ``l1a``, ``bc0``, ``ecr``, ``ocr``, ``resync``, ``calreq``, ``cmd_valid``, ``cmd[7:0]``, and pulses ``decoded`` in the next cycle (phase 2).
+A word with a parity error, or an idle word, gives all fields 0, and a parity error pulses ``parity_error``.
+While ``core_drain`` is high every decoded word has only ``resync`` set.
+The 24-bit event counter counts L1As, and ECR sets it to 0 before the L1A of the same word is counted.
+
+gb_bunch_counter
+~~~~~~~~~~~~~~~~
+
+Core domain.
+At ``decoded`` the bunch register takes the previous value plus 1, modulo 3564, or the offset when the word has BC0.
+When a BC0 finds the aligned counter at another value than the offset, ``mismatch`` pulses.
+``aligned`` is set by a BC0 and cleared by reset and by a write of ``BC0_OFFSET``, and ``bc0_seen`` is set by a BC0 and cleared only by reset.
+The 32-bit orbit counter advances at every BC0, and OCR sets it to 0 instead.
+
+gb_schedule and gb_sram_bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Core domain.
+Slot s is row s[11:3] of bank s[2:0], so each bank is read once every eight crossings.
+When ``SCHED_ENABLE`` and ``bc0_seen`` are both set, the address and enables of a read of slot (bunch + 3) modulo 3564 load at the end of phase 2, the bank reads at the end of phase 0, and the 64-bit read register with its valid bit captures at the end of phase 2.
+When no read was issued the valid bit is cleared at that capture, and the codes are 0 while the valid bit is 0 or ``core_drain`` is high.
+
+A ring read is issued at the end of phase 1 to a bank other than the one read in phase 0 of that crossing, and its 16-bit quarter is captured at the end of phase 0 of the next crossing through its own path.
+A ring write, with the bit mask of ``SCHED_MASK`` shifted to its quarter, is issued at the end of phase 1 or 2.
+A ring access therefore waits at most one crossing.
+The SRAM's clock-to-output is 6.4 ns at the slow corner, so every read is captured two cycles after it is issued (multicycle 2 for setup, 1 for hold).
+Assertions in ``gb_schedule`` check, for every bank, that no read of it is issued on the edge after another read of it, since that read would change the output before the first one is captured.
+
+Each bank's enables pass an AND with ``sram_allow`` and with the inverse of ``scan_en``, so a core soft reset cannot change an SRAM input at a clock edge while the bank is enabled, and shifting never writes.
+``gb_sram_bank`` wraps one ``RM_IHPSG13_1P_512x64_c2_bm_bist`` with ``A_DLY`` tied to 1 and the BIST inputs tied off, and holds the bank's input registers so that they are placed at the macro.
+
+gb_register_file and gb_ring_slave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``gb_ring_slave`` (``ring_clk``) receives and forwards the frames with a delay of one cycle, decrements the hop count serially and corrects the request parity, and drives ``ring_out`` and the two status pins from registers.
+The addressed slave raises ``request`` at the edge that samples bit 37 when the request parity is right, with the access held in ``request_write``, ``request_address`` and ``request_data``.
+``gb_register_file`` (``core_clk``) sees ``request`` through ``gb_sync``, executes the access, and raises ``acknowledge`` with ``response_data`` and ``response_status`` held.
+The ring side samples them when its synchronized ``acknowledge`` is high at the edge of bit 41 and drops ``request``, after which the core side drops ``acknowledge``.
+This four-phase handshake survives a reset of either side, because each side only waits for the other's level to fall.
+
+The gap is four ``ring_clk`` cycles.
+``request`` is set at the edge of bit 37, the synchronizer takes ``acknowledge`` at the edges of bits 39 and 40, and the response loads at the edge of bit 41 for bit 42 to leave at the next edge.
+The core must therefore answer within about 200 ns less the setup time of the first stage.
+It needs at most 3 cycles to see the request, 5 to reach a ring read's cycle, 2 for the read and 1 to raise ``acknowledge``, which is 11 cycles or 91.5 ns.
+A slave whose ``acknowledge`` has not come by bit 41 returns status 3.
+The ring slave also sends ``ring_reset_start`` after a frame that wrote 1 to ``CONTROL`` bit 3, keeps the ring parity error flag that ``ERROR`` bit 5 shows (cleared by its own write of 1 there), and synchronizes ready and the error summary for the status pins.
+
+link_framer
+~~~~~~~~~~~
+
+Core domain, reset by ``core_rst_n``, with a parameter ``COARSE_DEPTH`` (planned 32, accepted 16 to 64, set to 64; its default is the chosen value and is never overridden).
+Every input and output is registered inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+   * - clock, reset
+     - ``core_clk``, ``core_rst_n``
+   * - timing
+     - ``xing_start``, high in phase 0
+   * - broadcast
+     - ``bc_l1a``, ``bc_valid``, ``bc_cmd[7:0]``, ``bc_calreq``, ``bc_resync``, held for the crossing
+   * - schedule
+     - ``sch_code[3:0]``, held for the crossing
+   * - configuration
+     - ``cfg_sel``, ``cfg_we``, ``cfg_addr[4:0]``, ``cfg_wdata[7:0]``, ``cfg_rdata[7:0]``
+   * - symbol
+     - ``lnk_a``, ``lnk_b``, updated at the end of phase 1 and held for the crossing
+   * - status
+     - ``sts_overflow``, a one-cycle pulse for each dropped command
+   * - test
+     - ``scan_en``, ``scan_in``, ``scan_out`` (``scan_out`` is 0 in the RTL and driven by the chain after scan insertion)
+
+A configuration access is a one-cycle ``cfg_sel`` with ``cfg_we`` for a write, and ``cfg_rdata`` holds the read value from the second cycle after it until the next access.
+A command table write is seen by commands queued from the cycle after the input register.
+The queue stores commands, not codes, so a later table write does not change a queued command.
+The queue, frame and delay line follow the interface document.
+
+gb_link_stage
+~~~~~~~~~~~~~
+
+One per link, placed at the framer column, core domain.
+At the end of phase 2 it loads the distribution register (the decode fields and the link's schedule code) and the alignment register (the framer's symbol), and ``xing_start`` is a register that is high in phase 0.
+The alignment register resets to the idle symbol.
+
+gb_clock_div3
+~~~~~~~~~~~~~
+
+Hard core domain.
+A rising-edge register that is high in phase 1 (loaded from ``phase == 0``), a falling-edge register that follows it half a cycle later, and the kit OR gate ``u_clock_or`` of the two give a clock high for 1.5 cycles from the start of phase 1, which is ``core_clk`` divided by 3 with edges 1, 4 and 7.
+Both dividers take the same phase, so the two link groups stay in step.
+At lock the timer's phase may jump once, so the link clocks have one irregular period before the chip is ready.
+
+gb_link_out
+~~~~~~~~~~~
+
+One per link group, on its ``link_div_clk``, reset by ``core_hard_rst_n``.
+Each of the eight data pads and the forwarded-clock pad is driven by a rising register p and a falling register n combined by an XOR gate: p takes A ^ n and n takes B ^ p, so the pad shows A after the rising edge and B after the falling edge.
+The clock pad uses A = 1, B = 0.
+In test mode each data pad shows its scan chain's output instead.
+No clock reaches a pad as data, and the data and clock pads of a group use the same structure and the same 30 mA pad.
+
+Resets
+------
+
+``rst_n`` asserts every domain at once and is released per domain through ``gb_reset_sync``.
+Its minimum low time of 200 ns is two ``ring_clk`` cycles, more than any reset synchronizer or handshake needs.
+The minimum length of each soft reset is built into its sequencer (see ``gb_reset_ctrl``), so a soft reset is always long enough.
+What a reset of one domain does to the others is given in the interface document.
+
+A reset of one domain never moves the crossing timer, so the latency is unchanged after a core or TTC soft reset.
+After a core soft reset the schedule stays off until a BC0 has aligned the bunch counter, because otherwise the slots would be read at the wrong bunches for up to an orbit.
+Ring accesses are executed by the hard core domain, which answers with status 2 for a core register while the core drains or is in reset, so a ring access never meets a register in reset.
+
+In test mode every domain reset follows ``rst_n`` directly after its synchronizer and the soft reset sources are off, so a shifted pattern never resets a chain.
+The shift mode holds ``rst_n`` inactive by case analysis.
+
+Test
+----
+
+Full scan with 16 chains.
+Chain n enters on ``ttc_data[n]`` and leaves on ``link_data[n]`` when ``test_mode`` is high, and runs through a sixteenth of the top's registers and then framer n.
+``scan_en`` selects shift, at 25 MHz on ``core_clk``.
+Falling-edge registers sit at chain ends or behind lockup latches, and no chain ends on the first stage of a synchronizer.
+Clock gates take ``scan_en`` as their test enable.
+
+Floorplan
+---------
+
+The core is square and sized to 52% utilization, counted as all standard-cell area of both levels plus the SRAM area over the core.
+The east band holds the 16 framers in one column, each in line with its link data pad, with the DDR registers and the two dividers between the column and the east pad row.
+The centre band holds the eight SRAM banks in one column, in mirrored pairs, so that each pair faces one east-west pin channel.
+The west band holds TTC capture beside the TTC pads, decode, counters and the latency monitor, the ring slave near the north ring pads, and reset and test control near the SW clock pad.
+Signals from the west band to the framers cross in the pin channels or over the SRAMs on Metal5, with the distribution register at the framer column.
+The pad order is kept in the flow as a table.
