@@ -1,0 +1,43 @@
+include = "signoff/glazingbar.limits.toml"
+design = "design.json"
+patience = 4
+
+# the pad cells' views for each locked corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[files]
+synth = "build/glazingbar/synth/glazingbar.v"
+odb = "build/glazingbar/final/glazingbar.odb"
+gds = "build/glazingbar/final/glazingbar.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/glazingbar.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/glazingbar.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "link_framer"
+lef = "views/link_framer.lef"
+gds = "build/link_framer/final/link_framer.gds"
+lib = { slow = "views/link_framer_slow_1p08V_125C.lib", typical = "views/link_framer_typ_1p20V_25C.lib", fast = "views/link_framer_fast_1p32V_m40C.lib" }
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -1,0 +1,31 @@
+include = "signoff/link_framer.limits.toml"
+design = "designs/link_framer.json"
+
+# the pad cells' views, which the chip-level bench elaborates
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[files]
+synth = "build/link_framer/synth/link_framer.v"
+odb = "build/link_framer/final/link_framer.odb"
+gds = "build/link_framer/final/link_framer.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/link_framer.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/link_framer.sdc"]
