@@ -506,7 +506,7 @@ Where requests meet
    * - ring write of a slot that the schedule reads in the same crossing
      - the schedule read comes first and gets the old codes
    * - ring access to a core register while the core drains or is in reset
-     - status 2, no effect
+     - status 2, no effect; a single slave's own core soft reset ends within 2.2 us, before the next frame can reach it, so status 2 is seen only where the core reset outlasts a frame
    * - ring access while the ring's own domain is in reset
      - the frame is not forwarded and gets no answer
    * - ``DELAY`` write while the link is not disabled
@@ -562,6 +562,8 @@ The link configuration and ``BC0_OFFSET`` return to their reset values.
 A TTC soft reset stops the write side, and the reader delivers idle words without a count while the TTC reset, seen in the core, is asserted and for two cycles after.
 It then finds its read pointer again.
 The latency is the same as before if ``ttc_clk`` has kept its phase.
+Because the selected copy does not arrive while the write side is in reset, those crossings count in ``LATENCY_ERRORS``, set ``ERROR`` bit 2 and take ready low until the copy arrives in its phase again.
+The host clears ``ERROR`` after a TTC soft reset of its own.
 
 A ring soft reset is sent only by a write addressed to this slave, takes effect after that frame has been sent, and does not touch the core.
 

@@ -26,6 +26,40 @@ Levels
      - hardened block, one per link
      - 1,300 cells
 
+Size
+~~~~
+
+``COARSE_DEPTH`` sizes the design most, and is set to come nearest the planned 31,000 cells over all levels.
+At the first synthesis (slow corner, before scan insertion, tie and buffer cells included) the counts were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``COARSE_DEPTH`` 16
+     - 32
+     - 64
+   * - ``link_framer``, one copy (kit-mapped, unit synthesis)
+     - 865
+     - 968
+     - 1,187
+   * - ``link_framer``, one copy (flow synthesis)
+     -
+     -
+     - 1,430
+   * - ``glazingbar`` own cells (flow synthesis)
+     - 5,774
+     - 5,774
+     - 5,774
+   * - all levels (16 framers and the top, flow synthesis)
+     -
+     -
+     - 28,654
+
+Even at the largest accepted depth, 64, the design stays about 8% under the planned size, mainly because the top needs about 5,800 cells against the plan's 10,000.
+``COARSE_DEPTH`` is therefore 64.
+No logic was added or removed to reach a size.
+
 Clocks
 ------
 
@@ -323,7 +357,7 @@ When no read was issued the valid bit is cleared at that capture, and the codes 
 
 A ring read is issued at the end of phase 1 to a bank other than the one read in phase 0 of that crossing, and its 16-bit quarter is captured at the end of phase 0 of the next crossing through its own path.
 A ring write, with the bit mask of ``SCHED_MASK`` shifted to its quarter, is issued at the end of phase 1 or 2.
-A ring access therefore waits at most one crossing.
+A ring access therefore waits at most one crossing, or two after a BC0 realignment.
 The SRAM's clock-to-output is 6.4 ns at the slow corner, so every read is captured two cycles after it is issued (multicycle 2 for setup, 1 for hold).
 Assertions in ``gb_schedule`` check, for every bank, that no read of it is issued on the edge after another read of it, since that read would change the output before the first one is captured.
 
@@ -342,7 +376,9 @@ This four-phase handshake survives a reset of either side, because each side onl
 The gap is four ``ring_clk`` cycles.
 ``request`` is set at the edge of bit 37, the synchronizer takes ``acknowledge`` at the edges of bits 39 and 40, and the response loads at the edge of bit 41 for bit 42 to leave at the next edge.
 The core must therefore answer within about 200 ns less the setup time of the first stage.
-It needs at most 3 cycles to see the request, 5 to reach a ring read's cycle, 2 for the read and 1 to raise ``acknowledge``, which is 11 cycles or 91.5 ns.
+It needs at most 3 cycles to see the request, 2 to load and decode the access, 7 to reach a ring read's cycle, 2 for the read and 1 to raise ``acknowledge``, which is 15 cycles or 125 ns, and one cycle more after a BC0 realignment, so about 70 ns remain.
+A BC0 realignment can make two crossings in a row read the same bank, and a ring read then waits one crossing more.
+A TTC stream that realigns to the same bank in every crossing would hold a ring read of that bank past the gap, and the frame would return status 3.
 A slave whose ``acknowledge`` has not come by bit 41 returns status 3.
 The ring slave also sends ``ring_reset_start`` after a frame that wrote 1 to ``CONTROL`` bit 3, keeps the ring parity error flag that ``ERROR`` bit 5 shows (cleared by its own write of 1 there), and synchronizes ready and the error summary for the status pins.
 

@@ -8,6 +8,8 @@ module gb_clock_div3 (
   logic rise_q;
   logic fall_q;
 
+  // both dividers keep their own registers, although they hold the same values
+  (* keep *)
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       rise_q <= 1'b0;
@@ -16,6 +18,7 @@ module gb_clock_div3 (
     end
   end
 
+  (* keep *)
   always_ff @(negedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       fall_q <= 1'b0;

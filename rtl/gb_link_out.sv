@@ -14,7 +14,10 @@ module gb_link_out (
   logic [8:0] second;
   logic [8:0] rise_q;
   logic [8:0] fall_q;
+  logic [8:0] combined;
+  logic [8:0] test_data;
   logic [8:0] pad;
+  logic       fall_clock;
 
   assign first = {1'b1, symbol_a};
   assign second = {1'b0, symbol_b};
@@ -28,7 +31,13 @@ module gb_link_out (
     end
   end
 
-  always_ff @(negedge link_div_clk or negedge rst_n) begin
+  // the falling registers run on one explicit inverter, which the flow places beside the divider
+  sg13g2_inv_4 u_fall_clock (
+    .A(link_div_clk),
+    .Y(fall_clock)
+  );
+
+  always_ff @(posedge fall_clock or negedge rst_n) begin
     if (!rst_n) begin
       fall_q <= 9'd0;
     end else begin
@@ -36,10 +45,27 @@ module gb_link_out (
     end
   end
 
-  assign pad = rise_q ^ fall_q;
-
   // pad drivers
-  assign link_data = test_mode ? scan_data : pad[7:0];
+  // Every pad, the forwarded clock too, gets the same kit xor and mux cells, so data and clock see the
+  // same cell delays to the pad. The clock pad's test input is its own xor, which keeps it running in test mode.
+  assign test_data = {combined[8], scan_data};
+
+  for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_pad
+    sg13g2_xor2_1 u_xor (
+      .A(rise_q[bit_index]),
+      .B(fall_q[bit_index]),
+      .X(combined[bit_index])
+    );
+
+    sg13g2_mux2_2 u_select (
+      .A0(combined[bit_index]),
+      .A1(test_data[bit_index]),
+      .S(test_mode),
+      .X(pad[bit_index])
+    );
+  end
+
+  assign link_data = pad[7:0];
   assign link_clk = pad[8];
 
 endmodule

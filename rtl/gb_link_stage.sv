@@ -27,6 +27,8 @@ module gb_link_stage (
 
   logic load_clk;
 
+  // every link keeps its own copies, placed at its framer, although they hold the same values
+  (* keep *)
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       xing_start <= 1'b0;
@@ -43,6 +45,7 @@ module gb_link_stage (
     .gclk(load_clk)
   );
 
+  (* keep *)
   always_ff @(posedge load_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bc_l1a <= 1'b0;

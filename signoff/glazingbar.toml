@@ -41,3 +41,12 @@ lib = { slow = "views/link_framer_slow_1p08V_125C.lib", typical = "views/link_fr
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# the committed abstract of link_framer, which the top is placed with, equals the one rebuilt from its RTL
+[[rebuilt]]
+committed = "views/link_framer.lef"
+built = "build/link_framer/abstract/link_framer.lef"
+
+[[rebuilt]]
+committed = "views/link_framer_*.lib"
+built = "build/link_framer/abstract/link_framer_*.lib"

@@ -29,3 +29,21 @@ sdc = ["constraints/link_framer.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/link_framer.sdc"]
+
+# port budgets of the block: the top's distribution and alignment registers sit at the framer column
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

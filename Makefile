@@ -1,0 +1,236 @@
+include flow/settings.mk
+
+NUM_THREADS ?= 4
+FRAMER_VIEWS ?= views
+TOP = glazingbar
+FRAMER = link_framer
+TOP_DIR = build/$(TOP)
+FRAMER_DIR = build/$(FRAMER)
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# settings that each stage reads; a change in one reruns only the stages that read it
+KIT_SETTINGS = PLATFORM_DIR SRAM TECH_LEF CELL_LEF PAD_LEF SRAM_LEF LIB_SLOW LIB_TYP LIB_FAST LIB_PADS_SLOW \
+	LIB_PADS_TYP LIB_PADS_FAST LIB_SRAM_SLOW LIB_SRAM_TYP LIB_SRAM_FAST
+SYNTH_SETTINGS = SYNTH_PERIOD_NS DONT_USE_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
+FLOORPLAN_SETTINGS = CORE_UTILIZATION PAD_WIDTH PAD_DEPTH BOND_PAD BOND_PAD_SIZE SEAL_RING_OFFSET PAD_GAP_MIN \
+	CORE_TO_PAD_MIN FRAMER_ROWS FRAMER_UTILIZATION SRAM_CHANNEL SRAM_PAIR_GAP_MIN
+MACRO_SETTINGS = SRAM_CHANNEL SRAM_HALO SRAM_PAIR_GAP_MIN FRAMER_HALO FRAMER_TO_CORE_EAST SRAM_TO_FRAMER
+PDN_SETTINGS = CORE_RING_WIDTH CORE_RING_SPACING GRID_PITCH GRID_WIDTH SRAM_STRAP_PITCH FRAMER_STRAP_PITCH
+PLACE_SETTINGS = DONT_USE_CELLS FRAMER_PLACE_DENSITY TOP_PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+export FLOW_HOME NUM_THREADS FRAMER_VIEWS
+export $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS)
+export FRAMER_LEF = $(FRAMER_VIEWS)/$(FRAMER).lef
+export FRAMER_LIB_SLOW = $(FRAMER_VIEWS)/$(FRAMER)_slow_1p08V_125C.lib
+
+YOSYS = yosys
+OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
+OPENROAD_PYTHON = openroad -python -exit -threads $(NUM_THREADS)
+SHELL = /bin/bash
+
+# a stage reruns only when the content of its inputs or the values of its settings change: each stage depends
+# on a signature file that is rewritten only when it differs
+define sign
+	@mkdir -p $(dir $(1))
+	@{ md5sum $(sort $(filter-out FORCE,$(2))); $(foreach name,$(3),echo '$(name)=$($(name))';) } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# a failing stage prints the end of its log
+define run_stage
+	@echo "== $(1)"
+	@mkdir -p $(dir $(1))
+	@set -o pipefail; $(2) > $(basename $(1)).log 2>&1 || \
+	  { tail -30 $(basename $(1)).log; echo "stage $(1) failed, log in $(basename $(1)).log"; exit 1; }
+endef
+
+.PHONY: all synth-$(TOP) synth-$(FRAMER) floorplan-$(TOP) floorplan-$(FRAMER) place-$(TOP) place-$(FRAMER) \
+	abstract update-views ci ci-function ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails clean-$(TOP) \
+	clean-$(FRAMER) FORCE
+FORCE:
+
+all: place-$(FRAMER) place-$(TOP)
+
+# synthesis, each level alone; the top reads link_framer as a black box
+SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/cell_report.py $(LIB_SLOW) $(LIB_PADS_SLOW) $(LIB_SRAM_SLOW)
+
+define synthesis
+build/$(1)/synth/synth.sig: $$(SYNTH_INPUTS) FORCE
+	$$(call sign,$$@,$$^,$$(SYNTH_SETTINGS) $$(KIT_SETTINGS))
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/synth.sig
+	$$(call run_stage,$$@,DESIGN=$(1) LEVEL_DIR=build/$(1)/synth RTL_FILES="$$(RTL_FILES)" \
+	  SYNTH_BLACKBOXES="$(2)" $$(YOSYS) -c flow/synth.tcl)
+	@python3 flow/cell_report.py build/$(1)/synth/synth_stat.txt > build/$(1)/synth/synth.rpt
+	@cat build/$(1)/synth/synth.rpt
+endef
+
+$(eval $(call synthesis,$(FRAMER),))
+$(eval $(call synthesis,$(TOP),$(FRAMER)))
+
+synth-$(FRAMER): $(FRAMER_DIR)/synth/$(FRAMER).v
+synth-$(TOP): $(TOP_DIR)/synth/$(TOP).v
+
+# link_framer: floorplan with pins, scan, grid, placement, timing, abstract
+$(FRAMER_DIR)/floorplan.sig: $(FRAMER_DIR)/synth/$(FRAMER).v flow/floorplan.py flow/common.py FORCE
+	$(call sign,$@,$^,$(FLOORPLAN_SETTINGS) $(KIT_SETTINGS))
+
+$(FRAMER_DIR)/floorplan.odb: $(FRAMER_DIR)/floorplan.sig
+	$(call run_stage,$@,$(OPENROAD_PYTHON) flow/floorplan.py $(FRAMER) $(FRAMER_DIR))
+	@cat $(FRAMER_DIR)/floorplan.rpt
+
+$(FRAMER_DIR)/scan.sig: $(FRAMER_DIR)/floorplan.odb flow/scan.tcl flow/common.tcl FORCE
+	$(call sign,$@,$^)
+
+$(FRAMER_DIR)/scan.odb: $(FRAMER_DIR)/scan.sig
+	$(call run_stage,$@,LEVEL=$(FRAMER) LEVEL_DIR=$(FRAMER_DIR) INPUT=floorplan $(OPENROAD) flow/scan.tcl)
+
+$(FRAMER_DIR)/pdn.sig: $(FRAMER_DIR)/scan.odb flow/pdn_$(FRAMER).tcl flow/common.tcl FORCE
+	$(call sign,$@,$^,$(PDN_SETTINGS))
+
+$(FRAMER_DIR)/pdn.odb: $(FRAMER_DIR)/pdn.sig
+	$(call run_stage,$@,LEVEL=$(FRAMER) LEVEL_DIR=$(FRAMER_DIR) $(OPENROAD) flow/pdn_$(FRAMER).tcl)
+
+$(FRAMER_DIR)/place.sig: $(FRAMER_DIR)/pdn.odb flow/place.tcl flow/common.tcl constraints/$(FRAMER).sdc FORCE
+	$(call sign,$@,$^,$(PLACE_SETTINGS))
+
+$(FRAMER_DIR)/place.odb: $(FRAMER_DIR)/place.sig
+	$(call run_stage,$@,LEVEL=$(FRAMER) LEVEL_DIR=$(FRAMER_DIR) $(OPENROAD) flow/place.tcl)
+
+$(FRAMER_DIR)/timing.sig: $(FRAMER_DIR)/place.odb flow/timing.tcl flow/common.tcl constraints/$(FRAMER).sdc FORCE
+	$(call sign,$@,$^)
+
+$(FRAMER_DIR)/timing.rpt: $(FRAMER_DIR)/timing.sig
+	$(call run_stage,$@,LEVEL=$(FRAMER) LEVEL_DIR=$(FRAMER_DIR) $(OPENROAD) flow/timing.tcl)
+	@sed -n '1,/^$$/p' $@
+
+floorplan-$(FRAMER): $(FRAMER_DIR)/floorplan.odb
+place-$(FRAMER): $(FRAMER_DIR)/place.odb $(FRAMER_DIR)/timing.rpt
+
+# the abstract: one LEF and one Liberty file for each corner, each corner in a session of its own
+ABSTRACT_DIR = $(FRAMER_DIR)/abstract
+ABSTRACT_VIEWS = $(ABSTRACT_DIR)/$(FRAMER).lef $(foreach corner,$(CORNERS),$(ABSTRACT_DIR)/$(FRAMER)_$(corner).lib)
+
+$(ABSTRACT_DIR)/abstract.sig: $(FRAMER_DIR)/place.odb flow/abstract.tcl flow/common.tcl constraints/$(FRAMER).sdc FORCE
+	$(call sign,$@,$^)
+
+$(ABSTRACT_DIR)/$(FRAMER).lef: $(ABSTRACT_DIR)/abstract.sig
+	$(call run_stage,$@,LEVEL=$(FRAMER) LEVEL_DIR=$(FRAMER_DIR) VIEW=lef $(OPENROAD) flow/abstract.tcl)
+
+$(ABSTRACT_DIR)/$(FRAMER)_%.lib: $(ABSTRACT_DIR)/abstract.sig
+	$(call run_stage,$@,LEVEL=$(FRAMER) LEVEL_DIR=$(FRAMER_DIR) VIEW=$* $(OPENROAD) flow/abstract.tcl)
+
+abstract: $(ABSTRACT_VIEWS)
+
+update-views: $(ABSTRACT_VIEWS)
+	cp $(ABSTRACT_VIEWS) views/
+
+# glazingbar: floorplan, pads, macros, scan, grid, placement, timing
+$(TOP_DIR)/floorplan.sig: $(TOP_DIR)/synth/$(TOP).v $(FRAMER_DIR)/synth/$(FRAMER).v $(FRAMER_LEF) $(FRAMER_LIB_SLOW) \
+	flow/floorplan.py flow/common.py flow/pad_order.tsv FORCE
+	$(call sign,$@,$^,$(FLOORPLAN_SETTINGS) $(KIT_SETTINGS))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sig
+	$(call run_stage,$@,$(OPENROAD_PYTHON) flow/floorplan.py $(TOP) $(TOP_DIR) $(FRAMER_DIR)/synth/$(FRAMER).v)
+	@cat $(TOP_DIR)/floorplan.rpt
+
+$(TOP_DIR)/pads.sig: $(TOP_DIR)/floorplan.odb flow/pads.py flow/common.py flow/pad_order.tsv FORCE
+	$(call sign,$@,$^,$(FLOORPLAN_SETTINGS))
+
+$(TOP_DIR)/pads.odb: $(TOP_DIR)/pads.sig
+	$(call run_stage,$@,$(OPENROAD_PYTHON) flow/pads.py $(TOP_DIR) flow/pad_order.tsv)
+
+$(TOP_DIR)/macros.sig: $(TOP_DIR)/pads.odb flow/macros.py flow/common.py FORCE
+	$(call sign,$@,$^,$(MACRO_SETTINGS))
+
+$(TOP_DIR)/macros.odb: $(TOP_DIR)/macros.sig
+	$(call run_stage,$@,$(OPENROAD_PYTHON) flow/macros.py $(TOP_DIR))
+	@cat $(TOP_DIR)/macros.rpt
+
+$(TOP_DIR)/scan.sig: $(TOP_DIR)/macros.odb flow/scan.tcl flow/common.tcl FORCE
+	$(call sign,$@,$^)
+
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.sig
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) INPUT=macros $(OPENROAD) flow/scan.tcl)
+
+$(TOP_DIR)/output.sig: $(TOP_DIR)/scan.odb flow/output_stage.py flow/common.py FORCE
+	$(call sign,$@,$^)
+
+$(TOP_DIR)/output.odb: $(TOP_DIR)/output.sig
+	$(call run_stage,$@,$(OPENROAD_PYTHON) flow/output_stage.py $(TOP_DIR))
+	@cat $(TOP_DIR)/output.rpt
+
+$(TOP_DIR)/pdn.sig: $(TOP_DIR)/output.odb flow/pdn_$(TOP).tcl flow/common.tcl FORCE
+	$(call sign,$@,$^,$(PDN_SETTINGS))
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.sig
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/pdn_$(TOP).tcl)
+
+$(TOP_DIR)/place.sig: $(TOP_DIR)/pdn.odb $(FRAMER_LIB_SLOW) flow/place.tcl flow/common.tcl constraints/$(TOP).sdc FORCE
+	$(call sign,$@,$^,$(PLACE_SETTINGS))
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.sig
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/place.tcl)
+
+$(TOP_DIR)/timing.sig: $(TOP_DIR)/place.odb $(FRAMER_LIB_SLOW) flow/timing.tcl flow/common.tcl constraints/$(TOP).sdc FORCE
+	$(call sign,$@,$^)
+
+$(TOP_DIR)/timing.rpt: $(TOP_DIR)/timing.sig
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/timing.tcl)
+	@sed -n '1,/^$$/p' $@
+
+floorplan-$(TOP): $(TOP_DIR)/floorplan.odb
+place-$(TOP): $(TOP_DIR)/place.odb $(TOP_DIR)/timing.rpt
+
+# continuous integration: the top with the committed abstract, held to its constraints, macros and grid
+ci-place: $(TOP_DIR)/place.odb
+	$(call run_stage,$(TOP_DIR)/ci_checks.rpt,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/ci_checks.tcl)
+	@cat $(TOP_DIR)/ci_checks.rpt
+
+# floorplan and scan targets of both placed levels
+CHECK_FLOORPLAN = $(OPENROAD_PYTHON) flow/check_floorplan.py --pad-order flow/pad_order.tsv \
+	--top $(TOP_DIR)/place.odb --framer $(FRAMER_DIR)/place.odb
+
+check-floorplan: $(TOP_DIR)/place.odb $(FRAMER_DIR)/place.odb
+	$(CHECK_FLOORPLAN)
+
+# the check must reject a pad order with a pad on the wrong edge
+check-floorplan-fails: $(TOP_DIR)/place.odb $(FRAMER_DIR)/place.odb
+	! $(CHECK_FLOORPLAN:flow/pad_order.tsv=tests/cases/pad_order_wrong_edge.tsv)
+
+clean-$(TOP):
+	rm -rf $(TOP_DIR)
+
+clean-$(FRAMER):
+	rm -rf $(FRAMER_DIR)
+
+# the test command: sign-off of the function at both levels, the top placed with the committed abstract, the
+# early constraint checks, the floorplan check with its failing case, and the abstract against a rebuilt one
+SIGNOFF_OUT = build/signoff
+CI_STEPS = ci-function ci-place ci-early check-floorplan check-floorplan-fails ci-rebuilt
+
+ci:
+	@failed=0; passed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# bench and mutants of both levels side by side, each run in a folder of its own
+ci-function:
+	@signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci_$(TOP)_function \
+	  > $(SIGNOFF_OUT)_ci_$(TOP)_function.log 2>&1 & top=$$!; \
+	signoff run signoff/$(FRAMER).toml --only lock,design,bench,mutants -j 5 --out $(SIGNOFF_OUT)/ci_$(FRAMER)_function \
+	  > $(SIGNOFF_OUT)_ci_$(FRAMER)_function.log 2>&1 & framer=$$!; \
+	wait $$top; top_status=$$?; wait $$framer; framer_status=$$?; \
+	cat $(SIGNOFF_OUT)_ci_$(TOP)_function.log $(SIGNOFF_OUT)_ci_$(FRAMER)_function.log; \
+	test $$top_status -eq 0 -a $$framer_status -eq 0
+
+ci-early: $(TOP_DIR)/place.odb $(FRAMER_DIR)/place.odb
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place.odb -j 4 --out $(SIGNOFF_OUT)/ci_$(TOP)_early
+	signoff run signoff/$(FRAMER).toml --early $(FRAMER_DIR)/place.odb -j 4 --out $(SIGNOFF_OUT)/ci_$(FRAMER)_early
+
+ci-rebuilt: $(ABSTRACT_VIEWS)
+	signoff run signoff/$(TOP).toml --only rebuilt --out $(SIGNOFF_OUT)/ci_$(TOP)_rebuilt

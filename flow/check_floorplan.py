@@ -1,0 +1,205 @@
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--pad-order", required=True)
+parser.add_argument("--top", required=True)
+parser.add_argument("--framer", required=True)
+arguments = parser.parse_args()
+
+failures = []
+
+
+def check(name, problems):
+    if problems:
+        failures.append(name)
+        print(f"FAIL {name} ({len(problems)})")
+        for problem in problems[:20]:
+            print(f"  {problem}")
+    else:
+        print(f"pass {name}")
+
+
+def open_block(path):
+    if not os.path.exists(path):
+        sys.exit(f"{path} is missing")
+    db = odb.read_db(odb.dbDatabase.create(), path)
+    return db.getChip().getBlock()
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def is_standard_cell(inst):
+    master = inst.getMaster()
+    return master.getType().startswith("CORE") and not master.isBlock()
+
+
+def cell_area(block):
+    return sum(um(block, inst.getMaster().getWidth()) * um(block, inst.getMaster().getHeight())
+               for inst in block.getInsts() if is_standard_cell(inst))
+
+
+def setting(name):
+    if name not in os.environ:
+        sys.exit(f"setting {name} is missing from the environment (run through make)")
+    return os.environ[name]
+
+
+top = open_block(arguments.top)
+framer = open_block(arguments.framer)
+top_floorplan = open_block(os.path.join(os.path.dirname(arguments.top), "floorplan.odb"))
+framer_floorplan = open_block(os.path.join(os.path.dirname(arguments.framer), "floorplan.odb"))
+
+# utilization at the floorplan: all standard cells of both levels and the SRAMs over the core
+macros = [inst for inst in top.getInsts() if inst.getMaster().isBlock()]
+framers = [inst for inst in macros if inst.getMaster().getName() == "link_framer"]
+srams = [inst for inst in macros if inst.getMaster().getName() == setting("SRAM")]
+core = top.getCoreArea()
+sram_area = sum(um(top, inst.getMaster().getWidth()) * um(top, inst.getMaster().getHeight()) for inst in srams)
+counted = cell_area(top_floorplan) + len(framers) * cell_area(framer_floorplan) + sram_area
+utilization = counted / (um(top, core.dx()) * um(top, core.dy()))
+target = float(setting("CORE_UTILIZATION"))
+problems = []
+if core.dx() != core.dy():
+    problems.append(f"core is {um(top, core.dx())} x {um(top, core.dy())} um, not square")
+if abs(utilization - target) > 0.02:
+    problems.append(f"utilization {utilization:.3f} against {target}")
+if len(framers) != 16 or len(srams) != 8:
+    problems.append(f"{len(framers)} framers and {len(srams)} SRAMs")
+print(f"utilization at the floorplan {utilization:.3f}, placed standard cells {cell_area(top):.0f} um2")
+check("square core near the utilization target", problems)
+
+# keep-outs: no standard cell within a macro's halo
+halos = {"link_framer": float(setting("FRAMER_HALO")), setting("SRAM"): float(setting("SRAM_HALO"))}
+problems = []
+zones = []
+for inst in macros:
+    box, halo = inst.getBBox(), inst.getHalo()
+    needed = round(halos[inst.getMaster().getName()] * top.getDbUnitsPerMicron())
+    if halo is None or min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) < needed:
+        problems.append(f"{plain(inst.getName())} has no halo of {halos[inst.getMaster().getName()]} um")
+    zones.append((plain(inst.getName()), box.xMin() - needed, box.yMin() - needed, box.xMax() + needed,
+                  box.yMax() + needed))
+for inst in top.getInsts():
+    if not is_standard_cell(inst):
+        continue
+    box = inst.getBBox()
+    for name, x0, y0, x1, y1 in zones:
+        if box.xMax() > x0 and box.xMin() < x1 and box.yMax() > y0 and box.yMin() < y1:
+            problems.append(f"{plain(inst.getName())} lies in the keep-out of {name}")
+check("keep-outs around SRAMs and framers", problems)
+
+# pin sides: each port's pad on its planned edge, the framer's inputs west and its symbol east
+die = top.getDieArea()
+problems = []
+planned = 0
+for line in open(arguments.pad_order):
+    if not line.strip() or line.startswith("edge"):
+        continue
+    edge, position, name, signal = line.rstrip("\n").split("\t")
+    planned += 1
+    inst = top.findInst(name) or top.findInst(name.replace("[", "\\[").replace("]", "\\]"))
+    if signal not in ("VDD", "VSS", "IOVDD", "IOVSS"):
+        bterm = top.findBTerm(signal)
+        pads = [iterm.getInst() for iterm in bterm.getNet().getITerms() if iterm.getInst().getMaster().isPad()] \
+            if bterm else []
+        inst = pads[0] if pads else None
+    if inst is None:
+        problems.append(f"{signal}: no pad found")
+        continue
+    box = inst.getBBox()
+    distance = {"west": box.xMin() - die.xMin(), "east": die.xMax() - box.xMax(),
+                "south": box.yMin() - die.yMin(), "north": die.yMax() - box.yMax()}
+    found = min(distance, key=distance.get)
+    if found != edge:
+        problems.append(f"{signal} ({plain(inst.getName())}) is on the {found} edge, planned {edge}")
+pads = sum(1 for inst in top.getInsts() if inst.getMaster().getType().startswith("PAD")
+           and re.match(r"sg13g2_IOPad", inst.getMaster().getName()))
+if pads != planned:
+    problems.append(f"{pads} pads placed, {planned} in the pad order")
+east_pins = {"lnk_a", "lnk_b", "scan_out"}
+framer_die = framer.getDieArea()
+for bterm in framer.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    box = bterm.getBBox()
+    side = "east" if box.xMax() >= framer_die.xMax() else "west" if box.xMin() <= framer_die.xMin() else "inside"
+    wanted = "east" if bterm.getName() in east_pins else "west"
+    if side != wanted:
+        problems.append(f"link_framer pin {bterm.getName()} is {side}, planned {wanted}")
+check("pins on their planned edges", problems)
+
+# macro orientation: SRAM pairs MX below R0 around their pin channel, framers R0 in one column
+problems = []
+bank = {int(re.search(r"g_bank\[(\d+)\]", plain(inst.getName())).group(1)): inst for inst in srams}
+channel = float(setting("SRAM_CHANNEL"))
+for pair in range(4):
+    lower, upper = bank.get(2 * pair), bank.get(2 * pair + 1)
+    if lower is None or upper is None:
+        problems.append(f"pair {pair} is incomplete")
+        continue
+    if lower.getOrient() != "MX" or upper.getOrient() != "R0":
+        problems.append(f"pair {pair} is {lower.getOrient()}/{upper.getOrient()}, planned MX below R0")
+    gap = um(top, upper.getBBox().yMin() - lower.getBBox().yMax())
+    if abs(gap - channel) > 1.0 or lower.getBBox().xMin() != upper.getBBox().xMin():
+        problems.append(f"pair {pair} channel is {gap:.2f} um, planned {channel}")
+columns = {inst.getBBox().xMin() for inst in framers}
+if len(columns) != 1 or any(inst.getOrient() != "R0" for inst in framers):
+    problems.append("framers are not one R0 column")
+check("macro orientation", problems)
+
+# routing layers: signals on Metal1 to Metal5 only
+problems = []
+tech = top.getDataBase().getTech()
+highest = tech.findLayer("Metal5").getRoutingLevel()
+if setting("MAX_ROUTING_LAYER") != "Metal5":
+    problems.append(f"flow routes signals up to {setting('MAX_ROUTING_LAYER')}")
+for block in (top, framer):
+    if block.getMaxRoutingLayer() > highest:
+        problems.append(f"{block.getName()} routes up to routing level {block.getMaxRoutingLayer()}")
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        operation = decoder.next()
+        while operation != odb.dbWireDecoder.END_DECODE:
+            if operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+                layer = decoder.getLayer()
+                if layer.getRoutingLevel() > highest:
+                    problems.append(f"{block.getName()} net {plain(net.getName())} on {layer.getName()}")
+                    break
+            operation = decoder.next()
+for bterm in framer.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            if box.getTechLayer().getRoutingLevel() > highest:
+                problems.append(f"link_framer pin {bterm.getName()} on {box.getTechLayer().getName()}")
+check("signals on Metal1 to Metal5", problems)
+
+# scan: every flip-flop is a scan flop with its test enable joined
+problems = []
+for block in (top, framer):
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if re.match(r"sg13g2_dfrbp", master):
+            problems.append(f"{block.getName()} {plain(inst.getName())} is a plain flop ({master})")
+        elif re.match(r"sg13g2_sdfrbp", master):
+            for pin in ("SCE", "SCD"):
+                if inst.findITerm(pin).getNet() is None:
+                    problems.append(f"{block.getName()} {plain(inst.getName())}/{pin} is unconnected")
+check("scan flops throughout (chains are stitched later)", problems)
+
+sys.exit(f"{len(failures)} floorplan checks failed" if failures else 0)
