@@ -58,17 +58,17 @@ Bench runs are named by their plusargs (``+test=NAME``).
      - A dual-edge monitor cannot tell on which side of its half-cycle window a TTC edge lies, so a rule fixed in hardware picks the copy near the edge for some phases, and jitter then moves the lock by one core cycle between resets; an override written after ``rst_n`` came too late.
      - high
      - The timer stays unlocked after ``rst_n`` until the host writes ``LOCK`` with the copy to use, chosen once per board from the change counts of both copies and written again after every ``rst_n``.
-     - ``+test=review`` (jitter near one sampling edge, lock with the safe copy after repeated resets) and ``+test=phase_sweep``
+     - ``+test=lock`` (jitter near one sampling edge, the host's copy choice written after every ``rst_n``) and ``+test=phase_sweep``
    * - R2-2
      - With the TTC edge near one sampling edge, jitter or 0.8 ns of drift moves the unselected copy's arrival by a cycle, and comparing both copies set the error and cleared ready on a board whose latency had not changed.
      - medium
      - Only the selected copy's phase and the read distance set the error and clear ready; changes of the other copy are counted in ``OTHER_CHANGES``.
-     - ``+test=review``
+     - ``+test=lock`` (jitter on the other copy counted in ``OTHER_CHANGES`` while ready stays 1)
    * - R2-3
      - A link disable forced B = 1 at once and a core soft reset cleared the framers while the link clocks ran, so a frame cut after its start bits decoded as command 0x7F at the front end, on all 16 links for a soft reset.
      - high
      - A disable takes no new command, finishes the frame and empties the delay line before the link counts as disabled; a core soft reset first drains for 82 crossings with an internal RESYNC and dropped TTC words.
-     - ``+test=review`` and ``+test=resets``
+     - ``+test=resync_delay`` (link disabled during a frame) and ``+test=lock`` (core soft reset during a frame)
    * - R2-4
      - After a core soft reset the bunch counter restarted at 0 while the schedule stayed enabled, so every scheduled command went out about 1,000 bunches late until the next BC0.
      - high

@@ -472,3 +472,25 @@ The centre band holds the eight SRAM banks in one column, in mirrored pairs, so 
 The west band holds TTC capture beside the TTC pads, decode, counters and the latency monitor, the ring slave near the north ring pads, and reset and test control near the SW clock pad.
 Signals from the west band to the framers cross in the pin channels or over the SRAMs on Metal5, with the distribution register at the framer column.
 The pad order is kept in the flow as a table.
+
+Timing exceptions
+-----------------
+
+Each exception of the constraints has its reason beside it in the SDC.
+The ones that relax a path between registers of one clock, or of a clock and its own generated copy, rest on these arguments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - why it holds
+   * - SRAM read, multicycle 2 for setup and 1 for hold from every bank
+     - A bank's output changes only when that bank is read, and every read is captured two cycles after it is issued. The assertions in ``gb_schedule`` check in every simulation that no bank is read on the edge after another read of it, and that a captured read's bank was not read again before the capture.
+   * - link data against the forwarded clock, multicycle 0 for setup and -1 for hold
+     - A data pad and its clock pad change on the same edge of their divided clock, through the same cells, so the window is measured between the two pins on that one edge.
+   * - link data, the rising register against the clock's falling edge and the falling register against its rising edge
+     - The rising register sends the A half, which opens at the clock's rising edge, and the falling register the B half, which opens at its falling edge, so the other pairings never carry data.
+   * - ``ttc_clk``, ``ring_clk`` and ``core_clk`` to each other, set_max_delay of one core period with the hold check removed
+     - Each such path ends at a synchronizer's first stage or at data that a synchronized pointer or handshake qualifies. The TTC buffer entries are read at least two core cycles after they are written and are held for eight ``ttc_clk`` cycles, and the ring request and response fields are held while the four-phase handshake is open.
+   * - ``rst_n``, set_max_delay of one core period with the hold check removed
+     - The pin asserts every domain asynchronously and is released through a synchronizer in each domain.

@@ -115,13 +115,14 @@ if errors:
 
 # the read register and its multiplexer sit in the band east of the SRAMs, so that the bank outputs run
 # vertically there and not over the SRAMs, whose Metal2 and Metal4 are blocked
-band = odb.dbRegion_create(block, "read_register")
-band.setRegionType("INCLUSIVE")
-odb.dbBox_create(band, sram_x + sram_width + dbu(setting("SRAM_HALO")), core.yMin(),
-                 framer_x - dbu(setting("FRAMER_HALO")), core.yMax())
+band = odb.dbRegion_create(block, "read_path")
+band.setRegionType("EXCLUSIVE")
+band_west = sram_x + sram_width + dbu(setting("SRAM_HALO"))
+odb.dbBox_create(band, band_west, core.yMin(), band_west + dbu(setting("READ_BAND")), core.yMax())
 members = [inst for inst in block.getInsts() if re.match(r"u_schedule\.schedule_data\\?\[\d+\\?\]_reg$", inst.getName())]
 if len(members) != 64:
     sys.exit(f"expected the 64 flops of the read register, found {len(members)}")
+
 # the read multiplexer goes with it: every gate in the register's input cone back to the SRAM outputs
 cone = set()
 pending = [iterm for inst in members for iterm in inst.getITerms() if iterm.getMTerm().getName() == "D"]
@@ -135,8 +136,9 @@ while pending:
         continue
     cone.add(inst.getName())
     pending += [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+group = odb.dbGroup_create(band, "read_path")
 for inst in members + [block.findInst(name) for name in sorted(cone)]:
-    band.addInst(inst)
+    group.addInst(inst)
 
 # rows end at the keep-outs, so no rail is left in the narrow gaps between framers
 common.tcl(design, f"cut_rows -halo_width_x {max(setting('SRAM_HALO'), setting('FRAMER_HALO'))} "

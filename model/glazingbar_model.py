@@ -842,6 +842,7 @@ class Scenario:
         self.ring_free = 0
         self.window = None
         self.end = None
+        self.test_mode_tail = False
         self.notes = []
 
     # ttc_clk and ttc_data
@@ -1124,7 +1125,7 @@ def merge_status(entries, holes):
     return [m for m in merged if m[2]]
 
 
-ACTION_RING, ACTION_RESET, ACTION_WINDOW, ACTION_STATUS, ACTION_END = 1, 2, 3, 4, 5
+ACTION_RING, ACTION_RESET, ACTION_WINDOW, ACTION_STATUS, ACTION_END, ACTION_TEST_MODE = range(1, 7)
 
 
 def write_cases(scenario, result, folder, generator):
@@ -1181,6 +1182,8 @@ def write_cases(scenario, result, folder, generator):
     for t0, t1, mask, value in merge_status(result.status, result.holes):
         actions.append((t0, [ACTION_STATUS << 56 | t0, t1, mask | value << 2, 0]))
     actions.append((scenario.end, [ACTION_END << 56 | scenario.end, 0, 0, 0]))
+    if scenario.test_mode_tail:
+        actions.append((scenario.end, [ACTION_TEST_MODE << 56 | scenario.end, 0, 0, 0]))
     actions.sort(key=lambda a: (a[0], a[1][0] >> 56))
     with open(base + "_act.hex", "w") as f:
         f.write(header)

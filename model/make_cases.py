@@ -205,6 +205,8 @@ def case_ring():
     for hop in (1, 2, 7, 15):
         s.write(BC0_OFFSET, 99, hop=hop, label="passing write hop %d" % hop)
     s.read(BC0_OFFSET, hop=3, label="passing read")
+    s.write(CONTROL, 0xE, hop=5, label="passing reset request")
+    s.read(CONTROL, label="no reset from a passing frame")
     s.read(BC0_OFFSET, label="offset kept")
     s.write(BC0_OFFSET, 55, bad_parity=True, label="bad parity write")
     s.read(BC0_OFFSET, label="offset after bad write")
@@ -239,33 +241,67 @@ def case_ring():
     return s
 
 
+def entry_value(link, entry):
+    return (entry >> 1) * 0x15 & 0xFF ^ link * 0x11
+
+
 def case_queue_parity():
-    """Queue overflow, TTC parity errors and calibration, with the schedule running."""
+    """Command tables sent by the schedule, queue overflow, TTC parity errors and calibration."""
     s = Scenario("queue_parity")
-    rng = random.Random(41)
     start(s, phase=7000)
     lock(s, reads=False)
-    offset = 3561
-    period = 4
-    for n, value in ((2, 0x81), (4, 0x3C), (7, 0xE7)):
-        s.write(link_address(n, 1), value, label="link %d entry 1" % n)
-        s.write(link_address(n, 15), value ^ 0xFF, label="link %d entry 15" % n)
-    s.write(link_address(4, LINK_CONTROL), 3, label="link 4 calibration")
+
+    # half of every table is written, while the links are disabled, so that a write to another
+    # register is seen to leave DELAY alone. Writing every entry would double the ring time.
+    for n in range(16):
+        s.write(link_address(n, LINK_CONTROL), 0, label="link %d disable" % n)
+    for n in range(16):
+        for k in range(2 - n % 2, 16, 2):
+            s.write(link_address(n, k), entry_value(n, k), label="link %d entry %d" % (n, k))
+    for n in range(16):
+        s.write(link_address(n, LINK_CONTROL), 3, label="link %d enable" % n)
+
+    # nine slots across the orbit end, with every written entry of each link and one or two at 0
+    offset = 3555
+    period = 9
     s.write(BC0_OFFSET, offset, label="offset near the wrap")
-    load_schedule(s, offset + gm.LOOKAHEAD, period, rng, density=1 / 6)
+    codes = []
+    for n in range(16):
+        written = list(range(2 - n % 2, 16, 2))
+        unwritten = [k for k in range(1, 16) if k not in written]
+        codes.append(written + unwritten[:period - len(written)])
+    for j in range(period):
+        slot = (offset + gm.LOOKAHEAD + j) % gm.ORBIT
+        value = 0
+        for n in range(16):
+            value |= codes[n][(j + n) % period] << (4 * n)
+        for q in range(4):
+            s.write(slot_address(slot, q), value >> (16 * q) & 0xFFFF, label="slot %d q%d" % (slot, q))
+    idle_until(s, after(s.ops[-1], 2))
+
+    # twelve drops on every link, then a full queue with nothing pushed while it drains
+    for i in range(9):
+        s.send(make_word(l1a=1, calreq=int(i < 8), command=0x5A ^ (i << 3)))
+    idle_until(s, s.cursor + 90 * gm.XING)
+    s.ring_free = max(s.ring_free, ring_cycle_at(s.cursor))
+    for n in range(16):
+        s.read(link_address(n, OVERFLOW_COUNT), label="link %d drops" % n)
+
+    # a code on every link in every crossing and a BC0 every nine, so each frame takes the code
+    # seven slots on from the last one and every code is sent within 13 frames
     enable = s.write(CONTROL, 1, label="schedule enable")
     idle_until(s, after(enable, 2))
-    first = len(s.edges)
-    traffic = Traffic(42, l1a=0.3, command=0.03, calreq=0.05, bc0_period=period, bc0_at=first,
-                      parity=0.03)
-    s.send_until(s.cursor + 200 * gm.XING, traffic)
-    burst = Traffic(43, l1a=0.5, command=1.0, calreq=1.0, bc0_period=period, bc0_at=first)
-    s.send_until(s.cursor + 12 * gm.XING, burst)
-    s.send_until(s.cursor + 200 * gm.XING, traffic)
-    s.send_until(s.cursor + 30 * gm.XING, quiet(traffic))
+    traffic = Traffic(42, l1a=0.3, command=0.03, calreq=0.05, resync=0.004, bc0_period=period,
+                      bc0_at=len(s.edges), parity=0.03)
+    s.send_until(s.cursor + 420 * gm.XING, traffic)
+    s.write(CONTROL, 0, at=s.cursor, label="schedule disable")
+    s.send_until(after(s.ops[-1], 2), traffic)
+    s.send_until(s.cursor + 80 * gm.XING, quiet(traffic))
+
+    # counts, then clears
     s.ring_free = max(s.ring_free, ring_cycle_at(s.cursor))
-    for address in (PARITY_ERRORS, OVERFLOW, ERROR, link_address(2, OVERFLOW_COUNT),
-                    link_address(11, OVERFLOW_COUNT)):
+    for address in (PARITY_ERRORS, OVERFLOW, ERROR, BC0_MISMATCHES, link_address(0, OVERFLOW_COUNT),
+                    link_address(15, OVERFLOW_COUNT)):
         s.read(address, label="count %x" % address)
     s.write(link_address(2, OVERFLOW_COUNT), 0, label="clear overflow count")
     s.write(OVERFLOW, 0x0004, label="clear overflow bit 2")
@@ -276,7 +312,6 @@ def case_queue_parity():
     s.send_until(after(s.ops[-1], 8), quiet(traffic))
     s.finish(s.cursor)
     return s
-
 
 
 def case_resync_delay():
@@ -404,6 +439,28 @@ def case_ttc_stop():
     s.send_until(after(s.ops[-1], 2), pattern)
     for address in (IDLE_WORDS, ARRIVAL, ERROR, STATUS):
         s.read(address, label="after ttc reset %x" % address)
+    s.write(ERROR, 0x3F, label="clear")
+    s.send_until(after(s.ops[-1], 4), pattern)
+
+    # L1A in every word through a TTC soft reset, so the event count shows how many words it took
+    s.send(make_word(ecr=1, l1a=1))
+    reset = s.write(CONTROL, 4, at=s.cursor + 4 * gm.XING, label="ttc soft reset under l1a")
+    s.send_until(reset.t_last + 20 * gm.XING, lambda i: make_word(l1a=1))
+    idle_until(s, s.cursor + 10 * gm.XING)
+    s.ring_free = max(s.ring_free, ring_cycle_at(s.cursor))
+    s.read(EVENT_LOW, label="events through ttc reset")
+
+    # TTC soft reset with ttc_clk stopped: the TTC domain stays in reset until two edges come
+    gap_start = s.cursor
+    s.write(CONTROL, 4, at=gap_start + 2 * gm.XING, label="ttc soft reset, ttc_clk stopped")
+    s.read(CONTROL, label="ttc reset held")
+    s.read(STATUS, label="status, ttc reset held")
+    restart = after(s.ops[-1], 2)
+    s.stop_ttc(-((gap_start - restart) // gm.XING))
+    s.send_until(s.cursor + 60 * gm.XING, pattern)
+    s.ring_free = max(s.ring_free, ring_cycle_at(s.cursor))
+    for address in (CONTROL, STATUS, ERROR):
+        s.read(address, label="ttc running again %x" % address)
     s.write(ERROR, 0x3F, label="clear")
     s.send_until(after(s.ops[-1], 4), pattern)
 
@@ -567,6 +624,9 @@ def case_reset_min():
         s.send_until(after(s.ops[-1], 2), l1a_pattern)
     s.read(LOCK, label="lock kept")
     s.send_until(after(s.ops[-1], 2), l1a_pattern)
+
+    # the bench ends the run in test mode, with rst_n and a shift
+    s.test_mode_tail = True
     s.finish(s.cursor)
     return s
 

@@ -10,6 +10,7 @@ module glazingbar_tb;
   localparam longint RING_START = 61_234;
   localparam longint RING_DRIVE = 20_000;
   localparam longint RING_SAMPLE = 50_000;
+  localparam longint RESET_LENGTH = 200_000;
   localparam int TTC_RECORDS = 1 << 17;
   localparam int LINK_RECORDS = 1 << 17;
   localparam int ACTION_WORDS = 1 << 16;
@@ -20,6 +21,7 @@ module glazingbar_tb;
   localparam int ACTION_WINDOW = 3;
   localparam int ACTION_STATUS = 4;
   localparam int ACTION_END = 5;
+  localparam int ACTION_TEST_MODE = 6;
 
   logic core_clk = 1'b0;
   logic ttc_clk = 1'b0;
@@ -27,6 +29,8 @@ module glazingbar_tb;
   logic rst_n = 1'b0;
   logic [15:0] ttc_data = 16'h8000;
   logic ring_in = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   wire ring_out;
   wire [1:0] status;
   wire [15:0] link_data;
@@ -43,8 +47,8 @@ module glazingbar_tb;
     .ring_out (ring_out),
     .status   (status),
     .rst_n    (rst_n),
-    .test_mode(1'b0),
-    .scan_en  (1'b0)
+    .test_mode(test_mode),
+    .scan_en  (scan_en)
   );
 
   // case files
@@ -66,6 +70,8 @@ module glazingbar_tb;
   longint bits_checked = 0;
   int ring_checked = 0;
   longint status_checked = 0;
+  bit test_mode_tail = 1'b0;
+  int test_mode_checked = 0;
 
   real latency_max = 0.0;
   longint group_low [256];
@@ -193,6 +199,7 @@ module glazingbar_tb;
         end
         ACTION_STATUS: status_queue.push_back({w0, w1, w2});
         ACTION_END: end_time = longint'(w0[47:0]);
+        ACTION_TEST_MODE: test_mode_tail = 1'b1;
         default: fail($sformatf("unknown action %h", w0));
       endcase
     end
@@ -206,6 +213,7 @@ module glazingbar_tb;
       link_checker();
     join_none
     wait_until(end_time);
+    if (test_mode_tail) test_mode_check();
     finish_run();
   end
 
@@ -441,6 +449,44 @@ module glazingbar_tb;
           if (latency > group_high[group]) group_high[group] = latency;
         end
     end
+  endtask
+
+  // test mode tail: every domain runs on core_clk, so both link clocks follow it
+  task automatic link_clock_cycles(int count);
+    repeat (count) begin
+      @(posedge core_clk);
+      #(CORE_PERIOD / 4);
+      test_mode_checked++;
+      if (link_clk !== 2'b11)
+        fail($sformatf("test mode: link_clk %b a quarter cycle after core_clk rose", link_clk));
+      @(negedge core_clk);
+      #(CORE_PERIOD / 4);
+      if (link_clk !== 2'b00)
+        fail($sformatf("test mode: link_clk %b a quarter cycle after core_clk fell", link_clk));
+    end
+  endtask
+
+  task automatic test_mode_check();
+    test_mode = 1'b1;
+    #(20 * CORE_PERIOD);
+    rst_n = 1'b0;
+    last_reset = $time;
+    repeat (50) begin
+      #(RESET_LENGTH / 50);
+      if (link_clk !== 2'b00)
+        fail($sformatf("test mode: link_clk %b while rst_n is low", link_clk));
+    end
+    rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+    link_clock_cycles(64);
+
+    // the output registers are in the chains, so the pads are not checked while shifting
+    scan_en = 1'b1;
+    repeat (40) @(posedge core_clk);
+    #(CORE_PERIOD / 4);
+    scan_en = 1'b0;
+    link_clock_cycles(64);
+    $display("bench: %0d test mode cycles checked", test_mode_checked);
   endtask
 
   task automatic finish_run();
