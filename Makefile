@@ -46,7 +46,7 @@ define run_stage
 endef
 
 .PHONY: all synth-$(TOP) synth-$(FRAMER) floorplan-$(TOP) floorplan-$(FRAMER) place-$(TOP) place-$(FRAMER) \
-	abstract update-views ci ci-function ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails clean-$(TOP) \
+	abstract update-views picture ci ci-function ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails clean-$(TOP) \
 	clean-$(FRAMER) FORCE
 FORCE:
 
@@ -234,3 +234,8 @@ ci-early: $(TOP_DIR)/place.odb $(FRAMER_DIR)/place.odb
 
 ci-rebuilt: $(ABSTRACT_VIEWS)
 	signoff run signoff/$(TOP).toml --only rebuilt --out $(SIGNOFF_OUT)/ci_$(TOP)_rebuilt
+
+# picture of the placed top for the README
+picture: $(TOP_DIR)/place.odb
+	LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) INPUT=place $(OPENROAD) flow/def.tcl > $(TOP_DIR)/def.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(TOP_DIR)/place.def doc/images/glazingbar_placed.png

@@ -34,4 +34,4 @@ while not layer.at_end():
     properties.visible = any(name in properties.source for name in shown) or properties.source.startswith("OUTLINE")
     layer.next()
 view.zoom_fit()
-view.save_image(png, 900, 900)
+view.save_image(png, 600, 600)

@@ -1,0 +1,61 @@
+Runs
+====
+
+Placed timing is at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup and 0.05 ns hold uncertainty, ideal ``core_clk`` and propagated link clocks.
+Slack columns give the worst endpoint; the link window is the ``link_data`` to ``link_clk`` comparison.
+Overflow is from trial global routes with five congestion iterations, which do not settle routability.
+No run has reached detailed routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage
+     - worst setup
+     - TNS
+     - worst hold
+     - overflow
+     - standard-cell area
+     - record
+   * - first placement
+     - ``glazingbar``
+     - working tree before 46891a7
+     - placement
+     - -1.579 ns (link window)
+     - -24.82 ns
+     - -2.406 ns
+     - 18,432
+     - 107,820 um2 (synthesis)
+     - placement_link_window.rst, global_route_read_path.rst
+   * - matched output cells
+     - ``glazingbar``
+     - 46891a7
+     - placement
+     - -0.563 ns (link window), +0.66 ns (``core_clk``)
+     - -8.16 ns
+     - -0.648 ns
+     - not run
+     - 107,820 um2 (synthesis)
+     - placement_link_window.rst
+   * - read path band
+     - ``glazingbar``
+     - c5ff9bc
+     - placement
+     - -0.621 ns (link window), +0.38 ns (``core_clk``)
+     - -9.12 ns
+     - -0.644 ns
+     - 1,395
+     - 108,995 um2 (synthesis)
+     - global_route_read_path.rst
+   * - framer
+     - ``link_framer``
+     - c5ff9bc
+     - placement
+     - +1.753 ns
+     - 0
+     - +0.267 ns
+     - not run
+     - 28,482 um2 (synthesis)
+     -
