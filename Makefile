@@ -218,15 +218,10 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# bench and mutants of both levels side by side, each run in a folder of its own
+# bench and mutants of each level, one level after the other so that the benches keep their run times
 ci-function:
-	@signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci_$(TOP)_function \
-	  > $(SIGNOFF_OUT)_ci_$(TOP)_function.log 2>&1 & top=$$!; \
-	signoff run signoff/$(FRAMER).toml --only lock,design,bench,mutants -j 5 --out $(SIGNOFF_OUT)/ci_$(FRAMER)_function \
-	  > $(SIGNOFF_OUT)_ci_$(FRAMER)_function.log 2>&1 & framer=$$!; \
-	wait $$top; top_status=$$?; wait $$framer; framer_status=$$?; \
-	cat $(SIGNOFF_OUT)_ci_$(TOP)_function.log $(SIGNOFF_OUT)_ci_$(FRAMER)_function.log; \
-	test $$top_status -eq 0 -a $$framer_status -eq 0
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 7 --out $(SIGNOFF_OUT)/ci_$(TOP)_function
+	signoff run signoff/$(FRAMER).toml --only lock,design,bench,mutants -j 7 --out $(SIGNOFF_OUT)/ci_$(FRAMER)_function
 
 ci-early: $(TOP_DIR)/place.odb $(FRAMER_DIR)/place.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place.odb -j 4 --out $(SIGNOFF_OUT)/ci_$(TOP)_early
