@@ -7,7 +7,7 @@ The chip has an 80-pad ring and two levels: the top `glazingbar` and the hardene
 
 ![Placed top](doc/images/glazingbar_placed.png)
 
-The picture is the placed top of commit COMMIT_PLACED (`make place-glazingbar`, then `flow/picture.py`): SRAM pairs in the centre, the framer column at the east edge, pads all round.
+The picture is the placed top of commit c5ff9bc (`make place-glazingbar`, then `flow/picture.py`): SRAM pairs in the centre, the framer column at the east edge, pads all round.
 
 ## Status
 
@@ -16,17 +16,17 @@ Clock trees, routing, GDS and the full sign-off run are not done yet, so the des
 
 | target | limit | measured | source |
 |---|---|---|---|
-| link throughput, 16 links | 1280 Mb/s | 1282.1 Mb/s checked against the model | bench `test=workload`, RESULT_COMMIT |
-| L1A latency, TTC pin to link pin, zero delay | 5 crossings | 3.16 crossings (phase sweep), 2.95 in the workload | bench, largest over all runs, RESULT_COMMIT |
-| L1A latency spread over links, L1As and resets | 0 core cycles | 0 | bench, all runs, RESULT_COMMIT |
+| link throughput, 16 links | 1280 Mb/s | 1282.1 Mb/s checked against the model | bench `test=workload`, e010ff5 (CI rehearsal of `make ci`) |
+| L1A latency, TTC pin to link pin, zero delay | 5 crossings | 3.16 crossings (phase sweep), 2.95 in the workload | bench, largest over all runs, e010ff5 (CI rehearsal of `make ci`) |
+| L1A latency spread over links, L1As and resets | 0 core cycles | 0 | bench, all runs, e010ff5 (CI rehearsal of `make ci`) |
 | L1A latency at the slow corner | 124.7 ns | not measured yet (planned 87.7 ns) | needs routed timing |
-| setup at the slow corner, placed, `core_clk` paths | 0 ns (trial target -0.42 ns) | TOP_CORE_SLACK | `make place-glazingbar`, PLACE_COMMIT |
-| link data within 1.0 ns of its forwarded clock, placed | 0 ns | TOP_LINK_SLACK (before the link clock trees) | `make place-glazingbar`, PLACE_COMMIT |
-| setup at the slow corner, placed, `link_framer` | 0 ns | FRAMER_SLACK | `make place-link_framer`, PLACE_COMMIT |
+| setup at the slow corner, placed, `core_clk` paths | 0 ns (trial target -0.42 ns) | +0.38 ns | `make place-glazingbar`, c5ff9bc |
+| link data within 1.0 ns of its forwarded clock, placed | 0 ns | -0.62 ns (before the link clock trees) | `make place-glazingbar`, c5ff9bc |
+| setup at the slow corner, placed, `link_framer` | 0 ns | +1.75 ns | `make place-link_framer`, c5ff9bc |
 | core utilization at the floorplan | 52% | 51.9% | `make check-floorplan` |
 | cells over all levels | about 31,000 | 28,654 at the first synthesis (`COARSE_DEPTH` 64) | `make synth-*` |
-| mutants, top | 26 of 30 and 14 of 20 | MUT_TOP | `signoff run ... --only mutants` |
-| mutants, `link_framer` | 26 of 30 and 14 of 20 | MUT_FRAMER | `signoff run ... --only mutants` |
+| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20, e010ff5 (CI rehearsal) | `signoff run ... --only mutants` |
+| mutants, `link_framer` | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20, e010ff5 (CI rehearsal) | `signoff run ... --only mutants` |
 | insertion delay, skew, hold, IR drop, EM, clock-to-out spread | see the specification | not measured yet | needs the clock tree and routing |
 
 ## Required tools
@@ -60,5 +60,9 @@ It runs, in this order: `signoff run` of `lock,design,bench,mutants` at both lev
 - Clock tree synthesis, routing, fill, seal ring, GDS and the full sign-off run at both levels and both modes.
 - Scan chain stitching (16 chains with lockup latches) and the scan shift simulation; scan flops are in place.
 - The project's own scripts for flat timing, insertion delay and skew, hold-buffer area, clock-to-out spread, utilization and electromigration, and the four-state reset simulation.
-- The link window at placement misses by TOP_LINK_SLACK before the local link clock trees exist (see `runs/placement_link_window.rst`).
+- The link window at placement misses by 0.62 ns before the local link clock trees exist (see `runs/placement_link_window.rst`).
+- Trial global routes of the top still overflow (1,395 after the read-path band, `runs/global_route_read_path.rst`), so routability is not settled.
+- The bench's eleven runs take about 36 s alone and 43 s under the mutant check's load, close to the 40 s aim.
+- Ring status 2 (a core register accessed during a core soft reset) cannot be reached from the pins of a one-slave ring, because the reset ends before the next frame arrives; its mutant survives.
+- With an all-ones start, the RTL bench stops on the reset sequencer's SRAM-enable assertion before reset has acted.
 - Coverage in CI starts at RTL freeze.
