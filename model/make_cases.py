@@ -24,6 +24,11 @@ def phase_time(t, phase):
 
 def start(s, phase=1234):
     s.reset(0)
+
+    # rst_n is applied a second time once the domains have left the power-on reset. A reset that is low from
+    # time zero gives the framers, which the synthesized netlist simulates from their RTL, no falling edge, so
+    # their registers on gated clocks would keep their random start values.
+    s.reset(400_000)
     s.start_ttc(phase_time(50_000, phase))
 
 
