@@ -93,7 +93,7 @@ The top is not signed off. `signoff/pending` lists every miss with its figure; i
 - The link window misses by about 0.1 ns at the slow corner, from the pad cell's rise and fall difference into 10 pF with 5% OCV on the unshared pad paths.
 - Shift mode: hold from the TTC pins into the TTC buffer entries, and port skew of those registers, because the flow repairs hold in functional mode only.
 - The scan chain passes one reset synchronizer's first stage into a lockup latch, which the crossing check rejects.
-- The top's gate-level runs from a random start fail after the schedule is enabled, because the bench writes only the slots it uses and the SRAMs start filled with random words.
+- The top's gate-level runs on the final netlist have not been repeated with the current cases. On the synthesized netlist every run passes from all four starts (`runs/gatesim_power_on_reset.rst`).
 - Three antenna nets at ratios up to 211 (limit 200).
 - The top's DRC run on the finished GDS had not ended when this was written; its LVS passed (25 of 25 items).
 - Sign-off items with a 'tool:' reason: the bond-pad connections counted as signal routing on TopMetal2, and the framers' rewired scan inputs that `[[inserted]]` cannot list.
