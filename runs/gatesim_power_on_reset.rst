@@ -29,7 +29,7 @@ The netlist's own flip-flops get a power-on event in the gate-level simulation, 
 
 In silicon the clear acts on the level of the reset, so the design meets the reset values of the Glazingbar-TTC interface (section Resets, and ``COMMAND`` 0 after reset).
 The fault is in the stimulus, which gave the framers no reset edge.
-With the framers' reset forced to fall once at time zero, in the same debug build and with the old cases, the five runs passed from seed 3, with the SRAMs still filled with random words.
+With the framers' reset forced to fall once at time zero, in the same debug build and with the old cases, the five runs passed from seed 3, with the SRAMs still filled with random words (bank 0 held 4d79f3204cf4fa90 in rows 0, 100 and 511, a nonzero code for most links).
 The unwritten schedule slots therefore play no part.
 
 Fix
