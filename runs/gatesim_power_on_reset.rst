@@ -36,7 +36,7 @@ Fix
 ---
 
 The cases now apply ``rst_n`` twice, the power-on reset from 0 to 200 ns and a second one from 400 to 600 ns (``model/make_cases.py``, ``start``).
-Every domain has left the first reset before the second begins, so each domain reset falls at 400 ns from any start state.
+The core domain leaves the first reset at 212 ns, so the framers' reset falls at 400 ns from any start state.
 The TTC words still start at about 50 ns, and no check was removed.
 The command tables are still expected to read and send 0 after reset.
 
