@@ -59,7 +59,7 @@ endef
 
 .PHONY: all synth-$(TOP) synth-$(FRAMER) floorplan-$(TOP) floorplan-$(FRAMER) place-$(TOP) place-$(FRAMER) \
 	abstract update-views picture ci ci-function ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
-	check-floorplan-chain-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
+	check-floorplan-chain-fails check-floorplan-sync-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
 	route-$(FRAMER) signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
 FORCE:
 
@@ -236,7 +236,7 @@ route-$(1): $(2)/final/$(1).gds
 endef
 
 $(eval $(call backend,$(FRAMER),$(FRAMER_DIR),,,))
-$(eval $(call backend,$(TOP),$(TOP_DIR),$(FRAMER_LIBS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/framer_antennas.tcl,$(FRAMER_GDS),_streamed))
+$(eval $(call backend,$(TOP),$(TOP_DIR),$(FRAMER_LIBS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/framer_antennas.tcl flow/route_repair.tcl,$(FRAMER_GDS),_streamed))
 
 # continuous integration: the top with the committed abstract, held to its constraints, macros and grid
 ci-place: $(TOP_DIR)/place.odb
@@ -261,6 +261,13 @@ $(TOP_DIR)/place_chain_broken.odb: $(TOP_DIR)/place.odb tests/cases/scan_chain_b
 check-floorplan-chain-fails: $(TOP_DIR)/place_chain_broken.odb $(FRAMER_DIR)/place.odb
 	! $(CHECK_FLOORPLAN:$(TOP_DIR)/place.odb=$(TOP_DIR)/place_chain_broken.odb) > $(TOP_DIR)/chain_broken.rpt 2>&1
 	grep '^FAIL scan chains' -A3 $(TOP_DIR)/chain_broken.rpt
+
+$(TOP_DIR)/place_sync_latch.odb: $(TOP_DIR)/place.odb tests/cases/scan_sync_before_latch.py
+	$(OPENROAD_PYTHON) tests/cases/scan_sync_before_latch.py $< $@ > $(TOP_DIR)/place_sync_latch.log 2>&1
+
+check-floorplan-sync-fails: $(TOP_DIR)/place_sync_latch.odb $(FRAMER_DIR)/place.odb
+	! $(CHECK_FLOORPLAN:$(TOP_DIR)/place.odb=$(TOP_DIR)/place_sync_latch.odb) > $(TOP_DIR)/sync_latch.rpt 2>&1
+	grep '^FAIL scan chains' -A3 $(TOP_DIR)/sync_latch.rpt | grep 'feeds lockup latch'
 
 # scan shift simulation through all 16 chains, on the placed netlists unless others are given
 $(FRAMER_DIR)/place.v: $(FRAMER_DIR)/place.odb flow/netlist.tcl
@@ -313,8 +320,8 @@ clean-$(FRAMER):
 # early constraint checks, the floorplan check with its failing cases, and the scan shift simulation with its
 # failing case
 SIGNOFF_OUT = build/signoff
-CI_STEPS = ci-function ci-place ci-early check-floorplan check-floorplan-fails check-floorplan-chain-fails scan-sim \
-	scan-sim-fails
+CI_STEPS = ci-function ci-place ci-early check-floorplan check-floorplan-fails check-floorplan-chain-fails \
+	check-floorplan-sync-fails scan-sim scan-sim-fails
 
 ci:
 	@failed=0; passed=0; \

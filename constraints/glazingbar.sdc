@@ -47,6 +47,8 @@ if {$shift} {
   set_case_analysis 1 [get_ports scan_en]
   # shift: rst_n is held released, so shifting never resets a chain
   set_case_analysis 1 [get_ports rst_n]
+  # shift: scan_en is 1, so no scan flop captures its D; the kit's scan flop checks D without a condition on SCE
+  set_disable_timing -from CLK -to D [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"]
 } else {
   # func: the clock multiplexers pass the functional clocks
   set_case_analysis 0 [get_ports test_mode]

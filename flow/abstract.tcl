@@ -22,7 +22,10 @@ if {$view eq "lef"} {
   open_stage final/$level [lindex [split $view _] 0]
   read_constraints
   set_propagated_clock [all_clocks]
+  # the timer reads extracted wires only from a SPEF
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $out/$view.spef
+  read_spef $out/$view.spef
   write_timing_model -library_name ${level}_$view -cell_name $level $out/${level}_$view.lib
   stamp $out/${level}_$view.lib "/* " " */"
 }

@@ -315,6 +315,10 @@ for n in range(16):
     last = [item for kind, item in segment if kind == "flop"][-1:]
     if last and synchronizer(last[0]):
         problems.append(f"{label} ends on synchronizer stage {plain(last[0].getName())} before its framer")
+    for (kind, item), (next_kind, next_item) in zip(segment, segment[1:]):
+        if kind == "flop" and next_kind == "latch" and "_sync.first_stage" in plain(item.getName()):
+            problems.append(f"{label}: synchronizer stage {plain(item.getName())} feeds lockup latch "
+                            f"{plain(next_item.getName())}")
     # framer n to link_data[n]: its scan_out reaches the output pad through the test multiplexer alone
     net = framer_by_link[n].findITerm("scan_out").getNet()
     path = scan_loads(net, {("sg13g2_mux2_2", "A1"), ("sg13g2_mux2_1", "A1")}) if net else []

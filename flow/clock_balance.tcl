@@ -51,6 +51,53 @@ proc leaf_groups {} {
   return $groups
 }
 
+# The tree builder gives the root buffers of two gated trees 16 branches, twice the kit's fanout limit. Each
+# half of the branches, taken in order across the die, gets a buffer of its own.
+set split 0
+foreach buffer [get_cells clkbuf_*] {
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  set net [get_nets -of_objects $output]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set placed {}
+  foreach load $loads {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+    set box [$inst getBBox]
+    lappend placed [list [get_property $load full_name] [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  set placed [lsort -real -index 2 [lsort -real -index 1 $placed]]
+  set half [expr {[llength $placed] / 2}]
+  foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+    insert_buffer -buffer_cell [get_property $buffer ref_name] -net [get_property $net name] \
+      -load_pins [lmap load $part {lindex $load 0}] -location [list $x $y] \
+      -buffer_name clock_split_$split -net_name clock_split_net_$split
+    incr split
+  }
+}
+puts "clock split: $split buffers"
+
+# each group of falling-edge registers hangs on one inverter behind a leaf, which the tree builder leaves at
+# its synthesized size; a stronger one keeps the clock slew within the limit
+foreach inverter [get_cells -filter "ref_name =~ sg13g2_inv_*"] {
+  set net [get_nets -quiet -of_objects [get_pins -of_objects $inverter -filter "direction == output"]]
+  if {$net eq ""} {
+    continue
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set clocked [get_pins -quiet -of_objects $net -filter "lib_pin_name == CLK"]
+  if {[llength $clocked] && [llength $loads] <= 8} {
+    puts "clock inverter [get_full_name $inverter]: [llength $loads] sinks, sg13g2_inv_8"
+    replace_cell $inverter sg13g2_inv_8
+  }
+}
+detailed_placement -max_displacement {2000 200}
+estimate_parasitics -placement
+
 set target $::env(CTS_BALANCE_TARGET)
 set inserted 0
 for {set pass 0} {$pass < 8} {incr pass} {

@@ -2,6 +2,27 @@ set level $::env(LEVEL)
 set level_dir $::env(LEVEL_DIR)
 set_thread_count $::env(NUM_THREADS)
 
+# The SRAM views give their outputs a capacitance limit of 6.4e-14 in pF, a unit slip for the 64 fF that their
+# tables reach. The flow reads a copy with the limit in pF, so that repair buffers those outputs as sign-off
+# judges them.
+proc sram_liberty {path} {
+  set in [open $path]
+  set text [read $in]
+  close $in
+  set count [regsub -all {max_capacitance\s*:\s*"6\.4e-14"} $text {max_capacitance : "0.064"} text]
+  if {$count == 0} {
+    error "$path: no SRAM output capacitance limit to correct"
+  }
+  file mkdir build/kit
+  set copy build/kit/[file tail $path]
+  set temporary $copy.[pid]
+  set out [open $temporary w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $temporary $copy
+  return $copy
+}
+
 proc read_libraries {corners} {
   # several corners get names, one corner is the default
   if {[llength $corners] > 1} {
@@ -15,7 +36,7 @@ proc read_libraries {corners} {
     }
     if {$::level eq "glazingbar"} {
       read_liberty {*}$flag $::env(LIB_PADS_$suffix)
-      read_liberty {*}$flag $::env(LIB_SRAM_$suffix)
+      read_liberty {*}$flag [sram_liberty $::env(LIB_SRAM_$suffix)]
       set name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
       read_liberty {*}$flag $::env(FRAMER_VIEWS)/link_framer_$name.lib
     }

@@ -11,7 +11,7 @@ if {$level eq "glazingbar"} {
 set violations [check_antennas]
 puts "antenna violations after routing: $violations"
 if {$violations > 0} {
-  repair_antennas -iterations 3 -ratio_margin 10
+  repair_antennas -iterations 5 -ratio_margin 30
   detailed_route -output_drc $level_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $level_dir/eco_antenna.rpt

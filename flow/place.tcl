@@ -13,20 +13,21 @@ if {$level eq "link_framer"} {
   buffer_ports -inputs -outputs
 }
 
-# the SRAM views give their outputs a capacitance limit of 6.4e-14 pF, a unit slip for 64 fF that stops
-# repair_design; these short nets to the read multiplexer are left as they are
-if {$level eq "glazingbar"} {
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM)"] -filter "direction == output"] {
-    set_dont_touch [get_nets -of_objects $pin]
-  }
-}
-
 set density [expr {$level eq "link_framer" ? $::env(FRAMER_PLACE_DENSITY) : $::env(TOP_PLACE_DENSITY)}]
 global_placement -timing_driven -density $density
 source flow/scan_stitch.tcl
 
 estimate_parasitics -placement
+
+# The flow holds test_mode at 0, which makes the scan enable behind it a constant that repair passes over. The
+# electrical repair runs with test_mode free, so that the scan enable and test_mode nets get their buffer trees.
+if {$level eq "glazingbar"} {
+  unset_case_analysis [get_ports test_mode]
+}
 repair_design
+if {$level eq "glazingbar"} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 repair_timing -setup -skip_pin_swap -sequence "unbuffer,sizeup,swap,buffer" -setup_margin 0.1
 
 detailed_placement

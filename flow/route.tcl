@@ -20,11 +20,8 @@ global_route -congestion_report_file $level_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-
-# the SRAM output nets were held from repair during placement; diodes may join them now
 if {$level eq "glazingbar"} {
-  unset_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM)"] \
-    -filter "direction == output"]]
+  source flow/route_repair.tcl
 }
 
 # antennas by diodes, with margin for the detailed router's longer wires

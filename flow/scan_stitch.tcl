@@ -125,6 +125,19 @@ proc lockup {from name} {
   return $latch
 }
 
+# A synchronizer's first stage never ends a group, because a lockup latch or a register on another clock
+# follows it, and the crossing check then sees the stage feed more than its second stage. The nearest other
+# register of the group takes the last place.
+proc synchronizer_inside {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {![string match *_sync.first_stage* [plain [$inst getName]]]} {
+      return [concat [lreplace $order $index $index] [list $inst]]
+    }
+  }
+  return $order
+}
+
 # chains of one level: falling-edge registers first, then rising ones, one group per clock tree; a register
 # and the next on the same edge of another tree get a lockup latch between them. The output stage's falling
 # registers lead, because in functional mode a path from a TTC pad into a falling core_clk register falls under
@@ -152,7 +165,7 @@ proc stitch {chain registers start_net x y end_iterms} {
   set latches 0
   foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $keys]] {
     set key [lindex $entry 2]
-    set order [walk [dict get $groups $key] $x $y]
+    set order [synchronizer_inside [walk [dict get $groups $key] $x $y]]
     if {$previous ne "" && $key ne $previous_key} {
       if {[lindex $key 0] eq [lindex $previous_key 0]} {
         set latch [lockup $previous "scan_lockup_${chain}_$latches"]

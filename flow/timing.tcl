@@ -14,7 +14,10 @@ if {$stage ne "place"} {
 if {$stage in {place cts}} {
   estimate_parasitics -placement
 } else {
+  # the timer reads extracted wires only from a SPEF, so the extraction is written and read back
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $level_dir/${stage}_$corner.spef
+  read_spef $level_dir/${stage}_$corner.spef
 }
 
 set report $level_dir/timing_${stage}_$corner.rpt
