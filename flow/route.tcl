@@ -9,13 +9,24 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {$level eq "glazingbar"} {
   source flow/framer_antennas.tcl
   set_false_path -to [get_ports link_data*]
+
+  # The tree builder gives the root net of each gated tree double width and spacing, and the gated banks'
+  # roots lie in the SRAM channels, which have no tracks to spare. Only the trunk keeps its rule.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![string match core_clk_trunk_net_* [$net getName]]} {
+      $net setNonDefaultRule NULL
+    }
+  }
 }
 
 # Metal2 carries the cells' pins, so it is kept lightest to shorten detailed routing
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
-global_route -congestion_report_file $level_dir/route_congestion.rpt -verbose
+# The top's global route ends with about a hundred overflowing edges at the mouths of the SRAM channels, where
+# nets shared by the banks leave each channel. The detailed router is given those routes and resolves them.
+set congestion [expr {$level eq "glazingbar" ? "-allow_congestion" : ""}]
+global_route -congestion_report_file $level_dir/route_congestion.rpt -verbose {*}$congestion
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

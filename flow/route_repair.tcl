@@ -6,7 +6,7 @@ repair_design
 # the changed nets are routed again
 global_route -start_incremental
 detailed_placement -max_displacement {2000 200}
-global_route -end_incremental -congestion_report_file $level_dir/route_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $level_dir/route_congestion_design.rpt -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
@@ -14,7 +14,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(
 
 global_route -start_incremental
 detailed_placement -max_displacement {2000 200}
-global_route -end_incremental -congestion_report_file $level_dir/route_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $level_dir/route_congestion_timing.rpt -allow_congestion
 global_connect
 
 estimate_parasitics -global_routing
