@@ -20,6 +20,11 @@ if level == "glazingbar":
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs]
 options.lefdef_config.map_file = f"{platform}/sg13g2.map"
 options.lefdef_config.read_lef_with_def = False
+# no net names as properties of the shapes: a region that keeps properties merges a wire only with shapes of
+# the same net name, and never with the pads of the via cells, which carry none. Sign-off's view of the framer
+# in the top keeps the framer's merged metal that lies near the top's own shapes, and so held wires without
+# the via pads under them: notches of 10 nm (M2.b) and pieces under the least area (M2.d to M5.d)
+options.lefdef_config.net_property_name = None
 
 layout = db.Layout()
 layout.read(f"{level_dir}/final.def", options)
@@ -32,6 +37,7 @@ for cell in layout.each_cell():
 # the framer's layout repeats the standard cells, so each read overwrites a cell of the same name
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+merge.properties_enabled = False
 empty_in_source = set()
 for path in cell_gds:
     if not os.path.exists(path):
@@ -51,6 +57,11 @@ empty = [cell.name for cell in result.each_cell() if cell.is_empty() and cell.na
 orphans = [cell.name for cell in result.each_cell() if cell.name != level and cell.parent_cells() == 0]
 if empty or orphans:
     sys.exit(f"cells without layout: {empty[:10]}; cells outside the top: {orphans[:10]}")
+
+with_properties = {cell.name for cell in result.each_cell() for layer in result.layer_indexes()
+                   if any(True for _ in cell.shapes(layer).each(db.Shapes.SAllWithProperties))}
+if with_properties:
+    sys.exit(f"shapes with properties in {sorted(set(with_properties))[:10]}")
 
 result.write(output)
 print(f"{output}: {sum(1 for _ in result.each_cell())} cells")
