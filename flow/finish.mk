@@ -3,7 +3,7 @@
 FINISH_DIR = $(TOP_DIR)/finish
 STREAMED_GDS ?= $(TOP_DIR)/final/$(TOP)_streamed.gds
 FINISHED_GDS ?= $(TOP_DIR)/final/$(TOP).gds
-FINISH_SCRIPTS = flow/finish_gds.sh flow/die_outline.py flow/fill_devices.py
+FINISH_SCRIPTS = flow/finish_gds.sh flow/die_outline.py flow/fill_devices.py flow/fill_metal_gaps.py
 
 .PHONY: finish-$(TOP) density-$(TOP) density-$(TOP)-fails
 

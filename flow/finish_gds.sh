@@ -31,5 +31,10 @@ cat "$work/device_fill.log"
 
 # the kit's fill of Metal1 to TopMetal2; its own Activ and GatPoly step is left out, because on a die of this
 # size it runs for more than 25 minutes and needs about 14 GB
-step metal_fill klayout -n sg13g2 -zz -r "$kit_scripts/filler.py" -rd no_activ -rd output_file="$finished" \
+step metal_fill klayout -n sg13g2 -zz -r "$kit_scripts/filler.py" -rd no_activ -rd output_file="$work/metal_filled.gds" \
   "$work/device_filled.gds"
+
+# Metal1 to Metal5 squares in the gaps that the kit's coarse pattern leaves, so that the routed framer column
+# reaches the kit's 25 % in each 800 x 800 um window
+step gap_fill "$PYTHON_EXE" flow/fill_metal_gaps.py "$work/metal_filled.gds" "$finished"
+cat "$work/gap_fill.log"
