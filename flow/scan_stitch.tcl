@@ -138,6 +138,58 @@ proc synchronizer_inside {order} {
   return $order
 }
 
+# A synchronizer's two stages go into one segment, or a first stage can be the only register of its clock tree
+# in a segment and end up in front of a lockup latch. A first stage that the bands part from its second stage
+# trades places with the nearest plain band register of the second stage's segment.
+proc pair_synchronizers {segment} {
+  set home {}
+  set insts {}
+  dict for {n members} $segment {
+    foreach inst $members {
+      dict set home [plain [$inst getName]] $n
+      dict set insts [plain [$inst getName]] $inst
+    }
+  }
+  foreach name [dict keys $home] {
+    if {![string match *_sync.first_stage* $name]} {
+      continue
+    }
+    set second [string map {first_stage second_stage} $name]
+    if {![dict exists $home $second] || [dict get $home $second] == [dict get $home $name]} {
+      continue
+    }
+    set here [dict get $home $name]
+    set there [dict get $home $second]
+    set first [dict get $insts $name]
+    set y [lindex [centre $first] 1]
+    set trade ""
+    set best inf
+    foreach inst [dict get $segment $there] {
+      set other [plain [$inst getName]]
+      if {[string match *_sync.* $other] || [regexp {^(g_link\[|u_out)} $other]} {
+        continue
+      }
+      set distance [expr {abs([lindex [centre $inst] 1] - $y)}]
+      if {$distance < $best} {
+        set trade $inst
+        set best $distance
+      }
+    }
+    if {$trade eq ""} {
+      error "no register of segment $there can trade places with $name"
+    }
+    set members [dict get $segment $here]
+    set index [lsearch -exact $members $first]
+    dict set segment $here [lreplace $members $index $index $trade]
+    set members [dict get $segment $there]
+    set index [lsearch -exact $members $trade]
+    dict set segment $there [lreplace $members $index $index $first]
+    dict set home $name $there
+    dict set home [plain [$trade getName]] $here
+  }
+  return $segment
+}
+
 # chains of one level: falling-edge registers first, then rising ones, one group per clock tree; a register
 # and the next on the same edge of another tree get a lockup latch between them. The output stage's falling
 # registers lead, because in functional mode a path from a TTC pad into a falling core_clk register falls under
@@ -344,6 +396,7 @@ if {$level eq "link_framer"} {
   if {$taken != [llength $rest]} {
     error "bands took $taken of [llength $rest] registers"
   }
+  set segment [pair_synchronizers $segment]
 
   for {set n 0} {$n < 16} {incr n} {
     set pad ""
