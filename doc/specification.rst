@@ -474,6 +474,7 @@ The chains are stitched after global placement, in order of place.
 In ``link_framer`` one chain runs from ``scan_in`` through all 381 scan registers to ``scan_out``.
 At the top, segment n runs from the ``ttc_data[n]`` pad into the ``scan_in`` of framer n, whose ``scan_out`` reaches ``link_data[n]`` through the test multiplexer of the output stage.
 Segment n holds the link stage of link n, the two output registers of link n, and a band of the remaining top registers that lies at the height of framer n.
+Both stages of a synchronizer go into one segment, and within a clock tree's group the first stage of a synchronizer never comes last, so no first stage drives a lockup latch or a register of another tree.
 The 1448 top registers give eight segments of 91 and eight of 90.
 
 A segment starts with the falling output register of its link, then the other falling registers, then the rising registers grouped by clock tree from west to east, and it ends on a rising output register.
@@ -568,6 +569,8 @@ The ones that relax a path between registers of one clock, or of a clock and its
      - The rising register sends the A half, which opens at the clock's rising edge, and the falling register the B half, which opens at its falling edge, so the other pairings never carry data.
    * - func mode, the scan data pin of every scan register disabled
      - ``scan_en`` is held at 0 in functional mode, so no register takes its scan data pin. The kit's view checks that pin without a condition on the scan enable, and the chains run between the functional clocks. Shift mode times the chains, and the flow repairs their hold paths with ``scan_en`` free.
+   * - shift mode, the data pin of every scan register disabled
+     - ``scan_en`` is held at 1 in shift mode, so no register takes its data pin, which the kit's view also checks without a condition on the scan enable. The functional paths are timed in functional mode.
    * - ``ttc_clk``, ``ring_clk`` and ``core_clk`` to each other, set_max_delay of one core period with the hold check removed
      - Each such path ends at a synchronizer's first stage or at data that a synchronized pointer or handshake qualifies. The TTC buffer entries are read at least two core cycles after they are written and are held for eight ``ttc_clk`` cycles, and the ring request and response fields are held while the four-phase handshake is open.
    * - ``rst_n``, set_max_delay of one core period with the hold check removed

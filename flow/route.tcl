@@ -35,8 +35,12 @@ if {$level eq "glazingbar"} {
   source flow/route_repair.tcl
 }
 
-# antennas by diodes, with margin for the detailed router's longer wires
-repair_antennas -iterations 5 -ratio_margin 20
+# Antennas by diodes, with margin for the detailed router's longer wires. At the top the incremental global
+# routes of that repair did not end in 95 minutes on the congested channels, so its antennas are left to the
+# repair after detailed routing.
+if {$level ne "glazingbar"} {
+  repair_antennas -iterations 5 -ratio_margin 20
+}
 check_antennas
 
 detailed_route -output_drc $level_dir/route_drc.rpt -droute_end_iter 64 -verbose 1

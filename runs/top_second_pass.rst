@@ -1,0 +1,103 @@
+Top second pass: wires, SRAM channels and electrical repair
+============================================================
+
+The first routed top (routing of commit 1996f14) missed setup by 6.14 ns at sign-off, while the flow's own report of the same database gave -0.033 ns.
+This record covers the causes found on that database and the flow changes of commits e835667 to 4ce9861, tried on placements and global routes of the top.
+
+Causes
+------
+
+The flow's routed timing reports ran ``extract_parasitics`` and then timed without reading the result, so every net had its pin load only.
+On the failing net ``_2886_`` the flow reported no wire capacitance, and sign-off's SPEF of the same database gave 0.27 pF.
+
+.. code-block:: text
+
+   flow (extract_parasitics only)   Wire capacitance: 0.0000    slack  +5.325 (other path)
+   sign-off SPEF read back          _6978_/Y  0.306 pF  7.818 ns slew    slack  -6.138
+
+The same omission was in the abstract of ``link_framer``, whose views therefore held no wire delay: the clock insertion of the slow view rose from 0.845 ns to 0.991 ns once the extracted wires were read.
+
+The failing paths were weak gates on nets that cross between SRAM channels.
+The SRAMs block Metal2 to Metal4, so a net between two channels runs out to the band east of the SRAM column and back: ``_2886_`` was routed over 1,342 um for a span of 458 um.
+Placement put this logic into the channels because the exclusive region of the read register and its multiplexer was 160 um wide and held only 898 cells, which left the band east of the SRAMs at 12% while the channels took the shared schedule logic.
+
+.. list-table:: standard cells in each SRAM channel and in the band east of the SRAM column, after placement
+   :header-rows: 1
+
+   * - read band
+     - channel 0/1
+     - channel 2/3
+     - channel 4/5
+     - channel 6/7
+     - east band
+   * - 160 um (first routed top)
+     - 898
+     - 1,185
+     - 1,595
+     - 975
+     - 2,669
+   * - 40 um (trial placement)
+     - 814
+     - 875
+     - 1,059
+     - 763
+     - 4,710
+
+Two nets were left unbuffered by the electrical repair.
+The scan enable behind the ``test_mode`` gate is a constant while the flow holds ``test_mode`` at 0, and repair passes over constant nets (70.5 ns of slew on 1,513 scan enable pins of the placed top).
+The SRAM outputs were held from repair, because the SRAM views state their limit as 6.4e-14 in pF.
+
+Changes
+-------
+
+- Timing reports and the framer views read the extracted wires through a SPEF; the committed views were written again.
+- The flow reads a run-time copy of the SRAM views with the output limit in pF, and repairs those nets.
+- The electrical repair after placement runs with ``test_mode`` free, which buffered the scan enable and ``test_mode`` nets (283 buffers).
+- The read band is 40 um wide.
+- Setup and hold are repaired again against the global routes, followed by incremental global routes.
+- Root buffers of the gated trees with 16 branches are split into two, and the falling-edge clock inverter is sized up.
+- Shift mode leaves the D input of the scan flops untimed, since scan enable is 1 there (the mirror of the SCD exception of the functional mode).
+
+Global route
+------------
+
+The lighter Metal2 and Metal3 reservations took a placement with the 40 um band to zero overflow.
+After the clock tree, balancing and hold repair, the stage's global route kept overflowing at the channel mouths, where the address and write nets shared by the banks leave each channel.
+The tree builder's double-width rule on the roots of the gated trees, which lie in the channels, was removed, and the remaining overflow is handed to the detailed router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - adjustment Metal2 / Metal3 / above
+     - iterations
+     - total overflow
+   * - placement, 160 um band
+     - 0.3 / 0.25 / 0.1
+     - 5
+     - 2,759
+   * - placement, 40 um band
+     - 0.3 / 0.25 / 0.1
+     - 30
+     - 1
+   * - placement, 40 um band
+     - 0.2 / 0.15 / 0.1
+     - 14
+     - 0
+   * - clock tree, 40 um band
+     - 0.2 / 0.15 / 0.1
+     - 50, then a second round after one root rule was dropped
+     - stopped by hand in the second round
+   * - clock tree, root rules removed
+     - 0.2 / 0.15 / 0.1
+     - 50
+     - 112
+
+At global route the flow's two-corner estimate gave -3.811 ns of setup before repair and +0.196 ns after it, but -6.621 ns after the incremental global routes that followed, so the incremental routes of the repaired nets took long detours through the congested channels.
+Hold stayed at -2.667 ns on ``u_out0.rise_q[5]_reg/RESET_B``, at the fast corner, where a divided clock carries the slow corner's latency up to its divider in a two-corner session.
+
+Open
+----
+
+The routed result of this pass and its sign-off are recorded in the run table when they end.
+The channel mouths remain the limit of this floorplan: the nets shared by the banks, which repair buffers from inside one channel, need a driver of their own at each channel mouth, placed in the east band.
