@@ -79,3 +79,33 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0 (global route, 1,716,000 um)
      - 193,410 um2 (routed)
      - top_routing_attempts.rst, top_hold_eco.rst, clock_tree_balance.rst, global_route_adjustments.rst
+   * - make signoff, clean checkout
+     - both
+     - ceb440c
+     - sign-off (GDS)
+     - framer +0.157 ns; top -6.138 ns (51 endpoints), link window -0.102 ns
+     - top -32.9 ns
+     - top -0.597 ns func, -3.159 ns shift
+     - 0
+     - as the two rows above (layout repeated exactly)
+     - SIGNOFF PASS for ``link_framer``; the top's open items in signoff/pending
+   * - second pass, 40 um read band
+     - ``glazingbar``
+     - e835667 flow, trial directory
+     - global route of the placement
+     - not timed
+     - not timed
+     - not timed
+     - 0 (0.2 / 0.15 / 0.1 adjustments, 14 iterations)
+     - 160,700 um2 (placed)
+     - top_second_pass.rst
+   * - second pass
+     - ``glazingbar``
+     - 78323ea
+     - global route and repair
+     - -3.811 ns before repair, +0.196 ns after, -6.621 ns after the incremental routes (flow estimate, two corners)
+     - not recorded
+     - -2.667 ns (fast, divided-clock latency of a two-corner session)
+     - 112 after 50 iterations
+     - not recorded
+     - top_second_pass.rst; the antenna repair before detailed routing did not end in 95 minutes and was stopped

@@ -12,11 +12,13 @@ The picture is the routed top (routing of commit 1996f14, antenna ECO of commit 
 ## Status
 
 The RTL is frozen (see below).
-Both levels are built from the RTL to GDS by `make signoff`.
-`link_framer` is signed off: `signoff run signoff/link_framer.toml` gave SIGNOFF PASS on the layout of commit 0d6c162.
+`make signoff` was run from a clean checkout of commit ceb440c: it built both levels from the RTL to GDS and ran the command and the project's scripts.
+`link_framer` is signed off: that run gave SIGNOFF PASS, as did the earlier run on the layout of commit 0d6c162.
 The top is not signed off; its open items are listed in `signoff/pending` and below.
+The same run reproduced the first routed top exactly (setup -6.14 ns, LVS 25 of 25), so the top figures below stand for both.
+A second pass of the top flow (commits e835667 to 2eed074, `runs/top_second_pass.rst`) mends the causes that the first one showed and has been tried through placement and global routing; its routed top and its sign-off are still to come.
 
-Figures of the routed top come from `signoff run` on the routed top of the commits named (routing of commit 1996f14 with the antenna ECO of 3417875, parasitics extracted by sign-off); figures of `link_framer` from its sign-off run on commit 0d6c162.
+Figures of the routed top come from `signoff run` on the first routed top (routing of commit 1996f14 with the antenna ECO of 3417875, parasitics extracted by sign-off); figures of `link_framer` from its sign-off run on commit 0d6c162.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -24,19 +26,19 @@ Figures of the routed top come from `signoff run` on the routed top of the commi
 | L1A latency, TTC pin to link pin, zero delay | 5 crossings | 3.16 crossings (phase sweep), 2.95 in the workload | bench, all runs, same rehearsal |
 | L1A latency spread over links, L1As and resets | 0 core cycles | 0 | bench, all runs |
 | `link_framer` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.157 ns, hold +0.124 ns, 1.18 mW | `signoff run signoff/link_framer.toml`, 0d6c162 |
-| top setup, slow corner | 0 ns | -6.14 ns (35 endpoints behind unbuffered nets), link window -0.10 ns | `signoff run signoff/glazingbar.toml`, routed top |
+| top setup, slow corner | 0 ns | -6.14 ns (51 endpoints, nets detoured around the SRAM column), link window -0.10 ns | `make signoff` from a clean checkout of ceb440c, routed top |
 | top hold, slow / typical / fast | 0 ns | -0.60 / -0.21 / -0.11 ns (func), -2.76 ns (shift, TTC pins) | same |
 | link data within 1.0 ns of its forwarded clock | 1.0 ns | 1.10 ns at slow (output setup -0.10 ns), met at fast | same |
 | `core_clk` insertion delay from the pad | 3.5 ns | 3.47 ns at slow, 2.31 at typical, 1.60 at fast (pad pin to the latest sink, no OCV derate) | `make checks` (flat, both levels), routed top |
 | `core_clk` skew, SRAM pins and framer registers included | 0.6 ns | 0.72 ns at slow (rising edge), 0.45 at typical, 0.33 at fast | `make checks`, routed top |
 | clock-to-out spread over 16 links | 1.5 ns | 0.18 ns at slow, 0.07 at fast; each data pad within 0.41 ns of its forwarded clock without OCV | `make checks`, routed top |
-| hold buffers | under 8% of cell area | top 8.94% as counted (216 of the cells are clock-balancing delay cells), framer 2.78%, chip 4.20% | `make checks`, routed databases |
+| hold buffers | under 8% of cell area | top 7.32%, framer 2.78%, chip 3.83%; the clock tree's 216 balancing delay cells (2.65% of the top) are counted apart | `checks/hold_buffers.py` on the first routed top, this commit's script |
 | static IR drop per rail (top share 2.5%, framer 0.5%) | 3% | top: ir check passes; framer: passes | sign-off `ir` |
 | DC electromigration | technology LEF limits | passes, worst 0.43 of the limit (Metal1 rails at the top) | `make checks` |
 | power, workload | none | 97.5 mW (top with 16 framers) | sign-off `power` |
 | scan shift through all 16 chains, no domain reset moving | pass | pass: lengths 470 and 471, 1,429 shift cycles | `make scan-sim` on sign-off's routed netlists of both levels |
 | no control output unknown after reset, SRAMs uninitialized | pass | pass: every output known from 2 ns to 56.4 us | `make reset-xcheck-netlist` on the same netlists |
-| top LVS | pass | pass, 25 of 25 items | `signoff run --only drc,lvs` on the finished top GDS |
+| top LVS | pass | pass, 25 of 25 items | `make signoff` from a clean checkout of ceb440c |
 | cells over all levels | about 31,000 | 5,837 top + 16 x 1,430 = 28,717 at synthesis | sign-off `size` |
 | mutants, top / framer | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 / passed | CI rehearsal, framer sign-off |
 | coverage, lines and branches | 90% | 98.8% and 99.1% (top), passed (framer) | sign-off `coverage` |
@@ -57,7 +59,7 @@ Sign-off is the installed `signoff` command, which the project configures in `si
 
     make ci
 
-It runs, in this order: `signoff run` of `lock,design,bench,mutants,coverage` at both levels, the top through placement with the committed framer abstract (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both placed levels, the floorplan and scan check with its two failing cases, and the scan shift simulation of the placed netlists with its failing case.
+It runs, in this order: `signoff run` of `lock,design,bench,mutants,coverage` at both levels, the top through placement with the committed framer abstract (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both placed levels, the floorplan and scan check with its three failing cases, and the scan shift simulation of the placed netlists with its failing case.
 `.ci/run` calls it on a clean checkout.
 
 ## Sign-off
@@ -66,6 +68,7 @@ It runs, in this order: `signoff run` of `lock,design,bench,mutants,coverage` at
 
 It builds `link_framer` and the top from the RTL to GDS (synthesis, floorplan, pads, macros, scan, power grid, placement with scan stitching, clock tree, routing, the antenna ECO, fill cells, layout, seal ring and fill), runs `signoff run` at each level, then the project's own scripts: the scan shift simulation and the four-state reset simulation on the routed netlists, and the scripts in `checks/` (flat timing across both levels, insertion delay and skew, clock-to-out spread and link window, hold-buffer area, utilization, DC electromigration).
 The framer takes about 25 minutes to its GDS and the top about two hours on eight threads, most of it in antenna repair and detailed routing; `link_framer` runs at a fixed four threads so that its abstract repeats.
+The second pass's top flow takes longer: its global route needs 50 congestion iterations (about 17 minutes) and the repair against the global routes about 15 more.
 `make update-views` copies a rebuilt framer abstract into `views/`, which the top is placed with.
 
 ## Layout of the repository
@@ -87,16 +90,16 @@ The framer takes about 25 minutes to its GDS and the top about two hours on eigh
 
 The top is not signed off. `signoff/pending` lists every miss with its figure; in short:
 
-- Hold after routing: the routed clock tree differs from the estimate that the tree stage balanced and repaired with, and the hold ECO on the routed database failed on congested guides (`runs/top_hold_eco.rst`). The next attempt repairs hold against the routed clock in one more routing pass.
-- Two nets are unbuffered: `scan_en` (1,529 loads) and the SRAM data outputs, which placement held from repair because of the SRAM views' capacitance limit. They cause the slew and capacitance misses and the 35 setup misses.
-- `core_clk` insertion delay and skew miss the specification's 3.5 ns and 0.6 ns; the post-tree balancing (`runs/clock_tree_balance.rst`) narrowed the spread but was tuned on estimated wires.
-- The link window misses by about 0.1 ns at the slow corner, from the pad cell's rise and fall difference into 10 pF with 5% OCV on the unshared pad paths.
-- Shift mode: hold from the TTC pins into the TTC buffer entries, and port skew of those registers, because the flow repairs hold in functional mode only.
-- The scan chain passes one reset synchronizer's first stage into a lockup latch, which the crossing check rejects.
+- Setup of the first routed top misses by 6.14 ns on weak gates driving nets that detour around the SRAM column. The flow's routed timing reports had read no wire parasitics, so the flow did not see it. The second pass reads them, keeps shared logic out of the SRAM channels and repairs against the global routes; at global route its estimate still fell to -6.6 ns after the incremental routes of the repaired nets, so the mouths of the SRAM channels remain the limit of this floorplan (`runs/top_second_pass.rst`).
+- Hold after routing: -0.60 ns at slow on the SRAM inputs. The second pass repairs hold against the global routes; its own estimate keeps -2.7 ns at the fast corner on the output stage, where a divided clock takes the slow corner's latency in a two-corner session, which sign-off, one corner at a time, does not see.
+- `scan_en` (1,529 loads) and the SRAM data outputs were unbuffered in the first routed top; the second pass buffers both.
+- `core_clk` skew misses the specification's 0.6 ns (0.72 ns at slow); the post-tree balancing (`runs/clock_tree_balance.rst`) was tuned on estimated wires.
+- The link window misses by about 0.1 ns at the slow corner, from the pad cell's rise and fall difference into 10 pF with 5% OCV on the unshared pad paths, with no room left on the hold side.
+- Shift mode: hold from the TTC pins into the data pins of the TTC buffer entries; the second pass leaves those pins untimed in shift, where scan enable is 1.
+- The first routed top's chain passed a reset synchronizer's first stage into a lockup latch; stitching now keeps both stages of a synchronizer in one segment, and the chain check has a rule and a failing case for it.
+- The top's DRC markers (M2.b and M2.d to M5.d from net-name properties in the stream, and Metal2 to Metal4 density in the framer column) are mended in the stream and the finishing and shown clean with the kit's decks on the re-streamed GDS; sign-off's DRC of a routed top with these changes is still to come.
 - The top's gate-level runs on the final netlist have not been repeated with the current cases. On the synthesized netlist every run passes from all four starts (`runs/gatesim_power_on_reset.rst`).
 - Three antenna nets at ratios up to 211 (limit 200).
-- The top's DRC run on the finished GDS had not ended when this was written; its LVS passed (25 of 25 items).
-- Sign-off items with a 'tool:' reason: the bond-pad connections counted as signal routing on TopMetal2, and the framers' rewired scan inputs that `[[inserted]]` cannot list.
-- The bench's runs take 51 to 64 s under load, over the 40 s aim.
+- Sign-off items with a 'tool:' reason, seen again with signoff 1.6d: the bond-pad connections counted as signal routing on TopMetal2, and the framers' rewired scan inputs that `[[inserted]]` cannot list.
+- The bench's runs take 54 to 66 s, over the 40 s aim.
 - Ring status 2 stays unreachable from the pins of a one-slave ring, so its mutant survives.
-
