@@ -39,6 +39,7 @@ Figures of the routed top come from `signoff run` on the first routed top (routi
 | scan shift through all 16 chains, no domain reset moving | pass | pass: lengths 470 and 471, 1,429 shift cycles | `make scan-sim` on sign-off's routed netlists of both levels |
 | no control output unknown after reset, SRAMs uninitialized | pass | pass: every output known from 2 ns to 56.4 us | `make reset-xcheck-netlist` on the same netlists |
 | top LVS | pass | pass, 25 of 25 items | `make signoff` from a clean checkout of ceb440c |
+| top DRC | no marker | density only: Metal2 to Metal4 under 25% in seven 800 um windows over the framer column (1,207 bond-pad markers noted and not counted by sign-off) | same |
 | cells over all levels | about 31,000 | 5,837 top + 16 x 1,430 = 28,717 at synthesis | sign-off `size` |
 | mutants, top / framer | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 / passed | CI rehearsal, framer sign-off |
 | coverage, lines and branches | 90% | 98.8% and 99.1% (top), passed (framer) | sign-off `coverage` |
@@ -68,6 +69,7 @@ It runs, in this order: `signoff run` of `lock,design,bench,mutants,coverage` at
 
 It builds `link_framer` and the top from the RTL to GDS (synthesis, floorplan, pads, macros, scan, power grid, placement with scan stitching, clock tree, routing, the antenna ECO, fill cells, layout, seal ring and fill), runs `signoff run` at each level, then the project's own scripts: the scan shift simulation and the four-state reset simulation on the routed netlists, and the scripts in `checks/` (flat timing across both levels, insertion delay and skew, clock-to-out spread and link window, hold-buffer area, utilization, DC electromigration).
 The framer takes about 25 minutes to its GDS and the top about two hours on eight threads, most of it in antenna repair and detailed routing; `link_framer` runs at a fixed four threads so that its abstract repeats.
+The run from a clean checkout of ceb440c took 3 h 49 min on eight threads, with other jobs on the machine, most of it in the top's DRC (75 minutes) and mutants.
 The second pass's top flow takes longer: its global route needs 50 congestion iterations (about 17 minutes) and the repair against the global routes about 15 more.
 `make update-views` copies a rebuilt framer abstract into `views/`, which the top is placed with.
 
@@ -97,7 +99,7 @@ The top is not signed off. `signoff/pending` lists every miss with its figure; i
 - The link window misses by about 0.1 ns at the slow corner, from the pad cell's rise and fall difference into 10 pF with 5% OCV on the unshared pad paths, with no room left on the hold side.
 - Shift mode: hold from the TTC pins into the data pins of the TTC buffer entries; the second pass leaves those pins untimed in shift, where scan enable is 1.
 - The first routed top's chain passed a reset synchronizer's first stage into a lockup latch; stitching now keeps both stages of a synchronizer in one segment, and the chain check has a rule and a failing case for it.
-- The top's DRC markers (M2.b and M2.d to M5.d from net-name properties in the stream, and Metal2 to Metal4 density in the framer column) are mended in the stream and the finishing and shown clean with the kit's decks on the re-streamed GDS; sign-off's DRC of a routed top with these changes is still to come.
+- Top DRC: the clean run's full deck found only Metal2 to Metal4 density below 25% in seven 800 um windows over the framer column. A gap fill after the kit's fill, and a stream without net-name properties (which had made M2.b and M2.d to M5.d markers in an earlier, interrupted run), are shown clean with the kit's decks on the re-streamed GDS; sign-off's DRC of a routed top with these changes is still to come.
 - The top's gate-level runs on the final netlist have not been repeated with the current cases. On the synthesized netlist every run passes from all four starts (`runs/gatesim_power_on_reset.rst`).
 - Three antenna nets at ratios up to 211 (limit 200).
 - Sign-off items with a 'tool:' reason, seen again with signoff 1.6d: the bond-pad connections counted as signal routing on TopMetal2, and the framers' rewired scan inputs that `[[inserted]]` cannot list.
