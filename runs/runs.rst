@@ -109,3 +109,13 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 112 after 50 iterations
      - not recorded
      - top_second_pass.rst; the antenna repair before detailed routing did not end in 95 minutes and was stopped
+   * - second pass, routed
+     - ``glazingbar``
+     - 2eed074
+     - detailed route and antenna ECO
+     - -2.704 ns (57 endpoints, flow report with extracted wires)
+     - -36.4 ns
+     - -0.347 ns (7 endpoints, slow)
+     - 109 after 50 iterations; 5 detailed-route violations before the ECO
+     - not recorded
+     - top_second_pass.rst

@@ -96,8 +96,38 @@ The tree builder's double-width rule on the roots of the gated trees, which lie 
 At global route the flow's two-corner estimate gave -3.811 ns of setup before repair and +0.196 ns after it, but -6.621 ns after the incremental global routes that followed, so the incremental routes of the repaired nets took long detours through the congested channels.
 Hold stayed at -2.667 ns on ``u_out0.rise_q[5]_reg/RESET_B``, at the fast corner, where a divided clock carries the slow corner's latency up to its divider in a two-corner session.
 
+Routed
+------
+
+With the stitch that keeps synchronizer stages together (commit 4ce9861), the stage was run again from placement, and the antenna repair before detailed routing was left to the repair after it (commit 2eed074), since its incremental global routes had not ended in 95 minutes.
+The flow's estimate at global route was -1.641 ns of setup after the incremental routes.
+Detailed routing ended with 5 violations, and the antenna repair after it routed again.
+The routed database, timed by the flow with the extracted wires read back (slow corner, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed top (sign-off)
+     - second pass, routed (flow report)
+   * - worst setup
+     - -6.138 ns, 51 endpoints
+     - -2.704 ns, 57 endpoints
+   * - worst hold
+     - -0.597 ns, 89 endpoints
+     - -0.347 ns, 7 endpoints
+
+.. code-block:: text
+
+   Startpoint: g_link[0].u_stage.phase[1]_reg
+   Endpoint: u_schedule.g_bank[4].u_bank.u_row_gate.u_gate
+        2    0.585    3.709    2.304   12.126 ^ place4987/X (sg13g2_buf_1)
+                                      -2.704   slack (VIOLATED)
+
+The worst paths now pass through small buffers left on long nets whose incremental global routes took detours after the repair, which a repair on the routed database can size and split.
+
 Open
 ----
 
-The routed result of this pass and its sign-off are recorded in the run table when they end.
+Sign-off of this routed top, its DRC with the gap fill, and a repair of the remaining setup paths on the routed database are still to come.
 The channel mouths remain the limit of this floorplan: the nets shared by the banks, which repair buffers from inside one channel, need a driver of their own at each channel mouth, placed in the east band.
