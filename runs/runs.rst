@@ -116,6 +116,6 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - -2.704 ns (57 endpoints, flow report with extracted wires)
      - -36.4 ns
      - -0.347 ns (7 endpoints, slow)
-     - 109 after 50 iterations; 5 detailed-route violations before the ECO
+     - 109 after 50 iterations; 5 detailed-route violations and 8 antenna nets after the ECO
      - not recorded
      - top_second_pass.rst

@@ -101,7 +101,7 @@ Routed
 
 With the stitch that keeps synchronizer stages together (commit 4ce9861), the stage was run again from placement, and the antenna repair before detailed routing was left to the repair after it (commit 2eed074), since its incremental global routes had not ended in 95 minutes.
 The flow's estimate at global route was -1.641 ns of setup after the incremental routes.
-Detailed routing ended with 5 violations, and the antenna repair after it routed again.
+Detailed routing ended with 5 violations. The check after it found 177 antenna violations; the repair after routing left 8 nets over the ratio and the same 5 routing violations.
 The routed database, timed by the flow with the extracted wires read back (slow corner, functional mode):
 
 .. list-table::

@@ -7,7 +7,7 @@ The chip has an 80-pad ring and two levels: the top `glazingbar` and the hardene
 
 ![Routed top](doc/images/glazingbar_routed.png)
 
-The picture is the routed top (routing of commit 1996f14, antenna ECO of commit 3417875; `make route-glazingbar`, then `make picture`): the SRAM column on the left, the framer column on the right, pads, bond pads and filler cells all round.
+The picture is the top of the second pass (flow of commit 2eed074, `make route-glazingbar`, then `make picture`), routed with 5 detailed-route violations left and not yet signed off: the SRAM column on the left, the framer column on the right, pads, bond pads and filler cells all round.
 
 ## Status
 
