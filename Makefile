@@ -375,3 +375,4 @@ signoff:
 
 include checks/checks.mk
 include flow/finish.mk
+include flow/views.mk

@@ -1,0 +1,58 @@
+# hand-off views of both levels from their routed databases, each view and corner in a session of its own
+VIEWS_DIR = build/views
+MODES = func shift
+VIEW_SCRIPTS = flow/views.tcl flow/common.tcl
+
+.PHONY: views views-$(TOP) views-$(FRAMER)
+
+# logs stay apart from the views, and a corner's SPEF and Liberty logs apart from each other
+view_log = $(VIEWS_DIR)/logs/$(notdir $(1)).log
+
+# the timing sessions read the kit's own pad views, as sign-off does
+PAD_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+VIEW_PADS = LIB_PADS_SLOW=$(PAD_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	LIB_PADS_TYP=$(PAD_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	LIB_PADS_FAST=$(PAD_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+# layout, netlists, parasitics and constraints of one level
+define level_views
+$(VIEWS_DIR)/$(1)/$(1).gds: $(3)
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(1)/$(1)_power.v &: build/$(1)/final/$(1).odb $$(VIEW_SCRIPTS)
+	$$(call run_stage,$$(call view_log,$$@),LEVEL=$(1) LEVEL_DIR=build/$(1) VIEWS_OUT=$(VIEWS_DIR)/$(1) VIEW=netlist \
+	  $$(OPENROAD) flow/views.tcl)
+
+$(VIEWS_DIR)/$(1)/$(1)_%.spef: build/$(1)/final/$(1).odb $$(VIEW_SCRIPTS)
+	$$(call run_stage,$$(call view_log,$$@),LEVEL=$(1) LEVEL_DIR=build/$(1) VIEWS_OUT=$(VIEWS_DIR)/$(1) VIEW=spef \
+	  CORNER=$$* $$(OPENROAD) flow/views.tcl)
+
+$(VIEWS_DIR)/$(1)/$(1)_%.sdc: $(VIEWS_DIR)/$(1)/$(1)_slow_1p08V_125C.spef constraints/$(1).sdc $(2) $$(VIEW_SCRIPTS)
+	$$(call run_stage,$$(call view_log,$$@),LEVEL=$(1) LEVEL_DIR=build/$(1) VIEWS_OUT=$(VIEWS_DIR)/$(1) VIEW=sdc \
+	  MODE=$$* $$(VIEW_PADS) $$(OPENROAD) flow/views.tcl)
+
+views-$(1): $(addprefix $(VIEWS_DIR)/$(1)/,$(1).gds $(1).v $(1)_power.v $(1).lef \
+	$(foreach corner,$(CORNERS),$(1)_$(corner).spef $(1)_$(corner).lib) $(foreach mode,$(MODES),$(1)_$(mode).sdc))
+endef
+
+$(eval $(call level_views,$(TOP),$(FRAMER_LIBS),$(FINISHED_GDS)))
+$(eval $(call level_views,$(FRAMER),,$(FRAMER_DIR)/final/$(FRAMER).gds))
+
+# the chip: an abstract with its outline and bond-pad pins, and a timing model at its pins for each corner
+$(VIEWS_DIR)/$(TOP)/$(TOP).lef: $(TOP_DIR)/final/$(TOP).odb $(VIEW_SCRIPTS)
+	$(call run_stage,$(call view_log,$@),LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) VIEWS_OUT=$(VIEWS_DIR)/$(TOP) VIEW=lef \
+	  $(OPENROAD) flow/views.tcl)
+
+$(VIEWS_DIR)/$(TOP)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)/$(TOP)_%.spef constraints/$(TOP).sdc $(FRAMER_LIBS) $(VIEW_SCRIPTS)
+	$(call run_stage,$(call view_log,$@),LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) VIEWS_OUT=$(VIEWS_DIR)/$(TOP) VIEW=lib \
+	  CORNER=$* $(VIEW_PADS) $(OPENROAD) flow/views.tcl)
+
+# the framer: its committed abstract, which the top is built with
+FRAMER_ABSTRACT = $(notdir $(FRAMER_LEF) $(FRAMER_LIBS))
+
+$(addprefix $(VIEWS_DIR)/$(FRAMER)/,$(FRAMER_ABSTRACT)): $(VIEWS_DIR)/$(FRAMER)/%: $(FRAMER_VIEWS)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+views: views-$(TOP) views-$(FRAMER)
