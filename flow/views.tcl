@@ -100,6 +100,10 @@ switch $view {
     read_constraints
     set_propagated_clock [all_clocks]
     read_spef $out/${level}_$corner.spef
+
+    # The forwarded link clocks are defined on output pins, and the model would relate their arcs to those
+    # outputs, which a Liberty reader rejects. They are removed with their output delays.
+    delete_generated_clock [get_clocks -quiet link_fwd_clk*]
     write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
     stamp $out/${level}_$corner.lib "/* %s */"
   }

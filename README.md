@@ -73,6 +73,29 @@ The run from a clean checkout of ceb440c took 3 h 49 min on eight threads, with 
 The second pass's top flow takes longer: its global route needs 50 congestion iterations (about 17 minutes) and the repair against the global routes about 15 more.
 `make update-views` copies a rebuilt framer abstract into `views/`, which the top is placed with.
 
+## Hand-off views
+
+    make views
+
+It writes the hand-off views of both levels from their routed databases into `build/views/glazingbar/` and `build/views/link_framer/`, and builds those databases first where they are missing.
+Each view, corner and mode is a make target of its own and runs in its own OpenROAD session (`flow/views.tcl`), and every generated text file names its generator in its first line.
+The views are not committed.
+
+| view | files | how they are made |
+|---|---|---|
+| layout | `glazingbar.gds`, `link_framer.gds` | copies of the finished top (with seal ring and fill) and of the framer's stream |
+| netlist | `LEVEL.v`, `LEVEL_power.v` | `write_verilog` of the routed database, without and with supply connections |
+| parasitics | `LEVEL_CORNER.spef` | `extract_parasitics` with the kit's `IHP_rcx_patterns.rules` and the via resistances of the technology LEF, one session a corner; the capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast corner through `*C_UNIT` |
+| constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | `write_sdc` of the level's constraints in that mode, with propagated clocks and the slow corner's parasitics |
+| abstract | `glazingbar.lef`, `link_framer.lef` | `write_abstract_lef` of the routed top (die outline, 48 pins on the 80 bond pads in TopMetal2); the framer's committed abstract from `views/` |
+| timing model | `glazingbar_CORNER.lib`, `link_framer_CORNER.lib` | `write_timing_model` of the top in the functional mode with the corner's parasitics read back and the kit's pad views; the framer's committed models from `views/` |
+
+LEVEL is `glazingbar` or `link_framer`, and CORNER is one of `slow_1p08V_125C`, `typ_1p20V_25C` and `fast_1p32V_m40C`.
+The extraction repeats sign-off's, so the top's SPEF files match the ones that sign-off extracts from the same database, apart from their first line and date.
+The chip's timing models hold the TTC, ring, status and reset arcs and the insertion delays of `core_clk` and `ring_clk`.
+The link pins carry no arcs, because their clocks are generated inside the chip and a model can relate an arc only to a clock defined at one of its pins.
+At the board the links are timed by the data-to-clock window of the specification.
+
 ## Layout of the repository
 
 | folder | content |
