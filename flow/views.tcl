@@ -15,6 +15,23 @@ proc stamp {path comment} {
   file rename -force $temporary $path
 }
 
+# the parts of a rectangle outside another, as up to four rectangles
+proc subtract_rect {rect cutter} {
+  lassign $rect x0 y0 x1 y1
+  lassign $cutter cx0 cy0 cx1 cy1
+  if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$cx0 > $x0} { lappend pieces [list $x0 $y0 $cx0 $y1] }
+  if {$cx1 < $x1} { lappend pieces [list $cx1 $y0 $x1 $y1] }
+  set left [expr {max($x0, $cx0)}]
+  set right [expr {min($x1, $cx1)}]
+  if {$cy0 > $y0} { lappend pieces [list $left $y0 $right $cy0] }
+  if {$cy1 < $y1} { lappend pieces [list $left $cy1 $right $y1] }
+  return $pieces
+}
+
 switch $view {
   netlist {
     read_db $database
@@ -87,8 +104,52 @@ switch $view {
 
   lef {
     read_db $database
-    write_abstract_lef $out/$level.lef
-    stamp $out/$level.lef "# %s"
+    set lef $out/$level.lef
+    write_abstract_lef $lef
+
+    # The abstract's obstructions hold the bond pads' own metal, so they cover every pin on its layer. The pin
+    # shapes are cut out of the obstructions of the same layer, so that the pads stay open to bonding.
+    set file [open $lef]
+    set lines [split [read $file] \n]
+    close $file
+    set pins {}
+    set section ""
+    foreach line $lines {
+      if {[regexp {^  (PIN|OBS)} $line -> section]} {
+        continue
+      }
+      if {[regexp {^\s+LAYER\s+(\S+)} $line -> layer]} {
+        continue
+      }
+      if {$section eq "PIN" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x0 y0 x1 y1]} {
+        dict lappend pins $layer [list $x0 $y0 $x1 $y1]
+      }
+    }
+    set result {}
+    set section ""
+    set opened 0
+    foreach line $lines {
+      regexp {^  (PIN|OBS)} $line -> section
+      regexp {^\s+LAYER\s+(\S+)} $line -> layer
+      if {$section eq "OBS" && [dict exists $pins $layer] &&
+          [regexp {^(\s+)RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> indent x0 y0 x1 y1]} {
+        set pieces [list [list $x0 $y0 $x1 $y1]]
+        foreach pin [dict get $pins $layer] {
+          set pieces [concat {*}[lmap piece $pieces {subtract_rect $piece $pin}]]
+        }
+        foreach piece $pieces {
+          lappend result "${indent}RECT  [join $piece { }] ;"
+        }
+        incr opened [expr {[llength $pieces] != 1}]
+        continue
+      }
+      lappend result $line
+    }
+    puts "obstructions cut at pins: $opened"
+    set file [open $lef w]
+    puts -nonewline $file [join $result \n]
+    close $file
+    stamp $lef "# %s"
   }
 
   lib {

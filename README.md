@@ -87,7 +87,7 @@ The views are not committed.
 | netlist | `LEVEL.v`, `LEVEL_power.v` | `write_verilog` of the routed database, without and with supply connections |
 | parasitics | `LEVEL_CORNER.spef` | `extract_parasitics` with the kit's `IHP_rcx_patterns.rules` and the via resistances of the technology LEF, one session a corner; the capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast corner through `*C_UNIT` |
 | constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | `write_sdc` of the level's constraints in that mode, with propagated clocks and the slow corner's parasitics |
-| abstract | `glazingbar.lef`, `link_framer.lef` | `write_abstract_lef` of the routed top (die outline, 48 pins on the 80 bond pads in TopMetal2); the framer's committed abstract from `views/` |
+| abstract | `glazingbar.lef`, `link_framer.lef` | `write_abstract_lef` of the routed top (die outline, 48 pins on the 80 bond pads in TopMetal2, which are cut out of the obstructions); the framer's committed abstract from `views/` |
 | timing model | `glazingbar_CORNER.lib`, `link_framer_CORNER.lib` | `write_timing_model` of the top in the functional mode with the corner's parasitics read back and the kit's pad views; the framer's committed models from `views/` |
 
 LEVEL is `glazingbar` or `link_framer`, and CORNER is one of `slow_1p08V_125C`, `typ_1p20V_25C` and `fast_1p32V_m40C`.
