@@ -1,18 +1,16 @@
-import collections
-import math
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import common
-from common import setting, tcl
+import pad_ring
+from common import tcl
 
 level_dir, order_file = sys.argv[1], sys.argv[2]
 tech, design = common.load_db(f"{level_dir}/floorplan.odb")
 block = design.getBlock()
+values = pad_ring.settings()
 
-SUPPLY_MASTERS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss",
-                  "IOVDD": "sg13g2_IOPadIOVdd", "IOVSS": "sg13g2_IOPadIOVss"}
 ROWS = {"north": "IO_NORTH", "east": "IO_EAST", "south": "IO_SOUTH", "west": "IO_WEST"}
 
 
@@ -27,23 +25,21 @@ def signal_pad(port):
     return None
 
 
-order = collections.defaultdict(list)
+order = pad_ring.read_order(order_file)
 errors = []
-for line in open(order_file):
-    if not line.strip() or line.startswith("edge"):
-        continue
-    edge, position, name, signal = line.rstrip("\n").split("\t")
-    inst = common.find_inst(block, name)
-    if signal in SUPPLY_MASTERS:
-        if inst is None or inst.getMaster().getName() != SUPPLY_MASTERS[signal]:
-            errors.append(f"{name}: no {SUPPLY_MASTERS[signal]} of that name")
-    else:
-        found = signal_pad(signal)
-        if found is None:
-            errors.append(f"{signal}: no pad drives or receives this port")
-        elif inst is None or found.getName() != inst.getName():
-            errors.append(f"{signal}: the port's pad is {common.plain(found.getName())}, the order names {name}")
-    order[edge].append((int(position), name, signal))
+for edge, rows in order.items():
+    for position, name, signal in rows:
+        inst = common.find_inst(block, name)
+        if signal in pad_ring.SUPPLY_MASTERS:
+            master = pad_ring.SUPPLY_MASTERS[signal]
+            if inst is None or inst.getMaster().getName() != master:
+                errors.append(f"{name}: no {master} of that name")
+        else:
+            found = signal_pad(signal)
+            if found is None:
+                errors.append(f"{signal}: no pad drives or receives this port")
+            elif inst is None or found.getName() != inst.getName():
+                errors.append(f"{signal}: the port's pad is {common.plain(found.getName())}, the order names {name}")
 
 placed = {name for rows in order.values() for _, name, _ in rows}
 for inst in block.getInsts():
@@ -53,35 +49,20 @@ if errors:
     sys.exit("\n".join(errors))
 
 # the platform's pad ring: IO rows inside the bond pads and the seal ring
-pad_width = setting("PAD_WIDTH")
-depth = setting("PAD_DEPTH")
-offset = setting("BOND_PAD_SIZE") + setting("SEAL_RING_OFFSET")
+depth = values["PAD_DEPTH"]
 for net, kind in (("VDD", "power"), ("VSS", "ground"), ("IOVDD", "power"), ("IOVSS", "ground")):
     tcl(design, f"add_global_connection -net {{{net}}} -pin_pattern {{^{net.lower()}$}} -{kind}")
 tcl(design, f"make_fake_io_site -name IOLibSite -width 1 -height {depth}")
 tcl(design, f"make_fake_io_site -name IOLibCSite -width {depth} -height {depth}")
-tcl(design, f"make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset {offset}")
+tcl(design, f"make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite "
+            f"-offset {pad_ring.row_offset(values)}")
 
-# pads spread evenly along each edge, south to north and west to east, on whole microns
-die = block.getDieArea()
-die_side = common.to_um(design, die.dx())
-row_start = offset + depth
-row_length = die_side - 2 * row_start
+# pads spread evenly along each edge, south to north and west to east
+die_side = common.to_um(design, block.getDieArea().dx())
 report = [f"{'edge':6} {'position':>8} {'offset_um':>10}  instance  signal"]
-for edge, rows in sorted(order.items()):
-    rows.sort()
-    count = len(rows)
-    if [position for position, _, _ in rows] != list(range(count)):
-        sys.exit(f"{edge}: positions must run 0 to {count - 1}")
-    gap = math.floor((row_length - count * pad_width) / (count + 1))
-    if gap < setting("PAD_GAP_MIN"):
-        sys.exit(f"{edge}: {count} pads leave {gap} um between pads")
-    pitch = pad_width + gap
-    first = row_start + math.floor((row_length - count * pad_width - (count - 1) * gap) / 2)
-    for position, name, signal in rows:
-        location = first + position * pitch
-        tcl(design, f"place_pad -row {ROWS[edge]} -location {location} {{{common.find_inst(block, name).getName()}}}")
-        report.append(f"{edge:6} {position:8d} {location:10.1f}  {name}  {signal}")
+for edge, position, name, signal, location, _ in pad_ring.placed_order(order_file, die_side, values):
+    tcl(design, f"place_pad -row {ROWS[edge]} -location {location} {{{common.find_inst(block, name).getName()}}}")
+    report.append(f"{edge:6} {position:8d} {location:10.1f}  {name}  {signal}")
 
 tcl(design, "place_corners sg13g2_Corner")
 fillers = "sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200"
@@ -89,7 +70,8 @@ for row in ROWS.values():
     tcl(design, f"place_io_fill -row {row} {fillers}")
 tcl(design, "connect_by_abutment")
 # each port's terminal is the bond pad's, which place_bondpad makes; a second one on the pad cell stops the router
-tcl(design, f"place_bondpad -bond {os.environ['BOND_PAD']} *u_pad* -offset {{5.0 {-setting('BOND_PAD_SIZE')}}}")
+along, across = pad_ring.bond_pad_offset(values)
+tcl(design, f"place_bondpad -bond {os.environ['BOND_PAD']} *u_pad* -offset {{{along} {across}}}")
 tcl(design, "remove_io_rows")
 # signal ports only: every supply port has a terminal on each of its pads
 doubled = [bterm.getName() for bterm in block.getBTerms()
