@@ -59,7 +59,7 @@ endef
 
 .PHONY: all synth-$(TOP) synth-$(FRAMER) floorplan-$(TOP) floorplan-$(FRAMER) place-$(TOP) place-$(FRAMER) \
 	abstract update-views picture ci ci-function ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
-	check-floorplan-chain-fails check-floorplan-sync-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
+	check-floorplan-chain-fails check-floorplan-sync-fails pad-table check-pad-table check-pad-table-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
 	route-$(FRAMER) signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
 FORCE:
 
@@ -141,7 +141,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sig
 	$(call run_stage,$@,$(OPENROAD_PYTHON) flow/floorplan.py $(TOP) $(TOP_DIR) $(FRAMER_DIR)/synth/$(FRAMER).v)
 	@cat $(TOP_DIR)/floorplan.rpt
 
-$(TOP_DIR)/pads.sig: $(TOP_DIR)/floorplan.odb flow/pads.py flow/common.py flow/pad_order.tsv FORCE
+$(TOP_DIR)/pads.sig: $(TOP_DIR)/floorplan.odb flow/pads.py flow/pad_ring.py flow/common.py flow/pad_order.tsv FORCE
 	$(call sign,$@,$^,$(FLOORPLAN_SETTINGS))
 
 $(TOP_DIR)/pads.odb: $(TOP_DIR)/pads.sig
@@ -269,6 +269,24 @@ check-floorplan-sync-fails: $(TOP_DIR)/place_sync_latch.odb $(FRAMER_DIR)/place.
 	! $(CHECK_FLOORPLAN:$(TOP_DIR)/place.odb=$(TOP_DIR)/place_sync_latch.odb) > $(TOP_DIR)/sync_latch.rpt 2>&1
 	grep '^FAIL scan chains' -A3 $(TOP_DIR)/sync_latch.rpt | grep 'feeds lockup latch'
 
+# pad order table of the integration notes, drawn on the outline fixed at RTL freeze
+PAD_TABLE_INPUTS = --pad-order flow/pad_order.tsv --rtl rtl/$(TOP).sv --die-side $(DIE_SIDE)
+
+pad-table:
+	python3 flow/pad_table.py $(PAD_TABLE_INPUTS) --out doc/pad_order.rst
+
+# the committed table against a fresh one and against the placed pads, core_clk at the southwest corner
+CHECK_PAD_TABLE = $(OPENROAD_PYTHON) flow/check_pad_table.py $(PAD_TABLE_INPUTS) --table doc/pad_order.rst \
+	--top $(TOP_DIR)/place.odb
+
+check-pad-table: $(TOP_DIR)/place.odb
+	$(CHECK_PAD_TABLE)
+
+# the check must reject a pad order that moves core_clk away from the corner
+check-pad-table-fails: $(TOP_DIR)/place.odb
+	! $(CHECK_PAD_TABLE:flow/pad_order.tsv=tests/cases/pad_order_clock_moved.tsv) > $(TOP_DIR)/pad_table_fails.rpt 2>&1
+	grep -A1 '^FAIL core_clk at the southwest corner' $(TOP_DIR)/pad_table_fails.rpt
+
 # scan shift simulation through all 16 chains, on the placed netlists unless others are given
 $(FRAMER_DIR)/place.v: $(FRAMER_DIR)/place.odb flow/netlist.tcl
 	$(call run_stage,$@,LEVEL_DIR=$(FRAMER_DIR) INPUT=place $(OPENROAD) flow/netlist.tcl)
@@ -321,7 +339,7 @@ clean-$(FRAMER):
 # failing case
 SIGNOFF_OUT = build/signoff
 CI_STEPS = ci-function ci-place ci-early check-floorplan check-floorplan-fails check-floorplan-chain-fails \
-	check-floorplan-sync-fails scan-sim scan-sim-fails
+	check-floorplan-sync-fails check-pad-table check-pad-table-fails scan-sim scan-sim-fails
 
 ci:
 	@failed=0; passed=0; \
