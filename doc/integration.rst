@@ -1,0 +1,407 @@
+Glazingbar-TTC integration notes
+================================
+
+Glazingbar-TTC is a 16-link timing, trigger and control fan-out chip in IHP SG13G2, on a die of 2685.00 um square with 80 pads.
+It takes one TTC word per bunch crossing with its forwarded 40.08 MHz clock, runs its core on a 120.24 MHz clock from the board, and drives 16 front-end downlinks as DDR data with two forwarded link clocks.
+Registers are reached over a daisy-chained 10 MHz serial ring.
+The pins and registers are specified in the interface document, and this note gives what the board and the host must provide to run the chip.
+The chip is not yet signed off (see Open items).
+
+Pads
+----
+
+Every pad is an IHP SG13G2 IO cell 80 um wide and 180 um deep, with a 70 um bond pad between the cell and the seal ring.
+On each edge the pads are spread evenly, on whole microns, over the 2045 um of row between the corner cells (2685 um less twice the 70 um seal ring, the 70 um bond pad and the 180 um cell).
+Every bond-pad centre lies 105 um inside the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pads
+     - bond-pad pitch
+   * - south
+     - 18
+     - 111 um
+   * - east
+     - 24
+     - 85 um
+   * - north
+     - 17
+     - 118 um
+   * - west
+     - 21
+     - 96 um
+
+Positions count from west to east on the south and north edges and from south to north on the east and west edges.
+``core_clk`` is the first pad east of the southwest corner, and each link clock sits in the middle of its group of eight data pads.
+The table below is generated from the flow's pad order by ``make pad-table``.
+CI regenerates it and compares it with the placed pads and bond pads (``make check-pad-table``), and it matched the placement of the second pass of the top flow (flow commit 2eed074).
+
+.. include:: pad_order.rst
+
+Board requirements
+------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - frequency
+     - source
+   * - ``core_clk``
+     - 120.24 MHz (8.316 ns), three times the bunch clock
+     - the board's jitter cleaner
+   * - ``ttc_clk``
+     - 40.08 MHz
+     - forwarded with the TTC word, from the same source as ``core_clk`` at any phase
+   * - ``ring_clk``
+     - 10 MHz
+     - the ring host, asynchronous to the other clocks
+
+Sign-off allows 0.25 ns of setup uncertainty and 50 ps of hold uncertainty on every clock for jitter and margin.
+The phase between ``ttc_clk`` and ``core_clk`` may take any value, but it must stay fixed for a board, because the host chooses the synchronizer copy once per board (see Bring-up).
+A later change of phase is counted in ``LATENCY_ERRORS`` and takes ready low.
+
+Pin timing
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - reference
+     - requirement at the pins
+   * - ``ttc_data[15:0]``
+     - ``ttc_clk`` rising
+     - input delay 10.0 ns maximum, 2.0 ns minimum (hold)
+   * - ``ring_in``
+     - ``ring_clk`` rising
+     - input delay 45 ns maximum
+   * - ``ring_out``, ``status[1:0]``
+     - ``ring_clk`` rising
+     - clock-to-out 12 ns maximum
+   * - ``link_data[15:0]``, ``link_clk[1:0]``
+     -
+     - 10 pF load on each pin
+   * - scan inputs and outputs in shift
+     - ``core_clk`` at 25 MHz
+     - 10 ns of the 40 ns period
+
+The 30 mA output cell is rated for less than 10 pF, and the chip is timed into 10 pF from the cell's tables, so a larger load is not covered.
+Each ``link_data[n]`` carries the A bit while its ``link_clk`` is high and the B bit while it is low, so the front end samples on the forwarded clock.
+``link_clk[0]`` frames links 0 to 7 and ``link_clk[1]`` links 8 to 15.
+
+Resets
+~~~~~~
+
+The board drives only ``rst_n``.
+It must stay low for its minimum length with all three clocks running, since each domain leaves reset two cycles of its own clock after ``rst_n`` rises.
+``test_mode`` and ``scan_en`` must be held at 0 in operation.
+The soft resets are started over the ring and time themselves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - started by
+     - length
+   * - chip
+     - ``rst_n`` low
+     - 200 ns minimum
+   * - core soft reset
+     - ``CONTROL`` bit 1
+     - 82 crossings of drain, then 16 core cycles
+   * - TTC soft reset
+     - ``CONTROL`` bit 2
+     - 12 core cycles
+   * - ring soft reset
+     - ``CONTROL`` bit 3
+     - 4 ``ring_clk`` cycles after the frame that requested it
+
+Supplies
+~~~~~~~~
+
+The 36 supply pads form 11 core pairs and 7 IO pairs.
+Every supply pad must be bonded, since the IR-drop figures below assume VDD and VSS fed at all 11 of their pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - voltage
+     - south
+     - east
+     - north
+     - west
+   * - VDD, VSS
+     - 1.2 V core (timed from 1.08 V to 1.32 V)
+     - 5
+     - 1
+     - 4
+     - 1
+   * - IOVDD, IOVSS
+     - 3.3 V pads (timed from 3.0 V to 3.6 V)
+     - 2
+     - 2
+     - 2
+     - 1
+
+On the east edge one IO pair stands at each end of the link pads and the core pair in the middle, between the two link groups.
+
+Bring-up
+--------
+
+After power-up and after every ``rst_n`` the chip is brought up in these steps, all but the first over the ring:
+
+#. Hold ``test_mode`` and ``scan_en`` at 0, start the three clocks, and release ``rst_n`` after its minimum length.
+   While ``rst_n`` is low every ``link_data`` and ``link_clk`` pin is 0.
+   The link clocks start, with idle symbols (A = 0, B = 1), at the third rising edge of ``core_clk`` after ``rst_n`` rises.
+#. Read ``ID`` (0x47B1) to check the ring.
+#. Choose the synchronizer copy.
+   Read ``RISE_CHANGES``, ``FALL_CHANGES`` and ``ARRIVAL`` over at least 1 ms and take the copy whose change count stays 0 (``COPY`` 0 for the rising copy, 1 for the falling copy).
+   This is done once per board, and the same value is written after every ``rst_n``.
+#. Lock by writing ``LOCK`` with ``COPY`` and bit 1 set.
+   ``LOCK`` bit 1 reads 1 once the crossing timer has locked, and ``LOCK`` ignores writes from then until ``rst_n``.
+   No TTC word reaches the links before the lock.
+#. Write ``BC0_OFFSET`` and wait for ``STATUS`` bit 2 (BC0 aligned) after the first BC0.
+#. Load the link configuration, which is ``COMMAND`` entries 1 to 15, ``LINK_CONTROL`` and ``DELAY`` of each link.
+   ``DELAY`` is accepted only while the link is disabled, so the link is disabled first, ``DELAY`` is written once ``DISABLED`` reads 1, and the link is enabled again.
+#. Load the schedule, quarters 0 to 3 of slots 0 to 3563 at 0x4000 + 4s + q, with ``SCHED_MASK`` at 0xFFFF.
+   Every one of these slots must be written, because the SRAM contents are undefined after power-up and after ``rst_n``, and an unwritten slot would send unknown codes once the schedule runs.
+#. Enable the schedule by writing 0x0001 to ``CONTROL`` (bits 1 to 3 start resets when written with 1).
+#. Clear ``ERROR`` by writing 1 to its set bits, and check that ``status[0]`` (ready) is 1 and ``status[1]`` is 0.
+
+A core or TTC soft reset keeps the lock, the recorded latency and ``SCHED_ENABLE``, so the latency is the same afterwards.
+After a core soft reset the link configuration and ``BC0_OFFSET`` return to their reset values and must be written again, and the schedule resumes after the next BC0.
+After a TTC soft reset the host clears ``ERROR``, because the missing arrivals during the reset set its bit 2.
+
+Test mode
+---------
+
+With ``test_mode`` at 1 every clock domain runs on ``core_clk``, every domain reset follows ``rst_n``, and the soft resets are off.
+``rst_n`` is held at 1 during shift.
+With ``scan_en`` at 1 the 16 chains shift together at up to 25 MHz, chain n from ``ttc_data[n]`` to ``link_data[n]``.
+Chain n runs through a sixteenth of the top's registers and then through ``link_framer`` n.
+Its shift length is one cycle less than its register count, because the falling-edge register at its head and the register behind it load in the same cycle, and its lockup latches add no cycle.
+The SRAMs are outside the chains, with their BIST inputs tied off, and they are not written while ``scan_en`` is 1.
+
+The lengths below are from the chain lists that scan stitching wrote for the placement of the second pass of the top flow (flow commit 2eed074).
+The scan shift simulation on the routed netlists of the first routed top shifted the same lengths, 470 and 471 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan input
+     - scan output
+     - top registers
+     - framer registers
+     - shift cycles
+   * - 0
+     - ``ttc_data[0]``
+     - ``link_data[0]``
+     - 91
+     - 381
+     - 471
+   * - 1
+     - ``ttc_data[1]``
+     - ``link_data[1]``
+     - 91
+     - 381
+     - 471
+   * - 2
+     - ``ttc_data[2]``
+     - ``link_data[2]``
+     - 91
+     - 381
+     - 471
+   * - 3
+     - ``ttc_data[3]``
+     - ``link_data[3]``
+     - 91
+     - 381
+     - 471
+   * - 4
+     - ``ttc_data[4]``
+     - ``link_data[4]``
+     - 91
+     - 381
+     - 471
+   * - 5
+     - ``ttc_data[5]``
+     - ``link_data[5]``
+     - 91
+     - 381
+     - 471
+   * - 6
+     - ``ttc_data[6]``
+     - ``link_data[6]``
+     - 91
+     - 381
+     - 471
+   * - 7
+     - ``ttc_data[7]``
+     - ``link_data[7]``
+     - 91
+     - 381
+     - 471
+   * - 8
+     - ``ttc_data[8]``
+     - ``link_data[8]``
+     - 90
+     - 381
+     - 470
+   * - 9
+     - ``ttc_data[9]``
+     - ``link_data[9]``
+     - 90
+     - 381
+     - 470
+   * - 10
+     - ``ttc_data[10]``
+     - ``link_data[10]``
+     - 90
+     - 381
+     - 470
+   * - 11
+     - ``ttc_data[11]``
+     - ``link_data[11]``
+     - 90
+     - 381
+     - 470
+   * - 12
+     - ``ttc_data[12]``
+     - ``link_data[12]``
+     - 90
+     - 381
+     - 470
+   * - 13
+     - ``ttc_data[13]``
+     - ``link_data[13]``
+     - 90
+     - 381
+     - 470
+   * - 14
+     - ``ttc_data[14]``
+     - ``link_data[14]``
+     - 90
+     - 381
+     - 470
+   * - 15
+     - ``ttc_data[15]``
+     - ``link_data[15]``
+     - 90
+     - 381
+     - 470
+
+Power and IR drop
+-----------------
+
+The figures come from ``signoff run`` on the routed top of the second pass (flow commit 2eed074).
+That run's verdict is FAIL, with routing shorts, setup and hold misses and an LVS short among its failures, so the top is not signed off and these figures will be taken again.
+Power is the average over the sustained workload of the testbench (``test=workload``, 218.8 us to 278.4 us of the run) in the func mode at the typical corner (1.20 V, 25 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power
+   * - pad cells
+     - 68.72 mW
+   * - macros: 8 SRAM banks and 16 ``link_framer``
+     - 19.11 mW
+   * - clock network
+     - 6.05 mW
+   * - registers
+     - 3.22 mW
+   * - other logic
+     - 1.03 mW
+   * - total
+     - 98.14 mW
+
+Each ``link_framer`` counts with the 1.179 mW of its own sign-off run.
+The activity comes from a simulation without cell delays, so glitch power is left out.
+
+The static IR-drop limit of 3% per rail is shared out as 2.5% for the top and 0.5% inside ``link_framer``.
+The top's figures are from the same run, with ideal supplies at the 11 pads of each rail and without the pads' own current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - level
+     - share of the limit
+     - worst drop
+     - run
+   * - VDD
+     - top
+     - 2.5%
+     - 0.324% (3.89 mV)
+     - top sign-off, flow commit 2eed074
+   * - VSS
+     - top
+     - 2.5%
+     - 0.329% (3.94 mV)
+     - top sign-off, flow commit 2eed074
+   * - VDD, VSS
+     - ``link_framer``
+     - 0.5%
+     - passes
+     - ``link_framer`` sign-off, commit 0d6c162
+   * - IOVDD, IOVSS
+     -
+     -
+     - not analysed, since they feed no logic cell or macro
+     - top sign-off, flow commit 2eed074
+
+Latency and link skew
+---------------------
+
+The measured L1A latency and link skew will be entered here from sign-off and simulation of the signed-off top.
+The rows are fixed and the values are still open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - L1A latency, ``ttc_clk`` pin to the ``link_clk`` pin, ``DELAY`` 0, rising copy
+     - 5 crossings (124.7 ns)
+     - to be filled
+     - to be filled
+   * - L1A latency, the same with the falling copy
+     - 5 crossings (124.7 ns)
+     - to be filled
+     - to be filled
+   * - L1A latency spread over links, L1As and resets
+     - 0 core cycles
+     - to be filled
+     - to be filled
+   * - ``link_data[n]`` to its ``link_clk``, slow corner
+     - 1.0 ns
+     - to be filled
+     - to be filled
+   * - ``link_data[n]`` to its ``link_clk``, fast corner
+     - 1.0 ns
+     - to be filled
+     - to be filled
+   * - clock-to-out spread over the 16 links, slow corner
+     - 1.5 ns
+     - to be filled
+     - to be filled
+   * - clock-to-out spread over the 16 links, fast corner
+     - 1.5 ns
+     - to be filled
+     - to be filled
+
+Open items
+----------
+
+The top is not signed off.
+Its open items are listed under Open items in the README, and each miss stands with its figure in the sign-off pending list.

@@ -60,7 +60,7 @@ Sign-off is the installed `signoff` command, which the project configures in `si
 
     make ci
 
-It runs, in this order: `signoff run` of `lock,design,bench,mutants,coverage` at both levels, the top through placement with the committed framer abstract (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both placed levels, the floorplan and scan check with its three failing cases, and the scan shift simulation of the placed netlists with its failing case.
+It runs, in this order: `signoff run` of `lock,design,bench,mutants,coverage` at both levels, the top through placement with the committed framer abstract (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both placed levels, the floorplan and scan check with its three failing cases, the pad order table check with its failing case, and the scan shift simulation of the placed netlists with its failing case.
 `.ci/run` calls it on a clean checkout.
 
 ## Sign-off
@@ -77,7 +77,7 @@ The second pass's top flow takes longer: its global route needs 50 congestion it
 
 | folder | content |
 |---|---|
-| `doc/` | specification (with the sign-off scripts), interface (pins, registers, outcomes), design review table |
+| `doc/` | specification (with the sign-off scripts), interface (pins, registers, outcomes), integration notes with the generated pad order table, design review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model and the generator of the test cases |
 | `tb/`, `tests/cases/` | testbench, the reset check's bench, generated stimulus and expected streams, and the failing cases of the checks |
