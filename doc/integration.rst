@@ -12,7 +12,7 @@ Pads
 
 Every pad is an IHP SG13G2 IO cell 80 um wide and 180 um deep, with a 70 um bond pad between the cell and the seal ring.
 On each edge the pads are spread evenly, on whole microns, over the 2045 um of row between the corner cells (2685 um less twice the 70 um seal ring, the 70 um bond pad and the 180 um cell).
-Every bond-pad centre lies 105 um inside the die edge.
+Every bond-pad centre lies 105 um inside the die edge, and the table gives the centres from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1

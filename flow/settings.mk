@@ -33,7 +33,7 @@ BOND_PAD_SIZE = 70
 SEAL_RING_OFFSET = 70
 PAD_GAP_MIN = 5
 CORE_TO_PAD_MIN = 40
-# outline that the floorplan derived at RTL freeze; the pad table is drawn on it and its check holds the die to it
+# outline that the floorplan derived at RTL freeze, on which the pad table is drawn
 DIE_SIDE = 2685
 FRAMER_ROWS = 20
 FRAMER_UTILIZATION = 0.55
