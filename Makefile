@@ -344,8 +344,11 @@ ci-rebuilt: $(ABSTRACT_VIEWS)
 	signoff run signoff/$(TOP).toml --only rebuilt --out $(SIGNOFF_OUT)/ci_$(TOP)_rebuilt
 
 # picture of the routed top for the README
+PICTURE ?= doc/images/glazingbar_routed.png
+
 picture: $(TOP_DIR)/final/$(TOP).odb
-	$(PYTHON_EXE) flow/picture.py $(TOP_DIR)/final.def doc/images/glazingbar_routed.png
+	@mkdir -p $(dir $(PICTURE))
+	$(PYTHON_EXE) flow/picture.py $(TOP_DIR)/final.def $(PICTURE)
 
 # the scan shift and four-state reset simulations on the routed netlists
 scan-sim-final: $(TOP_DIR)/final/$(TOP).odb $(FRAMER_DIR)/final/$(FRAMER).odb
