@@ -8,10 +8,10 @@ CHECKS_TIMEOUT ?= 3600
 CHECKS_ODB_PYTHON = timeout $(CHECKS_TIMEOUT) $(OPENROAD_PYTHON)
 
 .PHONY: checks checks-fail check-flat-timing check-clock-tree check-link-skew check-hold-buffers \
-	check-utilization check-electromigration
+	check-utilization check-electromigration check-top-layer check-top-layer-fails
 
 CHECKS = check-flat-timing check-clock-tree check-link-skew check-hold-buffers check-utilization \
-	check-electromigration
+	check-electromigration check-top-layer
 
 # every check runs, each session once, and the target fails if any one fails
 checks:
@@ -53,6 +53,10 @@ check-utilization:
 	$(CHECKS_ODB_PYTHON) checks/utilization.py --top $(CHECKS_TOP_ODB) --framer $(CHECKS_FRAMER_ODB) \
 	  --report $(CHECKS_DIR)/utilization.rpt
 
+# signal nets above Metal5 on the top
+check-top-layer:
+	$(CHECKS_ODB_PYTHON) checks/top_layer.py --top $(CHECKS_TOP_ODB) --report $(CHECKS_DIR)/top_layer.rpt
+
 # supply currents of both levels
 check-electromigration:
 	$(CHECKS_ODB_PYTHON) checks/electromigration.py --tech-lef $(TECH_LEF) \
@@ -79,4 +83,13 @@ checks-fail:
 	  --framer $(CHECK_CASES)/not_a_database.odb --report $(FAIL_DIR)/utilization.rpt
 	! $(CHECKS_ODB_PYTHON) checks/electromigration.py --tech-lef $(TECH_LEF) --report $(FAIL_DIR)/electromigration.rpt \
 	  $(CHECK_CASES)/signoff_bad_current
+	! $(CHECKS_ODB_PYTHON) checks/top_layer.py --top $(CHECK_CASES)/not_a_database.odb --report $(FAIL_DIR)/top_layer.rpt
 	@echo "checks-fail: every check failed on its bad input"
+
+# the routed top with a TopMetal2 strap on a core net must fail, and for that strap
+check-top-layer-fails:
+	@mkdir -p $(FAIL_DIR)
+	$(CHECKS_ODB_PYTHON) tests/cases/top_metal_core_net.py $(CHECKS_TOP_ODB) $(FAIL_DIR)/top_metal_core_net.odb
+	! $(CHECKS_ODB_PYTHON) checks/top_layer.py --top $(FAIL_DIR)/top_metal_core_net.odb \
+	  --report $(FAIL_DIR)/top_metal_core_net.rpt > /dev/null 2>&1
+	grep 'special wire on TopMetal2 .* outside its pad cell and bond pad' $(FAIL_DIR)/top_metal_core_net.rpt

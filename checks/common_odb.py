@@ -39,3 +39,7 @@ def is_standard_cell(instance):
 
 def is_placed(instance):
     return instance.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "COVER")
+
+
+def plain(name):
+    return name.replace("\\", "")
