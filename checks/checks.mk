@@ -86,10 +86,14 @@ checks-fail:
 	! $(CHECKS_ODB_PYTHON) checks/top_layer.py --top $(CHECK_CASES)/not_a_database.odb --report $(FAIL_DIR)/top_layer.rpt
 	@echo "checks-fail: every check failed on its bad input"
 
-# the routed top with a TopMetal2 strap on a core net must fail, and for that strap
+# the routed top must fail with a TopMetal2 strap on a core net, and with the core_clk pin moved off its bond pad
 check-top-layer-fails:
 	@mkdir -p $(FAIL_DIR)
 	$(CHECKS_ODB_PYTHON) tests/cases/top_metal_core_net.py $(CHECKS_TOP_ODB) $(FAIL_DIR)/top_metal_core_net.odb
 	! $(CHECKS_ODB_PYTHON) checks/top_layer.py --top $(FAIL_DIR)/top_metal_core_net.odb \
 	  --report $(FAIL_DIR)/top_metal_core_net.rpt > /dev/null 2>&1
 	grep 'special wire on TopMetal2 .* outside its pad cell and bond pad' $(FAIL_DIR)/top_metal_core_net.rpt
+	$(CHECKS_ODB_PYTHON) tests/cases/top_metal_pin_moved.py $(CHECKS_TOP_ODB) $(FAIL_DIR)/top_metal_pin_moved.odb
+	! $(CHECKS_ODB_PYTHON) checks/top_layer.py --top $(FAIL_DIR)/top_metal_pin_moved.odb \
+	  --report $(FAIL_DIR)/top_metal_pin_moved.rpt > /dev/null 2>&1
+	grep '^  core_clk: port pin on TopMetal2 .* outside its pad cell and bond pad' $(FAIL_DIR)/top_metal_pin_moved.rpt
