@@ -614,6 +614,10 @@ Each writes its report to ``build/checks/`` and fails on a miss, and also on a m
      - ``electromigration.py``
      - DC current of each supply segment and via against the technology LEF's ``DCCURRENTDENSITY``
      - ratio of 1 or less
+   * - ``check-top-layer``
+     - ``top_layer.py``
+     - signal nets with a wire, via or port pin on TopMetal1 or TopMetal2 in the routed top
+     - each joins one IO pad cell pin and one bond pad only, with those shapes inside their outlines
 
 Flat timing
 ~~~~~~~~~~~
@@ -662,3 +666,11 @@ A segment or via that matches no shape, such as the link from a cell's pin node 
 A segment that matches no shape and lies inside a macro or pad cell is counted and not judged, because that metal belongs to the cell and is rated by its own views.
 The limit is the ``DCCURRENTDENSITY AVERAGE`` of the layer in the kit's technology LEF, in mA per um of width or mA per cut.
 Signal nets are not covered, because the sign-off run gives no currents for them, and neither are the RMS and peak limits.
+
+Signal layers above Metal5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on Metal1 to Metal5, but sign-off reports every signal port of the top above Metal5, at its bond pad, where the port's pin lies on TopMetal2.
+``top_layer.py`` reads the routed top and lists each signal net with a shape on TopMetal1 or TopMetal2, or a via up to one of them, in its wire, its special wires or its port pins.
+Such a net passes only when its instance pins are exactly one pin of an ``sg13g2_IOPad`` cell and one pin of a bond pad, and every one of those shapes lies inside the outline of that pad cell or that bond pad.
+``make check-top-layer-fails`` shows the check failing on two copies of the routed top, one with a TopMetal2 strap added to a core net and one with the ``core_clk`` port pin moved 500 um off its bond pad.
