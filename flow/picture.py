@@ -17,6 +17,7 @@ for name in ("TECH_LEF", "CELL_LEF", "PAD_LEF", "SRAM_LEF", "FRAMER_LEF"):
     lefs += [os.path.abspath(path) for path in os.environ[name].split()]
 config.lef_files = lefs
 config.macro_resolution_mode = 1
+config.produce_cell_outlines = True
 config.instance_property_name = "instance"
 config.net_property_name = "net"
 design = db.Layout()
@@ -61,7 +62,7 @@ for instance in top.each_inst():
 if clock_pad is None or not trunk_buffers:
     sys.exit("no core_clk pad or trunk buffers in " + def_file)
 
-die = top.bbox()
+die = top.bbox_per_layer(design.find_layer(config.cell_outline_layer))
 
 # cell area per 20 um bin
 bin_size = 20 / scale
@@ -199,4 +200,4 @@ height_px = int(round(width_px * target.height() / target.width()))
 view.save_image_with_options(png, width_px, height_px, 0, 3, 0, target, False)
 print(f"{png}: {width_px} x {height_px} px, {len(srams)} SRAMs, {len(framers)} framers, {len(pads)} pads, "
       f"{len(bond_pads)} bond pads, {len(trunk_buffers)} trunk buffers, {len(clock_buffers)} clock buffers, "
-      f"peak bin {density.max():.0%}")
+      f"die {die.width() * scale:.2f} um, peak bin {density.max():.0%}")
