@@ -1,0 +1,67 @@
+Mutant survivors of the top
+===========================
+
+The last full sign-off of the top caught 27 of 30 drawn mutants and 18 of 20 in control logic, against bars of 26 and 14.
+Five survived, and each was worked through the RTL and the Glazingbar-TTC interface to see whether a run from the pins can catch it.
+
+.. code-block:: text
+
+   survivor 8 (all): rtl/gb_reset_ctrl.sv:83: u_reset_ctrl.core_step[2] inverted in 'if (core_count == '0) begin', in the logic of u_reset_ctrl.sram_allow
+   survivor 22 (all): rtl/link_framer.sv:145: g_link[8].u_framer.g_command[10].command[4] stuck at 0
+   survivor 28 (all): rtl/gb_register_file.sv:171: u_regs.target_core stuck at 0 in 'target_core & core_busy', in the logic of u_regs.blocked
+   survivor 96 (control): rtl/gb_ring_slave.sv:149: u_ring.addressed stuck at 1 in 'field_bit && addressed', in the logic of u_ring.request_shift
+   survivor 101 (control): rtl/link_framer.sv:55: g_link[11].u_framer.in_resync is never reset
+
+SRAM enables before a core reset (8)
+------------------------------------
+
+With the mutant the drain step's compare never matches in the logic of ``sram_allow``, so ``sram_allow`` stays 1 through the fence cycle, the asserted reset and the release.
+Each bank drives ``A_MEN``, ``A_WEN`` and ``A_REN`` from ``read_q`` and ``write_q`` gated by ``sram_allow``, and ``core_rst_n`` clears ``read_q`` and ``write_q`` itself.
+The enables are therefore low while the core reset is asserted, with or without the mutant, and a check of the SRAM pins against the asserted reset would pass.
+The mutant shows at the macro only in the fence cycle, where a schedule read issued in the last drain cycle now reaches the SRAM.
+The schedule pipeline that takes its data is cleared in the next cycle, so no pin of the chip changes.
+In the release cycle no access can be pending, since the schedule is off until the next BC0 and ring accesses to the schedule are blocked while the core is busy.
+
+The check that catches the mutant compares ``sram_allow`` with the reset sequence, and it stands in the RTL as the assertion in ``gb_reset_ctrl`` (``sram_allow`` low while ``core_rst_n`` is low, from the first hard reset on).
+The mutant runs simulate the netlist that Yosys reads, which drops assertions.
+A bench check at the macro would have to reach inside ``dut``, which sign-off's bench may not do, and the flattened netlist of the mutant runs names the macros differently (``\u_schedule.g_bank[0].u_bank.u_sram``).
+No bench check was added.
+
+Ring status 2 (28)
+------------------
+
+With the mutant a ring access to a core register while the core drains or is in reset is executed and answered with status 0 instead of status 2.
+The core is busy for 267 ``core_clk`` cycles (2.22 us) after a ``CONTROL`` write with bit 1 set: one cycle to start, 246 of drain, the fence cycle, 16 asserted and 3 of release.
+That write is executed in the gap of its own frame, after the request parity bit (bit 37).
+The next frame can start 64 ``ring_clk`` cycles after the start of the previous one, so its request reaches the core 6.4 us after the write, long after the core is free.
+Out of ``rst_n`` the core is busy until one cycle after the core domain leaves reset (about 25 ns), while the ring domain leaves reset two ``ring_clk`` cycles after ``rst_n`` rises and then needs 37 bits of a frame before it raises a request.
+No other source sets ``core_busy``.
+A faster ``ring_clk`` would break the 4-cycle gap, which holds the request and acknowledge handshake, before it could reach a busy core.
+
+In test mode the ring runs on ``core_clk`` and a frame takes 64 core cycles, shorter than the busy sequence, which the RTL still steps through with the soft reset source gated off.
+The Glazingbar-TTC interface (section Test mode) gives no outcome for a ring access in test mode, and the handshake through the two synchronizers would need more than the 4-cycle gap, so such a run would most likely return status 3.
+It was not tried.
+Status 2 is therefore not reachable from the pins of a one-slave ring, as the interface notes under Where requests meet.
+The same branch (``STATUS_IN_RESET`` in ``gb_register_file``) is the one that coverage leaves unreached.
+
+Command table bit (22)
+----------------------
+
+The ``queue_parity`` run writes half of every command table and sends every entry through the schedule, so a stuck bit is caught only where the written value holds the other level.
+Entry 10 of link 8 holds 0xe1, whose bit 4 is 0.
+Catching both levels of every table bit needs a second set of table writes with the complemented values and a second schedule pass, about 120 frames or 0.8 ms of chip time, which would add 6 to 10 s to the bench against its 40 s aim.
+It was not added.
+
+Ring request fields (96)
+------------------------
+
+With the mutant the request shift register also takes the fields of frames that pass to another slave.
+The core reads the fields only after a request is raised, which needs an addressed frame whose 32 field bits have just replaced them all, and it answers within the gap, long before the next frame's fields start.
+No pin sequence shows the difference.
+
+Framer RESYNC register (101)
+----------------------------
+
+With the mutant ``in_resync`` of framer 11 keeps its value at a reset instead of clearing.
+It loads ``bc_resync`` at every ``core_clk`` edge, and ``bc_resync`` is cleared by the same reset, so ``in_resync`` is 0 after the first edge of any reset.
+Every reset lasts at least 16 core cycles with ``core_clk`` running, and the framer's other registers hold it idle meanwhile, so the difference never reaches a pin.
