@@ -103,5 +103,5 @@ The top is not signed off. `signoff/pending` lists every miss with its figure; i
 - The top's gate-level runs on the final netlist have not been repeated with the current cases. On the synthesized netlist every run passes from all four starts (`runs/gatesim_power_on_reset.rst`).
 - Three antenna nets at ratios up to 211 (limit 200).
 - Sign-off items with a 'tool:' reason, seen again with signoff 1.6d: the bond-pad connections counted as signal routing on TopMetal2, and the framers' rewired scan inputs that `[[inserted]]` cannot list.
-- The bench's runs take 54 to 66 s, over the 40 s aim.
-- Ring status 2 stays unreachable from the pins of a one-slave ring, so its mutant survives.
+- The bench's runs took 39.5 s together in the last full sign-off and up to 65 s when they share cores with other jobs, against the 40 s aim. Nearly all of it is the design's own evaluation over 5.44 ms of chip time, most of which is ring frames (`runs/bench_run_time.rst`).
+- Ring status 2 stays unreachable from the pins of a one-slave ring, so its mutant survives. The other four survivors are worked through in `runs/mutant_survivors.rst`.
