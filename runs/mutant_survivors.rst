@@ -25,6 +25,10 @@ In the release cycle no access can be pending, since the schedule is off until t
 The check that catches the mutant compares ``sram_allow`` with the reset sequence, and it stands in the RTL as the assertion in ``gb_reset_ctrl`` (``sram_allow`` low while ``core_rst_n`` is low, from the first hard reset on).
 The mutant runs simulate the netlist that Yosys reads, which drops assertions.
 A bench check at the macro would have to reach inside ``dut``, which sign-off's bench may not do, and the flattened netlist of the mutant runs names the macros differently (``\u_schedule.g_bank[0].u_bank.u_sram``).
+An experiment outside the repository confirmed this.
+The mutant's effect was copied into the RTL (``sram_allow`` kept at the end of the drain, the assertion removed), and a module bound to every ``gb_sram_bank`` counted the cycles with ``A_MEN``, ``A_WEN`` or ``A_REN`` high, once while ``core_rst_n`` was low and once from the fence cycle to the end of the release.
+In eight runs (``resets``, ``reset_min``, ``phase_sweep``, ``workload``, ``ring_sram``, ``bc0``, ``lock``, ``queue_parity``) both counts were 0 with and without the mutant, and every run passed.
+The only core reset with the schedule running (in ``bc0``) does not fall in the phase that puts a read in the fence cycle, which happens for one write phase in three.
 No bench check was added.
 
 Ring status 2 (28)
