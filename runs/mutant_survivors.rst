@@ -18,17 +18,17 @@ SRAM enables before a core reset (8)
 With the mutant the drain step's compare never matches in the logic of ``sram_allow``, so ``sram_allow`` stays 1 through the fence cycle, the asserted reset and the release.
 Each bank drives ``A_MEN``, ``A_WEN`` and ``A_REN`` from ``read_q`` and ``write_q`` gated by ``sram_allow``, and ``core_rst_n`` clears ``read_q`` and ``write_q`` itself.
 The enables are therefore low while the core reset is asserted, with or without the mutant, and a check of the SRAM pins against the asserted reset would pass.
-The mutant shows at the macro only in the fence cycle, where a schedule read issued in the last drain cycle now reaches the SRAM.
+The mutant shows at the macro only in the fence cycle, where a schedule read set up in the last drain cycle, if the schedule runs then, now reaches the SRAM.
 The schedule pipeline that takes its data is cleared in the next cycle, so no pin of the chip changes.
 In the release cycle no access can be pending, since the schedule is off until the next BC0 and ring accesses to the schedule are blocked while the core is busy.
 
 The check that catches the mutant compares ``sram_allow`` with the reset sequence, and it stands in the RTL as the assertion in ``gb_reset_ctrl`` (``sram_allow`` low while ``core_rst_n`` is low, from the first hard reset on).
 The mutant runs simulate the netlist that Yosys reads, which drops assertions.
 A bench check at the macro would have to reach inside ``dut``, which sign-off's bench may not do, and the flattened netlist of the mutant runs names the macros differently (``\u_schedule.g_bank[0].u_bank.u_sram``).
-An experiment outside the repository confirmed this.
+An experiment outside the repository confirmed that the enables stay low in reset.
 The mutant's effect was copied into the RTL (``sram_allow`` kept at the end of the drain, the assertion removed), and a module bound to every ``gb_sram_bank`` counted the cycles with ``A_MEN``, ``A_WEN`` or ``A_REN`` high, once while ``core_rst_n`` was low and once from the fence cycle to the end of the release.
 In eight runs (``resets``, ``reset_min``, ``phase_sweep``, ``workload``, ``ring_sram``, ``bc0``, ``lock``, ``queue_parity``) both counts were 0 with and without the mutant, and every run passed.
-The only core reset with the schedule running (in ``bc0``) does not fall in the phase that puts a read in the fence cycle, which happens for one write phase in three.
+No core reset of these runs put a read in its fence cycle, which needs the schedule running and the ``CONTROL`` write in one phase of the crossing out of three.
 No bench check was added.
 
 Ring status 2 (28)
