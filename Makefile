@@ -22,10 +22,11 @@ CTS_SETTINGS = CTS_BALANCE_TARGET CTS_BALANCE_LIMIT CTS_BALANCE_STEP CTS_TRUNK_S
 	CTS_BUFFERS_TOP CTS_BUFFER_DISTANCE_TOP SETUP_MARGIN \
 	HOLD_MARGIN HOLD_BUFFER_PERCENT
 ROUTE_SETTINGS = ANTENNA_CELL GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FILL_CELLS
+ECO_SETTINGS = ECO_SETUP_MARGIN
 
 export FLOW_HOME NUM_THREADS FRAMER_VIEWS
 export $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
-	$(CTS_SETTINGS) $(ROUTE_SETTINGS)
+	$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
 export FRAMER_LEF = $(FRAMER_VIEWS)/$(FRAMER).lef
 export FRAMER_LIB_SLOW = $(FRAMER_VIEWS)/$(FRAMER)_slow_1p08V_125C.lib
 FRAMER_LIBS = $(foreach corner,$(CORNERS),$(FRAMER_VIEWS)/$(FRAMER)_$(corner).lib)
@@ -220,11 +221,11 @@ $(2)/eco.sig: $(2)/route.odb flow/eco.tcl flow/common.tcl constraints/$(1).sdc $
 $(2)/eco.odb: $(2)/eco.sig
 	$$(call run_stage,$$@,LEVEL=$(1) LEVEL_DIR=$(2) $$(OPENROAD) flow/eco.tcl)
 
-$(2)/final.sig: $(2)/eco.odb flow/final.tcl flow/common.tcl FORCE
+$(2)/final.sig: $(2)/$(6).odb flow/final.tcl flow/common.tcl FORCE
 	$$(call sign,$$@,$$^,$$(ROUTE_SETTINGS))
 
 $(2)/final/$(1).odb: $(2)/final.sig
-	$$(call run_stage,$$@,LEVEL=$(1) LEVEL_DIR=$(2) $$(OPENROAD) flow/final.tcl)
+	$$(call run_stage,$$@,LEVEL=$(1) LEVEL_DIR=$(2) FINAL_INPUT=$(6) $$(OPENROAD) flow/final.tcl)
 
 $(2)/gds.sig: $(2)/final/$(1).odb flow/gds.py $(4) FORCE
 	$$(call sign,$$@,$$^)
@@ -235,8 +236,35 @@ $(2)/final/$(1)$(5).gds: $(2)/gds.sig
 route-$(1): $(2)/final/$(1).gds
 endef
 
-$(eval $(call backend,$(FRAMER),$(FRAMER_DIR),,,))
-$(eval $(call backend,$(TOP),$(TOP_DIR),$(FRAMER_LIBS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/framer_antennas.tcl flow/route_repair.tcl,$(FRAMER_GDS),_streamed))
+# top: a timing repair on the routed database, one corner a session, since with several corners loaded the
+# divided link clocks take a mixed latency; each session reads the wires extracted from its input
+ECO_INPUTS = flow/eco_timing.tcl flow/common.tcl constraints/$(TOP).sdc $(FRAMER_LIBS)
+EXTRACT = flow/extract.tcl flow/common.tcl
+
+$(TOP_DIR)/eco_slow_input.spef: $(TOP_DIR)/eco.odb $(EXTRACT)
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco EXTRACT_OUTPUT=$@ EXTRACT_CORNER=slow \
+	  $(OPENROAD) flow/extract.tcl)
+
+$(TOP_DIR)/eco_slow.sig: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_slow_input.spef $(ECO_INPUTS) FORCE
+	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
+
+$(TOP_DIR)/eco_slow.odb: $(TOP_DIR)/eco_slow.sig
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=slow ECO_INPUT=eco ECO_OUTPUT=eco_slow \
+	  ECO_SPEF=$(TOP_DIR)/eco_slow_input.spef $(OPENROAD) flow/eco_timing.tcl)
+
+$(TOP_DIR)/eco_fast_input.spef: $(TOP_DIR)/eco_slow.odb $(EXTRACT)
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco_slow EXTRACT_OUTPUT=$@ EXTRACT_CORNER=fast \
+	  $(OPENROAD) flow/extract.tcl)
+
+$(TOP_DIR)/eco_fast.sig: $(TOP_DIR)/eco_slow.odb $(TOP_DIR)/eco_fast_input.spef $(ECO_INPUTS) FORCE
+	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
+
+$(TOP_DIR)/eco_fast.odb: $(TOP_DIR)/eco_fast.sig
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=fast ECO_INPUT=eco_slow ECO_OUTPUT=eco_fast \
+	  ECO_SPEF=$(TOP_DIR)/eco_fast_input.spef $(OPENROAD) flow/eco_timing.tcl)
+
+$(eval $(call backend,$(FRAMER),$(FRAMER_DIR),,,,eco))
+$(eval $(call backend,$(TOP),$(TOP_DIR),$(FRAMER_LIBS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/framer_antennas.tcl flow/route_repair.tcl,$(FRAMER_GDS),_streamed,eco_fast))
 
 # continuous integration: the top with the committed abstract, held to its constraints, macros and grid
 ci-place: $(TOP_DIR)/place.odb

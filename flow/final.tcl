@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage eco
+open_stage $::env(FINAL_INPUT)
 
 # plain fill cells only, because the kit's decap cells break M1.b beside some cells
 filler_placement $::env(FILL_CELLS)

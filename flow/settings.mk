@@ -86,3 +86,6 @@ ANTENNA_CELL = sg13g2_antennanp
 CTS_BALANCE_TARGET = 3.2
 CTS_BALANCE_LIMIT = 5.0
 CTS_BALANCE_STEP = 0.6
+
+# timing repair on the routed top, on placement estimates that missed extracted setup by 1.3 ns on detoured nets
+ECO_SETUP_MARGIN = 0.5

@@ -1,7 +1,7 @@
 # hand-off views of both levels from their routed databases, each view and corner in a session of its own
 VIEWS_DIR = build/views
 MODES = func shift
-VIEW_SCRIPTS = flow/views.tcl flow/common.tcl
+VIEW_SCRIPTS = flow/views.tcl flow/extract.tcl flow/common.tcl
 
 .PHONY: views views-$(TOP) views-$(FRAMER)
 

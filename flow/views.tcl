@@ -4,6 +4,8 @@ set out $::env(VIEWS_OUT)
 file mkdir $out
 set database $level_dir/final/$level.odb
 
+source flow/extract.tcl
+
 proc stamp {path comment} {
   set temporary $path.[pid]
   set stamped [open $temporary w]
@@ -45,46 +47,8 @@ switch $view {
     set corner $::env(CORNER)
     read_db $database
 
-    # via resistances from the technology LEF
-    # The database holds the 2 ohm vias that setRC.tcl gives the flow's estimates, a tenth of the kit's cut
-    # resistance, so every cut layer gets the LEF value before extraction.
-    set lef [open $::env(TECH_LEF)]
-    set layer ""
-    foreach line [split [read $lef] \n] {
-      if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-        set layer $name
-      } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-        set layer ""
-      } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        set cut [[ord::get_db_tech] findLayer $layer]
-        if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
-          $cut setResistance $ohms
-          puts "cut $layer $ohms ohm"
-        }
-      }
-    }
-    close $lef
-
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     set spef $out/${level}_$corner.spef
-    write_spef $spef
-
-    # The kit's extraction rules are nominal only. The slow corner takes their capacitance times 1.12 and the
-    # fast corner times 0.88, the spread of sign-off's extraction, stated through the SPEF's capacitance unit.
-    set scale [dict get {slow 1.12 typ 1 fast 0.88} [lindex [split $corner _] 0]]
-    set file [open $spef]
-    set text [read $file]
-    close $file
-    if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text]} {
-      error "$spef: no capacitance unit of 1 PF to scale"
-    }
-    if {![regexp {\n\*D_NET } $text]} {
-      error "$spef: no extracted net"
-    }
-    set file [open $spef w]
-    puts -nonewline $file $text
-    close $file
+    extract_spef $spef [lindex [split $corner _] 0]
     stamp $spef "// %s"
   }
 

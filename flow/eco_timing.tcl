@@ -1,0 +1,134 @@
+source flow/common.tcl
+set corner $::env(ECO_CORNER)
+set output $::env(ECO_OUTPUT)
+open_stage $::env(ECO_INPUT) $corner
+set ::env(SIGNOFF_MODE) func
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_false_path -to [get_ports link_data*]
+set block [ord::get_db_block]
+
+# wires extracted in a session of their own (flow/extract.tcl)
+set extracted $::env(ECO_SPEF)
+read_spef $extracted
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# cells and connections before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc connections {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set wired [$net getName] [connections $net]
+  }
+}
+
+global_route -start_incremental
+
+# the slow session repairs electrical limits, setup and its own hold; the others repair hold only
+if {$corner eq "slow"} {
+  # Hold buffers on failing setup paths came from the two-corner repairs, where a divided clock took the slow
+  # latency at the fast corner. They become plain buffers, since removing a buffer here stops the incremental
+  # global route, and hold is repaired again one corner at a time.
+  set delays {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [string match hold* [get_full_name $cell]]} {
+        lappend delays [get_full_name $cell]
+      }
+    }
+  }
+  set delays [lsort -unique $delays]
+  puts "eco: [llength $delays] hold buffers on failing setup paths made plain buffers"
+  foreach cell $delays {
+    replace_cell $cell sg13g2_buf_2
+  }
+  # The resizer buffers a net only from a Steiner estimate (with extracted wires it fails with RSZ-0075), so
+  # repair works on the placement's estimate with margin for the detours that extraction showed.
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)
+
+  # the estimate also replaces the routed clock tree's wires, which moves hold, so hold reads the extraction
+  read_spef $extracted
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {500 100}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets whose pins changed or moved, and nets with router violations, are routed again
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $wired $name] || [dict get $wired $name] ne [connections $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set was [expr {[dict exists $before [$inst getName]] ? [dict get $before [$inst getName]] : ""}]
+    if {$was ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    lappend rerouted $net
+  }
+}
+foreach report [glob -nocomplain $level_dir/eco_drc.rpt $level_dir/eco_*_drc.rpt] {
+  set in [open $report]
+  foreach name [regexp -all -inline {net:(\S+)} [read $in]] {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend rerouted $net
+    }
+  }
+  close $in
+}
+set rerouted [lsort -unique $rerouted]
+foreach net $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $rerouted] nets routed again"
+global_route -end_incremental -allow_congestion
+global_connect
+
+detailed_route -output_drc $level_dir/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [check_antennas]
+if {$violations > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $level_dir/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $level_dir/${output}_antenna.rpt
+global_connect
+write_stage $output
