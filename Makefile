@@ -263,8 +263,14 @@ $(TOP_DIR)/eco_fast.odb: $(TOP_DIR)/eco_fast.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=fast ECO_INPUT=eco_slow ECO_OUTPUT=eco_fast \
 	  ECO_SPEF=$(TOP_DIR)/eco_fast_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
+$(TOP_DIR)/eco_antenna.sig: $(TOP_DIR)/eco_fast.odb flow/eco_antenna.tcl flow/common.tcl FORCE
+	$(call sign,$@,$^,$(ROUTE_SETTINGS))
+
+$(TOP_DIR)/eco_antenna.odb: $(TOP_DIR)/eco_antenna.sig
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_INPUT=eco_fast $(OPENROAD) flow/eco_antenna.tcl)
+
 $(eval $(call backend,$(FRAMER),$(FRAMER_DIR),,,,eco))
-$(eval $(call backend,$(TOP),$(TOP_DIR),$(FRAMER_LIBS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/framer_antennas.tcl flow/route_repair.tcl,$(FRAMER_GDS),_streamed,eco_fast))
+$(eval $(call backend,$(TOP),$(TOP_DIR),$(FRAMER_LIBS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/framer_antennas.tcl flow/route_repair.tcl,$(FRAMER_GDS),_streamed,eco_antenna))
 
 # continuous integration: the top with the committed abstract, held to its constraints, macros and grid
 ci-place: $(TOP_DIR)/place.odb

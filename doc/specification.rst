@@ -366,6 +366,7 @@ A ring read is issued at the end of phase 1 to a bank other than the one read in
 A ring write, with the bit mask of ``SCHED_MASK`` shifted to its quarter, is issued at the end of phase 1 or 2.
 A ring access therefore waits at most one crossing, or two after a BC0 realignment.
 The SRAM's clock-to-output is 6.4 ns at the slow corner, so every read is captured two cycles after it is issued (multicycle 2 for setup, 1 for hold).
+The kit characterizes the SRAM's fast view at -55 C, while the fast corner is at -40 C, so every SRAM figure at the fast corner (its clock-to-output, its setup and hold at the inputs and its clock pin) rests on that colder view.
 Assertions in ``gb_schedule`` check, for every bank, that no read of it is issued on the edge after another read of it, since that read would change the output before the first one is captured.
 
 Each bank's enables pass an AND with ``sram_allow`` and with the inverse of ``scan_en``, so a core soft reset cannot change an SRAM input at a clock edge while the bank is enabled, and shifting never writes.
@@ -543,6 +544,16 @@ The outline is fixed at RTL freeze:
      - core of 684.48 um by 75.60 um at (1.44, 1.26) um
 
 The core size comes from 108,902 um2 of top-level cells, 16 framers of 28,450 um2 each and 1,200,819 um2 of SRAM at the first synthesis, which give 51.9% utilization.
+
+Timing repair after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed top is repaired once more on its routed database, one corner in each session, because with two corners loaded a divided link clock takes the slow corner's latency up to its divider at the fast corner as well.
+Each session reads wires extracted as sign-off extracts them: the technology LEF's cut resistances, the kit's nominal rules, and their capacitance times 1.12 at slow and 0.88 at fast.
+Extraction runs in a session of its own, since it rewrites the wires' encoding and the detailed router then rejects them.
+The slow session turns hold buffers on failing setup paths into plain buffers, repairs slew, capacitance, fanout and setup on the placement's estimate with a 0.5 ns setup margin (the resizer builds buffer trees only from a Steiner estimate), and repairs hold on the extracted wires.
+The fast session repairs hold only.
+Each session then routes again the nets whose pins changed or moved and the nets of the router's remaining violations, and repairs antennas.
 
 RTL freeze
 ----------

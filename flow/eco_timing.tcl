@@ -124,11 +124,5 @@ global_route -end_incremental -allow_congestion
 global_connect
 
 detailed_route -output_drc $level_dir/${output}_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [check_antennas]
-if {$violations > 0} {
-  repair_antennas -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $level_dir/${output}_drc.rpt -droute_end_iter 64 -verbose 1
-}
 check_antennas -report_file $level_dir/${output}_antenna.rpt
-global_connect
 write_stage $output

@@ -126,6 +126,87 @@ The routed database, timed by the flow with the extracted wires read back (slow 
 
 The worst paths now pass through small buffers left on long nets whose incremental global routes took detours after the repair, which a repair on the routed database can size and split.
 
+Sign-off
+--------
+
+The routed top of commit 2eed074 was signed off as it stood (``signoff run signoff/glazingbar.toml -j 6``, signoff 1.6d, 94 minutes, 85 of them in DRC), with the abstract and GDS of ``link_framer`` from the same checkout.
+The verdict was SIGNOFF FAIL, because items that now pass still stood on the pending list (crossings, fanout, shift port skew, gate-level simulation, DRC) and new ones failed (Metal5 shorts, shift output setup).
+The project's checks ran on the same sign-off outputs (``make checks``, separate output folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first routed top, ceb440c
+     - second pass, 2eed074
+   * - setup, func, slow
+     - -6.138 ns, 51 endpoints
+     - -3.688 ns, 59 endpoints
+   * - hold, func, slow / typical / fast
+     - -0.597 / -0.210 / -0.107 ns
+     - -0.743 / -0.488 / -0.322 ns (SRAM enable and data inputs)
+   * - hold, shift, slow
+     - -3.159 ns (TTC pins into scan flops)
+     - -0.099 ns, 1 endpoint (``xing_start_reg`` into a scan data pin)
+   * - output setup, shift, slow
+     - passed
+     - -0.536 ns, ``link_clk[1]`` from ``u_out1.fall_q[8]_reg``
+   * - link window (output setup, func, slow)
+     - -0.102 ns
+     - -0.061 ns, 16 pads
+   * - recovery, slow
+     - -0.109 ns
+     - -0.291 ns, 27 SRAM bank input registers
+   * - removal, slow / typical / fast
+     - -0.006 ns at fast
+     - -0.140 / -0.129 / -0.111 ns, ``u_out1.rise_q[8]_reg``
+   * - slew, slow
+     - 1,944 pins, 82.5 ns on the scan enable
+     - 241 pins, 6.6 ns behind an ``sg13g2_o21ai_1`` driving 0.45 pF
+   * - capacitance, slow
+     - 498 pins, 706 fF on SRAM outputs
+     - 120 pins, 653 fF on a repair buffer
+   * - fanout
+     - 2 clock roots with 16 sinks
+     - passed
+   * - clock slew, typical
+     - 362 ps behind the falling-edge inverter
+     - 562 ps at ``u_schedule.g_bank[7].u_bank.write_q_reg``
+   * - antenna
+     - 3 nets
+     - 8 nets, up to a ratio of 319.7
+   * - routing and LVS
+     - LVS 25 of 25
+     - 5 Metal5 shorts to the grid on two nets, seen again by LVS as one short
+   * - DRC
+     - density in 7 windows
+     - clean, with the gap fill
+   * - crossings and gate-level simulation
+     - 1 reset crossing, 5 failing runs
+     - passed
+   * - clock insertion and skew (``checks/clock_tree.py``)
+     - 0.717 ns skew
+     - 4.580 ns insertion, 1.071 ns skew, slow
+   * - hold buffers / utilization
+     - 7.32% / 60.0%
+     - 7.73% / 60.6%
+
+Power on the workload was 98.1 mW at the typical corner (68.7 mW in the pads) and the worst IR drop 0.33%.
+The worst setup path shows the two causes that remain in this floorplan:
+
+.. code-block:: text
+
+   Startpoint: g_link[0].u_stage.phase[1]_reg      clock network delay 4.250
+   Endpoint: u_schedule.g_bank[4].u_bank.u_row_gate.u_gate   clock network delay 2.362
+        2    0.446    6.590    5.027   11.385 ^ _5865_/Y (sg13g2_o21ai_1)
+       12    0.350    2.214    2.732   14.117 ^ place4990/X (sg13g2_buf_1)
+                                       -3.101   slack (VIOLATED)     (row_q[3]_reg/D)
+   hold8700, hold8701, hold8702 (sg13g2_dlygate4sd3_1) on the gate's enable path   2.12 ns
+
+The phase register that synthesis shares between all units sits at link stage 0, at the east edge, and its net crosses the die into the SRAM channels on small gates.
+The balancing delays put the ungated registers 1.9 ns after the clock gates of the SRAM banks, and three hold buffers from the two-corner repairs sit on the same path.
+The 16 framer ``scan_in`` pins also miss setup in the functional mode by 0.7 to 1.5 ns, since the stitching drives them from a top register at the far end of a chain segment.
+
 Open
 ----
 

@@ -7,39 +7,38 @@ The chip has an 80-pad ring and two levels: the top `glazingbar` and the hardene
 
 ![Routed top](doc/images/glazingbar_routed.png)
 
-The picture is the top of the second pass (flow of commit 2eed074, `make route-glazingbar`, then `make picture`), routed with 5 detailed-route violations left and not yet signed off: the SRAM column on the left, the framer column on the right, pads, bond pads and filler cells all round.
+The picture is the top of the second pass (flow of commit 2eed074, `make route-glazingbar`, then `make picture` with the picture script of this commit), the layout that was signed off with the figures below: SRAMs in blue, framers in green, standard-cell density over the core, the `core_clk` trunk in black and the clock buffers as dots.
 
 ## Status
 
 The RTL is frozen (see below).
-`make signoff` was run from a clean checkout of commit ceb440c: it built both levels from the RTL to GDS and ran the command and the project's scripts.
-`link_framer` is signed off: that run gave SIGNOFF PASS, as did the earlier run on the layout of commit 0d6c162.
+`link_framer` is signed off: `signoff run signoff/link_framer.toml` gave SIGNOFF PASS on its layout rebuilt from this flow, with the current gate-level cases (setup +0.117 ns, hold +0.118 ns), as did the clean `make signoff` of commit ceb440c.
 The top is not signed off; its open items are listed in `signoff/pending` and below.
-The same run reproduced the first routed top exactly (setup -6.14 ns, LVS 25 of 25), so the top figures below stand for both.
-A second pass of the top flow (commits e835667 to 2eed074, `runs/top_second_pass.rst`) mends the causes that the first one showed and has been tried through placement and global routing; its routed top and its sign-off are still to come.
+The routed top of the second pass (flow of commit 2eed074, `runs/top_second_pass.rst`) was signed off as it stood: setup -3.69 ns at slow (from -6.14 ns on the first routed top), DRC clean with the gap fill, crossings and gate-level simulation passing, and new misses in five Metal5 shorts and shift output setup.
+This commit adds a timing repair on the routed database, one corner a session (`flow/eco_timing.tcl`); it has not yet been run to a signed-off layout.
 
-Figures of the routed top come from `signoff run` on the first routed top (routing of commit 1996f14 with the antenna ECO of 3417875, parasitics extracted by sign-off); figures of `link_framer` from its sign-off run on commit 0d6c162.
+Top figures come from `signoff run` on the second pass's routed top and the project's checks on the same sign-off outputs; figures of `link_framer` from its sign-off run on this commit's flow.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | link throughput, 16 links | 1280 Mb/s | 1282.1 Mb/s checked against the model | bench `test=workload` in the CI rehearsal of this landing |
 | L1A latency, TTC pin to link pin, zero delay | 5 crossings | 3.16 crossings (phase sweep), 2.95 in the workload | bench, all runs, same rehearsal |
 | L1A latency spread over links, L1As and resets | 0 core cycles | 0 | bench, all runs |
-| `link_framer` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.157 ns, hold +0.124 ns, 1.18 mW | `signoff run signoff/link_framer.toml`, 0d6c162 |
-| top setup, slow corner | 0 ns | -6.14 ns (51 endpoints, nets detoured around the SRAM column), link window -0.10 ns | `make signoff` from a clean checkout of ceb440c, routed top |
-| top hold, slow / typical / fast | 0 ns | -0.60 / -0.21 / -0.11 ns (func), -2.76 ns (shift, TTC pins) | same |
-| link data within 1.0 ns of its forwarded clock | 1.0 ns | 1.10 ns at slow (output setup -0.10 ns), met at fast | same |
-| `core_clk` insertion delay from the pad | 3.5 ns | 3.47 ns at slow, 2.31 at typical, 1.60 at fast (pad pin to the latest sink, no OCV derate) | `make checks` (flat, both levels), routed top |
-| `core_clk` skew, SRAM pins and framer registers included | 0.6 ns | 0.72 ns at slow (rising edge), 0.45 at typical, 0.33 at fast | `make checks`, routed top |
-| clock-to-out spread over 16 links | 1.5 ns | 0.18 ns at slow, 0.07 at fast; each data pad within 0.41 ns of its forwarded clock without OCV | `make checks`, routed top |
-| hold buffers | under 8% of cell area | top 7.32%, framer 2.78%, chip 3.83%; the clock tree's 216 balancing delay cells (2.65% of the top) are counted apart | `checks/hold_buffers.py` on the first routed top, this commit's script |
-| static IR drop per rail (top share 2.5%, framer 0.5%) | 3% | top: ir check passes; framer: passes | sign-off `ir` |
-| DC electromigration | technology LEF limits | passes, worst 0.43 of the limit (Metal1 rails at the top) | `make checks` |
-| power, workload | none | 97.5 mW (top with 16 framers) | sign-off `power` |
-| scan shift through all 16 chains, no domain reset moving | pass | pass: lengths 470 and 471, 1,429 shift cycles | `make scan-sim` on sign-off's routed netlists of both levels |
-| no control output unknown after reset, SRAMs uninitialized | pass | pass: every output known from 2 ns to 56.4 us | `make reset-xcheck-netlist` on the same netlists |
-| top LVS | pass | pass, 25 of 25 items | `make signoff` from a clean checkout of ceb440c |
-| top DRC | no marker | density only: Metal2 to Metal4 under 25% in seven 800 um windows over the framer column (1,207 bond-pad markers noted and not counted by sign-off) | same |
+| `link_framer` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.117 ns, hold +0.118 ns, 1.18 mW, gate-level 22 of 22 | `signoff run signoff/link_framer.toml`, flow of this commit |
+| top setup, slow corner | 0 ns | -3.69 ns (59 endpoints: the shared phase register into the SRAM banks, the framers' scan inputs) | `signoff run signoff/glazingbar.toml`, second pass (2eed074) |
+| top hold, slow / typical / fast | 0 ns | -0.74 / -0.49 / -0.32 ns (func, SRAM inputs), -0.10 ns (shift, one endpoint) | same |
+| link data within 1.0 ns of its forwarded clock | 1.0 ns | 1.06 ns at slow (output setup -0.06 ns with 5% OCV), met at fast; within 1.0 ns without OCV | same, and `make checks` |
+| `core_clk` insertion delay from the pad | 3.5 ns | 4.22 ns at slow to the latest rising-edge sink, 4.58 ns to the lockup latches on the falling edge (no OCV derate) | `make checks` (flat, both levels), second pass |
+| `core_clk` skew, SRAM pins and framer registers included | 0.6 ns | 1.07 ns at slow (rising edge), 0.75 at typical | same |
+| clock-to-out spread over 16 links | 1.5 ns | 0.07 ns at slow; each data pad within 0.26 ns (slow) and 0.37 ns (fast) of its forwarded clock without OCV | same |
+| hold buffers | under 8% of cell area | top 7.73%, framer 2.78%, chip 4.00%; the clock tree's balancing delay cells are counted apart | `checks/hold_buffers.py`, second pass |
+| static IR drop per rail (top share 2.5%, framer 0.5%) | 3% | top 0.33%, framer 0.03% | sign-off `ir` |
+| DC electromigration | technology LEF limits | passes | `make checks`, second pass |
+| power, workload | none | 98.1 mW at typical (68.7 mW in the pads) | sign-off `power`, second pass |
+| scan shift through all 16 chains, no domain reset moving | pass | pass: lengths 470 and 471 | `make scan-sim` on the routed netlists of ceb440c |
+| no control output unknown after reset, SRAMs uninitialized | pass | pass: every output known from 2 ns to 56.4 us | `make reset-xcheck-netlist`, same netlists |
+| top LVS | pass | one short: VDD and VSS with a net at a Metal5 jog under an SRAM strap | sign-off, second pass |
+| top DRC | no marker | clean (the kit's decks with the gap fill, 85 minutes) | same |
 | cells over all levels | about 31,000 | 5,837 top + 16 x 1,430 = 28,717 at synthesis | sign-off `size` |
 | mutants, top / framer | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 / passed | CI rehearsal, framer sign-off |
 | coverage, lines and branches | 90% | 98.8% and 99.1% (top), passed (framer) | sign-off `coverage` |
@@ -116,17 +115,18 @@ At the board the links are timed by the data-to-clock window of the specificatio
 
 The top is not signed off. `signoff/pending` lists every miss with its figure; in short:
 
-- Setup of the first routed top misses by 6.14 ns on weak gates driving nets that detour around the SRAM column. The flow's routed timing reports had read no wire parasitics, so the flow did not see it. The second pass reads them, keeps shared logic out of the SRAM channels and repairs against the global routes; at global route its estimate still fell to -6.6 ns after the incremental routes of the repaired nets, so the mouths of the SRAM channels remain the limit of this floorplan (`runs/top_second_pass.rst`).
-- Hold after routing: -0.60 ns at slow on the SRAM inputs. The second pass repairs hold against the global routes; its own estimate keeps -2.7 ns at the fast corner on the output stage, where a divided clock takes the slow corner's latency in a two-corner session, which sign-off, one corner at a time, does not see.
-- `scan_en` (1,529 loads) and the SRAM data outputs were unbuffered in the first routed top; the second pass buffers both.
-- `core_clk` skew misses the specification's 0.6 ns (0.72 ns at slow); the post-tree balancing (`runs/clock_tree_balance.rst`) was tuned on estimated wires.
-- The link window misses by about 0.1 ns at the slow corner, from the pad cell's rise and fall difference into 10 pF with 5% OCV on the unshared pad paths, with no room left on the hold side.
-- Shift mode: hold from the TTC pins into the data pins of the TTC buffer entries; the second pass leaves those pins untimed in shift, where scan enable is 1.
-- The first routed top's chain passed a reset synchronizer's first stage into a lockup latch; stitching now keeps both stages of a synchronizer in one segment, and the chain check has a rule and a failing case for it.
-- Top DRC: the clean run's full deck found only Metal2 to Metal4 density below 25% in seven 800 um windows over the framer column. A gap fill after the kit's fill, and a stream without net-name properties (which had made M2.b and M2.d to M5.d markers in an earlier, interrupted run), are shown clean with the kit's decks on the re-streamed GDS; sign-off's DRC of a routed top with these changes is still to come.
-- The top's gate-level runs on the final netlist have not been repeated with the current cases. On the synthesized netlist every run passes from all four starts (`runs/gatesim_power_on_reset.rst`).
-- Three antenna nets at ratios up to 211 (limit 200).
-- Sign-off items with a 'tool:' reason, seen again with signoff 1.6d: the bond-pad connections counted as signal routing on TopMetal2, and the framers' rewired scan inputs that `[[inserted]]` cannot list.
+- Setup misses by 3.69 ns at slow on the second pass. Synthesis shares one phase register between all units; it sits at link stage 0 at the east edge and drives the SRAM banks' clock gates and input registers across the die, on a small gate (5.0 ns into 0.45 pF) and 1.9 ns after their clock, with hold buffers of the two-corner repairs on the same path (`runs/top_second_pass.rst`). A phase copy for each region, a driver or register per SRAM channel mouth and a first read multiplexer per pair inside the channel are the next changes; the timing repair on the routed database is in the flow and not yet signed off.
+- The 16 framer `scan_in` pins miss setup in the functional mode by 0.7 to 1.5 ns, and differ from the synthesized netlist and the RTL (sign-off's `equiv` and `rtl` macro items), because the stitching moves them from their TTC pads to the end of each chain's top segment. A framer at the head of its chain, fed from its pad as synthesized, mends both.
+- Hold: -0.74 ns at slow on the SRAM enable and data inputs after the second pass's two-corner repairs; the routed-database repair now works one corner a session.
+- Recovery -0.29 ns into the SRAM bank input registers and removal -0.14 ns from `core_hard_rst_n` into the output stage's divided-clock registers: the reset distribution from the synchronizers is not yet changed.
+- `core_clk` insertion 4.22 ns at slow (limit 3.5) and skew 1.07 ns (limit 0.6): the balancing delays bring the ungated registers up to the gated ones, and the SRAMs' and framers' internal clock delays are not yet given to the tree as sink offsets.
+- Electrical: 241 slew and 120 capacitance pins over at slow on a few long nets into the SRAM column, and one clock pin at 562 ps at typical.
+- Routing: five Metal5 shorts to the grid at the SRAM column's pin rows (one LVS short), and eight antenna nets up to a ratio of 320.
+- Shift mode: output setup -0.54 ns on `link_clk[1]` and hold -0.10 ns at one scan data pin.
+- The link window misses by 0.06 ns at the slow corner with OCV, from the pad cell's rise and fall difference into 10 pF, with no room left on the hold side; without OCV every pad lies within 0.37 ns of its clock.
+- Utilization after routing 60.6% against the script's bar of 60%.
+- The one sign-off item with a 'tool:' reason, seen again with signoff 1.6d: the bond-pad connections counted as signal routing on TopMetal2.
   The 44 nets above Metal5 are the signal ports' pins on their bond pads, and `make check-top-layer`, which stands in for that item, passes on the routed top with no signal wire or via above Metal5.
 - The bench's runs took 39.5 s together in the last full sign-off and up to 65 s when they share cores with other jobs, against the 40 s aim. Nearly all of it is the design's own evaluation over 5.44 ms of chip time, most of which is ring frames (`runs/bench_run_time.rst`).
-- Ring status 2 stays unreachable from the pins of a one-slave ring, so its mutant survives. The other four survivors are worked through in `runs/mutant_survivors.rst`.
+- Ring status 2 stays unreachable from the pins of a one-slave ring, so its mutant survives. The other four survivors are worked through in `runs/mutant_survivors.rst`. The mutant that enables an SRAM in the fence cycle before a core reset survives too: the enables at the SRAM pins stay low during the reset with or without it, and the bench may not look inside the chip.
+- The hand-off views, the integration notes' latency and link skew figures, and the release are still to come from a signed-off top.
