@@ -119,3 +119,23 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 109 after 50 iterations; 5 detailed-route violations and 8 antenna nets after the ECO
      - not recorded
      - top_second_pass.rst
+   * - second pass, sign-off
+     - ``glazingbar``
+     - 2eed074 flow, sign-off configuration of 51b60e8
+     - sign-off (GDS)
+     - -3.688 ns (59 endpoints), link window -0.061 ns, shift output -0.536 ns
+     - -70.75 ns
+     - -0.743 ns slow, -0.322 ns fast (func), -0.099 ns (shift)
+     - 0
+     - 212,002 um2 (routed)
+     - top_second_pass.rst; DRC clean, 5 Metal5 shorts, 8 antenna nets, SIGNOFF FAIL (stale pending rows)
+   * - ``link_framer`` with the current cases
+     - ``link_framer``
+     - 51b60e8 flow
+     - sign-off (GDS)
+     - +0.117 ns
+     - 0
+     - +0.118 ns
+     - 0
+     - 40,503 um2
+     - SIGNOFF PASS, gate-level 22 of 22
