@@ -126,6 +126,20 @@ The routed database, timed by the flow with the extracted wires read back (slow 
 
 The worst paths now pass through small buffers left on long nets whose incremental global routes took detours after the repair, which a repair on the routed database can size and split.
 
+The final global route of this layout (``route.log``, 50 congestion iterations) left 109 overflowing edges, two thirds of them horizontal on Metal3:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          675338         61329            9.08%             0 /  1 / 12
+   Metal3          834909         93099           11.15%             1 /  0 / 66
+   Metal4          741228         45062            6.08%             1 /  1 /  5
+   Metal5          877528         49322            5.62%             1 /  0 / 26
+   Total          3129003        248812            7.95%             3 /  2 / 109
+
+Summed in 50 um squares from the congestion report, the overflow lies along the channel between the SRAM pins at y = 1048 and 1118 um, across its whole length from x = 850 to 1300 um (16 edges in each of the two squares at its east mouth, 13 at x = 900 um), and in a few squares of the channel at y = 1550 um.
+So the shared nets crowd the channels along their length, and not only at their mouths.
+
 Sign-off
 --------
 
