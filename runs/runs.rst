@@ -139,3 +139,13 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0
      - 40,503 um2
      - SIGNOFF PASS, gate-level 22 of 22
+   * - timing repair on the routed second pass
+     - ``glazingbar``
+     - 5a3b719 flow on the 2eed074 layout
+     - routed-database repair (flow extraction, not signed off)
+     - -3.687 ns (231 endpoints)
+     - -275.72 ns
+     - +0.092 ns (slow); recovery +0.804 ns
+     - 5 Metal5 shorts
+     - not recorded
+     - top_routed_repair.rst

@@ -15,7 +15,7 @@ The RTL is frozen (see below).
 `link_framer` is signed off: `signoff run signoff/link_framer.toml` gave SIGNOFF PASS on its layout rebuilt from this flow, with the current gate-level cases (setup +0.117 ns, hold +0.118 ns), as did the clean `make signoff` of commit ceb440c.
 The top is not signed off; its open items are listed in `signoff/pending` and below.
 The routed top of the second pass (flow of commit 2eed074, `runs/top_second_pass.rst`) was signed off as it stood: setup -3.69 ns at slow (from -6.14 ns on the first routed top), DRC clean with the gap fill, crossings and gate-level simulation passing, and new misses in five Metal5 shorts and shift output setup.
-This commit adds a timing repair on the routed database, one corner a session (`flow/eco_timing.tcl`); it has not yet been run to a signed-off layout.
+A timing repair on the routed database, one corner a session (`flow/eco_timing.tcl`), now follows routing. On the second pass's layout it met hold (+0.09 ns at slow) and recovery, but left setup at -3.69 ns with more failing endpoints, since its buffers were routed again through the congested channels (`runs/top_routed_repair.rst`); that layout has not been signed off.
 
 Top figures come from `signoff run` on the second pass's routed top and the project's checks on the same sign-off outputs; figures of `link_framer` from its sign-off run on this commit's flow.
 
