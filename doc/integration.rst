@@ -361,8 +361,8 @@ The top's figures are from the same run, with ideal supplies at the 11 pads of e
 Latency and link skew
 ---------------------
 
-The measured L1A latency and link skew will be entered here from sign-off and simulation of the signed-off top.
-The rows are fixed and the values are still open.
+The latency figures are measured by the testbench on the RTL, with zero delay at the pins, and the link skew by the flat timing sessions of ``checks/link_skew.py`` on the second pass's routed top, which is not signed off.
+The latency on the final netlist and from sign-off's pad and clock delays at each corner is not yet measured.
 
 .. list-table::
    :header-rows: 1
@@ -371,34 +371,30 @@ The rows are fixed and the values are still open.
      - limit
      - measured
      - run
-   * - L1A latency, ``ttc_clk`` pin to the ``link_clk`` pin, ``DELAY`` 0, rising copy
+   * - L1A latency, TTC pins to the link pins, ``DELAY`` 0
      - 5 crossings (124.7 ns)
-     - to be filled
-     - to be filled
-   * - L1A latency, the same with the falling copy
-     - 5 crossings (124.7 ns)
-     - to be filled
-     - to be filled
+     - 2.72 to 3.16 crossings over the bench runs, 2.95 in the workload
+     - bench on the RTL, sign-off of the second pass (flow 2eed074)
    * - L1A latency spread over links, L1As and resets
      - 0 core cycles
-     - to be filled
-     - to be filled
+     - 0
+     - same
    * - ``link_data[n]`` to its ``link_clk``, slow corner
      - 1.0 ns
-     - to be filled
-     - to be filled
+     - 0.26 ns without OCV, 1.06 ns with 5% OCV (output setup -0.06 ns)
+     - ``checks/link_skew.py`` and sign-off, second pass
    * - ``link_data[n]`` to its ``link_clk``, fast corner
      - 1.0 ns
-     - to be filled
-     - to be filled
+     - 0.37 ns without OCV
+     - ``checks/link_skew.py``, second pass
    * - clock-to-out spread over the 16 links, slow corner
      - 1.5 ns
-     - to be filled
-     - to be filled
+     - 0.074 ns
+     - same
    * - clock-to-out spread over the 16 links, fast corner
      - 1.5 ns
-     - to be filled
-     - to be filled
+     - 0.029 ns
+     - same
 
 Open items
 ----------
