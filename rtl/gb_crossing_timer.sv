@@ -1,4 +1,6 @@
-module gb_crossing_timer (
+module gb_crossing_timer #(
+  parameter int COPIES = 1
+) (
   input  logic       core_clk,
   input  logic       core_hard_rst_n,
   input  logic       lock_request,
@@ -6,6 +8,7 @@ module gb_crossing_timer (
   input  logic       rise_arrival,
   input  logic       fall_arrival,
   output logic [1:0] phase,
+  output logic [1:0] phase_copy [COPIES],
   output logic       locked,
   output logic       lock_event,
   output logic       strobe
@@ -46,6 +49,18 @@ module gb_crossing_timer (
       // lock once per rst_n
       if (lock_event) begin
         assert (!locked);
+      end
+    end
+  end
+
+  // one copy per region, kept apart so that synthesis does not merge them into one register for the whole die
+  for (genvar index = 0; index < COPIES; index++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge core_clk or negedge core_hard_rst_n) begin
+      if (!core_hard_rst_n) begin
+        phase_copy[index] <= 2'd0;
+      end else begin
+        phase_copy[index] <= phase_next;
       end
     end
   end

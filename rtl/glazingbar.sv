@@ -174,7 +174,12 @@ module glazingbar (
   );
 
   // ttc capture, timer and monitor
+  // phase copies: schedule, four link groups, two link clock dividers
+  localparam int PHASE_SCHEDULE = 0;
+  localparam int PHASE_LINKS = 1;
+  localparam int PHASE_DIVIDERS = 5;
   logic [1:0] phase;
+  logic [1:0] phase_copy [7];
   logic locked;
   logic strobe;
   logic lock_request;
@@ -209,7 +214,9 @@ module glazingbar (
     .distance_error(distance_error)
   );
 
-  gb_crossing_timer u_timer (
+  gb_crossing_timer #(
+    .COPIES(7)
+  ) u_timer (
     .core_clk(core_clock),
     .core_hard_rst_n(core_hard_rst_n),
     .lock_request(lock_request),
@@ -217,6 +224,7 @@ module glazingbar (
     .rise_arrival(rise_arrival),
     .fall_arrival(fall_arrival),
     .phase(phase),
+    .phase_copy(phase_copy),
     .locked(locked),
     /* verilator lint_off PINCONNECTEMPTY */
     .lock_event(),
@@ -334,7 +342,7 @@ module glazingbar (
     .core_rst_n(core_rst_n),
     .scan_en(scan_enable),
     .sram_allow(sram_allow),
-    .phase(phase),
+    .phase(phase_copy[PHASE_SCHEDULE]),
     .sched_enable(sched_enable),
     .bc0_seen(bc0_seen),
     .core_drain(core_drain),
@@ -467,7 +475,7 @@ module glazingbar (
       .core_clk(core_clock),
       .core_rst_n(core_rst_n),
       .scan_en(scan_enable),
-      .phase(phase),
+      .phase(phase_copy[PHASE_LINKS + n / 4]),
       .l1a(l1a),
       .cmd_valid(cmd_valid),
       .cmd(cmd),
@@ -515,14 +523,14 @@ module glazingbar (
   gb_clock_div3 u_div0 (
     .core_clk(core_clock),
     .rst_n(core_hard_rst_n),
-    .phase(phase),
+    .phase(phase_copy[PHASE_DIVIDERS]),
     .div_clk(divided_clock[0])
   );
 
   gb_clock_div3 u_div1 (
     .core_clk(core_clock),
     .rst_n(core_hard_rst_n),
-    .phase(phase),
+    .phase(phase_copy[PHASE_DIVIDERS + 1]),
     .div_clk(divided_clock[1])
   );
 
