@@ -123,13 +123,15 @@ members = [inst for inst in block.getInsts() if re.match(r"u_schedule\.schedule_
 if len(members) != 64:
     sys.exit(f"expected the 64 flops of the read register, found {len(members)}")
 
-# the read multiplexer goes with it: every gate in the register's input cone back to the SRAM outputs
+# the second stage of the read multiplexer goes with it: every gate in the register's input cone back to
+# the outputs of the first stage
+pair_net = re.compile(r"u_schedule\.g_pair\\?\[([0-3])\\?\]\.data\\?\[(\d+)\\?\]$")
 cone = set()
 pending = [iterm for inst in members for iterm in inst.getITerms() if iterm.getMTerm().getName() == "D"]
 while pending:
     net = pending.pop().getNet()
     driver = net.getFirstOutput() if net else None
-    if driver is None:
+    if driver is None or pair_net.match(net.getName()):
         continue
     inst = driver.getInst()
     if inst.getName() in cone or inst.getMaster().isBlock() or inst.getMaster().isSequential():
@@ -140,9 +142,72 @@ group = odb.dbGroup_create(band, "read_path")
 for inst in members + [block.findInst(name) for name in sorted(cone)]:
     group.addInst(inst)
 
+# The first stage of each pair lies in the pair's pin channel, where both banks' outputs of one bit face
+# each other. Its gates are those whose outputs feed only that bit's cone, so a select buffer shared by many
+# bits stays free.
+pair_cones = {}
+pair_bits = {}
+for net in block.getNets():
+    match = pair_net.match(net.getName())
+    if not match:
+        continue
+    pair = int(match.group(1))
+    owned = set()
+    frontier = [net]
+    while frontier:
+        driver = frontier.pop().getFirstOutput()
+        if driver is None:
+            continue
+        inst = driver.getInst()
+        if inst.getMaster().isBlock() or inst.getMaster().isSequential() or inst.getName() in owned:
+            continue
+        output = driver.getNet()
+        if inst.getName() != net.getFirstOutput().getInst().getName() and \
+                any(load.getInst().getName() not in owned for load in output.getITerms() if load.isInputSignal()):
+            continue
+        owned.add(inst.getName())
+        frontier += [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
+    pair_cones.setdefault(pair, set()).update(owned)
+    pair_bits.setdefault(pair, {})[int(match.group(2))] = owned
+if sorted(pair_cones) != [0, 1, 2, 3] or min(len(cells) for cells in pair_cones.values()) < 64:
+    sys.exit(f"first read stage: expected at least 64 gates in each of 4 pairs, found "
+             f"{ {pair: len(cells) for pair, cells in pair_cones.items()} }")
 # rows end at the keep-outs, so no rail is left in the narrow gaps between framers
 common.tcl(design, f"cut_rows -halo_width_x {max(setting('SRAM_HALO'), setting('FRAMER_HALO'))} "
                    f"-halo_width_y {max(setting('SRAM_HALO'), setting('FRAMER_HALO'))}")
+
+# each bit's first-stage gates are fixed in one row at the middle of its channel, centred on the column of
+# that bit's output pins, which both banks of the pair share
+dout = {}
+for mterm in sram_master.getMTerms():
+    match = re.match(r"A_DOUT\[(\d+)\]$", mterm.getName())
+    if match:
+        box = mterm.getBBox()
+        dout[int(match.group(1))] = (box.xMin() + box.xMax()) // 2
+site = None
+for pair in range(4):
+    lower, upper = outline(srams[2 * pair]), outline(srams[2 * pair + 1])
+    middle = (lower.yMax() + upper.yMin()) // 2
+    rows = [row for row in block.getRows() if row.getBBox().yMin() <= middle < row.getBBox().yMax()
+            and row.getBBox().xMin() <= lower.xMin() and row.getBBox().xMax() >= lower.xMax()]
+    if len(rows) != 1:
+        sys.exit(f"pair {pair}: {len(rows)} rows across the middle of the channel")
+    row = rows[0]
+    site_width = row.getSite().getWidth()
+    placed = 0
+    for bit in range(64):
+        cells = sorted((block.findInst(name) for name in pair_bits[pair][bit]), key=lambda inst: inst.getName())
+        width = sum(inst.getMaster().getWidth() for inst in cells)
+        x = lower.xMin() + dout[bit] - width // 2
+        x = row.getOrigin()[0] + (x - row.getOrigin()[0]) // site_width * site_width
+        for inst in cells:
+            inst.setOrient(row.getOrient())
+            inst.setLocation(x, row.getOrigin()[1])
+            inst.setPlacementStatus("FIRM")
+            x += inst.getMaster().getWidth()
+            placed += 1
+    report.append(f"read pair {pair}: {placed} first-stage gates fixed in the channel of banks {2 * pair} and "
+                  f"{2 * pair + 1} at y {common.to_um(design, row.getOrigin()[1]):.2f} um")
 
 report.append(f"read register and multiplexer: {len(members) + len(cone)} cells in the band east of the SRAMs")
 report.append(f"SRAM pair gap {common.to_um(design, pair_gap):.2f} um, channel {setting('SRAM_CHANNEL')} um")

@@ -146,7 +146,19 @@ module gb_schedule (
     end
   end
 
-  assign selected = bank_data[read_select];
+  // The first stage selects within each facing pair and is placed in the pair's pin channel, so each
+  // channel carries 64 read nets to the second stage instead of 128.
+  logic [63:0] pair_data [4];
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    (* keep *)
+    logic [63:0] data;
+
+    assign data = read_select[0] ? bank_data[2 * pair + 1] : bank_data[2 * pair];
+    assign pair_data[pair] = data;
+  end
+
+  assign selected = pair_data[read_select[2:1]];
 
   // schedule read register
   logic schedule_clock;
