@@ -323,6 +323,11 @@ A lock request arms the timer, and the next arrival of the selected copy locks i
 ``strobe`` is phase 0 while locked.
 Requests after lock are ignored until ``rst_n``.
 
+The timer also drives seven copies of ``phase`` (``phase_copy``), each a register of its own loaded with the same next value: one for the schedule and SRAM column, one for each group of four link stages, and one for each link clock divider.
+The copies carry the ``keep`` attribute, because synthesis would otherwise merge them, and the link stages' own equal counters, into one register that drives every unit across the die.
+That register's net set the worst setup path of the second routed pass, from link stage 0 at the east edge to the SRAM banks' clock gates.
+Capture, decode and the timer itself use ``phase``.
+
 gb_latency_monitor
 ~~~~~~~~~~~~~~~~~~
 
@@ -466,45 +471,46 @@ Test
 ----
 
 Full scan with 16 chains.
-Chain n enters on ``ttc_data[n]`` and leaves on ``link_data[n]`` when ``test_mode`` is high, and runs through a sixteenth of the top's registers and then framer n.
+Chain n enters on ``ttc_data[n]`` and leaves on ``link_data[n]`` when ``test_mode`` is high, and runs through framer n and then a sixteenth of the top's registers.
 ``scan_en`` selects shift, at 25 MHz on ``core_clk``.
-Falling-edge registers sit at chain starts or behind lockup latches, and no chain ends on the first stage of a synchronizer.
+Falling-edge registers sit at segment starts or behind lockup latches, and no chain ends on the first stage of a synchronizer.
 Clock gates take ``scan_en`` as their test enable.
 
 The chains are stitched after global placement, in order of place.
 In ``link_framer`` one chain runs from ``scan_in`` through all 381 scan registers to ``scan_out``.
-At the top, segment n runs from the ``ttc_data[n]`` pad into the ``scan_in`` of framer n, whose ``scan_out`` reaches ``link_data[n]`` through the test multiplexer of the output stage.
+At the top, each framer keeps its ``scan_in`` on its ``ttc_data[n]`` pad as synthesized, so the framers' inputs are the same in the RTL, the synthesized netlist and the layout.
+Segment n runs from the ``scan_out`` of framer n to the test multiplexer of the output stage, which passes it to ``link_data[n]``.
 Segment n holds the link stage of link n, the two output registers of link n, and a band of the remaining top registers that lies at the height of framer n.
 Both stages of a synchronizer go into one segment, and within a clock tree's group the first stage of a synchronizer never comes last, so no first stage drives a lockup latch or a register of another tree.
-The 1448 top registers give eight segments of 91 and eight of 90.
+The 1460 top registers give four segments of 92 and twelve of 91.
 
-A segment starts with the falling output register of its link, then the other falling registers, then the rising registers grouped by clock tree from west to east, and it ends on a rising output register.
-The head is a link register and not a ``core_clk`` one because in functional mode the path from the TTC pad would otherwise fall under the one-core-cycle bound of the TTC crossing, which the input delay alone exceeds.
+A segment starts with the falling output register of its link, then the other falling registers, then the rising registers grouped by clock tree from west to east, and it ends on the rising output register of its link.
+Every framer register is on the rising edge, so the falling head of the segment captures half a period after the framer's last register on any tree.
 In test mode the clock trees are those of ``core_clk`` and of the multiplexers ``u_ttc_clock_mux``, ``u_ring_clock_mux``, ``u_link_clock_mux0`` and ``u_link_clock_mux1``.
-A lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high) is placed wherever a chain passes to another tree on the same edge, and in front of every framer.
+A lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high) is placed wherever a chain passes to another tree on the same edge.
 Its ``GATE_N`` takes the clock of the register in front of it, so it holds that register's old value while the clock is high and the next tree can capture up to half a period late.
 
-The shift length is one cycle less than the register count, because the falling head and the first rising register behind it load in the same cycle.
-The lockup latches add no cycle.
+A segment's shift length is one cycle less than its register count, because the falling head and the first rising register behind it load in the same cycle.
+The lockup latches add no cycle, and the framer's 381 registers add 381 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
-     - top registers
      - framer registers
+     - top registers
      - lockup latches
      - shift length
-   * - 0 to 7
+   * - 0 to 3
+     - 381
+     - 92
+     - 1 or 2
+     - 472 cycles
+   * - 4 to 15
+     - 381
      - 91
-     - 381
-     - 2 to 4
+     - 1 to 3
      - 471 cycles
-   * - 8 to 15
-     - 90
-     - 381
-     - 3
-     - 470 cycles
 
 The number of latches in a chain depends on the trees that its band crosses.
 In functional mode the scan data checks of the scan registers are disabled, since ``scan_en`` is held low and the kit's scan register checks its scan data without a condition on its enable.
@@ -519,6 +525,38 @@ The east band holds the 16 framers in one column, each in line with its link dat
 The centre band holds the eight SRAM banks in one column, in mirrored pairs, so that each pair faces one east-west pin channel.
 The west band holds TTC capture beside the TTC pads, decode, counters and the latency monitor, the ring slave near the north ring pads, and reset and test control near the SW clock pad.
 Signals from the west band to the framers cross in the pin channels or over the SRAMs on Metal5, with the distribution register at the framer column.
+The read multiplexer is split in two stages.
+The first stage selects between the two banks of a pair and is fixed in one row at the middle of the pair's channel, each bit's gates centred on the column of that bit's output pins, which both banks share because one is mirrored onto the other.
+The second stage and the 64-bit read register are placed in the band east of the SRAMs.
+The select of both stages is the same ``read_select`` register as before, so the function and the timing of the read are unchanged.
+
+Each channel is 70 um high between the facing pin edges.
+Nets run along it on Metal3 and Metal5, at a pitch of 0.42 um, which gives 166 tracks a layer, or 291 after the global router's reductions of 0.15 on Metal3 and 0.1 on Metal5.
+Metal2 and Metal4 are blocked inside the SRAMs, so every net that reaches a bank's pins and every read output of the pair runs along the channel to its east mouth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets along one channel
+     - one output stage per bank
+     - first read stage in the channel
+   * - read outputs to the band east of the SRAMs
+     - 128
+     - 64
+   * - row, quarter, write data, bit mask, read and write into the pair's input registers
+     - 47
+     - 47
+   * - write data registers to the four data pin groups, 16 a bank
+     - 32
+     - 32
+   * - bit mask registers and quarter decode to the 64 mask gates of each bank
+     - 40
+     - 40
+   * - total against 291 tracks
+     - 247 (85%)
+     - 183 (63%)
+
+With one output stage per bank, the second routed pass overflowed along the whole length of the channels, not only at their mouths.
 The pad order is kept in the flow as a table.
 
 The outline is fixed at RTL freeze:
@@ -580,6 +618,8 @@ The ones that relax a path between registers of one clock, or of a clock and its
      - The rising register sends the A half, which opens at the clock's rising edge, and the falling register the B half, which opens at its falling edge, so the other pairings never carry data.
    * - func mode, the scan data pin of every scan register disabled
      - ``scan_en`` is held at 0 in functional mode, so no register takes its scan data pin. The kit's view checks that pin without a condition on the scan enable, and the chains run between the functional clocks. Shift mode times the chains, and the flow repairs their hold paths with ``scan_en`` free.
+   * - func mode, false path to the ``scan_in`` pin of every framer view
+     - The pin feeds only the scan data pin of the framer's first register, which takes it only while ``scan_en`` is high. The framer's view checks the pin without a condition on ``scan_en``, and the pin is driven from its TTC pad, whose input delay alone exceeds the one-cycle bound of the TTC crossing. Flat timing, with the framer's own registers, has no such path, because their scan data checks are disabled in functional mode.
    * - shift mode, the data pin of every scan register disabled
      - ``scan_en`` is held at 1 in shift mode, so no register takes its data pin, which the kit's view also checks without a condition on the scan enable. The functional paths are timed in functional mode.
    * - ``ttc_clk``, ``ring_clk`` and ``core_clk`` to each other, set_max_delay of one core period with the hold check removed
