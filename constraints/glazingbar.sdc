@@ -62,12 +62,11 @@ if {$shift} {
     # func: scan_en is 0, so no scan flop captures its SCD; the kit's scan flop checks SCD without a condition
     # on SCE, and the chains run between the functional clocks
     set_disable_timing -from CLK -to SCD [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"]
-    # func: for the same reason no framer takes its scan_in, which its view checks without a condition; a flat
-    # netlist has the framers' own scan registers instead
-    set framer_views [get_cells -quiet -filter "is_hierarchical == false" g_link*.u_framer]
-    if {[llength $framer_views]} {
-      # func: the framer views' scan input is never read with scan_en at 0
-      set_disable_timing -from core_clk -to scan_in $framer_views
+    # func: for the same reason no framer takes its scan_in, which its view checks without a condition. The
+    # check is cut as a false path, because a disabled check arc of the view was still timed. A flat netlist
+    # has the framers' own scan registers instead, whose SCD checks are disabled above, and so has no such path.
+    if {[llength [get_lib_cells -quiet */link_framer]]} {
+      set_false_path -to [get_pins -of_objects [get_cells g_link*.u_framer] -filter "lib_pin_name == scan_in"]
     }
   } else {
     # flow: scan_en stays free, so that the chains' hold paths are repaired with the functional ones

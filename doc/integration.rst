@@ -185,12 +185,12 @@ Test mode
 With ``test_mode`` at 1 every clock domain runs on ``core_clk``, every domain reset follows ``rst_n``, and the soft resets are off.
 ``rst_n`` is held at 1 during shift.
 With ``scan_en`` at 1 the 16 chains shift together at up to 25 MHz, chain n from ``ttc_data[n]`` to ``link_data[n]``.
-Chain n runs through a sixteenth of the top's registers and then through ``link_framer`` n.
-Its shift length is one cycle less than its register count, because the falling-edge register at its head and the register behind it load in the same cycle, and its lockup latches add no cycle.
+Chain n runs through ``link_framer`` n and then through a sixteenth of the top's registers.
+Its shift length is one cycle less than its register count, because the falling-edge register at the head of the top's segment and the register behind it load in the same cycle, and its lockup latches add no cycle.
 The SRAMs are outside the chains, with their BIST inputs tied off, and they are not written while ``scan_en`` is 1.
 
-The lengths below are from the chain lists that scan stitching wrote for the placement of the second pass of the top flow (flow commit 2eed074).
-The scan shift simulation on the routed netlists of the first routed top shifted the same lengths, 470 and 471 cycles.
+The lengths below are from the chain lists that scan stitching wrote for the placement of the third pass of the top flow, which put each framer at the head of its chain.
+The scan shift simulation has not yet been run on this pass's routed netlists.
 
 .. list-table::
    :header-rows: 1
@@ -198,105 +198,105 @@ The scan shift simulation on the routed netlists of the first routed top shifted
    * - chain
      - scan input
      - scan output
-     - top registers
      - framer registers
+     - top registers
      - shift cycles
    * - 0
      - ``ttc_data[0]``
      - ``link_data[0]``
-     - 91
      - 381
-     - 471
+     - 92
+     - 472
    * - 1
      - ``ttc_data[1]``
      - ``link_data[1]``
-     - 91
      - 381
-     - 471
+     - 92
+     - 472
    * - 2
      - ``ttc_data[2]``
      - ``link_data[2]``
-     - 91
      - 381
-     - 471
+     - 92
+     - 472
    * - 3
      - ``ttc_data[3]``
      - ``link_data[3]``
-     - 91
      - 381
-     - 471
+     - 92
+     - 472
    * - 4
      - ``ttc_data[4]``
      - ``link_data[4]``
-     - 91
      - 381
+     - 91
      - 471
    * - 5
      - ``ttc_data[5]``
      - ``link_data[5]``
-     - 91
      - 381
+     - 91
      - 471
    * - 6
      - ``ttc_data[6]``
      - ``link_data[6]``
-     - 91
      - 381
+     - 91
      - 471
    * - 7
      - ``ttc_data[7]``
      - ``link_data[7]``
-     - 91
      - 381
+     - 91
      - 471
    * - 8
      - ``ttc_data[8]``
      - ``link_data[8]``
-     - 90
      - 381
-     - 470
+     - 91
+     - 471
    * - 9
      - ``ttc_data[9]``
      - ``link_data[9]``
-     - 90
      - 381
-     - 470
+     - 91
+     - 471
    * - 10
      - ``ttc_data[10]``
      - ``link_data[10]``
-     - 90
      - 381
-     - 470
+     - 91
+     - 471
    * - 11
      - ``ttc_data[11]``
      - ``link_data[11]``
-     - 90
      - 381
-     - 470
+     - 91
+     - 471
    * - 12
      - ``ttc_data[12]``
      - ``link_data[12]``
-     - 90
      - 381
-     - 470
+     - 91
+     - 471
    * - 13
      - ``ttc_data[13]``
      - ``link_data[13]``
-     - 90
      - 381
-     - 470
+     - 91
+     - 471
    * - 14
      - ``ttc_data[14]``
      - ``link_data[14]``
-     - 90
      - 381
-     - 470
+     - 91
+     - 471
    * - 15
      - ``ttc_data[15]``
      - ``link_data[15]``
-     - 90
      - 381
-     - 470
+     - 91
+     - 471
 
 Power and IR drop
 -----------------

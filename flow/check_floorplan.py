@@ -239,7 +239,7 @@ def scan_loads(net, ends):
                 found.append(("flop", inst))
             elif master.startswith("sg13g2_dllrq") and pin == "D":
                 found.append(("latch", inst))
-            elif (master, pin) in ends:
+            elif (master, pin) in ends or (inst.getName(), pin) in ends:
                 found.append(("end", iterm))
     return found
 
@@ -301,11 +301,35 @@ for n in range(16):
     if not pads or n not in framer_by_link:
         problems.append(f"{label}: no ttc_data[{n}] pad or framer {n}")
         continue
-    segment, end = follow(top, pads[0].findITerm("p2c").getNet(), {("link_framer", "scan_in")}, label, problems)
+    # ttc_data[n] to framer n's scan_in as synthesized, with no top register between them
+    head = scan_loads(pads[0].findITerm("p2c").getNet(), {("link_framer", "scan_in")})
+    if len(head) != 1 or head[0][0] != "end" or head[0][1].getInst().getName() != framer_by_link[n].getName():
+        problems.append(f"{label}: ttc_data[{n}] has {len(head)} scan loads, not framer {n}'s scan_in alone")
+        continue
+
+    # the test multiplexer in front of the link_data[n] pad, found back from the pad through buffers
+    mux = None
+    out_pads = [iterm.getInst() for iterm in top.findBTerm(f"link_data[{n}]").getNet().getITerms()
+                if iterm.getInst().getMaster().isPad()]
+    driver = out_pads[0].findITerm("c2p").getNet().getFirstOutput() if out_pads else None
+    while driver is not None and is_buffer(driver.getInst()):
+        driver = driver.getInst().findITerm("A").getNet().getFirstOutput()
+    if driver is not None and driver.getInst().getMaster().getName().startswith("sg13g2_mux2"):
+        mux = driver.getInst()
+    if mux is None:
+        problems.append(f"{label}: no test multiplexer in front of the link_data[{n}] pad")
+        continue
+
+    # framer n's scan_out through the top segment to that multiplexer's scan input
+    net = framer_by_link[n].findITerm("scan_out").getNet()
+    if net is None:
+        problems.append(f"{label}: framer {n} scan_out drives nothing")
+        continue
+    segment, end = follow(top, net, {(mux.getName(), "A1")}, label, problems)
     if end is None:
         continue
-    if end.getInst().getName() != framer_by_link[n].getName():
-        problems.append(f"{label} enters {plain(end.getInst().getName())}, not framer {n}")
+    if getattr(end, "getInst", None) is None:
+        problems.append(f"{label} leaves on a port, not through a test multiplexer")
         continue
     segments += 1
     registers = [item.getName() for kind, item in segment if kind == "flop"]
@@ -314,18 +338,11 @@ for n in range(16):
         problems.append(f"{label} holds {len(registers)} of {total} top scan flops")
     last = [item for kind, item in segment if kind == "flop"][-1:]
     if last and synchronizer(last[0]):
-        problems.append(f"{label} ends on synchronizer stage {plain(last[0].getName())} before its framer")
+        problems.append(f"{label} ends on synchronizer stage {plain(last[0].getName())}")
     for (kind, item), (next_kind, next_item) in zip(segment, segment[1:]):
         if kind == "flop" and next_kind == "latch" and "_sync.first_stage" in plain(item.getName()):
             problems.append(f"{label}: synchronizer stage {plain(item.getName())} feeds lockup latch "
                             f"{plain(next_item.getName())}")
-    # framer n to link_data[n]: its scan_out reaches the output pad through the test multiplexer alone
-    net = framer_by_link[n].findITerm("scan_out").getNet()
-    path = scan_loads(net, {("sg13g2_mux2_2", "A1"), ("sg13g2_mux2_1", "A1")}) if net else []
-    if len(path) != 1 or path[0][0] != "end":
-        problems.append(f"{label}: framer scan_out reaches {len(path)} test multiplexers")
-        continue
-    mux = path[0][1].getInst()
     outputs = scan_loads(mux.findITerm("X").getNet(), {("sg13g2_IOPadOut30mA", "c2p")})
     pad_ports = [bterm.getName() for kind, iterm in outputs if kind == "end"
                  for bterm in iterm.getInst().findITerm("pad").getNet().getBTerms()]
@@ -334,8 +351,8 @@ for n in range(16):
 duplicates = len(seen) - len(set(seen))
 if duplicates or sorted(set(seen)) != sorted(flops(top)):
     problems.append(f"top segments hold {len(set(seen))} of {total} scan flops, {duplicates} twice")
-print(f"scan chains: {segments} top segments into {len(framers)} framer chains, framer chain "
+print(f"scan chains: {len(framers)} framer chains, each followed by one of {segments} top segments, framer chain "
       f"{len([kind for kind, item in chain if kind == 'flop'])} flops")
-check("scan chains from ttc_data[n] through framer n to link_data[n]", problems)
+check("scan chains from ttc_data[n] through framer n and a top segment to link_data[n]", problems)
 
 sys.exit(f"{len(failures)} floorplan checks failed" if failures else 0)

@@ -35,8 +35,8 @@ for path in inputs:
         fail(f"{path} is missing")
 os.makedirs(arguments.out, exist_ok=True)
 
-# chain lengths: each top segment runs into its framer's chain, whose first register takes the rising edge
-# that follows the segment's last lockup latch, so the two lengths add
+# chain lengths: each framer chain runs into its top segment, whose first register takes the edge
+# that follows the framer's last rising register, so the two lengths add
 top_chains = json.load(open(arguments.top_chains))["chains"]
 framer_chains = json.load(open(arguments.framer_chains))["chains"]
 if len(top_chains) != 16 or len(framer_chains) != 1:

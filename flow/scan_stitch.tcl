@@ -192,8 +192,8 @@ proc pair_synchronizers {segment} {
 
 # chains of one level: falling-edge registers first, then rising ones, one group per clock tree; a register
 # and the next on the same edge of another tree get a lockup latch between them. The output stage's falling
-# registers lead, because in functional mode a path from a TTC pad into a falling core_clk register falls under
-# the one-cycle bound of the TTC crossing, which the pad's input delay alone exceeds.
+# registers lead, so that a segment behind a framer, whose chain ends on a rising register, starts half a
+# period after it on any tree.
 proc stitch {chain registers start_net x y end_iterms} {
   set groups [dict create]
   foreach inst $registers {
@@ -349,8 +349,8 @@ if {$level eq "link_framer"} {
   }
   lappend chains [list 0 scan_in scan_out $elements]
 } else {
-  # segment n: from the ttc_data[n] pad to framer n, with framer n's own link registers and a sixteenth of
-  # the rest, taken in bands by height so that each band lies between its TTC pad and its framer
+  # segment n: framer n's own link registers and a sixteenth of the rest, taken in bands by height so that
+  # each band lies between framer n and its link pad
   set framers {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "link_framer"} {
@@ -398,17 +398,27 @@ if {$level eq "link_framer"} {
   }
   set segment [pair_synchronizers $segment]
 
+  # Each framer keeps its scan_in on its TTC pad, as synthesized, and heads its chain. The top segment
+  # follows its scan_out and ends on the test multiplexer of the link pad, which the framer drove before.
   for {set n 0} {$n < 16} {incr n} {
-    set pad ""
-    foreach iterm [[[$block findBTerm "ttc_data\[$n\]"] getNet] getITerms] {
-      set pad [$iterm getInst]
+    set framer_out [[dict get $framers $n] findITerm scan_out]
+    set out_net [$framer_out getNet]
+    set ends {}
+    foreach iterm [$out_net getITerms] {
+      if {$iterm ne $framer_out} {
+        lappend ends $iterm
+      }
     }
-    set start_net [[$pad findITerm p2c] getNet]
-    set framer_in [[dict get $framers $n] findITerm scan_in]
-    lassign [centre $pad] x y
-    set elements [stitch $n [dict get $segment $n] $start_net $x $y \
-      [dict create latch 1 iterms [list $framer_in]]]
-    lappend chains [list $n "ttc_data\[$n\]" "[plain [[dict get $framers $n] getName]]/scan_in" $elements]
+    $framer_out disconnect
+    set start_net [odb::dbNet_create $block "scan_head_$n"]
+    $framer_out connect $start_net
+    set box [$framer_out getBBox]
+    set elements [stitch $n [dict get $segment $n] $start_net [$box xMax] [$box yMin] \
+      [dict create latch 0 iterms $ends]]
+    if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
+      odb::dbNet_destroy $out_net
+    }
+    lappend chains [list $n "[plain [[dict get $framers $n] getName]]/scan_out" "link_data\[$n\]" $elements]
   }
 }
 
