@@ -1,6 +1,6 @@
 include flow/settings.mk
 
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 FRAMER_VIEWS ?= views
 TOP = glazingbar
 FRAMER = link_framer
