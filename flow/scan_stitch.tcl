@@ -107,7 +107,7 @@ proc scan_tap {inst} {
 
 # lockup latch behind a register: transparent while the register's clock is low, so it holds the register's
 # old value through the high phase and the next tree may capture late by up to half a period
-proc lockup {from name} {
+proc lockup {from name data} {
   set latch [odb::dbInst_create $::block $::latch_master $name]
   set tie [odb::dbInst_create $::block $::tie_master ${name}_tie]
   lassign [$from getLocation] x y
@@ -118,7 +118,7 @@ proc lockup {from name} {
   set high [odb::dbNet_create $::block ${name}_high]
   [$tie findITerm L_HI] connect $high
   [$latch findITerm RESET_B] connect $high
-  [$latch findITerm D] connect [q_net $from]
+  [$latch findITerm D] connect $data
   [$latch findITerm GATE_N] connect [[$from findITerm CLK] getNet]
   set out [odb::dbNet_create $::block ${name}_q]
   [$latch findITerm Q] connect $out
@@ -220,7 +220,7 @@ proc stitch {chain registers start_net x y end_iterms} {
     set order [synchronizer_inside [walk [dict get $groups $key] $x $y]]
     if {$previous ne "" && $key ne $previous_key} {
       if {[lindex $key 0] eq [lindex $previous_key 0]} {
-        set latch [lockup $previous "scan_lockup_${chain}_$latches"]
+        set latch [lockup $previous "scan_lockup_${chain}_$latches" $net]
         incr latches
         lappend elements [list $latch latch $previous_key]
         set net [[$latch findITerm Q] getNet]
@@ -267,7 +267,7 @@ proc stitch {chain registers start_net x y end_iterms} {
   # the chain leaves on the same edge as the next level's first register, so the last tree change before
   # the end gets its latch too
   if {[dict get $end_iterms latch]} {
-    set latch [lockup $previous "scan_lockup_${chain}_$latches"]
+    set latch [lockup $previous "scan_lockup_${chain}_$latches" $net]
     lappend elements [list $latch latch $previous_key]
     set net [[$latch findITerm Q] getNet]
   }
