@@ -159,7 +159,7 @@ After power-up and after every ``rst_n`` the chip is brought up in these steps, 
 
 #. Hold ``test_mode`` and ``scan_en`` at 0, start the three clocks, and release ``rst_n`` after its minimum length.
    While ``rst_n`` is low every ``link_data`` and ``link_clk`` pin is 0.
-   The link clocks start, with idle symbols (A = 0, B = 1), at the third rising edge of ``core_clk`` after ``rst_n`` rises.
+   The link clocks start, with idle symbols (A = 0, B = 1), at the ninth rising edge of ``core_clk`` after ``rst_n`` rises.
 #. Read ``ID`` (0x47B1) to check the ring.
 #. Choose the synchronizer copy.
    Read ``RISE_CHANGES``, ``FALL_CHANGES`` and ``ARRIVAL`` over at least 1 ms and take the copy whose change count stays 0 (``COPY`` 0 for the rising copy, 1 for the falling copy).

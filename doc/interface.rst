@@ -570,7 +570,7 @@ A ring soft reset is sent only by a write addressed to this slave, takes effect 
 While a domain is in reset no port that it serves accepts a transfer: TTC words are not written into the buffer, the core drops TTC words and ring accesses to core registers, and the ring slave neither forwards nor answers frames.
 The links send idle symbols whenever the core is in a soft reset.
 While ``rst_n`` is low the output stage is itself in reset, so no symbol is sent and every ``link_data`` and ``link_clk`` pin is held at 0.
-The link clocks start, with idle symbols, at the third rising edge of ``core_clk`` after ``rst_n`` rises.
+The link clocks start, with idle symbols, at the ninth rising edge of ``core_clk`` after ``rst_n`` rises, two link clock periods after the core's hard reset, because the output stage's reset is released on its own divided clock.
 
 Status pins
 -----------

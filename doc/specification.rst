@@ -237,6 +237,8 @@ Top-level instances
      - ``gb_clock_div3``
    * - ``u_out0``, ``u_out1``
      - ``gb_link_out``
+   * - ``g_link_reset[k].u_sync``
+     - ``gb_reset_sync``, the output stage's reset on divided clock k
    * - ``u_ttc_clock_mux``, ``u_ring_clock_mux``, ``u_link_clock_mux0``, ``u_link_clock_mux1``
      - ``gb_clock_mux``
    * - ``u_pad_ttc_clk``, ``u_pad_core_clk``, ``u_pad_rst_n``, ``u_pad_test_mode``, ``u_pad_scan_en``, ``u_pad_ring_clk``, ``u_pad_ring_in``, ``u_pad_ring_out``
@@ -456,6 +458,7 @@ Resets
 ------
 
 ``rst_n`` asserts every domain at once and is released per domain through ``gb_reset_sync``.
+The two groups of the output stage have synchronizers of their own on their divided clocks, behind the core's hard reset, since the divided trees run about 2 ns behind the ``core_clk`` tree and a release from the core's synchronizer would span both in its removal check.
 Its minimum low time of 200 ns is two ``ring_clk`` cycles, more than any reset synchronizer or handshake needs.
 The minimum length of each soft reset is built into its sequencer (see ``gb_reset_ctrl``), so a soft reset is always long enough.
 What a reset of one domain does to the others is given in the interface document.

@@ -534,9 +534,22 @@ module glazingbar (
     .div_clk(divided_clock[1])
   );
 
+  // The output stage's reset is released on its own divided clock, because that tree runs about 2 ns behind
+  // the core_clk tree of the core reset synchronizer and the removal check would span both.
+  logic [1:0] link_rst_n;
+
+  for (genvar group = 0; group < 2; group++) begin : g_link_reset
+    gb_reset_sync u_sync (
+      .clk(link_div_clock[group]),
+      .rst_in_n(core_hard_rst_n),
+      .test_mode(test),
+      .rst_out_n(link_rst_n[group])
+    );
+  end
+
   gb_link_out u_out0 (
     .link_div_clk(link_div_clock[0]),
-    .rst_n(core_hard_rst_n),
+    .rst_n(link_rst_n[0]),
     .test_mode(test),
     .symbol_a(align_a[7:0]),
     .symbol_b(align_b[7:0]),
@@ -547,7 +560,7 @@ module glazingbar (
 
   gb_link_out u_out1 (
     .link_div_clk(link_div_clock[1]),
-    .rst_n(core_hard_rst_n),
+    .rst_n(link_rst_n[1]),
     .test_mode(test),
     .symbol_a(align_a[15:8]),
     .symbol_b(align_b[15:8]),
