@@ -153,6 +153,11 @@ if {!$shift} {
   set_max_delay $core_period -from [get_ports rst_n]
   # the release is synchronized in every domain, so the pin has no hold relation
   set_false_path -hold -from [get_ports rst_n]
+
+  # The core's hard reset enters the output stage's synchronizers on the divided clocks, whose trees run
+  # about 2 ns late. A release near their edge only moves the first stage's load by one link cycle, so the
+  # removal check is dropped there and recovery is kept.
+  set_false_path -hold -to [get_pins {g_link_reset*.u_sync.first_stage_reg/RESET_B g_link_reset*.u_sync.second_stage_reg/RESET_B}]
 }
 
 # SRAM read: the read register captures two core cycles after the read clock edge (6.4 ns clock-to-output

@@ -629,6 +629,8 @@ The ones that relax a path between registers of one clock, or of a clock and its
      - No chain ends on a forwarded clock pad, and the tester strobes only the 16 ``link_data`` pads in shift. The clock registers behind the two pads toggle on the falling edge and are shifted like any other register, which the chains' own paths time.
    * - ``ttc_clk``, ``ring_clk`` and ``core_clk`` to each other, set_max_delay of one core period with the hold check removed
      - Each such path ends at a synchronizer's first stage or at data that a synchronized pointer or handshake qualifies. The TTC buffer entries are read at least two core cycles after they are written and are held for eight ``ttc_clk`` cycles, and the ring request and response fields are held while the four-phase handshake is open.
+   * - removal check dropped at the ``RESET_B`` pins of the output stage's reset synchronizers (``g_link_reset[k].u_sync``)
+     - The core's hard reset is asserted asynchronously and released into both stages of each synchronizer. A release that falls inside the removal window of a divided clock edge leaves the first stage at 0 or 1 for that edge, and the second stage, which releases the output stage, loads the settled value one link cycle later. The four-state reset simulation shows every output pin known from 2 ns after ``rst_n`` falls, and the link clocks starting at the ninth ``core_clk`` edge after it rises. Recovery is still checked.
    * - ``rst_n``, set_max_delay of one core period with the hold check removed
      - The pin asserts every domain asynchronously and is released through a synchronizer in each domain.
 
