@@ -8,7 +8,7 @@ proc sink_latency {pin offset} {
   if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
     return ""
   }
-  return [expr {$arrival + $offset}]
+  return [expr {$arrival - $::pad_arrival + $offset}]
 }
 
 proc framer_insertion {} {
@@ -46,7 +46,7 @@ proc leaf_groups {} {
     if {$driver eq ""} {
       continue
     }
-    dict lappend groups [get_property $driver full_name] $latency
+    dict lappend groups [get_property $driver full_name] [list [get_property $pin full_name] $latency]
   }
   return $groups
 }
@@ -95,22 +95,59 @@ foreach inverter [get_cells -filter "ref_name =~ sg13g2_inv_*"] {
     replace_cell $inverter sg13g2_inv_8
   }
 }
+# The tree builder clusters the clock gates, SRAM and framer pins over up to 1.6 mm under one small leaf
+# buffer, which then adds 0.3 to 0.5 ns. These leaves get the strongest buffer, so the gated registers and
+# the framers' own registers, the latest sinks, come earlier.
+set resized {}
+set early_pins [concat [get_pins -hierarchical */A_CLK] [get_pins -hierarchical */core_clk] \
+  [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] -filter "lib_pin_name == CLK"]]
+foreach pin $early_pins {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0 || [lsearch [get_property $clocks name] core_clk] < 0} {
+    continue
+  }
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set ref [get_property $cell ref_name]
+  if {[string match sg13g2_buf_* $ref] && $ref ne "sg13g2_buf_16" && [lsearch $resized [get_full_name $cell]] < 0} {
+    replace_cell $cell sg13g2_buf_16
+    lappend resized [get_full_name $cell]
+  }
+}
+puts "clock leaves at gates and macros: [llength $resized] resized to sg13g2_buf_16"
 detailed_placement -max_displacement {2000 200}
 estimate_parasitics -placement
 
-set target $::env(CTS_BALANCE_TARGET)
+# Latencies are taken from the pad pin on nominal delays, as the clock tree check measures them. The
+# SDC's derates are put back after balancing.
+unset_timing_derate
+set pad_arrival [get_property [get_pins u_pad_core_clk/pad] arrival_max_rise]
+
+# the latest rising sink sets the target, and every leaf is brought up to it
+set latest_sink 0.0
+dict for {driver sinks} [leaf_groups] {
+  set latest_sink [tcl::mathfunc::max $latest_sink {*}[lmap sink $sinks {lindex $sink 1}]]
+}
+set target $latest_sink
+if {$target > $::env(CTS_BALANCE_TARGET)} {
+  puts "clock balance: latest sink at [format %.3f $target] ns, above the budget of $::env(CTS_BALANCE_TARGET) ns"
+}
+
 set inserted 0
 for {set pass 0} {$pass < 8} {incr pass} {
   set count 0
-  dict for {driver latencies} [leaf_groups] {
-    set latest [tcl::mathfunc::max {*}$latencies]
+  dict for {driver sinks} [leaf_groups] {
+    set latest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
     set missing [expr {$target - $latest}]
     if {$missing < 0.1} {
       continue
     }
-    # a delay cell adds about CTS_BALANCE_STEP, a small buffer about a fifth of it
-    set delay [expr {$missing >= $::env(CTS_BALANCE_STEP) / 2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
-    # only leaf buffers get a delay in front; a gate or divider that drives registers directly is left alone
+    # a delay cell adds about CTS_BALANCE_STEP, a small buffer about half of it
+    set delay [expr {$missing >= $::env(CTS_BALANCE_STEP) ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
+    # only buffers get a delay; a gate or divider that drives registers directly is left alone
     set cell [get_cells -of_objects [get_pins $driver]]
     set ref [get_property $cell ref_name]
     if {![string match sg13g2_buf_* $ref] && ![string match sg13g2_dlygate* $ref]} {
@@ -120,32 +157,31 @@ for {set pass 0} {$pass < 8} {incr pass} {
     set location [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] \
       [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
     set leaf_net [get_nets -of_objects [get_pins $driver]]
-    set loads [get_pins -of_objects $leaf_net -filter "direction == input"]
-    set gate_loads {}
-    set others {}
-    foreach load $loads {
-      if {[string match sg13g2_slgcp* [get_property [get_cells -of_objects $load] ref_name]]} {
-        lappend gate_loads $load
-      } else {
-        lappend others [get_property $load full_name]
+    set names [lmap sink $sinks {lindex $sink 0}]
+    set kept 0
+    foreach load [get_pins -of_objects $leaf_net -filter "direction == input"] {
+      if {[lsearch -exact $names [get_property $load full_name]] < 0} {
+        incr kept
       }
     }
-    if {[llength $gate_loads] == 0} {
+    if {$kept == 0} {
       # the delay goes in front of the leaf buffer, which keeps the sinks' slew
       set input [get_pins -of_objects $cell -filter "direction == input"]
       insert_buffer -buffer_cell $delay -net [get_property [get_nets -of_objects $input] name] \
         -load_pins [get_property $input full_name] -location $location \
         -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
     } else {
-      # a leaf that also clocks a gate delays only its other sinks, through a delay and a buffer for the slew
-      if {[llength $others] == 0 || $missing < $::env(CTS_BALANCE_STEP)} {
+      # A buffer that also drives further buffers, a clock gate or a lockup latch delays only its rising
+      # sinks, through a delay and a buffer for the slew. A delay in front of it would reach the leaves below
+      # twice in one pass, and the lockup latches, timed on the falling edge, are balanced apart.
+      if {$missing < $::env(CTS_BALANCE_STEP)} {
         continue
       }
-      insert_buffer -buffer_cell $delay -net [get_property $leaf_net name] -load_pins $others \
+      insert_buffer -buffer_cell $delay -net [get_property $leaf_net name] -load_pins $names \
         -location $location -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
       set delayed clock_balance_net_$inserted
       incr inserted
-      insert_buffer -buffer_cell sg13g2_buf_4 -net $delayed -load_pins $others -location $location \
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $delayed -load_pins $names -location $location \
         -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
     }
     incr inserted
@@ -158,4 +194,12 @@ for {set pass 0} {$pass < 8} {incr pass} {
   detailed_placement -max_displacement {2000 200}
   estimate_parasitics -placement
 }
-puts "clock balance: $inserted delay cells in all, target $target ns"
+puts "clock balance: $inserted delay cells in all, target [format %.3f $target] ns"
+
+set sdc [open constraints/glazingbar.sdc]
+foreach line [split [read $sdc] "\n"] {
+  if {[string match "set_timing_derate *" $line]} {
+    eval $line
+  }
+}
+close $sdc

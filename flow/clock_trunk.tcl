@@ -35,5 +35,38 @@ foreach iterm $sinks {
   $iterm connect $input_net
 }
 puts "core_clk trunk: $count buffers to the core centre, [llength $sinks] sinks on core_clk_trunk_net_[expr {$count - 1}]"
+
+# Placement leaves a clock gate beside the logic of its enable, up to 450 um from its registers, and the
+# one-size gate cell then drives that distance. Each gate is moved to the centre of the registers that it
+# clocks, so the tree below it starts there.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+  }
+  if {$loads == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  $inst setLocation [expr {$x / $loads - [$box getDX] / 2}] [expr {$y / $loads - [$box getDY] / 2}]
+  incr moved
+}
+puts "clock gates: $moved placed at their registers"
 global_connect
 detailed_placement -max_displacement {2000 200}

@@ -74,18 +74,20 @@ CTS_BUFFER_DISTANCE_TOP = 400
 SETUP_MARGIN = 0.05
 HOLD_MARGIN = 0.05
 HOLD_BUFFER_PERCENT = 8
+CTS_TRUNK_STEP = 700
+CTS_SINK_BUFFER = sg13g2_buf_4
+# budget for the latest core_clk sink on placement wires, 0.6 ns below the limit for what routing adds
+CTS_BALANCE_TARGET = 2.9
+CTS_BALANCE_LIMIT = 5.0
+# delay of one sg13g2_dlygate4sd1_1 behind a leaf wire at the slow corner
+CTS_BALANCE_STEP = 0.2
 
 # routing
 GRT_ADJUST_METAL2 = 0.2
 GRT_ADJUST_METAL3 = 0.15
 GRT_ADJUST_UPPER = 0.1
 FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
-CTS_TRUNK_STEP = 700
-CTS_SINK_BUFFER = sg13g2_buf_4
 ANTENNA_CELL = sg13g2_antennanp
-CTS_BALANCE_TARGET = 3.2
-CTS_BALANCE_LIMIT = 5.0
-CTS_BALANCE_STEP = 0.6
 
 # timing repair on the routed top, on placement estimates that missed extracted setup by 1.3 ns on detoured nets
 ECO_SETUP_MARGIN = 0.5
