@@ -107,6 +107,44 @@ The targets are an insertion delay within 3.5 ns from the pad and a skew within 
 The two dividers sit side by side and are fed by one ``core_clk`` buffer, so the two link groups share their clock path up to the dividers.
 Each divided clock has a small local tree to its nine DDR register pairs.
 
+Clock tree balancing
+~~~~~~~~~~~~~~~~~~~~
+
+Each clock gate is placed at the centre of the registers that it clocks before the tree is built.
+Where the tree builder still starts a gated tree more than 100 um from its gate, an ``sg13g2_buf_16`` is placed beside the gate output, because the one-size gate cell loses about 0.5 ns on such a wire at the slow corner.
+The leaves that clock the gates, the SRAMs and the framers are ``sg13g2_buf_16``, since the tree builder clusters these pins over up to 1.6 mm.
+The gated registers and the framers' internal registers are then the latest sinks, and every other leaf is delayed up to them.
+
+A sink counts with the clock delay inside its cell, taken from the slow views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink
+     - view
+     - offset at slow
+   * - ``link_framer`` pin ``core_clk``
+     - ``max_clock_tree_path`` of the framer's Liberty view (0.902 ns minimum, 0.631 ns typical, 0.429 ns fast)
+     - 0.989 ns
+   * - SRAM pin ``A_CLK``
+     - no clock tree path. Setup, hold and the 6.42 ns clock-to-output are given at the pin
+     - 0
+   * - register ``CLK``
+     - none
+     - 0
+
+Latencies for balancing are measured from the ``u_pad_core_clk/pad`` pin on nominal delays and placement parasitics, as the clock tree check measures them.
+The target is the latest rising sink, not a fixed value.
+A buffer whose sinks are all early gets ``sg13g2_dlygate4sd1_1`` cells (about 0.2 ns each) or ``sg13g2_buf_1`` in front of it.
+A buffer that also drives further buffers, a clock gate or a lockup latch delays only its rising sinks, through a delay cell and an ``sg13g2_buf_8``, so a delay never reaches the leaves below it twice.
+
+The pad's input cell delivers the falling edge about 0.66 ns later than the rising edge at the slow corner.
+The lockup latches, which are timed on the falling edge, therefore stay on undelayed leaves.
+
+The budget for the latest sink on placement parasitics is 2.9 ns, 0.6 ns below the insertion limit.
+On the second pass's routed top the extracted latencies exceeded the placement estimate of the same tree by 0.30 to 1.38 ns (median 0.61 ns).
+The excess sits on a few long clock nets that the router took through the congested SRAM channels, such as the third trunk segment (0.54 pF extracted), so a uniform scale on the clock wire model would not reproduce it.
+
 Crossing phase
 --------------
 

@@ -95,6 +95,36 @@ foreach inverter [get_cells -filter "ref_name =~ sg13g2_inv_*"] {
     replace_cell $inverter sg13g2_inv_8
   }
 }
+# The tree builder starts a gated tree at the centre of its registers, up to 370 um from the gate, and the
+# one-size gate cell then adds 0.5 ns. A gate with a distant tree gets a buffer beside its output.
+set gate_buffers 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] {
+  set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  set net [get_nets -quiet -of_objects $output]
+  if {$net eq ""} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $gate]
+  lassign [$inst getLocation] x y
+  set far 0
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  foreach load $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) > [ord::microns_to_dbu 100]} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_property $net name] \
+    -load_pins [lmap load $loads {get_property $load full_name}] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_gate_buffer_$gate_buffers -net_name clock_gate_net_$gate_buffers
+  incr gate_buffers
+}
+puts "clock gates: $gate_buffers buffered at their outputs"
+
 # The tree builder clusters the clock gates, SRAM and framer pins over up to 1.6 mm under one small leaf
 # buffer, which then adds 0.3 to 0.5 ns. These leaves get the strongest buffer, so the gated registers and
 # the framers' own registers, the latest sinks, come earlier.
@@ -177,6 +207,8 @@ for {set pass 0} {$pass < 8} {incr pass} {
       if {$missing < $::env(CTS_BALANCE_STEP)} {
         continue
       }
+      # the buffer for the slew adds about half a step
+      set delay [expr {$missing >= 2 * $::env(CTS_BALANCE_STEP) ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
       insert_buffer -buffer_cell $delay -net [get_property $leaf_net name] -load_pins $names \
         -location $location -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
       set delayed clock_balance_net_$inserted
