@@ -101,6 +101,7 @@ Each port therefore carries two generated clocks, one traced from each register,
 In test mode the four clock multiplexers select ``core_clk``, which is then the only clock (40 ns in shift).
 
 The ``core_clk`` tree starts at a root buffer inside the core corner next to the SW pad and runs a trunk of ``sg13g2_buf_16`` buffers, one every 700 um, to the core centre.
+The trunk goes north in the strip west of the SRAM column to the first SRAM channel, east along that channel, and north beside the column and the read band to the centre row, because the SRAMs block the lower metals and a trunk across them is routed far around.
 From the trunk end the tree builder balances every sink, with clusters of at most 8 sinks because of the kit's fanout limit.
 The SRAM clock pins, the 16 framer clock pins and the two dividers are sinks of that tree.
 The targets are an insertion delay within 3.5 ns from the pad and a skew within 0.6 ns at every corner, SRAM clock pins and framer-internal registers included.
