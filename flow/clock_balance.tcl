@@ -125,6 +125,45 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] {
 }
 puts "clock gates: $gate_buffers buffered at their outputs"
 
+# The pad delivers the falling edge about 0.66 ns after the rising one, and the lockup latches, which are
+# timed on it, would set the insertion delay from the leaves of the late gated trees. Each such latch is
+# clocked from the top of its gated tree instead, the buffer at the gate or the tree's root buffer.
+set early_latches 0
+foreach latch [get_cells -hierarchical -filter "ref_name =~ sg13g2_dllrq*"] {
+  set pin [get_pins -of_objects $latch -filter "lib_pin_name == GATE_N"]
+  set net [get_nets -quiet -of_objects $pin]
+  set below ""
+  set top ""
+  while {$net ne ""} {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    if {[string match clock_gate_buffer_* [get_full_name $cell]]} {
+      set top $net
+      break
+    }
+    if {![string match sg13g2_buf_* $ref]} {
+      if {[string match sg13g2_slgcp* $ref]} {
+        set top $below
+      }
+      break
+    }
+    set below $net
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  if {$top eq "" || $top eq [get_nets -of_objects $pin]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  $iterm disconnect
+  $iterm connect [sta::sta_to_db_net $top]
+  incr early_latches
+}
+puts "lockup latches: $early_latches clocked at the top of their gated trees"
+
 # The tree builder clusters the clock gates, SRAM and framer pins over up to 1.6 mm under one small leaf
 # buffer, which then adds 0.3 to 0.5 ns. These leaves get the strongest buffer, so the gated registers and
 # the framers' own registers, the latest sinks, come earlier.
