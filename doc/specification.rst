@@ -140,11 +140,12 @@ A buffer whose sinks are all early gets ``sg13g2_dlygate4sd1_1`` cells (about 0.
 A buffer that also drives further buffers, a clock gate or a lockup latch delays only its rising sinks, through a delay cell and an ``sg13g2_buf_8``, so a delay never reaches the leaves below it twice.
 
 The pad's input cell delivers the falling edge about 0.66 ns later than the rising edge at the slow corner.
-The lockup latches, which are timed on the falling edge, therefore stay on undelayed leaves.
+The lockup latches, which are timed on the falling edge, therefore stay on undelayed leaves, and a latch in a gated tree is clocked from the top of that tree (the buffer at the gate, or else the tree's root buffer).
 
 The budget for the latest sink on placement parasitics is 2.9 ns, 0.6 ns below the insertion limit.
 On the second pass's routed top the extracted latencies exceeded the placement estimate of the same tree by 0.30 to 1.38 ns (median 0.61 ns).
-The excess sits on a few long clock nets that the router took through the congested SRAM channels, such as the third trunk segment (0.54 pF extracted), so a uniform scale on the clock wire model would not reproduce it.
+The large excess sits on long clock nets that the router took around the SRAMs, such as the old trunk's third segment (2,643 um routed for a 582 um span), so a uniform scale on the clock wire model would not reproduce it.
+The clock nets into the SRAM channels still take such detours, so the bank registers and the ``A_CLK`` pins can come later after routing than the budget allows.
 
 Crossing phase
 --------------

@@ -149,3 +149,13 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 5 Metal5 shorts
      - not recorded
      - top_routed_repair.rst
+   * - clock tree of the current placement
+     - ``glazingbar``
+     - 39699d1 flow
+     - clock tree (placement parasitics); global route of 7fa0265
+     - -0.007 ns (recovery to a link output register)
+     - not recorded
+     - -1.863 ns (link output registers)
+     - 9 (global route of 7fa0265, 2,023,992 um)
+     - not recorded
+     - clock_tree_gates.rst
