@@ -270,7 +270,7 @@ $(TOP_DIR)/eco_antenna.odb: $(TOP_DIR)/eco_antenna.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_INPUT=eco_fast $(OPENROAD) flow/eco_antenna.tcl)
 
 $(eval $(call backend,$(FRAMER),$(FRAMER_DIR),,,,eco))
-$(eval $(call backend,$(TOP),$(TOP_DIR),$(FRAMER_LIBS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/framer_antennas.tcl flow/route_repair.tcl,$(FRAMER_GDS),_streamed,eco_antenna))
+$(eval $(call backend,$(TOP),$(TOP_DIR),$(FRAMER_LIBS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/link_clock_skew.tcl flow/framer_antennas.tcl flow/route_repair.tcl,$(FRAMER_GDS),_streamed,eco_antenna))
 
 # continuous integration: the top with the committed abstract, held to its constraints, macros and grid
 ci-place: $(TOP_DIR)/place.odb

@@ -488,11 +488,14 @@ At lock the timer's phase may jump once, so the link clocks have one irregular p
 gb_link_out
 ~~~~~~~~~~~
 
-One per link group, on its ``link_div_clk``, reset by ``core_hard_rst_n``.
+One per link group, on its ``link_div_clk``, reset by ``core_hard_rst_n`` through a reset synchronizer on that clock.
 Each of the eight data pads and the forwarded-clock pad is driven by a rising register p and a falling register n combined by an XOR gate: p takes A ^ n and n takes B ^ p, so the pad shows A after the rising edge and B after the falling edge.
 The clock pad uses A = 1, B = 0.
 In test mode each data pad shows its scan chain's output instead.
 No clock reaches a pad as data, and the data and clock pads of a group use the same structure and the same 30 mA pad.
+The 30 mA pad falls about 0.25 ns sooner than it rises into 10 pF, so a data pad rising in the B half arrives late against the falling clock pad, while a data pad falling arrives early.
+With OCV the second pass signed off the B half's window at -0.06 ns setup and +0.34 ns hold at the slow corner, and the A half at +0.16 ns and +0.10 ns.
+The flow therefore clocks the falling register of each clock pad (``fall_q[8]``) through one ``sg13g2_dlygate4sd1_1`` (about 0.23 ns at slow), which moves only the clock pad's falling edge and centres the B half's window without touching the A half.
 
 Resets
 ------

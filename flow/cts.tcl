@@ -25,6 +25,7 @@ set_propagated_clock [all_clocks]
 if {$level eq "glazingbar"} {
   set_false_path -to [get_ports link_data*]
   source flow/clock_balance.tcl
+  source flow/link_clock_skew.tcl
 }
 estimate_parasitics -placement
 report_clock_skew -digits 3
