@@ -159,3 +159,13 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 9 (global route of 7fa0265, 2,023,992 um)
      - not recorded
      - clock_tree_gates.rst
+   * - third pass, routed
+     - ``glazingbar``
+     - b0b69e9 flow
+     - detailed route (flow extraction, before repair)
+     - -0.747 ns (18 endpoints), link window -0.06 ns
+     - -1.61 ns
+     - -0.426 ns (54 endpoints)
+     - 0
+     - not recorded
+     - top_third_pass.rst; router violations 0
