@@ -635,7 +635,8 @@ Timing repair after routing
 The routed top is repaired once more on its routed database, one corner in each session, because with two corners loaded a divided link clock takes the slow corner's latency up to its divider at the fast corner as well.
 Each session reads wires extracted as sign-off extracts them: the technology LEF's cut resistances, the kit's nominal rules, and their capacitance times 1.12 at slow and 0.88 at fast.
 Extraction runs in a session of its own, since it rewrites the wires' encoding and the detailed router then rejects them.
-The slow session turns hold buffers on failing setup paths into plain buffers, repairs slew, capacitance, fanout and setup on the placement's estimate with a 0.5 ns setup margin (the resizer builds buffer trees only from a Steiner estimate), and repairs hold on the extracted wires.
+The slow session turns hold buffers on failing setup paths into plain buffers, repairs slew, capacitance, fanout and setup on the placement's estimate with a 0.5 ns setup margin (the resizer builds buffer trees only from a Steiner estimate), then repairs setup once more by sizing on the extracted wires, and repairs hold on them.
+The second step is needed because the estimate missed the routed nets along the SRAM column by up to 1.6 ns (the fourth pass read -0.99 ns extracted where the estimate gave +0.61 ns).
 The fast session repairs hold only.
 Each session then routes again the nets whose pins changed or moved and the nets of the router's remaining violations, and repairs antennas.
 

@@ -65,6 +65,11 @@ if {$corner eq "slow"} {
   read_spef $extracted
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
+
+  # The estimate missed the routed column nets by up to 1.6 ns, so setup is repaired once more on the
+  # extraction. Only sizing succeeds there, since buffering stops with RSZ-0075.
+  repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
+  report_worst_slack -max -digits 3
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
