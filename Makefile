@@ -263,11 +263,34 @@ $(TOP_DIR)/eco_fast.odb: $(TOP_DIR)/eco_fast.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=fast ECO_INPUT=eco_slow ECO_OUTPUT=eco_fast \
 	  ECO_SPEF=$(TOP_DIR)/eco_fast_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
-$(TOP_DIR)/eco_antenna.sig: $(TOP_DIR)/eco_fast.odb flow/eco_antenna.tcl flow/common.tcl FORCE
+# shift mode: hold of the chains and the framers' scan inputs, at slow and then at fast
+$(TOP_DIR)/eco_shift_slow_input.spef: $(TOP_DIR)/eco_fast.odb $(EXTRACT)
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco_fast EXTRACT_OUTPUT=$@ EXTRACT_CORNER=slow \
+	  $(OPENROAD) flow/extract.tcl)
+
+$(TOP_DIR)/eco_shift_slow.sig: $(TOP_DIR)/eco_fast.odb $(TOP_DIR)/eco_shift_slow_input.spef $(ECO_INPUTS) FORCE
+	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
+
+$(TOP_DIR)/eco_shift_slow.odb: $(TOP_DIR)/eco_shift_slow.sig
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_MODE=shift ECO_CORNER=slow ECO_INPUT=eco_fast \
+	  ECO_OUTPUT=eco_shift_slow ECO_SPEF=$(TOP_DIR)/eco_shift_slow_input.spef $(OPENROAD) flow/eco_timing.tcl)
+
+$(TOP_DIR)/eco_shift_fast_input.spef: $(TOP_DIR)/eco_shift_slow.odb $(EXTRACT)
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco_shift_slow EXTRACT_OUTPUT=$@ \
+	  EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
+
+$(TOP_DIR)/eco_shift_fast.sig: $(TOP_DIR)/eco_shift_slow.odb $(TOP_DIR)/eco_shift_fast_input.spef $(ECO_INPUTS) FORCE
+	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
+
+$(TOP_DIR)/eco_shift_fast.odb: $(TOP_DIR)/eco_shift_fast.sig
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_MODE=shift ECO_CORNER=fast ECO_INPUT=eco_shift_slow \
+	  ECO_OUTPUT=eco_shift_fast ECO_SPEF=$(TOP_DIR)/eco_shift_fast_input.spef $(OPENROAD) flow/eco_timing.tcl)
+
+$(TOP_DIR)/eco_antenna.sig: $(TOP_DIR)/eco_shift_fast.odb flow/eco_antenna.tcl flow/common.tcl FORCE
 	$(call sign,$@,$^,$(ROUTE_SETTINGS))
 
 $(TOP_DIR)/eco_antenna.odb: $(TOP_DIR)/eco_antenna.sig
-	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_INPUT=eco_fast $(OPENROAD) flow/eco_antenna.tcl)
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_INPUT=eco_shift_fast $(OPENROAD) flow/eco_antenna.tcl)
 
 $(eval $(call backend,$(FRAMER),$(FRAMER_DIR),,,,eco))
 $(eval $(call backend,$(TOP),$(TOP_DIR),$(FRAMER_LIBS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/link_clock_skew.tcl flow/framer_antennas.tcl flow/route_repair.tcl,$(FRAMER_GDS),_streamed,eco_antenna))

@@ -190,8 +190,8 @@ Its shift length is one cycle less than its register count, because the falling-
 The SRAMs are outside the chains, with their BIST inputs tied off, and they are not written while ``scan_en`` is 1.
 The tester strobes the 16 ``link_data`` pads 10 ns before each rising edge of ``core_clk``. The two ``link_clk`` pads toggle during shift, carry no chain and are not strobed.
 
-The lengths below are from the chain lists that scan stitching wrote for the placement of the third pass of the top flow, which put each framer at the head of its chain.
-The scan shift simulation has not yet been run on this pass's routed netlists.
+The lengths below are from the chain lists that scan stitching wrote for the fourth pass of the top flow (commit 1972fc8), which put each framer at the head of its chain.
+The scan shift simulation on that pass's routed netlists is part of ``make signoff`` and its result is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -230,26 +230,26 @@ The scan shift simulation has not yet been run on this pass's routed netlists.
      - ``ttc_data[4]``
      - ``link_data[4]``
      - 381
-     - 91
-     - 471
+     - 92
+     - 472
    * - 5
      - ``ttc_data[5]``
      - ``link_data[5]``
      - 381
-     - 91
-     - 471
+     - 92
+     - 472
    * - 6
      - ``ttc_data[6]``
      - ``link_data[6]``
      - 381
-     - 91
-     - 471
+     - 92
+     - 472
    * - 7
      - ``ttc_data[7]``
      - ``link_data[7]``
      - 381
-     - 91
-     - 471
+     - 92
+     - 472
    * - 8
      - ``ttc_data[8]``
      - ``link_data[8]``

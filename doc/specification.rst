@@ -369,6 +369,7 @@ The timer also drives seven copies of ``phase`` (``phase_copy``), each a registe
 The copies carry the ``keep`` attribute, because synthesis would otherwise merge them, and the link stages' own equal counters, into one register that drives every unit across the die.
 That register's net set the worst setup path of the second routed pass, from link stage 0 at the east edge to the SRAM banks' clock gates.
 Capture, decode and the timer itself use ``phase``.
+In the netlist of the fourth pass synthesis had still merged the copy of divider 1 into the timer's own register, in spite of the attribute, so that register sits beside the dividers and drives capture and decode from there; the function is unchanged.
 
 gb_latency_monitor
 ~~~~~~~~~~~~~~~~~~
@@ -528,7 +529,7 @@ At the top, each framer keeps its ``scan_in`` on its ``ttc_data[n]`` pad as synt
 Segment n runs from the ``scan_out`` of framer n to the test multiplexer of the output stage, which passes it to ``link_data[n]``.
 Segment n holds the link stage of link n, the two output registers of link n, and a band of the remaining top registers that lies at the height of framer n.
 Both stages of a synchronizer go into one segment, and within a clock tree's group the first stage of a synchronizer never comes last, so no first stage drives a lockup latch or a register of another tree.
-The 1460 top registers give four segments of 92 and twelve of 91.
+The 1464 top registers give eight segments of 92 and eight of 91.
 
 A segment starts with the falling output register of its link, then the other falling registers, then the rising registers grouped by clock tree from west to east, and it ends on the rising output register of its link.
 Every framer register is on the rising edge, so the falling head of the segment captures half a period after the framer's last register on any tree.
@@ -547,15 +548,15 @@ The lockup latches add no cycle, and the framer's 381 registers add 381 cycles.
      - top registers
      - lockup latches
      - shift length
-   * - 0 to 3
+   * - 0 to 7
      - 381
      - 92
-     - 1 or 2
+     - 1 to 4
      - 472 cycles
-   * - 4 to 15
+   * - 8 to 15
      - 381
      - 91
-     - 1 to 3
+     - 1 or 2
      - 471 cycles
 
 The number of latches in a chain depends on the trees that its band crosses.
@@ -638,6 +639,7 @@ Extraction runs in a session of its own, since it rewrites the wires' encoding a
 The slow session turns hold buffers on failing setup paths into plain buffers, repairs slew, capacitance, fanout and setup on the placement's estimate with a 0.5 ns setup margin (the resizer builds buffer trees only from a Steiner estimate), then repairs setup once more by sizing on the extracted wires, and repairs hold on them.
 The second step is needed because the estimate missed the routed nets along the SRAM column by up to 1.6 ns (the fourth pass read -0.99 ns extracted where the estimate gave +0.61 ns).
 The fast session repairs hold only.
+Two more sessions, at slow and then at fast, read the shift mode and repair hold only, on the chains and on the framers' scan inputs, which are driven straight from the TTC pads and which no functional session sees.
 Each session then routes again the nets whose pins changed or moved and the nets of the router's remaining violations, and repairs antennas.
 
 RTL freeze
@@ -674,7 +676,7 @@ The ones that relax a path between registers of one clock, or of a clock and its
    * - ``ttc_clk``, ``ring_clk`` and ``core_clk`` to each other, set_max_delay of one core period with the hold check removed
      - Each such path ends at a synchronizer's first stage or at data that a synchronized pointer or handshake qualifies. The TTC buffer entries are read at least two core cycles after they are written and are held for eight ``ttc_clk`` cycles, and the ring request and response fields are held while the four-phase handshake is open.
    * - removal check dropped at the ``RESET_B`` pins of the output stage's reset synchronizers (``g_link_reset[k].u_sync``)
-     - The core's hard reset is asserted asynchronously and released into both stages of each synchronizer. A release that falls inside the removal window of a divided clock edge leaves the first stage at 0 or 1 for that edge, and the second stage, which releases the output stage, loads the settled value one link cycle later. The four-state reset simulation shows every output pin known from 2 ns after ``rst_n`` falls, and the link clocks starting at the ninth ``core_clk`` edge after it rises. Recovery is still checked.
+     - The core's hard reset is asserted asynchronously and released into both stages of each synchronizer. The dividers are held in reset by the same signal, so their clocks stay low at the release and the first divided edge comes one core cycle and the divided tree's delay later, outside the removal window. The four-state reset simulation shows every output pin known from 2 ns after ``rst_n`` falls, and the link clocks starting at the ninth ``core_clk`` edge after it rises. Recovery is still checked.
    * - ``rst_n``, set_max_delay of one core period with the hold check removed
      - The pin asserts every domain asynchronously and is released through a synchronizer in each domain.
 

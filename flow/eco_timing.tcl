@@ -1,13 +1,16 @@
 source flow/common.tcl
 set corner $::env(ECO_CORNER)
 set output $::env(ECO_OUTPUT)
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 open_stage $::env(ECO_INPUT) $corner
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_false_path -to [get_ports link_data*]
+if {$mode eq "func"} {
+  set_false_path -to [get_ports link_data*]
+}
 set block [ord::get_db_block]
 
 # wires extracted in a session of their own (flow/extract.tcl)
@@ -33,8 +36,9 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# the slow session repairs electrical limits, setup and its own hold; the others repair hold only
-if {$corner eq "slow"} {
+# the functional slow session repairs electrical limits, setup and its own hold; the others repair hold only,
+# the shift sessions on the chains and the scan inputs, which the functional sessions never see
+if {$corner eq "slow" && $mode eq "func"} {
   # Hold buffers on failing setup paths came from the two-corner repairs, where a divided clock took the slow
   # latency at the fast corner. They become plain buffers, since removing a buffer here stops the incremental
   # global route, and hold is repaired again one corner at a time.

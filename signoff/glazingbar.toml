@@ -83,6 +83,12 @@ from = ["acknowledge_reg", "error_summary_reg", "ready_reg", "request_reg", "rin
 reason = "single-bit handshake and status flags, and the Gray write pointer of the TTC buffer, each into a two-stage synchronizer of the other domain"
 
 [[crossing]]
+scheme = "other"
+from = ["ttc_data"]
+to = ["g_link[*].u_framer.scan_in"]
+reason = "each TTC pad also heads its scan chain at the framer's scan_in, which the framer reads only while scan_en is high; functional mode holds scan_en low, and in shift mode every register runs on core_clk"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_reset_ctrl.u_ttc_sync.second_stage_reg", "u_reset_ctrl.ttc_soft_reset_reg"]
 modes = ["func"]
