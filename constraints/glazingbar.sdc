@@ -155,8 +155,8 @@ if {!$shift} {
   set_false_path -hold -from [get_ports rst_n]
 
   # The core's hard reset enters the output stage's synchronizers on the divided clocks, whose trees run
-  # about 2 ns late. The dividers are held in reset by the same signal, so no divided edge follows its
-  # release within one core cycle, and the removal check is dropped there; recovery is kept.
+  # about 2 ns late. A release near their edge only moves the first stage's load by one link cycle, so the
+  # removal check is dropped there and recovery is kept.
   set_false_path -hold -to [get_pins {g_link_reset*.u_sync.first_stage_reg/RESET_B g_link_reset*.u_sync.second_stage_reg/RESET_B}]
 }
 
