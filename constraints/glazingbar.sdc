@@ -62,11 +62,10 @@ if {$shift} {
     # func: scan_en is 0, so no scan flop captures its SCD; the kit's scan flop checks SCD without a condition
     # on SCE, and the chains run between the functional clocks
     set_disable_timing -from CLK -to SCD [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"]
-    # func: for the same reason no framer takes its scan_in, which its view checks without a condition. The
-    # check is cut as a false path, because a disabled check arc of the view was still timed. A flat netlist
-    # has the framers' own scan registers instead, whose SCD checks are disabled above, and so has no such path.
+    # func: for the same reason no framer takes its scan_in, which its view checks without a condition. A
+    # flat netlist has the framers' own scan registers instead, whose SCD checks are disabled above.
     if {[llength [get_lib_cells -quiet */link_framer]]} {
-      set_false_path -to [get_pins -of_objects [get_cells g_link*.u_framer] -filter "lib_pin_name == scan_in"]
+      set_disable_timing -from core_clk -to scan_in [get_cells g_link*.u_framer]
     }
   } else {
     # flow: scan_en stays free, so that the chains' hold paths are repaired with the functional ones
@@ -155,8 +154,8 @@ if {!$shift} {
   set_false_path -hold -from [get_ports rst_n]
 
   # The core's hard reset enters the output stage's synchronizers on the divided clocks, whose trees run
-  # about 2 ns late. A release near their edge only moves the first stage's load by one link cycle, so the
-  # removal check is dropped there and recovery is kept.
+  # about 2 ns late. The dividers are held in reset by the same signal, so no divided edge follows its
+  # release within one core cycle, and the removal check is dropped there; recovery is kept.
   set_false_path -hold -to [get_pins {g_link_reset*.u_sync.first_stage_reg/RESET_B g_link_reset*.u_sync.second_stage_reg/RESET_B}]
 }
 
