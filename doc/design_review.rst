@@ -84,3 +84,38 @@ Bench runs are named by their plusargs (``+test=NAME``).
      - medium
      - The write data and a request parity bit come before the gap; the slave executes only with correct parity and returns read data, status and a response parity after the gap.
      - ``+test=ring`` (request parity errors not executed, status 1)
+
+Changes made during closure
+---------------------------
+
+The changes of the third and fourth passes (phase copies, the two-stage read multiplexer, the output stage's reset synchronizers, the framers at the chain heads with their constraints, and the delayed falling edge of the forwarded clocks) were reviewed the same way before sign-off, by a reader who had only the requirements and the changed specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - With each framer's ``scan_in`` taken straight from its TTC pad, the pad now drives a rising framer register in shift, where before it drove the falling head of a top segment. Shift hold at the 16 ``scan_in`` pins read -0.30 to -0.62 ns on the placement estimate and -0.84 ns at slow in a sign-off of the routed top, and no flow session timed shift hold.
+     - high
+     - Two repair sessions on the routed database, at slow and at fast, read the shift mode and repair hold only (Makefile stages ``eco_shift_slow`` and ``eco_shift_fast``).
+     - Shift hold in the sign-off of the release run (README table)
+   * - C-2
+     - Synthesis merged the phase copy of divider 1 into the timer's own register in spite of the ``keep`` attribute, so the netlist holds six copies, not seven, and the timer's register sits beside the dividers.
+     - medium
+     - Open. The function is unchanged, because every copy loads the same next value under the same reset. The planned fix puts each copy in an instance of a small module kept through synthesis, with a check on the number of phase registers.
+     - Not yet covered; the specification states the merged copy
+   * - C-3
+     - The specification's scan table gave 1460 top registers and 92 registers on chains 0 to 3, while the stitched chains of the fourth pass hold 1464 (eight of 92, eight of 91).
+     - medium
+     - The tables in the specification and the integration notes are taken from the chain list of the fourth pass.
+     - ``make scan-sim`` (lengths from the chain lists, 471 and 472 cycles)
+   * - C-4
+     - The reason given for dropping the removal check at the output stage's reset synchronizers described a release near a divided clock edge, which cannot occur, because the dividers are held by the same reset and their first edge comes a core cycle later.
+     - low
+     - The reason is restated in the constraints and in the specification's table of exceptions.
+     - ``make reset-xcheck-rtl`` (link clocks start at the ninth core edge)

@@ -575,7 +575,7 @@ Signals from the west band to the framers cross in the pin channels or over the 
 The read multiplexer is split in two stages.
 The first stage selects between the two banks of a pair and is fixed in one row at the middle of the pair's channel, each bit's gates centred on the column of that bit's output pins, which both banks share because one is mirrored onto the other.
 The second stage and the 64-bit read register are placed in the band east of the SRAMs.
-The select of both stages is the same ``read_select`` register as before, so the function and the timing of the read are unchanged.
+The select of both stages is the same ``read_select`` register as before, so the function and the two-cycle read are unchanged, and bit 0 of the select now runs along the column to the four first stages.
 
 Each channel is 70 um high between the facing pin edges.
 Nets run along it on Metal3 and Metal5, at a pitch of 0.42 um, which gives 166 tracks a layer, or 291 after the global router's reductions of 0.15 on Metal3 and 0.1 on Metal5.
