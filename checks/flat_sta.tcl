@@ -70,6 +70,13 @@ foreach line [split $annotation "\n"] {
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 
+# The top's constraints disable the scan data checks of its own scan flops in functional mode, and name no
+# cell inside a framer. The framers' scan flops get the same, or each TTC pad would be timed into the first
+# register of its framer's chain.
+if {$mode eq "func"} {
+  set_disable_timing -from CLK -to SCD [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"]
+}
+
 set result [open $::env(CHECK_RESULT) w]
 puts $result "session $mode $::env(CHECK_CORNER)"
 
