@@ -668,7 +668,7 @@ The ones that relax a path between registers of one clock, or of a clock and its
    * - func mode, the scan data pin of every scan register disabled
      - ``scan_en`` is held at 0 in functional mode, so no register takes its scan data pin. The kit's view checks that pin without a condition on the scan enable, and the chains run between the functional clocks. Shift mode times the chains, and the flow repairs their hold paths with ``scan_en`` free.
    * - func mode, the check of the ``scan_in`` pin of every framer view disabled
-     - The pin feeds only the scan data pin of the framer's first register, which takes it only while ``scan_en`` is high. The framer's view checks the pin without a condition on ``scan_en``, and the pin is driven from its TTC pad, whose input delay alone exceeds the one-cycle bound of the TTC crossing. Flat timing, with the framer's own registers, has no such path, because their scan data checks are disabled in functional mode.
+     - The pin feeds only the scan data pin of the framer's first register, which takes it only while ``scan_en`` is high. The framer's view checks the pin without a condition on ``scan_en``, and the pin is driven from its TTC pad, whose input delay alone exceeds the one-cycle bound of the TTC crossing. Flat timing, with the framer's own registers, has no such path, because it disables their scan data checks in functional mode as the constraints do for the top's registers.
    * - shift mode, the data pin of every scan register disabled
      - ``scan_en`` is held at 1 in shift mode, so no register takes its data pin, which the kit's view also checks without a condition on the scan enable. The functional paths are timed in functional mode.
    * - shift mode, false path to ``link_clk[1:0]``
