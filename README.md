@@ -7,42 +7,43 @@ The chip has an 80-pad ring and two levels: the top `glazingbar` and the hardene
 
 ![Routed top](doc/images/glazingbar_routed.png)
 
-The picture is the top of the second pass (flow of commit 2eed074, `make route-glazingbar`, then `make picture` with the picture script of this commit), the layout that was signed off with the figures below: SRAMs in blue, framers in green, standard-cell density over the core, the `core_clk` trunk in black and the clock buffers as dots.
+The picture is the routed top of the release run (commit c2e4c6f, `make picture`): SRAMs in blue, framers in green, standard-cell density over the core, the `core_clk` trunk in black and the clock buffers as dots.
 
 ## Status
 
-The RTL is frozen (see below).
-`link_framer` is signed off: `signoff run signoff/link_framer.toml` gave SIGNOFF PASS on its layout rebuilt from this flow, with the current gate-level cases (setup +0.117 ns, hold +0.118 ns), as did the clean `make signoff` of commit ceb440c.
-The top is not signed off; its open items are listed in `signoff/pending` and below.
-The routed top of the second pass (flow of commit 2eed074, `runs/top_second_pass.rst`) was signed off as it stood: setup -3.69 ns at slow (from -6.14 ns on the first routed top), DRC clean with the gap fill, crossings and gate-level simulation passing, and new misses in five Metal5 shorts and shift output setup.
-A timing repair on the routed database, one corner a session (`flow/eco_timing.tcl`), now follows routing. On the second pass's layout it met hold (+0.09 ns at slow) and recovery, but left setup at -3.69 ns with more failing endpoints, since its buffers were routed again through the congested channels (`runs/top_routed_repair.rst`); that layout has not been signed off.
+Release 1.0 is commit c2e4c6f. Its layout comes from one run from a clean checkout, recorded in `runs/release_1_0.rst`.
+The top is not signed off: its sign-off gives SIGNOFF_VERDICT, with the open items below and in `signoff/pending`.
+`link_framer` is signed off: SIGNOFF PASS in the same run, with 22 of 22 gate-level cases, setup +0.117 ns and hold +0.118 ns.
 
-Top figures come from `signoff run` on the second pass's routed top and the project's checks on the same sign-off outputs; figures of `link_framer` from its sign-off run on this commit's flow.
+Since the second pass the top gained a phase copy for each region, a first read multiplexer stage fixed in each SRAM channel, the framers at the heads of the scan chains, a reset synchronizer for the output stage on each divided clock, a clock trunk that avoids the SRAMs with clock gates moved to their registers, a delayed falling edge on the forwarded clocks, and repair sessions on the routed database for setup on the extraction and for shift-mode hold.
+Global routing then found no overflow and detailed routing no violation, and the signed-off setup went from -3.69 ns to SETUP_NS (`runs/top_third_pass.rst`, `runs/release_1_0.rst`).
+
+Top figures come from `signoff run signoff/glazingbar.toml` and the project's checks in the release run; figures of `link_framer` from its sign-off in the same run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| link throughput, 16 links | 1280 Mb/s | 1282.1 Mb/s checked against the model | bench `test=workload` in the CI rehearsal of this landing |
-| L1A latency, TTC pin to link pin, zero delay | 5 crossings | 3.16 crossings (phase sweep), 2.95 in the workload | bench, all runs, same rehearsal |
-| L1A latency spread over links, L1As and resets | 0 core cycles | 0 | bench, all runs |
-| `link_framer` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.117 ns, hold +0.118 ns, 1.18 mW, gate-level 22 of 22 | `signoff run signoff/link_framer.toml`, flow of this commit |
-| top setup, slow corner | 0 ns | -3.69 ns (59 endpoints: the shared phase register into the SRAM banks, the framers' scan inputs) | `signoff run signoff/glazingbar.toml`, second pass (2eed074) |
-| top hold, slow / typical / fast | 0 ns | -0.74 / -0.49 / -0.32 ns (func, SRAM inputs), -0.10 ns (shift, one endpoint) | same |
-| link data within 1.0 ns of its forwarded clock | 1.0 ns | 1.06 ns at slow (output setup -0.06 ns with 5% OCV), met at fast; within 1.0 ns without OCV | same, and `make checks` |
-| `core_clk` insertion delay from the pad | 3.5 ns | 4.22 ns at slow to the latest rising-edge sink, 4.58 ns to the lockup latches on the falling edge (no OCV derate) | `make checks` (flat, both levels), second pass |
-| `core_clk` skew, SRAM pins and framer registers included | 0.6 ns | 1.07 ns at slow (rising edge), 0.75 at typical | same |
-| clock-to-out spread over 16 links | 1.5 ns | 0.07 ns at slow; each data pad within 0.26 ns (slow) and 0.37 ns (fast) of its forwarded clock without OCV | same |
-| hold buffers | under 8% of cell area | top 7.73%, framer 2.78%, chip 4.00%; the clock tree's balancing delay cells are counted apart | `checks/hold_buffers.py`, second pass |
-| static IR drop per rail (top share 2.5%, framer 0.5%) | 3% | top 0.33%, framer 0.03% | sign-off `ir` |
-| DC electromigration | technology LEF limits | passes | `make checks`, second pass |
-| power, workload | none | 98.1 mW at typical (68.7 mW in the pads) | sign-off `power`, second pass |
-| scan shift through all 16 chains, no domain reset moving | pass | pass: lengths 470 and 471 | `make scan-sim` on the routed netlists of ceb440c |
-| no control output unknown after reset, SRAMs uninitialized | pass | pass: every output known from 2 ns to 56.4 us | `make reset-xcheck-netlist`, same netlists |
-| top LVS | pass | one short: VDD and VSS with a net at a Metal5 jog under an SRAM strap | sign-off, second pass |
-| top DRC | no marker | clean (the kit's decks with the gap fill, 85 minutes) | same |
-| cells over all levels | about 31,000 | 5,837 top + 16 x 1,430 = 28,717 at synthesis | sign-off `size` |
-| mutants, top / framer | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 / passed | CI rehearsal, framer sign-off |
-| coverage, lines and branches | 90% | 98.8% and 99.1% (top), passed (framer) | sign-off `coverage` |
-
+| link throughput, 16 links | 1280 Mb/s | 1282.1 Mb/s checked against the model | bench `test=workload`, release run |
+| L1A latency, TTC pin to link pin, zero delay | 5 crossings | 2.72 to 3.16 crossings over the bench runs (phase sweep), 2.95 in the workload, the same on the final netlist | bench and gate-level simulation, release run |
+| L1A latency at the pins with the routed delays | 5 crossings | LATENCY_SLOW at slow, LATENCY_FAST at fast | bench crossings plus the forwarded clock's delay from flat timing (`doc/integration.rst`) |
+| L1A latency spread over links, L1As and resets | 0 core cycles | 0 | bench and gate-level simulation, all runs |
+| `link_framer` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.117 ns, hold +0.118 ns, gate-level 22 of 22 | release run |
+| top setup, slow corner | 0 ns | SETUP_ROW | top sign-off, release run |
+| top hold, func, slow / typical / fast | 0 ns | HOLD_ROW | same |
+| top hold, shift | 0 ns | SHIFT_HOLD_ROW | same |
+| link data within 1.0 ns of its forwarded clock | 1.0 ns | met with 5% OCV at every corner (output setup and hold pass); each pad within 0.27 ns (slow) and 0.37 ns (fast) of its clock without OCV | sign-off and `make checks` |
+| `core_clk` insertion delay from the pad | 3.5 ns | INSERTION | `make checks` (flat, both levels) |
+| `core_clk` skew, SRAM pins and framer registers included | 0.6 ns | SKEW | same |
+| clock-to-out spread over 16 links | 1.5 ns | SPREAD | same |
+| hold buffers | under 8% of cell area | HOLDBUF | `checks/hold_buffers.py` |
+| static IR drop per rail (top share 2.5%, framer 0.5%) | 3% | IRDROP | sign-off `ir` |
+| DC electromigration | technology LEF limits | EM | `make checks` |
+| power, workload | none | POWER | sign-off `power` |
+| scan shift through all 16 chains, no domain reset moving | pass | SCANSIM | `make scan-sim-final` on the routed netlists |
+| no control output unknown after reset, SRAMs uninitialized | pass | XCHECK | `make reset-xcheck-final` |
+| top DRC | no marker | DRC | sign-off |
+| top LVS | pass | LVS | sign-off |
+| cells over all levels | about 31,000 | 6,271 top + 16 x 1,430 = 29,151 at synthesis | sign-off `size` |
+| coverage and mutants | 90%, survivors given better tests | MUTCOV | sign-off `coverage` and `mutants` |
 
 ## RTL freeze
 
