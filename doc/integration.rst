@@ -302,9 +302,9 @@ The scan shift simulation on that pass's routed netlists is part of ``make signo
 Power and IR drop
 -----------------
 
-The figures come from ``signoff run`` on the routed top of the second pass (flow commit 2eed074).
-That run's verdict is FAIL, with routing shorts, setup and hold misses and an LVS short among its failures, so the top is not signed off and these figures will be taken again.
-Power is the average over the sustained workload of the testbench (``test=workload``, 218.8 us to 278.4 us of the run) in the func mode at the typical corner (1.20 V, 25 C).
+The figures come from ``signoff run`` on the routed top of the release run (commit ef5bb72, ``runs/release_1_0.rst``).
+That run's top is not signed off, because setup misses by 0.96 ns at slow on the SRAM column's enable nets, but its layout, activity and supplies are final.
+Power is the average over the sustained workload of the testbench (``test=workload``) in the func mode at the typical corner (1.20 V, 25 C).
 
 .. list-table::
    :header-rows: 1
@@ -312,17 +312,17 @@ Power is the average over the sustained workload of the testbench (``test=worklo
    * - group
      - power
    * - pad cells
-     - 68.72 mW
+     - 68.71 mW
    * - macros: 8 SRAM banks and 16 ``link_framer``
-     - 19.11 mW
+     - 19.19 mW
    * - clock network
-     - 6.05 mW
+     - 6.98 mW
    * - registers
-     - 3.22 mW
+     - 3.29 mW
    * - other logic
-     - 1.03 mW
+     - 0.99 mW
    * - total
-     - 98.14 mW
+     - 99.16 mW
 
 Each ``link_framer`` counts with the 1.179 mW of its own sign-off run.
 The activity comes from a simulation without cell delays, so glitch power is left out.
@@ -341,29 +341,31 @@ The top's figures are from the same run, with ideal supplies at the 11 pads of e
    * - VDD
      - top
      - 2.5%
-     - 0.324% (3.89 mV)
-     - top sign-off, flow commit 2eed074
+     - 0.347% (4.17 mV)
+     - top sign-off, release run
    * - VSS
      - top
      - 2.5%
-     - 0.329% (3.94 mV)
-     - top sign-off, flow commit 2eed074
+     - 0.295% (3.54 mV)
+     - top sign-off, release run
    * - VDD, VSS
      - ``link_framer``
      - 0.5%
      - passes
-     - ``link_framer`` sign-off, commit 0d6c162
+     - ``link_framer`` sign-off, release run
    * - IOVDD, IOVSS
      -
      -
      - not analysed, since they feed no logic cell or macro
-     - top sign-off, flow commit 2eed074
+     - top sign-off, release run
 
 Latency and link skew
 ---------------------
 
-The latency figures are measured by the testbench on the RTL, with zero delay at the pins, and the link skew by the flat timing sessions of ``checks/link_skew.py`` on the second pass's routed top, which is not signed off.
-The latency on the final netlist and from sign-off's pad and clock delays at each corner is not yet measured.
+The latency in crossings is measured by the testbench with zero delay at the pins, on the RTL and on the final netlist of the release run's routed top, in every bench run (``+test=phase_sweep`` steps the TTC phase across a core cycle).
+At the pins the routed delays add the forwarded clock's delay from the ``core_clk`` pad to the ``link_clk`` pad, which flat timing of the release run gives at each corner without OCV.
+The delays on the TTC side move the word's arrival within the crossing, which the phase sweep already covers.
+The link skew comes from the same flat timing sessions (``checks/link_skew.py``) and from the sign-off's output checks with 5% OCV.
 
 .. list-table::
    :header-rows: 1
@@ -372,29 +374,33 @@ The latency on the final netlist and from sign-off's pad and clock delays at eac
      - limit
      - measured
      - run
-   * - L1A latency, TTC pins to the link pins, ``DELAY`` 0
+   * - L1A latency, TTC pins to link pins, ``DELAY`` 0, zero delay
      - 5 crossings (124.7 ns)
-     - 2.72 to 3.16 crossings over the bench runs, 2.95 in the workload
-     - bench on the RTL, sign-off of the second pass (flow 2eed074)
+     - 2.72 to 3.16 crossings (67.8 to 78.8 ns), 2.95 in the workload, the same on RTL and final netlist
+     - bench and gate-level simulation, release run
+   * - forwarded clock delay, ``core_clk`` pad to ``link_clk`` pad, rising
+     - none
+     - 8.72 to 8.76 ns at slow, 5.44 to 5.46 ns at typical, 3.75 to 3.77 ns at fast
+     - flat timing, release run
+   * - L1A latency at the pins with the routed delays
+     - 5 crossings
+     - 76.6 to 87.6 ns (3.07 to 3.51 crossings) at slow, 73.3 to 84.3 ns (2.94 to 3.38) at typical, 71.6 to 82.6 ns (2.87 to 3.31) at fast
+     - the two rows above
    * - L1A latency spread over links, L1As and resets
      - 0 core cycles
      - 0
-     - same
-   * - ``link_data[n]`` to its ``link_clk``, slow corner
+     - bench and gate-level simulation, release run
+   * - ``link_data[n]`` to its ``link_clk``, with 5% OCV
      - 1.0 ns
-     - 0.26 ns without OCV, 1.06 ns with 5% OCV (output setup -0.06 ns)
-     - ``checks/link_skew.py`` and sign-off, second pass
-   * - ``link_data[n]`` to its ``link_clk``, fast corner
+     - met at slow, typical and fast (output setup and hold of all 16 pads pass in sign-off)
+     - top sign-off, release run
+   * - ``link_data[n]`` to its ``link_clk``, without OCV
      - 1.0 ns
-     - 0.37 ns without OCV
-     - ``checks/link_skew.py``, second pass
-   * - clock-to-out spread over the 16 links, slow corner
+     - within 0.27 ns at slow and 0.37 ns at fast
+     - ``checks/link_skew.py``, release run
+   * - clock-to-out spread over the 16 links
      - 1.5 ns
-     - 0.074 ns
-     - same
-   * - clock-to-out spread over the 16 links, fast corner
-     - 1.5 ns
-     - 0.029 ns
+     - 0.077 ns at slow, 0.025 ns at fast
      - same
 
 Open items

@@ -45,3 +45,42 @@ The falling registers' inverter is not yet balanced against the rising registers
 Both are for the clock tree stage to close.
 Hold misses at placement (SRAM inputs, alignment registers into the DDR registers) are left to hold repair after the clock tree.
 Not run: global routing was started on the second database for a congestion reading and did not finish in this session.
+
+Later attempts
+--------------
+
+The second attempt sized the falling registers' inverter and balanced the divided trees at the clock tree stage.
+The second pass then signed off the window at -0.06 ns setup and +0.34 ns hold at slow in the B half, and +0.16 ns and +0.10 ns in the A half.
+The B half sat 0.2 ns late, because the 30 mA pad falls about 0.25 ns sooner than it rises into 10 pF and OCV widens the difference.
+
+The third attempt clocks the register that makes each clock pad fall (``fall_q[8]``) through one ``sg13g2_dlygate4sd1_1`` (``flow/link_clock_skew.tcl``, about 0.23 ns at slow), which moves only the falling edge of the forwarded clock.
+In the release run's sign-off (``runs/release_1_0.rst``) every window passes with OCV, worst slack over the 16 pads of each half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - A half setup
+     - A half hold
+     - B half setup
+     - B half hold
+   * - slow, second pass
+     - +0.14 ns
+     - +0.10 ns
+     - -0.06 ns
+     - +0.33 ns
+   * - slow, release run
+     - +0.17 ns
+     - +0.10 ns
+     - +0.15 ns
+     - +0.09 ns
+   * - typical, release run
+     - +0.39 ns
+     - +0.22 ns
+     - +0.17 ns
+     - +0.44 ns
+   * - fast, release run
+     - +0.50 ns
+     - +0.33 ns
+     - +0.23 ns
+     - +0.61 ns

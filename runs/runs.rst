@@ -169,3 +169,23 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0
      - not recorded
      - top_third_pass.rst; router violations 0
+   * - release run, sign-off
+     - ``glazingbar``
+     - ef5bb72 (flow of f2f5107)
+     - sign-off (GDS)
+     - -0.965 ns (35 endpoints), link window met, shift met
+     - -10.56 ns
+     - +0.059 ns fast (func), +0.013 ns fast (shift)
+     - 0
+     - 204,955 um2 (routed)
+     - release_1_0.rst; DRC and LVS clean, 2 antenna nets, SIGNOFF FAIL on one stale pending row, slack OPEN without it
+   * - release run, ``link_framer``
+     - ``link_framer``
+     - e7ff7db
+     - sign-off (GDS)
+     - +0.117 ns
+     - 0
+     - +0.118 ns
+     - 0
+     - 40,503 um2
+     - release_1_0.rst; SIGNOFF PASS

@@ -7,16 +7,16 @@ The chip has an 80-pad ring and two levels: the top `glazingbar` and the hardene
 
 ![Routed top](doc/images/glazingbar_routed.png)
 
-The picture is the routed top of the release run (commit c2e4c6f, `make picture`): SRAMs in blue, framers in green, standard-cell density over the core, the `core_clk` trunk in black and the clock buffers as dots.
+The picture is the routed top of the release run (commit ef5bb72, `make picture`): SRAMs in blue, framers in green, standard-cell density over the core, the `core_clk` trunk in black and the clock buffers as dots.
 
 ## Status
 
-Release 1.0 is commit c2e4c6f. Its layout comes from one run from a clean checkout, recorded in `runs/release_1_0.rst`.
-The top is not signed off: its sign-off gives SIGNOFF_VERDICT, with the open items below and in `signoff/pending`.
+Release 1.0 is commit ef5bb72, whose RTL, flow, constraints and checks equal those of c2e4c6f. Its layouts and figures come from one run from a clean checkout, recorded in `runs/release_1_0.rst`; the commits after it change only documents and run records.
+The top is not signed off: its sign-off in the release run ended SIGNOFF FAIL, because the pending list that it read still held the shift-hold row, which the shift-mode repair had made stale. With that row removed (ef5bb72), every other failure is a listed open item: a rerun of the slack group on the same outputs gives OPEN. DRC and LVS pass.
 `link_framer` is signed off: SIGNOFF PASS in the same run, with 22 of 22 gate-level cases, setup +0.117 ns and hold +0.118 ns.
 
 Since the second pass the top gained a phase copy for each region, a first read multiplexer stage fixed in each SRAM channel, the framers at the heads of the scan chains, a reset synchronizer for the output stage on each divided clock, a clock trunk that avoids the SRAMs with clock gates moved to their registers, a delayed falling edge on the forwarded clocks, and repair sessions on the routed database for setup on the extraction and for shift-mode hold.
-Global routing then found no overflow and detailed routing no violation, and the signed-off setup went from -3.69 ns to SETUP_NS (`runs/top_third_pass.rst`, `runs/release_1_0.rst`).
+Global routing then found no overflow and detailed routing no violation, and the signed-off setup went from -3.69 ns to -0.96 ns (`runs/top_third_pass.rst`, `runs/release_1_0.rst`).
 
 Top figures come from `signoff run signoff/glazingbar.toml` and the project's checks in the release run; figures of `link_framer` from its sign-off in the same run.
 
@@ -24,32 +24,33 @@ Top figures come from `signoff run signoff/glazingbar.toml` and the project's ch
 |---|---|---|---|
 | link throughput, 16 links | 1280 Mb/s | 1282.1 Mb/s checked against the model | bench `test=workload`, release run |
 | L1A latency, TTC pin to link pin, zero delay | 5 crossings | 2.72 to 3.16 crossings over the bench runs (phase sweep), 2.95 in the workload, the same on the final netlist | bench and gate-level simulation, release run |
-| L1A latency at the pins with the routed delays | 5 crossings | LATENCY_SLOW at slow, LATENCY_FAST at fast | bench crossings plus the forwarded clock's delay from flat timing (`doc/integration.rst`) |
+| L1A latency at the pins with the routed delays | 5 crossings | 76.6 to 87.6 ns (3.07 to 3.51 crossings) at slow, 71.6 to 82.6 ns (2.87 to 3.31) at fast | bench crossings plus the forwarded clock's delay from flat timing (`doc/integration.rst`) |
 | L1A latency spread over links, L1As and resets | 0 core cycles | 0 | bench and gate-level simulation, all runs |
 | `link_framer` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.117 ns, hold +0.118 ns, gate-level 22 of 22 | release run |
-| top setup, slow corner | 0 ns | SETUP_ROW | top sign-off, release run |
-| top hold, func, slow / typical / fast | 0 ns | HOLD_ROW | same |
-| top hold, shift | 0 ns | SHIFT_HOLD_ROW | same |
-| link data within 1.0 ns of its forwarded clock | 1.0 ns | met with 5% OCV at every corner (output setup and hold pass); each pad within 0.27 ns (slow) and 0.37 ns (fast) of its clock without OCV | sign-off and `make checks` |
-| `core_clk` insertion delay from the pad | 3.5 ns | INSERTION | `make checks` (flat, both levels) |
-| `core_clk` skew, SRAM pins and framer registers included | 0.6 ns | SKEW | same |
-| clock-to-out spread over 16 links | 1.5 ns | SPREAD | same |
-| hold buffers | under 8% of cell area | HOLDBUF | `checks/hold_buffers.py` |
-| static IR drop per rail (top share 2.5%, framer 0.5%) | 3% | IRDROP | sign-off `ir` |
-| DC electromigration | technology LEF limits | EM | `make checks` |
-| power, workload | none | POWER | sign-off `power` |
-| scan shift through all 16 chains, no domain reset moving | pass | SCANSIM | `make scan-sim-final` on the routed netlists |
-| no control output unknown after reset, SRAMs uninitialized | pass | XCHECK | `make reset-xcheck-final` |
-| top DRC | no marker | DRC | sign-off |
-| top LVS | pass | LVS | sign-off |
+| top setup, slow corner | 0 ns | -0.96 ns at slow (35 endpoints, the SRAM column's enable nets), +0.17 ns at typical, +0.23 ns at fast | top sign-off, release run |
+| top hold, func, slow / typical / fast | 0 ns | +0.076 / +0.076 / +0.059 ns | same |
+| top hold, shift | 0 ns | +0.20 / +0.09 / +0.013 ns (slow / typical / fast), after the shift-mode repair sessions | same |
+| link data within 1.0 ns of its forwarded clock | 1.0 ns | met with 5% OCV at every corner, worst window slack +0.09 ns (B half hold at slow); each pad within 0.27 ns (slow) and 0.37 ns (fast) of its clock without OCV | sign-off and `make checks` |
+| `core_clk` insertion delay from the pad | 3.5 ns | 2.77 ns at slow (latest sink: bank 1's SRAM clock pin), 1.73 ns at typical | `make checks` (flat, both levels) |
+| `core_clk` skew, SRAM pins and framer registers included | 0.6 ns | 0.675 ns at slow (open), 0.359 ns at typical | same |
+| clock-to-out spread over 16 links | 1.5 ns | 0.077 ns at slow, 0.024 ns at fast; each pad within 0.27 ns (slow) and 0.37 ns (fast) of its clock without OCV | same |
+| hold buffers | under 8% of cell area | top 5.95%, framer 2.78%, chip 3.54%; the clock tree's balancing delay cells are counted apart (5.53% of the top) | `checks/hold_buffers.py` |
+| static IR drop per rail (top share 2.5%, framer 0.5%) | 3% | top VDD 0.347% (4.17 mV), VSS 0.295%; framer passes | sign-off `ir` |
+| DC electromigration | technology LEF limits | passes | `make checks` |
+| power, workload | none | 99.2 mW at typical (68.7 mW in the pads, 19.2 mW in the SRAMs and framers, 7.0 mW in the clock network) | sign-off `power` |
+| scan shift through all 16 chains, no domain reset moving | pass | pass: lengths 471 and 472 cycles, 1432 shift cycles | `make scan-sim-final` on the routed netlists |
+| no control output unknown after reset, SRAMs uninitialized | pass | pass: every output known from 2 ns to 56.4 us | `make reset-xcheck-final` |
+| top DRC | no marker | clean (the kit's decks with the gap fill, 90 minutes) | sign-off |
+| top LVS | pass | pass (25 of 25 items) | sign-off |
 | cells over all levels | about 31,000 | 6,271 top + 16 x 1,430 = 29,151 at synthesis | sign-off `size` |
-| coverage and mutants | 90%, survivors given better tests | MUTCOV | sign-off `coverage` and `mutants` |
+| coverage and mutants | 90%, survivors given better tests | lines 98.8%, branches 99.1%; mutants 27 of 30 (top), 18 of 20 control mutants; the framer's pass | sign-off `coverage` and `mutants` |
 
 ## RTL freeze
 
 The RTL is frozen from commit 57fba7c, its last change (the SRAM-enable assertion waits for the first hard reset).
 The die is 2685.00 um square and the core 1844.64 um square with its lower left corner at (393.12, 393.12) um, which the 52% starting utilization gave.
 Later changes to `rtl/` need a reason from a sign-off report, a review finding or a failing test.
+Three changes came later, each from a sign-off report: the phase copies (the shared phase register set the second pass's worst path), the two-stage read multiplexer (overflow along the SRAM channels) and the output stage's reset synchronizers (removal from the core's reset into the divided clock trees). They were reviewed as the closure changes in `doc/design_review.rst`.
 
 ## Required tools
 
@@ -68,9 +69,7 @@ It runs, in this order: `signoff run` of `lock,design,bench,mutants,coverage` at
     make signoff
 
 It builds `link_framer` and the top from the RTL to GDS (synthesis, floorplan, pads, macros, scan, power grid, placement with scan stitching, clock tree, routing, the antenna ECO, fill cells, layout, seal ring and fill), runs `signoff run` at each level, then the project's own scripts: the scan shift simulation and the four-state reset simulation on the routed netlists, and the scripts in `checks/` (flat timing across both levels, insertion delay and skew, clock-to-out spread and link window, hold-buffer area, utilization, DC electromigration, signal nets above Metal5).
-The framer takes about 25 minutes to its GDS and the top about two hours on eight threads, most of it in antenna repair and detailed routing; `link_framer` runs at a fixed four threads so that its abstract repeats.
-The run from a clean checkout of ceb440c took 3 h 49 min on eight threads, with other jobs on the machine, most of it in the top's DRC (75 minutes) and mutants.
-The second pass's top flow takes longer: its global route needs 50 congestion iterations (about 17 minutes) and the repair against the global routes about 15 more.
+In the release run `link_framer` took 40 minutes to its GDS and sign-off, the top about 65 minutes from placement to GDS on eight threads (its global route has no overflow and its detailed route needs seven iterations), and the top's sign-off 95 minutes, most of it in DRC; `link_framer` runs at a fixed four threads so that its abstract repeats.
 `make update-views` copies a rebuilt framer abstract into `views/`, which the top is placed with.
 
 ## Hand-off views
@@ -79,7 +78,7 @@ The second pass's top flow takes longer: its global route needs 50 congestion it
 
 It writes the hand-off views of both levels from their routed databases into `build/views/glazingbar/` and `build/views/link_framer/`, and builds those databases first where they are missing.
 Each view, corner and mode is a make target of its own and runs in its own OpenROAD session (`flow/views.tcl`), and every generated text file names its generator in its first line.
-The views are not committed.
+The views are not committed. In the release run `make views` built all 24 files of both levels from the routed databases in 1.5 minutes.
 
 | view | files | how they are made |
 |---|---|---|
@@ -116,18 +115,12 @@ At the board the links are timed by the data-to-clock window of the specificatio
 
 The top is not signed off. `signoff/pending` lists every miss with its figure; in short:
 
-- Setup misses by 3.69 ns at slow on the second pass. Synthesis shares one phase register between all units; it sits at link stage 0 at the east edge and drives the SRAM banks' clock gates and input registers across the die, on a small gate (5.0 ns into 0.45 pF) and 1.9 ns after their clock, with hold buffers of the two-corner repairs on the same path (`runs/top_second_pass.rst`). A phase copy for each region, a driver or register per SRAM channel mouth and a first read multiplexer per pair inside the channel are the next changes; the timing repair on the routed database is in the flow and not yet signed off.
-- The 16 framer `scan_in` pins miss setup in the functional mode by 0.7 to 1.5 ns, and differ from the synthesized netlist and the RTL (sign-off's `equiv` and `rtl` macro items), because the stitching moves them from their TTC pads to the end of each chain's top segment. A framer at the head of its chain, fed from its pad as synthesized, mends both.
-- Hold: -0.74 ns at slow on the SRAM enable and data inputs after the second pass's two-corner repairs; the routed-database repair now works one corner a session.
-- Recovery -0.29 ns into the SRAM bank input registers and removal -0.14 ns from `core_hard_rst_n` into the output stage's divided-clock registers: the reset distribution from the synchronizers is not yet changed.
-- `core_clk` insertion 4.22 ns at slow (limit 3.5) and skew 1.07 ns (limit 0.6): the balancing delays bring the ungated registers up to the gated ones, and the SRAMs' and framers' internal clock delays are not yet given to the tree as sink offsets.
-- Electrical: 241 slew and 120 capacitance pins over at slow on a few long nets into the SRAM column, and one clock pin at 562 ps at typical.
-- Routing: five Metal5 shorts to the grid at the SRAM column's pin rows (one LVS short), and eight antenna nets up to a ratio of 320.
-- Shift mode: output setup -0.54 ns on `link_clk[1]` and hold -0.10 ns at one scan data pin.
-- The link window misses by 0.06 ns at the slow corner with OCV, from the pad cell's rise and fall difference into 10 pF, with no room left on the hold side; without OCV every pad lies within 0.37 ns of its clock.
-- Utilization after routing 60.6% against the script's bar of 60%.
-- The one sign-off item with a 'tool:' reason, seen again with signoff 1.6d: the bond-pad connections counted as signal routing on TopMetal2.
-  The 44 nets above Metal5 are the signal ports' pins on their bond pads, and `make check-top-layer`, which stands in for that item, passes on the routed top with no signal wire or via above Metal5.
-- The bench's runs took 39.5 s together in the last full sign-off and up to 65 s when they share cores with other jobs, against the 40 s aim. Nearly all of it is the design's own evaluation over 5.44 ms of chip time, most of which is ring frames (`runs/bench_run_time.rst`).
+- Setup misses by 0.96 ns at slow on 35 endpoints, all on the SRAM enable terms that the eight banks share along the column (`sram_allow_reg` into `schedule_fired_reg` and the banks' clock gates). The estimate-based repair sees these nets 1.6 ns faster than the extraction and leaves them unbuffered, and the sizing on the extraction that follows (+0.12 ns in its own session) is lost when the changed nets are routed again. The same nets carry most of the electrical items: 116 slew and 20 capacitance pins over at slow, and a clock tree root with a fanout of 9. Buffer trees built on the routed column, or an enable register for each pair of banks, are the next changes.
+- `core_clk` skew is 0.675 ns at slow against 0.6 ns (0.359 ns at typical), from the SRAM clock pin of bank 1, whose clock net in the channel detours. Insertion delay (2.77 ns against 3.5 ns) passes.
+- Clock slew 214 ps at typical (at most 150) at seven link stage registers, and two antenna nets at ratios 249 and 359.
+- Utilization after routing is 60.4% against the script's bar of 60%.
+- Synthesis merged the phase copy of divider 1 into the timer's own register in spite of its `keep` attribute (design review C-2). The function is unchanged.
+- The one sign-off item with a 'tool:' reason, seen again with signoff 1.6d: the bond-pad connections counted as signal routing on TopMetal2. The 44 nets above Metal5 are the signal ports' pins on their bond pads, and `make check-top-layer`, which stands in for that item, passes on the routed top with no signal wire or via above Metal5.
+- The link window, which missed by 0.06 ns on the second pass, now passes with OCV at every corner. It took three attempts: matched output cells placed at the pads, a balanced falling-edge tree, and a delay cell on the clock register of the falling edge (`runs/placement_link_window.rst`, `doc/specification.rst`).
+- The bench's runs took 39.5 s together in a full sign-off and up to 65 s when they share cores with other jobs, against the 40 s aim. Nearly all of it is the design's own evaluation over 5.44 ms of chip time, most of which is ring frames (`runs/bench_run_time.rst`).
 - Ring status 2 stays unreachable from the pins of a one-slave ring, so its mutant survives. The other four survivors are worked through in `runs/mutant_survivors.rst`. The mutant that enables an SRAM in the fence cycle before a core reset survives too: the enables at the SRAM pins stay low during the reset with or without it, and the bench may not look inside the chip.
-- The hand-off views, the integration notes' latency and link skew figures, and the release are still to come from a signed-off top.
