@@ -22,7 +22,7 @@ CTS_SETTINGS = CTS_BALANCE_TARGET CTS_BALANCE_LIMIT CTS_BALANCE_STEP CTS_TRUNK_S
 	CTS_BUFFERS_TOP CTS_BUFFER_DISTANCE_TOP SETUP_MARGIN \
 	HOLD_MARGIN HOLD_BUFFER_PERCENT
 ROUTE_SETTINGS = ANTENNA_CELL GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FILL_CELLS
-ECO_SETTINGS = ECO_SETUP_MARGIN
+ECO_SETTINGS = ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_GROUP ECO_CLOCK_LATE ECO_CLOCK_SKEW
 
 export FLOW_HOME NUM_THREADS FRAMER_VIEWS
 export $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
@@ -94,19 +94,19 @@ $(FRAMER_DIR)/floorplan.odb: $(FRAMER_DIR)/floorplan.sig
 	$(call run_stage,$@,$(OPENROAD_PYTHON) flow/floorplan.py $(FRAMER) $(FRAMER_DIR))
 	@cat $(FRAMER_DIR)/floorplan.rpt
 
-$(FRAMER_DIR)/scan.sig: $(FRAMER_DIR)/floorplan.odb flow/scan.tcl flow/common.tcl FORCE
+$(FRAMER_DIR)/scan.sig: $(FRAMER_DIR)/floorplan.odb flow/scan.tcl flow/common.tcl flow/wire_rc.tcl FORCE
 	$(call sign,$@,$^)
 
 $(FRAMER_DIR)/scan.odb: $(FRAMER_DIR)/scan.sig
 	$(call run_stage,$@,LEVEL=$(FRAMER) LEVEL_DIR=$(FRAMER_DIR) INPUT=floorplan $(OPENROAD) flow/scan.tcl)
 
-$(FRAMER_DIR)/pdn.sig: $(FRAMER_DIR)/scan.odb flow/pdn_$(FRAMER).tcl flow/common.tcl FORCE
+$(FRAMER_DIR)/pdn.sig: $(FRAMER_DIR)/scan.odb flow/pdn_$(FRAMER).tcl flow/common.tcl flow/wire_rc.tcl FORCE
 	$(call sign,$@,$^,$(PDN_SETTINGS))
 
 $(FRAMER_DIR)/pdn.odb: $(FRAMER_DIR)/pdn.sig
 	$(call run_stage,$@,LEVEL=$(FRAMER) LEVEL_DIR=$(FRAMER_DIR) $(OPENROAD) flow/pdn_$(FRAMER).tcl)
 
-$(FRAMER_DIR)/place.sig: $(FRAMER_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl constraints/$(FRAMER).sdc FORCE
+$(FRAMER_DIR)/place.sig: $(FRAMER_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(FRAMER).sdc FORCE
 	$(call sign,$@,$^,$(PLACE_SETTINGS))
 
 $(FRAMER_DIR)/place.odb: $(FRAMER_DIR)/place.sig
@@ -119,7 +119,7 @@ place-$(FRAMER): $(FRAMER_DIR)/place.odb $(FRAMER_DIR)/timing_place_slow.rpt
 ABSTRACT_DIR = $(FRAMER_DIR)/abstract
 ABSTRACT_VIEWS = $(ABSTRACT_DIR)/$(FRAMER).lef $(foreach corner,$(CORNERS),$(ABSTRACT_DIR)/$(FRAMER)_$(corner).lib)
 
-$(ABSTRACT_DIR)/abstract.sig: $(FRAMER_DIR)/final/$(FRAMER).odb flow/abstract.tcl flow/common.tcl constraints/$(FRAMER).sdc FORCE
+$(ABSTRACT_DIR)/abstract.sig: $(FRAMER_DIR)/final/$(FRAMER).odb flow/abstract.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(FRAMER).sdc FORCE
 	$(call sign,$@,$^)
 
 $(ABSTRACT_DIR)/$(FRAMER).lef: $(ABSTRACT_DIR)/abstract.sig
@@ -155,7 +155,7 @@ $(TOP_DIR)/macros.odb: $(TOP_DIR)/macros.sig
 	$(call run_stage,$@,$(OPENROAD_PYTHON) flow/macros.py $(TOP_DIR))
 	@cat $(TOP_DIR)/macros.rpt
 
-$(TOP_DIR)/scan.sig: $(TOP_DIR)/macros.odb flow/scan.tcl flow/common.tcl FORCE
+$(TOP_DIR)/scan.sig: $(TOP_DIR)/macros.odb flow/scan.tcl flow/common.tcl flow/wire_rc.tcl FORCE
 	$(call sign,$@,$^)
 
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.sig
@@ -168,13 +168,13 @@ $(TOP_DIR)/output.odb: $(TOP_DIR)/output.sig
 	$(call run_stage,$@,$(OPENROAD_PYTHON) flow/output_stage.py $(TOP_DIR))
 	@cat $(TOP_DIR)/output.rpt
 
-$(TOP_DIR)/pdn.sig: $(TOP_DIR)/output.odb flow/pdn_$(TOP).tcl flow/common.tcl FORCE
+$(TOP_DIR)/pdn.sig: $(TOP_DIR)/output.odb flow/pdn_$(TOP).tcl flow/common.tcl flow/wire_rc.tcl FORCE
 	$(call sign,$@,$^,$(PDN_SETTINGS))
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/pdn_$(TOP).tcl)
 
-$(TOP_DIR)/place.sig: $(TOP_DIR)/pdn.odb $(FRAMER_LIB_SLOW) flow/place.tcl flow/scan_stitch.tcl flow/common.tcl constraints/$(TOP).sdc FORCE
+$(TOP_DIR)/place.sig: $(TOP_DIR)/pdn.odb $(FRAMER_LIB_SLOW) flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc FORCE
 	$(call sign,$@,$^,$(PLACE_SETTINGS))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sig
@@ -185,7 +185,7 @@ place-$(TOP): $(TOP_DIR)/place.odb $(TOP_DIR)/timing_place_slow.rpt
 
 # timing reports of a stage at one corner, each in a session of its own
 define timing_report
-$(1)/timing_$(2)_$(3).sig: $(1)/$(4) flow/timing.tcl flow/common.tcl constraints/$(5).sdc $(6) FORCE
+$(1)/timing_$(2)_$(3).sig: $(1)/$(4) flow/timing.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(5).sdc $(6) FORCE
 	$$(call sign,$$@,$$^)
 
 $(1)/timing_$(2)_$(3).rpt: $(1)/timing_$(2)_$(3).sig
@@ -202,26 +202,26 @@ $(foreach corner,slow fast,$(eval $(call timing_report,$(TOP_DIR),final,$(corner
 
 # clock tree, routing, fill cells and layout of one level; the top's stream is finished by flow/finish.mk
 define backend
-$(2)/cts.sig: $(2)/place.odb flow/cts.tcl flow/common.tcl constraints/$(1).sdc $(3) FORCE
+$(2)/cts.sig: $(2)/place.odb flow/cts.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(1).sdc $(3) FORCE
 	$$(call sign,$$@,$$^,$$(CTS_SETTINGS) $$(PLACE_SETTINGS))
 
 $(2)/cts.odb: $(2)/cts.sig
 	$$(call run_stage,$$@,LEVEL=$(1) LEVEL_DIR=$(2) $$(OPENROAD) flow/cts.tcl)
 	@grep -A3 "^Clock core_clk" $(2)/cts.log | tail -4; grep "^worst slack" $(2)/cts.log | tail -2
 
-$(2)/route.sig: $(2)/cts.odb flow/route.tcl flow/common.tcl constraints/$(1).sdc $(3) FORCE
+$(2)/route.sig: $(2)/cts.odb flow/route.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(1).sdc $(3) FORCE
 	$$(call sign,$$@,$$^,$$(ROUTE_SETTINGS))
 
 $(2)/route.odb: $(2)/route.sig
 	$$(call run_stage,$$@,LEVEL=$(1) LEVEL_DIR=$(2) $$(OPENROAD) flow/route.tcl)
 
-$(2)/eco.sig: $(2)/route.odb flow/eco.tcl flow/common.tcl constraints/$(1).sdc $(3) FORCE
+$(2)/eco.sig: $(2)/route.odb flow/eco.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(1).sdc $(3) FORCE
 	$$(call sign,$$@,$$^,$$(ROUTE_SETTINGS))
 
 $(2)/eco.odb: $(2)/eco.sig
 	$$(call run_stage,$$@,LEVEL=$(1) LEVEL_DIR=$(2) $$(OPENROAD) flow/eco.tcl)
 
-$(2)/final.sig: $(2)/$(6).odb flow/final.tcl flow/common.tcl FORCE
+$(2)/final.sig: $(2)/$(6).odb flow/final.tcl flow/common.tcl flow/wire_rc.tcl FORCE
 	$$(call sign,$$@,$$^,$$(ROUTE_SETTINGS))
 
 $(2)/final/$(1).odb: $(2)/final.sig
@@ -238,8 +238,8 @@ endef
 
 # top: a timing repair on the routed database, one corner a session, since with several corners loaded the
 # divided link clocks take a mixed latency; each session reads the wires extracted from its input
-ECO_INPUTS = flow/eco_timing.tcl flow/common.tcl constraints/$(TOP).sdc $(FRAMER_LIBS)
-EXTRACT = flow/extract.tcl flow/common.tcl
+ECO_INPUTS = flow/eco_timing.tcl flow/eco_clock.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc $(FRAMER_LIBS)
+EXTRACT = flow/extract.tcl flow/common.tcl flow/wire_rc.tcl
 
 $(TOP_DIR)/eco_slow_input.spef: $(TOP_DIR)/eco.odb $(EXTRACT)
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco EXTRACT_OUTPUT=$@ EXTRACT_CORNER=slow \
@@ -286,7 +286,7 @@ $(TOP_DIR)/eco_shift_fast.odb: $(TOP_DIR)/eco_shift_fast.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_MODE=shift ECO_CORNER=fast ECO_INPUT=eco_shift_slow \
 	  ECO_OUTPUT=eco_shift_fast ECO_SPEF=$(TOP_DIR)/eco_shift_fast_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
-$(TOP_DIR)/eco_antenna.sig: $(TOP_DIR)/eco_shift_fast.odb flow/eco_antenna.tcl flow/common.tcl FORCE
+$(TOP_DIR)/eco_antenna.sig: $(TOP_DIR)/eco_shift_fast.odb flow/eco_antenna.tcl flow/common.tcl flow/wire_rc.tcl FORCE
 	$(call sign,$@,$^,$(ROUTE_SETTINGS))
 
 $(TOP_DIR)/eco_antenna.odb: $(TOP_DIR)/eco_antenna.sig
@@ -440,12 +440,13 @@ SIGNOFF_JOBS ?= 8
 signoff-$(FRAMER): $(FRAMER_DIR)/final/$(FRAMER).gds
 	signoff run signoff/$(FRAMER).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(FRAMER)
 
-signoff-$(TOP): $(TOP_DIR)/final/$(TOP).gds $(ABSTRACT_VIEWS) signoff-$(FRAMER)
+signoff-$(TOP): $(TOP_DIR)/final/$(TOP).gds $(ABSTRACT_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)
 
+# The framer's sign-off runs beside the top's flow, which needs only the framer's GDS; each step reports apart.
 signoff:
 	@failed=0; \
-	for step in signoff-$(FRAMER) signoff-$(TOP) $(SIGNOFF_SCRIPTS); do \
+	for step in "-k -j 2 signoff-$(FRAMER) $(TOP_DIR)/final/$(TOP).gds" signoff-$(TOP) $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "sign-off step $$step failed"; }; \
 	done; \
 	echo "sign-off: $$failed steps failed"; \

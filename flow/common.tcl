@@ -47,6 +47,9 @@ proc open_stage {input {corners slow}} {
   read_libraries $corners
   read_db $::level_dir/$input.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$::level eq "glazingbar"} {
+    source flow/wire_rc.tcl
+  }
 }
 
 # the flow reads the functional constraints; any command that matches nothing stops the stage

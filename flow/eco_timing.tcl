@@ -39,6 +39,7 @@ global_route -start_incremental
 # the functional slow session repairs electrical limits, setup and its own hold; the others repair hold only,
 # the shift sessions on the chains and the scan inputs, which the functional sessions never see
 if {$corner eq "slow" && $mode eq "func"} {
+  source flow/eco_clock.tcl
   # Hold buffers on failing setup paths came from the two-corner repairs, where a divided clock took the slow
   # latency at the fast corner. They become plain buffers, since removing a buffer here stops the incremental
   # global route, and hold is repaired again one corner at a time.
@@ -57,7 +58,8 @@ if {$corner eq "slow" && $mode eq "func"} {
     replace_cell $cell sg13g2_buf_2
   }
   # The resizer buffers a net only from a Steiner estimate (with extracted wires it fails with RSZ-0075), so
-  # repair works on the placement's estimate with margin for the detours that extraction showed.
+  # repair works on the placement's estimate (with the top's wire capacitance, flow/wire_rc.tcl) and a margin
+  # for the detours that extraction showed.
   estimate_parasitics -placement
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
@@ -70,9 +72,10 @@ if {$corner eq "slow" && $mode eq "func"} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 
-  # The estimate missed the routed column nets by up to 1.6 ns, so setup is repaired once more on the
-  # extraction. Only sizing succeeds there, since buffering stops with RSZ-0075.
-  repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
+  # Setup is sized once more on the extraction; buffering and buffer removal stop there with RSZ-0075 and
+  # GRT-0703. Its closing figure reads high: in the release 1.0 run it showed +0.12 ns, and the extraction of
+  # the session's result -0.93 ns, since the nets of resized cells keep no extracted wires in that figure.
+  repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN)
   report_worst_slack -max -digits 3
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

@@ -91,3 +91,10 @@ ANTENNA_CELL = sg13g2_antennanp
 
 # timing repair on the routed top, on placement estimates that missed extracted setup by 1.3 ns on detoured nets
 ECO_SETUP_MARGIN = 0.5
+# clock corrections on the routed top at slow (flow/eco_clock.tcl): sink slew that gets a buffer at distant sink
+# groups, the distance that makes a group, the latest sinks that lose a delay cell, and the skew below the
+# latest sink that gets a delay cell
+ECO_CLOCK_SLEW = 0.2
+ECO_CLOCK_GROUP = 150
+ECO_CLOCK_LATE = 0.1
+ECO_CLOCK_SKEW = 0.5
