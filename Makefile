@@ -60,7 +60,7 @@ endef
 
 .PHONY: all synth-$(TOP) synth-$(FRAMER) floorplan-$(TOP) floorplan-$(FRAMER) place-$(TOP) place-$(FRAMER) \
 	abstract update-views picture ci ci-function ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
-	check-floorplan-chain-fails check-floorplan-sync-fails pad-table check-pad-table check-pad-table-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
+	check-floorplan-chain-fails check-floorplan-sync-fails pad-table check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
 	route-$(FRAMER) signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
 FORCE:
 
@@ -396,7 +396,17 @@ clean-$(FRAMER):
 # failing case
 SIGNOFF_OUT = build/signoff
 CI_STEPS = ci-function ci-place ci-early check-floorplan check-floorplan-fails check-floorplan-chain-fails \
-	check-floorplan-sync-fails check-pad-table check-pad-table-fails scan-sim scan-sim-fails
+	check-floorplan-sync-fails check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails \
+	scan-sim scan-sim-fails
+
+# the crossing timer's phase register and its seven copies stay apart through synthesis (specification,
+# crossing timer), and the check must reject a netlist with one copy merged
+PHASE_REGISTERS = 8
+check-phase-copies: $(TOP_DIR)/synth/$(TOP).v
+	python3 flow/check_phase_copies.py $< --expected $(PHASE_REGISTERS)
+
+check-phase-copies-fails:
+	! python3 flow/check_phase_copies.py tests/cases/phase_copies_merged.v --expected $(PHASE_REGISTERS)
 
 ci:
 	@failed=0; passed=0; \

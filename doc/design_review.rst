@@ -107,8 +107,8 @@ The changes of the third and fourth passes (phase copies, the two-stage read mul
    * - C-2
      - Synthesis merged the phase copy of divider 1 into the timer's own register in spite of the ``keep`` attribute, so the netlist holds six copies, not seven, and the timer's register sits beside the dividers.
      - medium
-     - Open. The function is unchanged, because every copy loads the same next value under the same reset. The planned fix puts each copy in an instance of a small module kept through synthesis, with a check on the number of phase registers.
-     - Not yet covered; the specification states the merged copy
+     - Fixed. The timer's own register, which lacked the ``keep`` attribute and was the one merged, carries it too; the synthesized top holds eight registers for each phase bit. The function is unchanged, because every copy loads the same next value under the same reset.
+     - ``make check-phase-copies`` (CI), which fails on ``tests/cases/phase_copies_merged.v`` (``make check-phase-copies-fails``)
    * - C-3
      - The specification's scan table gave 1460 top registers and 92 registers on chains 0 to 3, while the stitched chains of the fourth pass hold 1464 (eight of 92, eight of 91).
      - medium

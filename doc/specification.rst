@@ -369,7 +369,8 @@ The timer also drives seven copies of ``phase`` (``phase_copy``), each a registe
 The copies carry the ``keep`` attribute, because synthesis would otherwise merge them, and the link stages' own equal counters, into one register that drives every unit across the die.
 That register's net set the worst setup path of the second routed pass, from link stage 0 at the east edge to the SRAM banks' clock gates.
 Capture, decode and the timer itself use ``phase``.
-In the netlist of the fourth pass synthesis had still merged the copy of divider 1 into the timer's own register, in spite of the attribute, so that register sits beside the dividers and drives capture and decode from there; the function is unchanged.
+In the netlist of the fourth pass synthesis had still merged the copy of divider 1 into the timer's own register, which then lacked the attribute, so that register sat beside the dividers and drove capture and decode from there; the function was unchanged.
+The timer's own register now carries the attribute too, and the synthesized top holds eight registers for each bit of ``phase``, the timer's and its seven copies; ``make check-phase-copies`` counts them in CI and fails on a netlist with one copy merged.
 
 gb_latency_monitor
 ~~~~~~~~~~~~~~~~~~

@@ -4,11 +4,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Diodes after the timing repair's routes, in a session without global routes: after an incremental global
 # route the detailed router rejects the guides of the antenna repair as congested (DRT-0352).
+# With detailed routes as its source, repair_antennas works one iteration at a time, and in the release 1.0 run
+# one round left two nets over the rule after its detailed route; so rounds repeat, up to three, while the
+# check after the route still finds a violation.
 set violations [check_antennas]
 puts "antenna violations after the timing repair: $violations"
-if {$violations > 0} {
-  repair_antennas -iterations 5 -ratio_margin 30
+for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+  repair_antennas -iterations 1 -ratio_margin 30
   detailed_route -output_drc $level_dir/eco_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [check_antennas]
+  puts "antenna violations after round $round: $violations"
 }
 check_antennas -report_file $level_dir/eco_antenna_final.rpt
 global_connect

@@ -34,6 +34,9 @@ module gb_crossing_timer #(
     end
   end
 
+  // kept as well: unkept, synthesis merges this register with one of the copies below, which then serves the
+  // timer and that copy's region from one place
+  (* keep *)
   always_ff @(posedge core_clk or negedge core_hard_rst_n) begin
     if (!core_hard_rst_n) begin
       phase <= 2'd0;
