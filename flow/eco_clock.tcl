@@ -1,5 +1,6 @@
 # top, routed: clock corrections on the extraction at the slow corner, sourced by the slow functional session of
 # flow/eco_timing.tcl ahead of the data repair. Only new and moved cells are placed and routed again there.
+# (0, clock fanout, follows below.)
 #
 # 1. Clock slew. A balancing buffer can drive sinks that the placer set far apart (in the release run one
 #    sg13g2_buf_8 drove registers 750 um apart, 214 ps of slew at typical against 150). The driver of such a
@@ -51,6 +52,44 @@ proc eco_clock_sinks {} {
 
 set eco_clock_inserted 0
 set eco_clock_resized 0
+
+# 0. Clock fanout. The balancing stage clocks each lockup latch from the top of its gated tree, which can give
+#    that net a ninth load against the kit's limit of eight (bank 3's data clock root in the release run).
+#    Such a latch moves one level down, to the first buffer on the net that drives fewer than eight loads.
+#    Antenna diodes are not counted.
+proc eco_clock_loads {net} {
+  set loads {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![string match sg13g2_antenna* [get_property [get_cells -of_objects $load] ref_name]]} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+set moved 0
+foreach latch [get_cells -hierarchical -filter "ref_name =~ sg13g2_dllrq*"] {
+  set pin [get_pins -of_objects $latch -filter "lib_pin_name == GATE_N"]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [eco_clock_loads $net]] <= 8} {
+    continue
+  }
+  foreach load [eco_clock_loads $net] {
+    set cell [get_cells -of_objects $load]
+    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      continue
+    }
+    set below [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if {[llength [eco_clock_loads $below]] < 8} {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect [sta::sta_to_db_net $below]
+      incr moved
+      puts "eco clock fanout: [get_full_name $latch] moved from [get_full_name $net] to [get_full_name $below]"
+      break
+    }
+  }
+}
+puts "eco clock fanout: $moved lockup latches moved one level down"
 
 # 1. clock slew
 set slew_nets {}
