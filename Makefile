@@ -22,7 +22,7 @@ CTS_SETTINGS = CTS_BALANCE_TARGET CTS_BALANCE_LIMIT CTS_BALANCE_STEP CTS_TRUNK_S
 	CTS_BUFFERS_TOP CTS_BUFFER_DISTANCE_TOP SETUP_MARGIN \
 	HOLD_MARGIN HOLD_BUFFER_PERCENT
 ROUTE_SETTINGS = ANTENNA_CELL GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FILL_CELLS
-ECO_SETTINGS = ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_GROUP ECO_CLOCK_LATE ECO_CLOCK_SKEW
+ECO_SETTINGS = ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_GROUP ECO_CLOCK_LATE ECO_CLOCK_SKEW ECO_SIZE_MARGIN ECO_SIZE_ROUNDS
 
 export FLOW_HOME NUM_THREADS FRAMER_VIEWS
 export $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
@@ -238,7 +238,7 @@ endef
 
 # top: a timing repair on the routed database, one corner a session, since with several corners loaded the
 # divided link clocks take a mixed latency; each session reads the wires extracted from its input
-ECO_INPUTS = flow/eco_timing.tcl flow/eco_clock.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc $(FRAMER_LIBS)
+ECO_INPUTS = flow/eco_timing.tcl flow/eco_clock.tcl flow/eco_size.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc $(FRAMER_LIBS)
 EXTRACT = flow/extract.tcl flow/common.tcl flow/wire_rc.tcl
 
 $(TOP_DIR)/eco_slow_input.spef: $(TOP_DIR)/eco.odb $(EXTRACT)

@@ -190,15 +190,17 @@ proc eco_clock_latencies {} {
   return $latencies
 }
 
-# Late side: the latest sinks (within ECO_CLOCK_LATE of the latest) lose a balancing delay cell ahead of them,
+# Late side, where the skew exceeds ECO_CLOCK_SKEW: the latest sinks (within ECO_CLOCK_LATE of the latest) lose
+# a balancing delay cell ahead of them,
 # the nearest upstream sg13g2_dlygate4sd1_1 through buffers becoming an sg13g2_buf_1, which is about 0.13 ns
 # faster at slow. In the release run this was the SRAM clock pins' leaf, behind four delay cells.
 set latencies [eco_clock_latencies]
 set latest [lindex $latencies end 1]
+set skew [expr {$latest - [lindex $latencies 0 1]}]
 set swapped {}
 foreach sink $latencies {
   lassign $sink pin latency
-  if {$latency < $latest - $::env(ECO_CLOCK_LATE)} {
+  if {$skew <= $::env(ECO_CLOCK_SKEW) || $latency < $latest - $::env(ECO_CLOCK_LATE)} {
     continue
   }
   set net [get_nets -of_objects $pin]

@@ -72,10 +72,8 @@ if {$corner eq "slow" && $mode eq "func"} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 
-  # Setup is sized once more on the extraction; buffering and buffer removal stop there with RSZ-0075 and
-  # GRT-0703. Its closing figure reads high: in the release 1.0 run it showed +0.12 ns, and the extraction of
-  # the session's result -0.93 ns, since the nets of resized cells keep no extracted wires in that figure.
-  repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN)
+  # setup sized on the extraction, which each sized cell keeps (flow/eco_size.tcl)
+  source flow/eco_size.tcl
   report_worst_slack -max -digits 3
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

@@ -98,3 +98,6 @@ ECO_CLOCK_SLEW = 0.2
 ECO_CLOCK_GROUP = 150
 ECO_CLOCK_LATE = 0.1
 ECO_CLOCK_SKEW = 0.5
+# setup sizing on the extraction (flow/eco_size.tcl): paths under this slack are sized, for at most this many rounds
+ECO_SIZE_MARGIN = 0.1
+ECO_SIZE_ROUNDS = 20

@@ -50,7 +50,7 @@ Top figures come from `signoff run signoff/glazingbar.toml` and the project's ch
 The RTL is frozen from commit 57fba7c, its last change (the SRAM-enable assertion waits for the first hard reset).
 The die is 2685.00 um square and the core 1844.64 um square with its lower left corner at (393.12, 393.12) um, which the 52% starting utilization gave.
 Later changes to `rtl/` need a reason from a sign-off report, a review finding or a failing test.
-Three changes came later, each from a sign-off report: the phase copies (the shared phase register set the second pass's worst path), the two-stage read multiplexer (overflow along the SRAM channels) and the output stage's reset synchronizers (removal from the core's reset into the divided clock trees). They were reviewed as the closure changes in `doc/design_review.rst`.
+Three changes came later, each from a sign-off report: the phase copies (the shared phase register set the second pass's worst path), the two-stage read multiplexer (overflow along the SRAM channels) and the output stage's reset synchronizers (removal from the core's reset into the divided clock trees). They were reviewed as the closure changes in `doc/design_review.rst`. A fourth came from that review (C-2): the crossing timer's own phase register carries the `keep` attribute too, so that synthesis no longer merges divider 1's copy into it; the function is unchanged and `make check-phase-copies` counts the eight registers.
 
 ## Required tools
 
