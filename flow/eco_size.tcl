@@ -73,6 +73,93 @@ for {set round 1} {$round <= $::env(ECO_SIZE_ROUNDS)} {incr round} {
     replace_cell $cell [eco_size_next [get_property $cell ref_name]]
   }
   incr eco_size_total [llength $chosen]
-  puts "eco size round $round: [llength $paths] paths under [format %.2f $::env(ECO_SIZE_MARGIN)] ns, [llength $chosen] cells one size up, worst slack [format %.3f [get_property [lindex [find_timing_paths -path_delay max] 0] slack]] ns"
+  puts "eco size round $round: [llength $paths] paths under [format %.2f $::env(ECO_SIZE_MARGIN)] ns, [llength $chosen] cells one size up, worst slack [format %.3f [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]] ns"
 }
 puts "eco size: $eco_size_total cells resized"
+
+# Electrical limits on the extraction: the driver of each pin over its slew or capacitance limit goes one size
+# up where the library has a larger size; otherwise (a scan register, a cell of one size) a buffer of
+# ECO_DRIVE_BUFFER beside it takes all its loads. Antenna diodes are not loads here, as sign-off counts none.
+# SRAM inputs count from ECO_DRIVE_MACRO_SLEW, short of their views' 0.6 ns limit, since the nets of changed
+# drivers are routed again after this
+proc eco_size_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::redirectStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] -filter "direction == input"] {
+    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    if {$slew > $::env(ECO_DRIVE_MACRO_SLEW)} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+set eco_drive_sized 0
+set eco_drive_buffered 0
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach name [eco_size_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set ref [get_property $cell ref_name]
+    # pads and macros keep their own drive; their pins are judged by their views
+    if {![string match sg13g2_* $ref] || [string match sg13g2_IOPad* $ref]} {
+      if {[get_property $pin direction] eq "output"} {
+        continue
+      }
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_ref [get_property [get_cells -of_objects $driver] ref_name]
+    if {![string match sg13g2_* $driver_ref] || [string match sg13g2_IOPad* $driver_ref]} {
+      continue
+    }
+    dict set drivers [get_full_name $driver] 1
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  foreach name [dict keys $drivers] {
+    set driver [get_pins $name]
+    set cell [get_cells -of_objects $driver]
+    set next [eco_size_next [get_property $cell ref_name]]
+    if {$next ne "" && ![regexp {^sg13g2_(s?dfr|dl[lh]|sdfbb|dlygate|s?lgcp)} [get_property $cell ref_name]]} {
+      replace_cell $cell $next
+      incr eco_drive_sized
+      continue
+    }
+    set net [get_nets -of_objects $driver]
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {![string match sg13g2_antenna* [get_property [get_cells -of_objects $load] ref_name]]} {
+        lappend loads [get_full_name $load]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set location [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] \
+      [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
+    insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net [get_full_name $net] -load_pins $loads \
+      -location $location -buffer_name eco_drive_$eco_drive_buffered -net_name eco_drive_net_$eco_drive_buffered
+    incr eco_drive_buffered
+  }
+  puts "eco drive round $round: [dict size $drivers] drivers of pins over their slew or capacitance limit"
+}
+puts "eco drive: $eco_drive_sized drivers one size up, $eco_drive_buffered buffers beside their drivers"

@@ -57,24 +57,34 @@ if {$corner eq "slow" && $mode eq "func"} {
   foreach cell $delays {
     replace_cell $cell sg13g2_buf_2
   }
-  # The resizer buffers a net only from a Steiner estimate (with extracted wires it fails with RSZ-0075), so
-  # repair works on the placement's estimate (with the top's wire capacitance, flow/wire_rc.tcl) and a margin
-  # for the detours that extraction showed.
-  estimate_parasitics -placement
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)
-
-  # the estimate also replaces the routed clock tree's wires, which moves hold, so hold reads the extraction
-  read_spef $extracted
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-
+  # No repair on the placement's estimate here: on the fourth top its repair_design split nets that antenna
+  # diodes had taken over eight pins with small buffers, which drove 400 fF once routed (setup -1.40 ns).
+  # Sign-off counts no diode as a load. Sizing and buffering work on the extraction (flow/eco_size.tcl).
   # setup sized on the extraction, which each sized cell keeps (flow/eco_size.tcl)
   source flow/eco_size.tcl
   report_worst_slack -max -digits 3
+}
+# The shift sessions' repair leaves the framers' scan inputs, block pins that take no buffer from it (on the
+# fourth top -0.11 ns at fast from a TTC pad through two buffers). Each such pin short of the hold margin gets a
+# delay cell of its own in front of it; func mode does not time these pins.
+if {$mode eq "shift"} {
+  set delayed_scan 0
+  foreach framer [get_cells -hierarchical -filter "ref_name == link_framer"] {
+    set pin [get_pins -of_objects $framer -filter "lib_pin_name == scan_in"]
+    set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+    if {$path eq "" || [get_property $path slack] >= $::env(HOLD_MARGIN)} {
+      continue
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set location [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] \
+      [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins [get_full_name $pin] -location $location -buffer_name hold_scan_in_$corner$delayed_scan \
+      -net_name hold_scan_in_net_$corner$delayed_scan
+    incr delayed_scan
+  }
+  puts "eco: $delayed_scan framer scan inputs short of the hold margin delayed"
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 

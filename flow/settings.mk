@@ -89,15 +89,16 @@ GRT_ADJUST_UPPER = 0.1
 FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 ANTENNA_CELL = sg13g2_antennanp
 
-# timing repair on the routed top, on placement estimates that missed extracted setup by 1.3 ns on detoured nets
-ECO_SETUP_MARGIN = 0.5
 # clock corrections on the routed top at slow (flow/eco_clock.tcl): sink slew that gets a buffer at distant sink
 # groups, the distance that makes a group, the latest sinks that lose a delay cell, and the skew below the
 # latest sink that gets a delay cell
-ECO_CLOCK_SLEW = 0.2
+ECO_CLOCK_SLEW = 0.18
 ECO_CLOCK_GROUP = 150
 ECO_CLOCK_LATE = 0.1
 ECO_CLOCK_SKEW = 0.5
 # setup sizing on the extraction (flow/eco_size.tcl): paths under this slack are sized, for at most this many rounds
 ECO_SIZE_MARGIN = 0.1
 ECO_SIZE_ROUNDS = 20
+# the buffer that takes the loads of a driver over its electrical limits where the driver cannot grow
+ECO_DRIVE_BUFFER = sg13g2_buf_4
+ECO_DRIVE_MACRO_SLEW = 0.54
