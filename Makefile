@@ -250,17 +250,30 @@ $(TOP_DIR)/eco_slow.sig: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_slow_input.spef $(ECO
 
 $(TOP_DIR)/eco_slow.odb: $(TOP_DIR)/eco_slow.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=slow ECO_INPUT=eco ECO_OUTPUT=eco_slow \
-	  ECO_SPEF=$(TOP_DIR)/eco_slow_input.spef $(OPENROAD) flow/eco_timing.tcl)
+	  ECO_CLOCK_STEPS="fanout slew skew" ECO_SPEF=$(TOP_DIR)/eco_slow_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
-$(TOP_DIR)/eco_fast_input.spef: $(TOP_DIR)/eco_slow.odb $(EXTRACT)
-	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco_slow EXTRACT_OUTPUT=$@ EXTRACT_CORNER=fast \
+# a second slow session on the extraction of the first one's routes: the clock corrections' new nets and the
+# sized cells' rerouted nets have no extracted wires within the session that makes them
+$(TOP_DIR)/eco_slow2_input.spef: $(TOP_DIR)/eco_slow.odb $(EXTRACT)
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco_slow EXTRACT_OUTPUT=$@ EXTRACT_CORNER=slow \
 	  $(OPENROAD) flow/extract.tcl)
 
-$(TOP_DIR)/eco_fast.sig: $(TOP_DIR)/eco_slow.odb $(TOP_DIR)/eco_fast_input.spef $(ECO_INPUTS) FORCE
+$(TOP_DIR)/eco_slow2.sig: $(TOP_DIR)/eco_slow.odb $(TOP_DIR)/eco_slow2_input.spef $(ECO_INPUTS) FORCE
+	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
+
+$(TOP_DIR)/eco_slow2.odb: $(TOP_DIR)/eco_slow2.sig
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=slow ECO_INPUT=eco_slow ECO_OUTPUT=eco_slow2 \
+	  ECO_CLOCK_STEPS=skew ECO_SPEF=$(TOP_DIR)/eco_slow2_input.spef $(OPENROAD) flow/eco_timing.tcl)
+
+$(TOP_DIR)/eco_fast_input.spef: $(TOP_DIR)/eco_slow2.odb $(EXTRACT)
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco_slow2 EXTRACT_OUTPUT=$@ EXTRACT_CORNER=fast \
+	  $(OPENROAD) flow/extract.tcl)
+
+$(TOP_DIR)/eco_fast.sig: $(TOP_DIR)/eco_slow2.odb $(TOP_DIR)/eco_fast_input.spef $(ECO_INPUTS) FORCE
 	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
 
 $(TOP_DIR)/eco_fast.odb: $(TOP_DIR)/eco_fast.sig
-	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=fast ECO_INPUT=eco_slow ECO_OUTPUT=eco_fast \
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=fast ECO_INPUT=eco_slow2 ECO_OUTPUT=eco_fast \
 	  ECO_SPEF=$(TOP_DIR)/eco_fast_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
 # shift mode: hold of the chains and the framers' scan inputs, at slow and then at fast
