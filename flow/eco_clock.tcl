@@ -246,31 +246,8 @@ if {[lsearch $::env(ECO_CLOCK_STEPS) skew] >= 0} {
       dict lappend early [get_full_name $driver] [get_full_name $pin]
     }
   }
-  # early sinks of one leaf that lie apart get a delay pair for each group within ECO_CLOCK_GROUP um, so that
-  # the pair's buffer does not drive a long wire (two registers of g_link[9], 155 ps of slew at typical, when one
-  # pair served sinks 700 um apart)
-  set grouped {}
-  dict for {driver pins} $early {
-    set index 0
-    while {[llength $pins] > 0} {
-      set first [eco_clock_location [get_pins [lindex $pins 0]]]
-      set group {}
-      set rest {}
-      foreach pin $pins {
-        if {[eco_clock_distance [eco_clock_location [get_pins $pin]] $first] <= $::env(ECO_CLOCK_GROUP)} {
-          lappend group $pin
-        } else {
-          lappend rest $pin
-        }
-      }
-      dict set grouped [list $driver $index] $group
-      set pins $rest
-      incr index
-    }
-  }
   set delayed 0
-  dict for {key pins} $grouped {
-    set driver [lindex $key 0]
+  dict for {driver pins} $early {
     set net [get_nets -of_objects [get_pins $driver]]
     set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [eco_clock_location [get_pins $pin]] 0}]] / [llength $pins]}]
     set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [eco_clock_location [get_pins $pin]] 1}]] / [llength $pins]}]
