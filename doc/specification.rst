@@ -637,10 +637,15 @@ Timing repair after routing
 The routed top is repaired once more on its routed database, one corner in each session, because with two corners loaded a divided link clock takes the slow corner's latency up to its divider at the fast corner as well.
 Each session reads wires extracted as sign-off extracts them: the technology LEF's cut resistances, the kit's nominal rules, and their capacitance times 1.12 at slow and 0.88 at fast.
 Extraction runs in a session of its own, since it rewrites the wires' encoding and the detailed router then rejects them.
-The slow session turns hold buffers on failing setup paths into plain buffers, repairs slew, capacitance, fanout and setup on the placement's estimate with a 0.5 ns setup margin (the resizer builds buffer trees only from a Steiner estimate), then repairs setup once more by sizing on the extracted wires, and repairs hold on them.
-The second step is needed because the estimate missed the routed nets along the SRAM column by up to 1.6 ns (the fourth pass read -0.99 ns extracted where the estimate gave +0.61 ns).
+The flow's estimates at the top take wire capacitance per layer fitted on the extraction of a routed top (``flow/wire_rc.tcl``, ``runs/wire_rc_calibration.rst``): the platform's values read Metal5 at less than half of the extraction, and the long nets along the SRAM column run on Metal4 and Metal5.
+The first slow session corrects the clock tree on the extraction (``flow/eco_clock.tcl``): a lockup latch that gives its clock net a ninth load moves one level down, the driver of a leaf whose sinks see more than 0.18 ns of slew becomes an ``sg13g2_buf_16`` and a distant group of its register sinks gets a buffer of its own, and where the ``core_clk`` skew exceeds 0.5 ns the latest sinks lose a balancing delay cell and the sinks more than 0.5 ns earlier than the latest get one.
+It then turns hold buffers on failing setup paths into plain buffers and sizes on the extraction (``flow/eco_size.tcl``): on each path under 0.1 ns of slack the combinational stage with the largest delay goes one size up, and the driver of each pin over its slew or capacitance limit (SRAM inputs from 0.54 ns) goes one size up or, where it cannot grow, gets a buffer beside it.
+Each cell keeps its extracted wires when it changes size, which ``repair_timing`` does not: it re-estimates the nets it changes from the placement, and in the fourth pass its closing figure of +0.12 ns stood against -0.93 ns in the extraction of its result.
+No repair runs on the placement's estimate on the routed top: in the fifth pass its ``repair_design`` split nets that antenna diodes had taken over eight pins with the smallest buffer, which drove 400 fF once routed.
+A second slow session reads the extraction of the first one's routes, in which the clock corrections' new nets and the rerouted nets have their wires, and takes the skew step and the sizing again.
 The fast session repairs hold only.
-Two more sessions, at slow and then at fast, read the shift mode and repair hold only, on the chains and on the framers' scan inputs, which are driven straight from the TTC pads and which no functional session sees.
+In every functional session an SRAM input short of the hold margin on the extraction gets a delay cell of its own, since the resizer's hold repair read three such inputs as met in the fifth pass; the SRAM inputs have nanoseconds of setup to spare.
+Two more sessions, at slow and then at fast, read the shift mode and repair hold only, on the chains and on the framers' scan inputs, which are driven straight from the TTC pads and which no functional session sees; a scan input short of the hold margin first gets a delay cell of its own, as the resizer puts no buffer in front of a block pin.
 Each session then routes again the nets whose pins changed or moved and the nets of the router's remaining violations, and repairs antennas.
 
 RTL freeze
