@@ -189,3 +189,64 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0
      - 40,503 um2
      - release_1_0.rst; SIGNOFF PASS
+
+   * - fifth pass, routed
+     - ``glazingbar``
+     - 9a6fe13
+     - detailed route (flow extraction, before repair)
+     - -0.316 ns (7 read-data endpoints)
+     - -0.58 ns
+     - -0.044 ns
+     - 0
+     - not recorded
+     - top_fifth_pass.rst, wire_rc_calibration.rst; router violations 0
+   * - fifth pass, repair of 2a2eccc
+     - ``glazingbar``
+     - 2a2eccc
+     - GDS (flow extraction)
+     - -1.402 ns
+     - -12.13 ns
+     - -0.027 ns fast (func), -0.109 ns fast (shift)
+     - 0
+     - not recorded
+     - top_fifth_pass.rst; repair_design on the estimate split diode-loaded nets with small buffers
+   * - fifth pass, repair of 55be980, partial sign-off
+     - ``glazingbar``
+     - 55be980
+     - sign-off (GDS), stopped after 20 checks
+     - +0.30 ns (flow), setup passed in sign-off
+     - 0
+     - -0.027 ns fast (func)
+     - 0
+     - not recorded
+     - top_fifth_pass.rst; electrical failed on one pin (321 fF), clock slew one pin
+   * - fifth pass, repair of ec93d98, sign-off
+     - ``glazingbar``
+     - ec93d98
+     - sign-off (GDS)
+     - +0.25 ns at slow (flow), met in sign-off at every corner
+     - 0
+     - -0.080 ns slow, -0.023 ns fast (func, one SRAM input); shift +0.07 ns fast
+     - 0
+     - 209,404 um2 (routed)
+     - top_fifth_pass.rst; SIGNOFF OPEN; skew 0.476 ns passes (was 0.675)
+   * - fifth pass, repair of 8465a86 (reverted)
+     - ``glazingbar``
+     - 8465a86
+     - GDS (flow extraction)
+     - -0.320 ns (one endpoint)
+     - -0.32 ns
+     - +0.057 ns fast (func), +0.064 ns fast (shift)
+     - 0
+     - not recorded
+     - top_fifth_pass.rst; hold met everywhere, setup and one slew net missed
+   * - fifth pass, ``link_framer``
+     - ``link_framer``
+     - 9a6fe13
+     - sign-off (GDS)
+     - +0.117 ns
+     - 0
+     - +0.118 ns
+     - 0
+     - 40,503 um2
+     - top_fifth_pass.rst; SIGNOFF PASS, figures equal to release 1.0

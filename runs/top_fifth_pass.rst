@@ -72,10 +72,14 @@ not from the routes.
      - fifth pass
      - +0.302 ns, hold +0.130 ns
      - four cells sized on the read path, 41 drivers of pins over their limits sized
-   * - the same with a second slow session on the first one's extraction (ec93d98)
+   * - the same with a second slow session on the first one's extraction, delay cells at SRAM inputs short of hold (ec93d98)
      - fifth pass
-     - see below
-     - the clock corrections' new nets and the rerouted nets are read with their wires
+     - +0.248 ns; hold -0.080 ns at one SRAM input
+     - signed off below
+   * - the same with SRAM hold cells at the pin and a 0.15 ns margin, early clock sinks delayed in groups (8465a86, reverted)
+     - fifth pass
+     - -0.320 ns (one endpoint); hold met at every corner in both modes
+     - 365 SRAM inputs got a delay cell at fast and 703 nets were routed again; a fanout net then missed slew by 0.13 ns at slow
 
 The layout of 55be980 was signed off in part (``signoff run``, stopped after the checks that follow, to make room
 for the next layout): setup passed at every corner, electrical failed on one pin (``_6732_/Y``, 321 fF at slow
@@ -95,3 +99,24 @@ on it.
 The flow's own figures for that layout: top-level ``core_clk`` skew 0.625 ns at slow, the latest sink a link
 stage register behind a buffer that the clock-slew step had added, read without its wires in the session that
 added it.
+
+The layout of ec93d98
+---------------------
+
+Its repair stages took 35 minutes at eight threads from the routed database to the GDS:
+
+.. code-block:: text
+
+   eco_slow     extraction -0.316 / -0.044 (setup / hold, ns); 4 cells sized, 41 drivers sized, 14 clock buffers
+   eco_slow2    extraction +0.238 / +0.065; skew step: latest sink 2.774 -> 2.696 ns, 16 early sinks delayed
+   eco_fast     extraction hold -0.062; 68 SRAM inputs delayed, 14 hold buffers
+   eco_shift_slow  hold -0.851 (shift); 12 framer scan inputs delayed, 11 hold buffers
+   eco_shift_fast  hold -0.110 (shift); 2 framer scan inputs delayed, 6 hold buffers
+   eco_antenna  20 violations, 3 after the first round, 0 after the second
+
+Its sign-off (``signoff run signoff/glazingbar.toml``, commit ec93d98 with its pending list) is in the
+record of the session's run, ``runs/runs.rst``, and in the README.
+
+The attempt of 8465a86 was judged on the flow's figures only and reverted: it met hold everywhere but missed
+setup by 0.32 ns on one endpoint and slew on one fanout net, so it traded the hold miss for a setup miss.
+Its SRAM hold cells need a margin chosen per corner, not one margin for all three.

@@ -7,18 +7,17 @@ The chip has an 80-pad ring and two levels: the top `glazingbar` and the hardene
 
 ![Routed top](doc/images/glazingbar_routed.png)
 
-The picture is the routed top of the release run (commit ef5bb72, `make picture`): SRAMs in blue, framers in green, standard-cell density over the core, the `core_clk` trunk in black and the clock buffers as dots.
+The picture is the routed top of the fifth pass (flow of commit ec93d98, `make picture`, `runs/top_fifth_pass.rst`): SRAMs in blue, framers in green, standard-cell density over the core, the `core_clk` trunk in black and the clock buffers as dots.
 
 ## Status
 
-Release 1.0 is commit ef5bb72, whose RTL, flow, constraints and checks equal those of c2e4c6f. Its layouts and figures come from one run from a clean checkout, recorded in `runs/release_1_0.rst`; the commits after it change only documents and run records.
-The top is not signed off: its sign-off in the release run ended SIGNOFF FAIL, because the pending list that it read still held the shift-hold row, which the shift-mode repair had made stale. With that row removed (ef5bb72), every other failure is a listed open item: a rerun of the slack group on the same outputs gives OPEN. DRC and LVS pass.
-`link_framer` is signed off: SIGNOFF PASS in the same run, with 22 of 22 gate-level cases, setup +0.117 ns and hold +0.118 ns.
+Release 1.0 is commit ef5bb72 (`runs/release_1_0.rst`): `link_framer` SIGNOFF PASS, the top SIGNOFF FAIL on a stale pending row and OPEN without it, with setup -0.96 ns at slow.
 
-Since the second pass the top gained a phase copy for each region, a first read multiplexer stage fixed in each SRAM channel, the framers at the heads of the scan chains, a reset synchronizer for the output stage on each divided clock, a clock trunk that avoids the SRAMs with clock gates moved to their registers, a delayed falling edge on the forwarded clocks, and repair sessions on the routed database for setup on the extraction and for shift-mode hold.
-Global routing then found no overflow and detailed routing no violation, and the signed-off setup went from -3.69 ns to -0.96 ns (`runs/top_third_pass.rst`, `runs/release_1_0.rst`).
+The fifth pass (`runs/top_fifth_pass.rst`) is the current layout of the top. It ran from a clean clone of 9a6fe13 to the routed database; its repair stages on that database ran with the flow of ec93d98, which the later commits leave unchanged. Its changes: wire capacitance per layer fitted on the release extraction (Metal5 read at 0.086 fF/um by the platform against 0.203 in the extraction), sizing and drive repair on the extracted wires in place of repair on the placement's estimate, a second slow session on the first one's extraction, post-route clock corrections, delay cells at SRAM and framer scan inputs short of hold, repeated antenna rounds, and the timer's own phase register kept (design review C-2).
+`link_framer` gives SIGNOFF PASS in the same run with the same figures as in release 1.0 (setup +0.117 ns, hold +0.118 ns, 22 of 22 gate-level cases), and its rebuilt views equal the committed ones.
+The top's sign-off of the fifth pass is OPEN, every failure on a listed pending row: setup, recovery, removal, antennas, capacitance, fanout and the link window pass; hold misses at one SRAM data input, slew at two SRAM data inputs and clock slew at three registers.
 
-Top figures come from `signoff run signoff/glazingbar.toml` and the project's checks in the release run; figures of `link_framer` from its sign-off in the same run.
+Top figures below come from `signoff run signoff/glazingbar.toml` on the fifth pass and the project's checks on the same outputs; where a row still names the release run, its figure was not measured again.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -115,11 +114,10 @@ At the board the links are timed by the data-to-clock window of the specificatio
 
 The top is not signed off. `signoff/pending` lists every miss with its figure; in short:
 
-- Setup misses by 0.96 ns at slow on 35 endpoints, all on the SRAM enable terms that the eight banks share along the column (`sram_allow_reg` into `schedule_fired_reg` and the banks' clock gates). The estimate-based repair sees these nets 1.6 ns faster than the extraction and leaves them unbuffered, and the sizing on the extraction that follows (+0.12 ns in its own session) is lost when the changed nets are routed again. The same nets carry most of the electrical items: 116 slew and 20 capacitance pins over at slow, and a clock tree root with a fanout of 9. Buffer trees built on the routed column, or an enable register for each pair of banks, are the next changes.
-- `core_clk` skew is 0.675 ns at slow against 0.6 ns (0.359 ns at typical), from the SRAM clock pin of bank 1, whose clock net in the channel detours. Insertion delay (2.77 ns against 3.5 ns) passes.
-- Clock slew 214 ps at typical (at most 150) at seven link stage registers, and two antenna nets at ratios 249 and 359.
-- Utilization after routing is 60.4% against the script's bar of 60%.
-- Synthesis merged the phase copy of divider 1 into the timer's own register in spite of its `keep` attribute (design review C-2). The function is unchanged.
+- Hold misses at one endpoint in the functional mode: bank 0's SRAM data input `A_DIN[20]`, -0.080 ns at slow, -0.036 ns at typical, -0.023 ns at fast. It met the hold margin in each functional repair session; what moved it afterwards is not traced yet. An attempt with SRAM hold cells at the pin and a 0.15 ns margin (8465a86, reverted) met hold everywhere but missed setup by 0.32 ns on one endpoint (`runs/top_fifth_pass.rst`).
+- Slew at two SRAM data inputs of bank 1 (1.03 ns at slow against 0.595), each driven by a hold delay cell that the fast session placed beside the driving buffer instead of at the pin.
+- Clock slew at typical at three registers (173 ps at `g_link[5].u_stage.align_a_reg`, 155 ps at two registers of `g_link[9]`, at most 150), on leaves that the post-route clock corrections split or delayed.
+- Utilization after routing is 60.5% against the script's bar of 60%.
 - The one sign-off item with a 'tool:' reason, seen again with signoff 1.6d: the bond-pad connections counted as signal routing on TopMetal2. The 44 nets above Metal5 are the signal ports' pins on their bond pads, and `make check-top-layer`, which stands in for that item, passes on the routed top with no signal wire or via above Metal5.
 - The link window, which missed by 0.06 ns on the second pass, now passes with OCV at every corner. It took three attempts: matched output cells placed at the pads, a balanced falling-edge tree, and a delay cell on the clock register of the falling edge (`runs/placement_link_window.rst`, `doc/specification.rst`).
 - The bench's runs took 39.5 s together in a full sign-off and up to 65 s when they share cores with other jobs, against the 40 s aim. Nearly all of it is the design's own evaluation over 5.44 ms of chip time, most of which is ring frames (`runs/bench_run_time.rst`).
