@@ -229,7 +229,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - -0.080 ns slow, -0.023 ns fast (func, one SRAM input); shift +0.07 ns fast
      - 0
      - 209,404 um2 (routed)
-     - top_fifth_pass.rst; SIGNOFF OPEN; skew 0.476 ns passes (was 0.675)
+     - top_fifth_pass.rst; DRC clean; SIGNOFF FAIL on LVS and levels (framer sign-off absent from the build), both pass when rerun; otherwise OPEN; skew 0.476 ns passes (was 0.675)
    * - fifth pass, repair of 8465a86 (reverted)
      - ``glazingbar``
      - 8465a86

@@ -114,8 +114,47 @@ Its repair stages took 35 minutes at eight threads from the routed database to t
    eco_shift_fast  hold -0.110 (shift); 2 framer scan inputs delayed, 6 hold buffers
    eco_antenna  20 violations, 3 after the first round, 0 after the second
 
-Its sign-off (``signoff run signoff/glazingbar.toml``, commit ec93d98 with its pending list) is in the
-record of the session's run, ``runs/runs.rst``, and in the README.
+Its sign-off: ``signoff run signoff/glazingbar.toml`` (``make signoff-glazingbar``) on the GDS of the flow of
+ec93d98, with the pending list written from the flow's own figures before it started (02:06 to 04:23).
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, design, structure, equiv, crossings, bench, placement, antenna, coverage,
+         parasitics, corners, constrained, grid, exceptions, sdc, power, rtl, macros, gatesim, ir, mutants
+   OPEN  electrical  slew/func and slew/shift at slow and typical: 2 pins, u_schedule.g_bank[1].u_bank.u_sram/A_DIN[15]
+                     1.026 ns (at most 0.5952), A_DIN[16] 1.005 ns
+   OPEN  slack       33 of 36: hold/func at slow -0.079593 ns, typical -0.035739 ns, fast -0.02269 ns,
+                     data_q[4]_reg/Q to u_schedule.g_bank[0].u_bank.u_sram/A_DIN[20], 1 of 3140 endpoints
+   OPEN  clocks      slew/func and slew/shift at typical: 173 ps (at most 150), g_link[5].u_stage.align_a_reg/CLK, 3 of 1495 pins
+   OPEN  routing     top_layer, the 'tool:' row
+   ERROR lvs         25 of 26: inside/link_framer, "nothing shows that this macro is clean", since the framer's
+                     sign-off of the same run was not yet beside the top's build
+   PASS  drc         3 of 3 items passed, 7406 s (the kit's decks with the gap fill)
+   FAIL  levels      link_framer: no run of its own has judged this GDS (the same cause as the LVS error)
+   SIGNOFF FAIL glazingbar: 25 passed; failed: lvs, levels; open: routing, slack, clocks, electrical, record
+
+The LVS and levels items were run again with the framer's sign-off in place (``signoff run ... --only lvs --out
+build/signoff/lvs_recheck`` and ``--only levels --out build/signoff/levels_recheck``): PASS, 25 of 25 and 1 of 1.
+With those, every failure of the run stands on a pending row, so the top is OPEN, not signed off.
+The worst slack per corner in sign-off: func setup +0.155 / +0.177 / +0.234 ns (slow / typical / fast), func hold
+-0.080 / -0.036 / -0.023 ns, shift hold +0.275 / +0.136 / +0.069 ns.
+
+The project's scripts on the same outputs (``make scan-sim-final reset-xcheck-final checks``):
+
+.. code-block:: text
+
+   scan shift      PASS  16 chains, lengths 471 to 472, 1432 shift cycles
+   reset xcheck    PASS  every output pin known from 2 ns to 56353 ns
+   flat timing     FAIL  func hold -0.080 ns at slow, -0.023 ns at fast; func setup +0.155 ns; shift passes
+   clock tree      PASS  core_clk rise skew 0.476 ns at slow (0.317 typical, 0.225 fast), insertion 2.734 ns
+   link skew       PASS  spread 0.126 ns at slow, 0.034 ns at fast
+   hold buffers    PASS  top 7.14%, framer 2.78%, chip 3.85%
+   utilization     FAIL  60.5% against at most 60%
+   electromigration, top layer  PASS
+
+The framer's sign-off output (SIGNOFF PASS) was copied in from the first build of this pass, the clone of
+9a6fe13, whose framer is the one every later repair run carries; the first call of ``make checks`` failed for want
+of it, as did the full run's LVS item.
 
 The attempt of 8465a86 was judged on the flow's figures only and reverted: it met hold everywhere but missed
 setup by 0.32 ns on one endpoint and slew on one fanout net, so it traded the hold miss for a setup miss.
