@@ -22,7 +22,8 @@ CTS_SETTINGS = CTS_BALANCE_TARGET CTS_BALANCE_LIMIT CTS_BALANCE_STEP CTS_TRUNK_S
 	CTS_BUFFERS_TOP CTS_BUFFER_DISTANCE_TOP SETUP_MARGIN \
 	HOLD_MARGIN HOLD_BUFFER_PERCENT
 ROUTE_SETTINGS = ANTENNA_CELL GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FILL_CELLS
-ECO_SETTINGS = ECO_CLOCK_SLEW ECO_CLOCK_GROUP ECO_CLOCK_LATE ECO_CLOCK_SKEW ECO_SIZE_MARGIN ECO_SIZE_ROUNDS ECO_DRIVE_BUFFER ECO_DRIVE_MACRO_SLEW
+ECO_SETTINGS = ECO_CLOCK_SLEW ECO_CLOCK_GROUP ECO_CLOCK_LATE ECO_CLOCK_SKEW ECO_SIZE_MARGIN ECO_SIZE_ROUNDS ECO_DRIVE_BUFFER ECO_DRIVE_MACRO_SLEW ECO_DRIVE_CAP_MARGIN \
+	ECO_SRAM_HOLD_MARGIN
 
 export FLOW_HOME NUM_THREADS FRAMER_VIEWS
 export $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
@@ -253,7 +254,8 @@ $(TOP_DIR)/eco_slow.odb: $(TOP_DIR)/eco_slow.sig
 	  ECO_CLOCK_STEPS="fanout slew skew" ECO_SPEF=$(TOP_DIR)/eco_slow_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
 # a second slow session on the extraction of the first one's routes: the clock corrections' new nets and the
-# sized cells' rerouted nets have no extracted wires within the session that makes them
+# sized cells' rerouted nets have no extracted wires within the session that makes them; it repeats the clock
+# slew and skew steps
 $(TOP_DIR)/eco_slow2_input.spef: $(TOP_DIR)/eco_slow.odb $(EXTRACT)
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco_slow EXTRACT_OUTPUT=$@ EXTRACT_CORNER=slow \
 	  $(OPENROAD) flow/extract.tcl)
@@ -263,7 +265,7 @@ $(TOP_DIR)/eco_slow2.sig: $(TOP_DIR)/eco_slow.odb $(TOP_DIR)/eco_slow2_input.spe
 
 $(TOP_DIR)/eco_slow2.odb: $(TOP_DIR)/eco_slow2.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=slow ECO_INPUT=eco_slow ECO_OUTPUT=eco_slow2 \
-	  ECO_CLOCK_STEPS=skew ECO_SPEF=$(TOP_DIR)/eco_slow2_input.spef $(OPENROAD) flow/eco_timing.tcl)
+	  ECO_CLOCK_STEPS="slew skew" ECO_SPEF=$(TOP_DIR)/eco_slow2_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
 $(TOP_DIR)/eco_fast_input.spef: $(TOP_DIR)/eco_slow2.odb $(EXTRACT)
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco_slow2 EXTRACT_OUTPUT=$@ EXTRACT_CORNER=fast \

@@ -639,12 +639,16 @@ Each session reads wires extracted as sign-off extracts them: the technology LEF
 Extraction runs in a session of its own, since it rewrites the wires' encoding and the detailed router then rejects them.
 The flow's estimates at the top take wire capacitance per layer fitted on the extraction of a routed top (``flow/wire_rc.tcl``, ``runs/wire_rc_calibration.rst``): the platform's values read Metal5 at less than half of the extraction, and the long nets along the SRAM column run on Metal4 and Metal5.
 The first slow session corrects the clock tree on the extraction (``flow/eco_clock.tcl``): a lockup latch that gives its clock net a ninth load moves one level down, the driver of a leaf whose sinks see more than 0.18 ns of slew becomes an ``sg13g2_buf_16`` and a distant group of its register sinks gets a buffer of its own, and where the ``core_clk`` skew exceeds 0.5 ns the latest sinks lose a balancing delay cell and the sinks more than 0.5 ns earlier than the latest get one.
-It then turns hold buffers on failing setup paths into plain buffers and sizes on the extraction (``flow/eco_size.tcl``): on each path under 0.1 ns of slack the combinational stage with the largest delay goes one size up, and the driver of each pin over its slew or capacitance limit (SRAM inputs from 0.54 ns) goes one size up or, where it cannot grow, gets a buffer beside it.
+It then turns hold buffers on failing setup paths into plain buffers and sizes on the extraction (``flow/eco_size.tcl``): on each path under 0.1 ns of slack the combinational stage with the largest delay goes one size up, and the driver of each pin over its slew or capacitance limit (SRAM inputs from 0.54 ns, standard-cell outputs of data nets from 85% of their capacitance limit) goes one size up or, where it cannot grow, gets a buffer beside it.
+The capacitance margin covers the routes that later sessions redo: in a trial of the sixth pass one inverter's net read 294, 269, 286 and 311 fF at slow over the sessions, against its limit of 300 fF.
 Each cell keeps its extracted wires when it changes size, which ``repair_timing`` does not: it re-estimates the nets it changes from the placement, and in the fourth pass its closing figure of +0.12 ns stood against -0.93 ns in the extraction of its result.
 No repair runs on the placement's estimate on the routed top: in the fifth pass its ``repair_design`` split nets that antenna diodes had taken over eight pins with the smallest buffer, which drove 400 fF once routed.
-A second slow session reads the extraction of the first one's routes, in which the clock corrections' new nets and the rerouted nets have their wires, and takes the skew step and the sizing again.
+A second slow session reads the extraction of the first one's routes, in which the clock corrections' new nets and the rerouted nets have their wires, and takes the slew step, the skew step and the sizing again: in the fifth pass a leaf of ``g_link[5]`` that had 168 ps of slew at slow before the first session had 227 ps once that session had routed it again, and no later step saw it.
+Sinks that the skew step delays are taken in groups within 150 um of each other, each group with its own delay cell and buffer, since in the fifth pass one pair served registers of ``g_link[9]`` 720 um apart and their slew rose to 155 ps at typical.
 The fast session repairs hold only.
-In every functional session an SRAM input short of the hold margin on the extraction gets a delay cell of its own, since the resizer's hold repair read three such inputs as met in the fifth pass; the SRAM inputs have nanoseconds of setup to spare.
+In every functional session an SRAM input with less than 0.08 ns of hold slack on the extraction gets a delay cell of its own at the SRAM pin, since the resizer's hold repair read three such inputs as met in the fifth pass; the SRAM inputs have nanoseconds of setup to spare.
+The cell stands at the pin, so that it drives only the pin and the driver keeps its wire and load: in the fifth pass the cells stood at the drivers, two of them drove the long wire to the pin with 1.03 ns of slew at slow, and one took a pin off a shared net whose driver then ran faster and left the net's other SRAM input 0.08 ns short of hold at slow.
+The margin above the hold margin of 0.05 ns covers such shifts from the later sessions; a margin of 0.15 ns put 365 cells at the SRAM pins at fast and cost 0.32 ns of setup on one path.
 Two more sessions, at slow and then at fast, read the shift mode and repair hold only, on the chains and on the framers' scan inputs, which are driven straight from the TTC pads and which no functional session sees; a scan input short of the hold margin first gets a delay cell of its own, as the resizer puts no buffer in front of a block pin.
 Each session then routes again the nets whose pins changed or moved and the nets of the router's remaining violations, and repairs antennas.
 

@@ -12,7 +12,8 @@
 #    delay cell and a buffer for the slew, as the balancing stage gives them.
 # Latencies are rising arrivals at the sinks without the OCV derates, from the pad pin; framer clock pins count
 # with the insertion delay of their view, as in flow/clock_balance.tcl. ECO_CLOCK_STEPS names the steps that a
-# session takes: the second slow session takes only the skew, on the extraction of the first one's routes.
+# session takes: the second slow session takes the slew and the skew again, on the extraction of the first one's
+# routes, since rerouted clock nets can grow (a leaf of g_link[5] went from 168 to 227 ps at slow in the fifth pass).
 
 proc eco_clock_framer_insertion {} {
   set path $::env(FRAMER_VIEWS)/link_framer_slow_1p08V_125C.lib
@@ -246,8 +247,31 @@ if {[lsearch $::env(ECO_CLOCK_STEPS) skew] >= 0} {
       dict lappend early [get_full_name $driver] [get_full_name $pin]
     }
   }
-  set delayed 0
+  # early sinks of one leaf that lie apart get a delay pair for each group within ECO_CLOCK_GROUP um, so that
+  # the pair's buffer does not drive a long wire (two registers of g_link[9], 155 ps of slew at typical, when one
+  # pair served sinks 700 um apart)
+  set grouped {}
   dict for {driver pins} $early {
+    set index 0
+    while {[llength $pins] > 0} {
+      set first [eco_clock_location [get_pins [lindex $pins 0]]]
+      set group {}
+      set rest {}
+      foreach pin $pins {
+        if {[eco_clock_distance [eco_clock_location [get_pins $pin]] $first] <= $::env(ECO_CLOCK_GROUP)} {
+          lappend group $pin
+        } else {
+          lappend rest $pin
+        }
+      }
+      dict set grouped [list $driver $index] $group
+      set pins $rest
+      incr index
+    }
+  }
+  set delayed 0
+  dict for {key pins} $grouped {
+    set driver [lindex $key 0]
     set net [get_nets -of_objects [get_pins $driver]]
     set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [eco_clock_location [get_pins $pin]] 0}]] / [llength $pins]}]
     set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [eco_clock_location [get_pins $pin]] 1}]] / [llength $pins]}]

@@ -82,6 +82,41 @@ puts "eco size: $eco_size_total cells resized"
 # ECO_DRIVE_BUFFER beside it takes all its loads. Antenna diodes are not loads here, as sign-off counts none.
 # SRAM inputs count from ECO_DRIVE_MACRO_SLEW, short of their views' 0.6 ns limit, since the nets of changed
 # drivers are routed again after this
+# Standard-cell outputs count from ECO_DRIVE_CAP_MARGIN below their capacitance limit, since the routes that
+# later sessions redo move a net's capacitance by some per cent: in the sixth pass's trial one inverter's net
+# read 294, 269, 286 and then 311 fF at slow over the sessions, against its limit of 300.
+proc eco_size_cap_limits {} {
+  set limits {}
+  foreach lib $::env(LIB_SLOW) {
+    set file [open $lib]
+    set default ""
+    set cell ""
+    set pin ""
+    while {[gets $file line] >= 0} {
+      if {[regexp {default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        set default $value
+      } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*direction\s*:\s*"?output} $line]} {
+        if {$default eq ""} {
+          error "$lib: no default_max_capacitance ahead of cell $cell"
+        }
+        if {![dict exists $limits $cell/$pin]} {
+          dict set limits $cell/$pin $default
+        }
+      } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        dict set limits $cell/$pin $value
+      }
+    }
+    close $file
+  }
+  if {[dict size $limits] == 0} {
+    error "no output capacitance limits read from $::env(LIB_SLOW)"
+  }
+  return $limits
+}
+set eco_size_cap_limits [eco_size_cap_limits]
 proc eco_size_violators {} {
   utl::redirectStringBegin
   report_check_types -max_slew -max_capacitance -violators
@@ -95,6 +130,20 @@ proc eco_size_violators {} {
   foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] -filter "direction == input"] {
     set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
     if {$slew > $::env(ECO_DRIVE_MACRO_SLEW)} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  set scene [sta::cmd_scene]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*"] -filter "direction == output"] {
+    set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+    set net [get_nets -quiet -of_objects $pin]
+    # clock nets are the clock corrections' (flow/eco_clock.tcl)
+    if {$net eq "" || ![dict exists $::eco_size_cap_limits $key] || [llength [get_property $pin clocks]] > 0} {
+      continue
+    }
+    # farads against the Liberty's picofarads
+    set cap [expr {[sta::Net_capacitance $net $scene max] * 1e12}]
+    if {$cap > (1.0 - $::env(ECO_DRIVE_CAP_MARGIN)) * [dict get $::eco_size_cap_limits $key]} {
       lappend pins [get_full_name $pin]
     }
   }

@@ -86,21 +86,24 @@ if {$mode eq "shift"} {
   }
   puts "eco: $delayed_scan framer scan inputs short of the hold margin delayed"
 }
-# SRAM inputs short of hold on the extraction get a delay cell each, as the resizer's hold repair reads the
-# nets it changes from its own estimate and in the fifth pass left three data inputs of bank 1 at -0.03 ns at
-# fast, which it read as met. The SRAM inputs have nanoseconds of setup to spare.
+# SRAM inputs short of ECO_SRAM_HOLD_MARGIN on the extraction get a delay cell each, placed at the pin, as the
+# resizer's hold repair reads the nets it changes from its own estimate and in the fifth pass left three data
+# inputs of bank 1 at -0.03 ns at fast, which it read as met. The margin is wider than the hold margin, since
+# later sessions move these paths by some tens of picoseconds. The SRAM inputs have nanoseconds of setup to
+# spare.
 if {$mode eq "func"} {
   set delayed_macro 0
   foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-      -slack_max $::env(HOLD_MARGIN)] {
+      -slack_max $::env(ECO_SRAM_HOLD_MARGIN)] {
     set pin [get_property $path endpoint]
     if {![string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set location [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] \
-      [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      error "no shape for [get_full_name $pin]"
+    }
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name [get_nets -of_objects $pin]] \
       -load_pins [get_full_name $pin] -location $location -buffer_name hold_sram_$output$delayed_macro \
       -net_name hold_sram_net_$output$delayed_macro
