@@ -125,8 +125,8 @@ A sink counts with the clock delay inside its cell, taken from the slow views:
      - view
      - offset at slow
    * - ``link_framer`` pin ``core_clk``
-     - ``max_clock_tree_path`` of the framer's Liberty view (0.902 ns minimum, 0.631 ns typical, 0.429 ns fast)
-     - 0.989 ns
+     - ``max_clock_tree_path`` of the framer's Liberty view (0.969 ns minimum, 0.681 ns typical, 0.460 ns fast)
+     - 1.069 ns
    * - SRAM pin ``A_CLK``
      - no clock tree path. Setup, hold and the 6.42 ns clock-to-output are given at the pin
      - 0

@@ -62,7 +62,10 @@ MIN_ROUTING_LAYER = Metal2
 MAX_ROUTING_LAYER = Metal5
 
 # clock tree
-CTS_ROOT_BUFFER = sg13g2_buf_8
+# link_framer: its trees clock 8 to 70 registers each within a block 232 um wide, and every one of its clock buffers
+# took this cell; sg13g2_buf_4 in place of sg13g2_buf_8 cut them from 3,110 to 2,050 um2 in each framer
+# (runs/top_sixth_pass.rst)
+CTS_ROOT_BUFFER = sg13g2_buf_4
 CTS_TRUNK_BUFFER = sg13g2_buf_16
 CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4
 CTS_CLUSTER_SIZE = 8
