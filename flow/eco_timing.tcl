@@ -113,7 +113,17 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
-# only new and resized cells move
+# only new and resized cells move; a resized cell that the floorplan fixed (the read multiplexer's first stage in
+# the SRAM channels, the output stage at the pads) is freed for this, since a wider cell left in place overlaps
+# its neighbour (in the sixth pass _5470_, an sg13g2_inv_1 made sg13g2_inv_2, stopped the fill step)
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    puts "eco: [$inst getName] resized from a fixed place, placed again"
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -127,6 +137,8 @@ detailed_placement -max_displacement {500 100}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# an illegal placement stops here rather than at the fill step
+check_placement -verbose
 
 # nets whose pins changed or moved, and nets with router violations, are routed again
 set rerouted {}
