@@ -302,8 +302,7 @@ The scan shift simulation on that pass's routed netlists is part of ``make signo
 Power and IR drop
 -----------------
 
-The figures come from ``signoff run`` on the routed top of the release run (commit ef5bb72, ``runs/release_1_0.rst``).
-That run's top is not signed off, because setup misses by 0.96 ns at slow on the SRAM column's enable nets, but its layout, activity and supplies are final.
+The figures come from ``signoff run`` on the routed top of the sixth pass (``make signoff`` from a clean clone of commit 44af49f, ``runs/top_sixth_pass.rst``), whose sign-off is open only on a 'tool:' row and its record.
 Power is the average over the sustained workload of the testbench (``test=workload``) in the func mode at the typical corner (1.20 V, 25 C).
 
 .. list-table::
@@ -314,17 +313,17 @@ Power is the average over the sustained workload of the testbench (``test=worklo
    * - pad cells
      - 68.71 mW
    * - macros: 8 SRAM banks and 16 ``link_framer``
-     - 19.19 mW
+     - 16.46 mW
    * - clock network
-     - 6.98 mW
+     - 6.91 mW
    * - registers
-     - 3.29 mW
+     - 3.30 mW
    * - other logic
-     - 0.99 mW
+     - 0.97 mW
    * - total
-     - 99.16 mW
+     - 96.35 mW
 
-Each ``link_framer`` counts with the 1.179 mW of its own sign-off run.
+Each ``link_framer`` counts with the 1.013 mW of its own sign-off run.
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
 The static IR-drop limit of 3% per rail is shared out as 2.5% for the top and 0.5% inside ``link_framer``.
@@ -341,23 +340,23 @@ The top's figures are from the same run, with ideal supplies at the 11 pads of e
    * - VDD
      - top
      - 2.5%
-     - 0.347% (4.17 mV)
-     - top sign-off, release run
+     - 0.27% (3.26 mV)
+     - top sign-off, sixth pass
    * - VSS
      - top
      - 2.5%
-     - 0.295% (3.54 mV)
-     - top sign-off, release run
+     - 0.24% (2.84 mV)
+     - top sign-off, sixth pass
    * - VDD, VSS
      - ``link_framer``
      - 0.5%
      - passes
-     - ``link_framer`` sign-off, release run
+     - ``link_framer`` sign-off, sixth pass
    * - IOVDD, IOVSS
      -
      -
      - not analysed, since they feed no logic cell or macro
-     - top sign-off, release run
+     - top sign-off, sixth pass
 
 Latency and link skew
 ---------------------

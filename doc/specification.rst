@@ -650,6 +650,7 @@ In every functional session an SRAM input with less than 0.08 ns of hold slack o
 The cell stands at the pin, so that it drives only the pin and the driver keeps its wire and load: in the fifth pass the cells stood at the drivers, two of them drove the long wire to the pin with 1.03 ns of slew at slow, and one took a pin off a shared net whose driver then ran faster and left the net's other SRAM input 0.08 ns short of hold at slow.
 The margin above the hold margin of 0.05 ns covers such shifts from the later sessions; a margin of 0.15 ns put 365 cells at the SRAM pins at fast and cost 0.32 ns of setup on one path.
 Two more sessions, at slow and then at fast, read the shift mode and repair hold only, on the chains and on the framers' scan inputs, which are driven straight from the TTC pads and which no functional session sees; a scan input short of the hold margin first gets a delay cell of its own, as the resizer puts no buffer in front of a block pin.
+Only new and resized cells are legalised, the others held in place; a resized cell that the floorplan fixed (a read multiplexer gate in an SRAM channel, an output stage cell) is freed for this, since left in place a wider cell overlaps its neighbour, and each session checks the placement before it routes.
 Each session then routes again the nets whose pins changed or moved and the nets of the router's remaining violations, and repairs antennas.
 
 RTL freeze

@@ -250,3 +250,63 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0
      - 40,503 um2
      - top_fifth_pass.rst; SIGNOFF PASS, figures equal to release 1.0
+   * - sixth pass, trial A1 of the repair (SRAM hold cells at the pin, 0.08 ns)
+     - ``glazingbar``
+     - 01070aa's predecessor (working tree)
+     - GDS (flow extraction), fifth pass's routed database
+     - +0.247 ns
+     - 0
+     - +0.048 ns fast (func), +0.050 ns fast (shift)
+     - 0
+     - not recorded
+     - top_sixth_pass.rst; one inverter at 311 fF against 300
+   * - sixth pass, trial B1 of the repair (margin 0.05 ns)
+     - ``glazingbar``
+     - working tree, six threads
+     - GDS (flow extraction), fifth pass's routed database
+     - +0.249 ns
+     - 0
+     - +0.040 ns fast (func), +0.047 ns fast (shift)
+     - 0
+     - not recorded
+     - top_sixth_pass.rst; margin 0.08 kept for its larger slack
+   * - sixth pass, trial A2 of the repair (drive from 85% of the capacitance limit)
+     - ``glazingbar``
+     - 01070aa
+     - GDS (flow extraction), fifth pass's routed database
+     - +0.347 ns
+     - 0
+     - +0.057 ns fast (func), +0.064 ns fast (shift)
+     - 0
+     - not recorded
+     - top_sixth_pass.rst; no electrical violator, clock slew at most 141 ps at typical
+   * - sixth pass, framer trial with ``sg13g2_buf_4`` clock buffers
+     - ``link_framer``
+     - 29d722d with CTS_ROOT_BUFFER=sg13g2_buf_4
+     - sign-off (GDS)
+     - +0.414 ns
+     - 0
+     - +0.128 ns
+     - 0
+     - 39,318 um2
+     - top_sixth_pass.rst; every check passed but record, which c646757 renews
+   * - sixth pass, clean run of 6f268b9
+     - ``glazingbar``
+     - 6f268b9
+     - sign-off (GDS), ``make signoff`` from a clean clone
+     - +0.156 ns at slow (link outputs), registers +0.347 ns
+     - 0
+     - +0.057 ns fast (func), +0.064 ns fast (shift)
+     - 0
+     - 210,389 um2 (routed)
+     - top_sixth_pass.rst; SIGNOFF OPEN (the 'tool:' row and the record only), DRC clean; framer SIGNOFF PASS; every script passes but utilization (60.5%)
+   * - sixth pass, clean run of c646757
+     - ``glazingbar``
+     - c646757
+     - stopped at the fill step
+     - +0.148 ns (flow)
+     - 0
+     - +0.038 ns fast (func, flow), +0.050 ns fast (shift, flow)
+     - 0
+     - not recorded
+     - top_sixth_pass.rst; DPL-0033, a resized FIRM read-path gate overlapped its neighbour; framer SIGNOFF PASS
