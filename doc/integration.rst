@@ -361,8 +361,8 @@ The top's figures are from the same run, with ideal supplies at the 11 pads of e
 Latency and link skew
 ---------------------
 
-The latency in crossings is measured by the testbench with zero delay at the pins, on the RTL and on the final netlist of the release run's routed top, in every bench run (``+test=phase_sweep`` steps the TTC phase across a core cycle).
-At the pins the routed delays add the forwarded clock's delay from the ``core_clk`` pad to the ``link_clk`` pad, which flat timing of the release run gives at each corner without OCV.
+The latency in crossings is measured by the testbench with zero delay at the pins, on the RTL and on the final netlist of the sixth pass's routed top, in every bench run (``+test=phase_sweep`` steps the TTC phase across a core cycle).
+At the pins the routed delays add the forwarded clock's delay from the ``core_clk`` pad to the ``link_clk`` pad, which flat timing of the sixth pass gives at the slow and fast corners without OCV.
 The delays on the TTC side move the word's arrival within the crossing, which the phase sweep already covers.
 The link skew comes from the same flat timing sessions (``checks/link_skew.py``) and from the sign-off's output checks with 5% OCV.
 
@@ -376,34 +376,33 @@ The link skew comes from the same flat timing sessions (``checks/link_skew.py``)
    * - L1A latency, TTC pins to link pins, ``DELAY`` 0, zero delay
      - 5 crossings (124.7 ns)
      - 2.72 to 3.16 crossings (67.8 to 78.8 ns), 2.95 in the workload, the same on RTL and final netlist
-     - bench and gate-level simulation, release run
+     - bench and gate-level simulation, sixth pass
    * - forwarded clock delay, ``core_clk`` pad to ``link_clk`` pad, rising
      - none
-     - 8.72 to 8.76 ns at slow, 5.44 to 5.46 ns at typical, 3.75 to 3.77 ns at fast
-     - flat timing, release run
+     - 8.78 ns (``link_clk[0]``) and 8.98 ns (``link_clk[1]``) at slow, 3.76 and 3.83 ns at fast
+     - flat timing, sixth pass
    * - L1A latency at the pins with the routed delays
      - 5 crossings
-     - 76.6 to 87.6 ns (3.07 to 3.51 crossings) at slow, 73.3 to 84.3 ns (2.94 to 3.38) at typical, 71.6 to 82.6 ns (2.87 to 3.31) at fast
+     - 76.6 to 87.8 ns (3.07 to 3.52 crossings) at slow, 71.6 to 82.6 ns (2.87 to 3.31) at fast
      - the two rows above
    * - L1A latency spread over links, L1As and resets
      - 0 core cycles
      - 0
-     - bench and gate-level simulation, release run
+     - bench and gate-level simulation, sixth pass
    * - ``link_data[n]`` to its ``link_clk``, with 5% OCV
      - 1.0 ns
-     - met at slow, typical and fast (output setup and hold of all 16 pads pass in sign-off)
-     - top sign-off, release run
+     - met at slow, typical and fast (output setup and hold of all 16 pads pass in sign-off; worst output hold +0.080 ns at slow)
+     - top sign-off, sixth pass
    * - ``link_data[n]`` to its ``link_clk``, without OCV
      - 1.0 ns
-     - within 0.27 ns at slow and 0.37 ns at fast
-     - ``checks/link_skew.py``, release run
+     - within 0.29 ns at slow and 0.39 ns at fast
+     - ``checks/link_skew.py``, sixth pass
    * - clock-to-out spread over the 16 links
      - 1.5 ns
-     - 0.077 ns at slow, 0.025 ns at fast
+     - 0.226 ns at slow, 0.075 ns at fast
      - same
 
 Open items
 ----------
 
-The top is not signed off.
-Its open items are listed under Open items in the README, and each miss stands with its figure in the sign-off pending list.
+The top's sign-off is open on the items that ``signoff/pending`` lists, which the README's Open items explain.

@@ -310,3 +310,23 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0
      - not recorded
      - top_sixth_pass.rst; DPL-0033, a resized FIRM read-path gate overlapped its neighbour; framer SIGNOFF PASS
+   * - sixth pass, clean run of 44af49f
+     - ``glazingbar``
+     - 44af49f
+     - sign-off (GDS), ``make signoff`` from a clean clone
+     - +0.123 ns at slow
+     - 0
+     - +0.034 ns fast (func), +0.051 ns fast (shift)
+     - 0
+     - 209,413 um2 (routed)
+     - top_sixth_pass.rst; SIGNOFF OPEN (the 'tool:' row and the record only), DRC clean; every script passes, utilization 59.9%; sign-off: 0 steps failed
+   * - sixth pass, clean run of 44af49f, ``link_framer``
+     - ``link_framer``
+     - 44af49f
+     - sign-off (GDS)
+     - +0.414 ns
+     - 0
+     - +0.128 ns
+     - 0
+     - 39,318 um2
+     - top_sixth_pass.rst; SIGNOFF PASS, its record within 2%

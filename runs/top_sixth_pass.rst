@@ -200,9 +200,9 @@ Clean run of 44af49f
 --------------------
 
 ``make signoff`` from a clean clone of 44af49f (the framer with ``sg13g2_buf_4`` clock buffers, the repair with the
-fix above) at eight threads, 08:30 to RUN_END: the framer to its GDS in 37 minutes and its sign-off in 19 more,
+fix above) at eight threads, 08:30 to 10:57 (``sign-off: 0 steps failed``): the framer to its GDS in 37 minutes and its sign-off in 19 more,
 the top to its GDS in 65 minutes (placement to the routed database in 19, the repair on the routed database in
-32), and the top's sign-off from 09:37.
+32), and the top's sign-off from 09:37 to 10:55 (DRC 78 minutes).
 The routed top's global route (``build/glazingbar/route.log``; the repair after it reroutes incrementally and prints
 no new table), then a detailed route of 14.7 minutes ending with 0 violations:
 
@@ -223,7 +223,13 @@ A trial of the first slow session at four threads on the routed database of c646
 .. code-block:: text
 
    link_framer  SIGNOFF PASS: 28 passed (record within 2%: cell area 39,318 um2, setup +0.414 ns, hold +0.128 ns)
-TOP_VERDICT
+   glazingbar   PASS  lock, rebuilt, size, design, equiv, structure, placement, antenna, bench, crossings,
+                      coverage, rtl, grid, parasitics, electrical (19 of 19), slack (36 of 36), corners,
+                      clocks (19 of 19, clock slew 146 ps at typical), constrained, sdc, exceptions, macros,
+                      power, gatesim (22 of 22), ir, lvs (25 of 25), mutants, drc (3 of 3, 0 markers), levels, goals
+                OPEN  routing  top_layer, the 'tool:' row
+                OPEN  record   runs/signoff.csv has no row for glazingbar
+                SIGNOFF OPEN glazingbar (not signed off): 30 passed; open: routing, record
 
    func setup   +0.123 / +0.180 / +0.237 ns (slow / typical / fast), from u_schedule.read_select[0]_reg at slow
    func hold    +0.080 / +0.064 / +0.034 ns (SRAM input A_DIN[20] of bank 0 +0.081 / +0.064 / +0.034)
@@ -234,7 +240,14 @@ The project's scripts on the same outputs:
 
 .. code-block:: text
 
-SCRIPTS
+   scan shift      PASS  16 chains, lengths 471 to 472, 1432 shift cycles, no domain reset moved
+   reset xcheck    PASS  every output pin known from 2 ns to 56353 ns
+   flat timing     PASS  func setup +0.121 ns, hold +0.080 (slow) / +0.034 (fast); shift hold +0.198 / +0.049
+   clock tree      PASS  core_clk rise skew 0.484 ns at slow (0.314 typical, 0.252 fast), insertion 2.773 ns
+   link skew       PASS  spread 0.226 ns at slow, 0.075 ns at fast; worst offset 0.289 / 0.385 ns
+   hold buffers    PASS  top 6.85%, framer 2.95%, chip 3.92%; balancing cells 5.37% of the top
+   utilization     PASS  59.9% (838,501 um2 of cells)
+   electromigration, top layer  PASS
 
 After the GDS was written and while the top's sign-off ran, a ``make picture`` in a second clone of the same
 commit with the same build directory found the extractions on the routed top older than that clone's

@@ -23,7 +23,7 @@ Top figures below come from `signoff run signoff/glazingbar.toml` in that run an
 |---|---|---|---|
 | link throughput, 16 links | 1280 Mb/s | 1282.1 Mb/s checked against the model | bench `test=workload`, sixth pass |
 | L1A latency, TTC pin to link pin, zero delay | 5 crossings | 2.72 to 3.16 crossings over the bench runs (phase sweep), 2.95 in the workload, the same on the final netlist | bench and gate-level simulation, sixth pass |
-| L1A latency at the pins with the routed delays | 5 crossings | 3.07 to 3.51 crossings at slow, 2.87 to 3.31 at fast (`doc/integration.rst`) | bench crossings plus the forwarded clock's delay from flat timing, sixth pass |
+| L1A latency at the pins with the routed delays | 5 crossings | 76.6 to 87.8 ns (3.07 to 3.52 crossings) at slow, 71.6 to 82.6 ns (2.87 to 3.31) at fast (`doc/integration.rst`) | bench crossings plus the forwarded clock's delay from flat timing, sixth pass |
 | L1A latency spread over links, L1As and resets | 0 core cycles | 0 | bench and gate-level simulation, all runs |
 | `link_framer` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.414 ns, hold +0.128 ns, gate-level 22 of 22 | sixth pass |
 | top setup, func | 0 ns | +0.123 / +0.180 / +0.237 ns (slow / typical / fast) | top sign-off, sixth pass |
@@ -31,17 +31,17 @@ Top figures below come from `signoff run signoff/glazingbar.toml` in that run an
 | top hold, shift | 0 ns | +0.198 / +0.124 / +0.051 ns | same |
 | top electrical (slew, capacitance, fanout) and clock slew | kit and SDC limits, 150 ps clock slew at typical | pass (19 of 19 and 19 of 19 items) | same |
 | link data within 1.0 ns of its forwarded clock | 1.0 ns | met with 5% OCV at every corner (output setup +0.158 ns, output hold +0.080 ns at slow) | same |
-| `core_clk` insertion delay from the pad | 3.5 ns | CLOCK_INS | `make checks` (flat, both levels), sixth pass |
-| `core_clk` skew, SRAM pins and framer registers included | 0.6 ns | CLOCK_SKEW | same |
-| clock-to-out spread over 16 links | 1.5 ns | LINK_SPREAD | same |
-| hold buffers | under 8% of cell area | HOLD_BUF | `checks/hold_buffers.py`, sixth pass |
+| `core_clk` insertion delay from the pad | 3.5 ns | 2.77 ns at slow (latest sink: a lockup latch on the falling edge), 1.86 ns at typical, 1.28 ns at fast | `make checks` (flat, both levels), sixth pass |
+| `core_clk` skew, SRAM pins and framer registers included | 0.6 ns | 0.484 ns at slow, 0.314 ns at typical, 0.252 ns at fast (rising edge, 7,317 sinks) | same |
+| clock-to-out spread over 16 links | 1.5 ns | 0.226 ns at slow, 0.075 ns at fast; each pad within 0.29 ns (slow) and 0.39 ns (fast) of its clock without OCV | same |
+| hold buffers | under 8% of cell area | top 6.85%, framer 2.95%, chip 3.92%; the clock tree's balancing delay cells are counted apart (5.37% of the top) | `checks/hold_buffers.py`, sixth pass |
 | utilization, both levels and the SRAMs over the core | 50% to 60% (the script's bar) | 59.9% (838,501 um2 of cells, 1,200,819 um2 of SRAM) | `checks/utilization.py`, sixth pass |
 | static IR drop per rail (top share 2.5%, framer 0.5%) | 3% | top VDD 0.27% (3.26 mV), VSS 0.24% (2.84 mV); framer passes | sign-off `ir`, sixth pass |
 | DC electromigration | technology LEF limits | passes | `make checks`, sixth pass |
 | power, workload | none | 96.3 mW at typical (68.7 mW in the pads, 16.5 mW in the SRAMs and framers, 6.9 mW in the clock network) | sign-off `power`, sixth pass |
-| scan shift through all 16 chains, no domain reset moving | pass | SCAN_SIM | `make scan-sim-final` on the routed netlists, sixth pass |
-| no control output unknown after reset, SRAMs uninitialized | pass | XCHECK | `make reset-xcheck-final`, sixth pass |
-| top DRC | no marker | TOP_DRC | sign-off, sixth pass |
+| scan shift through all 16 chains, no domain reset moving | pass | pass: lengths 471 and 472 cycles, 1432 shift cycles | `make scan-sim-final` on the routed netlists, sixth pass |
+| no control output unknown after reset, SRAMs uninitialized | pass | pass: every output known from 2 ns to 56.4 us | `make reset-xcheck-final`, sixth pass |
+| top DRC | no marker | clean (the kit's decks with the gap fill, 78 minutes) | sign-off, sixth pass |
 | top LVS | pass | pass, 25 of 25 items | sign-off, sixth pass |
 | cells over all levels | about 31,000 | 6,286 top + 16 x 1,430 = 29,166 at synthesis | sign-off `size`, sixth pass |
 | coverage and mutants | 90%, survivors given better tests | lines 98.8%, branches 99.1%; mutants 90% (top), 90% of the control mutants; the framer's pass | sign-off `coverage` and `mutants`, sixth pass |
@@ -70,7 +70,7 @@ It runs, in this order: `signoff run` of `lock,design,bench,mutants,coverage` at
     make signoff
 
 It builds `link_framer` and the top from the RTL to GDS (synthesis, floorplan, pads, macros, scan, power grid, placement with scan stitching, clock tree, routing, the antenna ECO, fill cells, layout, seal ring and fill), runs `signoff run` at each level (the framer's beside the top's flow, which needs only the framer's GDS), then the project's own scripts: the scan shift simulation and the four-state reset simulation on the routed netlists, and the scripts in `checks/` (flat timing across both levels, insertion delay and skew, clock-to-out spread and link window, hold-buffer area, utilization, DC electromigration, signal nets above Metal5).
-In the sixth pass (eight threads, with other jobs on the machine) `link_framer` took 37 minutes to its GDS and 19 more for its sign-off, the top 65 minutes from the clone to its GDS (19 of them from placement to the routed database, 32 in the repair on the routed database) and its sign-off TOP_SIGNOFF_TIME, most of it in DRC; `link_framer` runs at a fixed four threads so that its abstract repeats.
+In the sixth pass (eight threads, with other jobs on the machine) `link_framer` took 37 minutes to its GDS and 19 more for its sign-off, the top 65 minutes from the clone to its GDS (19 of them from placement to the routed database, 32 in the repair on the routed database) and its sign-off 80 minutes, most of it in DRC; `link_framer` runs at a fixed four threads so that its abstract repeats.
 Stages are redone when the content of their inputs changes, except the extractions on the routed top, which follow dates: a `make` in a second clone with the same build directory redoes the repair from them.
 `make update-views` copies a rebuilt framer abstract into `views/`, which the top is placed with.
 
