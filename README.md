@@ -16,6 +16,7 @@ The sixth pass (`runs/top_sixth_pass.rst`) is one `make signoff` from a clean cl
 The top gives SIGNOFF OPEN: every check passes except the routing item `top_layer`, a listed 'tool:' row, and the record item, for which the top's row in `runs/signoff.csv` is written from this run (`signoff run --only ... --record`, as sign-off directs) and committed after it.
 Setup, hold (both modes, every corner), electrical limits, clock slew, antennas, LVS and DRC pass in sign-off, and the project's own scripts pass, utilization included (59.9%).
 A clean run of the commit before the framer change (6f268b9) gave the same verdicts with utilization at 60.5% (`runs/top_sixth_pass.rst`).
+Release 1.0 is commit ef5bb72 (`runs/release_1_0.rst`), whose top missed setup by 0.96 ns at slow.
 
 Top figures below come from `signoff run signoff/glazingbar.toml` in that run and from the project's checks on the same outputs.
 
