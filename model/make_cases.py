@@ -250,8 +250,16 @@ def entry_value(link, entry):
     return (entry >> 1) * 0x15 & 0xFF ^ link * 0x11
 
 
+def write_tables(s, value, what="entry"):
+    """The even entries of the even links' command tables and the odd entries of the odd links'."""
+    for n in range(16):
+        for k in range(2 - n % 2, 16, 2):
+            s.write(link_address(n, k), value(n, k), label="link %d %s %d" % (n, what, k))
+
+
 def case_queue_parity():
-    """Command tables sent by the schedule, queue overflow, TTC parity errors and calibration."""
+    """Command tables sent by the schedule, then again with complemented values, queue overflow, TTC parity errors and
+    calibration."""
     s = Scenario("queue_parity")
     start(s, phase=7000)
     lock(s, reads=False)
@@ -260,9 +268,7 @@ def case_queue_parity():
     # register is seen to leave DELAY alone. Writing every entry would double the ring time.
     for n in range(16):
         s.write(link_address(n, LINK_CONTROL), 0, label="link %d disable" % n)
-    for n in range(16):
-        for k in range(2 - n % 2, 16, 2):
-            s.write(link_address(n, k), entry_value(n, k), label="link %d entry %d" % (n, k))
+    write_tables(s, entry_value)
     for n in range(16):
         s.write(link_address(n, LINK_CONTROL), 3, label="link %d enable" % n)
 
@@ -300,6 +306,23 @@ def case_queue_parity():
                       bc0_at=len(s.edges), parity=0.03)
     s.send_until(s.cursor + 420 * gm.XING, traffic)
     s.write(CONTROL, 0, at=s.cursor, label="schedule disable")
+    s.send_until(after(s.ops[-1], 2), traffic)
+    s.send_until(s.cursor + 80 * gm.XING, quiet(traffic))
+
+    # A second pass with the complemented values in the same entries, so that every written table bit goes out
+    # at both levels. A core soft reset first clears the tables and the bunch count, so that the schedule starts
+    # again at the first BC0 after its enable, as in the first pass, and the links come out of it enabled; the
+    # schedule's slots keep their codes.
+    s.ring_free = max(s.ring_free, ring_cycle_at(s.cursor))
+    s.write(CONTROL, 2, label="core soft reset before the complemented tables")
+    s.write(BC0_OFFSET, offset, label="offset again")
+    write_tables(s, lambda n, k: ~entry_value(n, k) & 0xFF, "complement")
+    enable = s.write(CONTROL, 1, label="schedule enable, complemented tables")
+    idle_until(s, after(enable, 2))
+    traffic = Traffic(43, l1a=0.3, command=0.03, calreq=0.05, resync=0.004, bc0_period=period,
+                      bc0_at=len(s.edges), parity=0.03)
+    s.send_until(s.cursor + 420 * gm.XING, traffic)
+    s.write(CONTROL, 0, at=s.cursor, label="schedule disable, complemented tables")
     s.send_until(after(s.ops[-1], 2), traffic)
     s.send_until(s.cursor + 80 * gm.XING, quiet(traffic))
 

@@ -104,3 +104,11 @@ The aim is met at the speed of the last full sign-off and missed by 25 to 60% wh
      - 49.7 s
 
 The profile and the experiment were run on ``queue_parity`` and ``bc0`` only.
+
+Second command-table pass
+-------------------------
+
+``queue_parity`` now writes the command tables a second time with the complemented values after a core soft reset and sends them through the schedule again, so that every written table bit is checked at both levels (``runs/mutant_survivors.rst``).
+That adds 124 ring frames and takes the run from 1437 us to 2243 us of chip time, and all eleven runs to 6250 us.
+In a function sign-off of the top at seven jobs (``signoff run --only lock,design,bench,mutants,coverage``, coverage building beside the bench) the run took 17.1 s and the eleven runs 53 s together, which sign-off notes as over the 40 s aim.
+The aim is missed by the chip time that the extra frames need, since a ring frame cannot be shortened and both passes check table bits that no other run writes.

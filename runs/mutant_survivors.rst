@@ -1,7 +1,7 @@
 Mutant survivors of the top
 ===========================
 
-The last full sign-off of the top caught 27 of 30 drawn mutants and 18 of 20 in control logic, against bars of 26 and 14.
+The full sign-off of the top before the command-table change caught 27 of 30 drawn mutants and 18 of 20 in control logic, against bars of 26 and 14.
 Five survived, and each was worked through the RTL and the Glazingbar-TTC interface to see whether a run from the pins can catch it.
 
 .. code-block:: text
@@ -51,10 +51,17 @@ The same branch (``STATUS_IN_RESET`` in ``gb_register_file``) is the one that co
 Command table bit (22)
 ----------------------
 
-The ``queue_parity`` run writes half of every command table and sends every entry through the schedule, so a stuck bit is caught only where the written value holds the other level.
+The ``queue_parity`` run wrote half of every command table and sent every written entry through the schedule, so a stuck bit was caught only where the written value held the other level.
 Entry 10 of link 8 holds 0xe1, whose bit 4 is 0.
-Catching both levels of every table bit needs a second set of table writes with the complemented values and a second schedule pass, about 120 frames or 0.8 ms of chip time, which would add 6 to 10 s to the bench against its 40 s aim.
-It was not added.
+
+The run now has a second pass.
+A core soft reset clears the tables and the bunch count, the same entries are written with the complemented values, and the schedule sends them again from the first BC0 after its enable, as in the first pass.
+The reset keeps the schedule's start exact, so every link bit of the second pass is checked (with BC0 kept running through the writes, the enable fell on either side of a BC0 and the model left those slots unchecked).
+Every written table bit now goes out at both levels, and mutant 22 fails the run with 20 link errors.
+In the function sign-off of the top with the new cases, 28 of 30 drawn mutants and 18 of 20 control mutants were caught, and survivors 9, 28, 96 and 101 remain (9 is the SRAM enable mutant that was drawn as 8 above).
+
+The pass adds 124 ring frames, and ``queue_parity`` grew from 1.44 ms to 2.24 ms of chip time, and its simulation from 10.4 s to 17.1 s (``runs/bench_run_time.rst``).
+The entries that neither pass writes stay at 0, so their bits are seen at one level only, where the schedule sends them.
 
 Ring request fields (96)
 ------------------------
