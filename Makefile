@@ -44,7 +44,8 @@ OPENROAD_PYTHON = openroad -python -exit -threads $(NUM_THREADS)
 SHELL = /bin/bash
 
 # a stage reruns only when the content of its inputs or the values of its settings change: each stage depends
-# on a signature file that is rewritten only when it differs
+# on a signature file that is rewritten only when it differs, so that file dates (a new checkout, a second clone
+# that shares the build folder) start nothing
 define sign
 	@mkdir -p $(dir $(1))
 	@{ md5sum $(sort $(filter-out FORCE,$(2))); $(foreach name,$(3),echo '$(name)=$($(name))';) } > $(1).new
@@ -60,7 +61,7 @@ define run_stage
 endef
 
 .PHONY: all synth-$(TOP) synth-$(FRAMER) floorplan-$(TOP) floorplan-$(FRAMER) place-$(TOP) place-$(FRAMER) \
-	abstract update-views picture ci ci-function ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
+	abstract update-views picture ci ci-lane ci-function ci-function-$(TOP) ci-function-$(FRAMER) ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
 	check-floorplan-chain-fails check-floorplan-sync-fails pad-table check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
 	route-$(FRAMER) signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
 FORCE:
@@ -242,9 +243,17 @@ endef
 ECO_INPUTS = flow/eco_timing.tcl flow/eco_clock.tcl flow/eco_size.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc $(FRAMER_LIBS)
 EXTRACT = flow/extract.tcl flow/common.tcl flow/wire_rc.tcl
 
-$(TOP_DIR)/eco_slow_input.spef: $(TOP_DIR)/eco.odb $(EXTRACT)
-	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco EXTRACT_OUTPUT=$@ EXTRACT_CORNER=slow \
-	  $(OPENROAD) flow/extract.tcl)
+# an extraction of a repair stage's input, keyed like every stage by the content of its database and scripts
+define extraction
+$(TOP_DIR)/$(1)_input.sig: $(TOP_DIR)/$(2).odb $(EXTRACT) FORCE
+	$$(call sign,$$@,$$^,$$(KIT_SETTINGS))
+
+$(TOP_DIR)/$(1)_input.spef: $(TOP_DIR)/$(1)_input.sig
+	$$(call run_stage,$$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=$(2) EXTRACT_OUTPUT=$$@ EXTRACT_CORNER=$(3) \
+	  $$(OPENROAD) flow/extract.tcl)
+endef
+
+$(eval $(call extraction,eco_slow,eco,slow))
 
 $(TOP_DIR)/eco_slow.sig: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_slow_input.spef $(ECO_INPUTS) FORCE
 	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
@@ -256,9 +265,7 @@ $(TOP_DIR)/eco_slow.odb: $(TOP_DIR)/eco_slow.sig
 # a second slow session on the extraction of the first one's routes: the clock corrections' new nets and the
 # sized cells' rerouted nets have no extracted wires within the session that makes them; it repeats the clock
 # slew and skew steps
-$(TOP_DIR)/eco_slow2_input.spef: $(TOP_DIR)/eco_slow.odb $(EXTRACT)
-	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco_slow EXTRACT_OUTPUT=$@ EXTRACT_CORNER=slow \
-	  $(OPENROAD) flow/extract.tcl)
+$(eval $(call extraction,eco_slow2,eco_slow,slow))
 
 $(TOP_DIR)/eco_slow2.sig: $(TOP_DIR)/eco_slow.odb $(TOP_DIR)/eco_slow2_input.spef $(ECO_INPUTS) FORCE
 	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
@@ -267,9 +274,7 @@ $(TOP_DIR)/eco_slow2.odb: $(TOP_DIR)/eco_slow2.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=slow ECO_INPUT=eco_slow ECO_OUTPUT=eco_slow2 \
 	  ECO_CLOCK_STEPS="slew skew" ECO_SPEF=$(TOP_DIR)/eco_slow2_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
-$(TOP_DIR)/eco_fast_input.spef: $(TOP_DIR)/eco_slow2.odb $(EXTRACT)
-	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco_slow2 EXTRACT_OUTPUT=$@ EXTRACT_CORNER=fast \
-	  $(OPENROAD) flow/extract.tcl)
+$(eval $(call extraction,eco_fast,eco_slow2,fast))
 
 $(TOP_DIR)/eco_fast.sig: $(TOP_DIR)/eco_slow2.odb $(TOP_DIR)/eco_fast_input.spef $(ECO_INPUTS) FORCE
 	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
@@ -279,9 +284,7 @@ $(TOP_DIR)/eco_fast.odb: $(TOP_DIR)/eco_fast.sig
 	  ECO_SPEF=$(TOP_DIR)/eco_fast_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
 # shift mode: hold of the chains and the framers' scan inputs, at slow and then at fast
-$(TOP_DIR)/eco_shift_slow_input.spef: $(TOP_DIR)/eco_fast.odb $(EXTRACT)
-	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco_fast EXTRACT_OUTPUT=$@ EXTRACT_CORNER=slow \
-	  $(OPENROAD) flow/extract.tcl)
+$(eval $(call extraction,eco_shift_slow,eco_fast,slow))
 
 $(TOP_DIR)/eco_shift_slow.sig: $(TOP_DIR)/eco_fast.odb $(TOP_DIR)/eco_shift_slow_input.spef $(ECO_INPUTS) FORCE
 	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
@@ -290,9 +293,7 @@ $(TOP_DIR)/eco_shift_slow.odb: $(TOP_DIR)/eco_shift_slow.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_MODE=shift ECO_CORNER=slow ECO_INPUT=eco_fast \
 	  ECO_OUTPUT=eco_shift_slow ECO_SPEF=$(TOP_DIR)/eco_shift_slow_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
-$(TOP_DIR)/eco_shift_fast_input.spef: $(TOP_DIR)/eco_shift_slow.odb $(EXTRACT)
-	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=eco_shift_slow EXTRACT_OUTPUT=$@ \
-	  EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
+$(eval $(call extraction,eco_shift_fast,eco_shift_slow,fast))
 
 $(TOP_DIR)/eco_shift_fast.sig: $(TOP_DIR)/eco_shift_slow.odb $(TOP_DIR)/eco_shift_fast_input.spef $(ECO_INPUTS) FORCE
 	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
@@ -327,15 +328,21 @@ check-floorplan-fails: $(TOP_DIR)/place.odb $(FRAMER_DIR)/place.odb
 	! $(CHECK_FLOORPLAN:flow/pad_order.tsv=tests/cases/pad_order_wrong_edge.tsv)
 
 # the check must reject a top whose chain 3 is cut, and for that reason
-$(TOP_DIR)/place_chain_broken.odb: $(TOP_DIR)/place.odb tests/cases/scan_chain_broken.py
-	$(OPENROAD_PYTHON) tests/cases/scan_chain_broken.py $< $@ > $(TOP_DIR)/place_chain_broken.log 2>&1
+$(TOP_DIR)/place_chain_broken.sig: $(TOP_DIR)/place.odb tests/cases/scan_chain_broken.py FORCE
+	$(call sign,$@,$^)
+
+$(TOP_DIR)/place_chain_broken.odb: $(TOP_DIR)/place_chain_broken.sig
+	$(OPENROAD_PYTHON) tests/cases/scan_chain_broken.py $(TOP_DIR)/place.odb $@ > $(TOP_DIR)/place_chain_broken.log 2>&1
 
 check-floorplan-chain-fails: $(TOP_DIR)/place_chain_broken.odb $(FRAMER_DIR)/place.odb
 	! $(CHECK_FLOORPLAN:$(TOP_DIR)/place.odb=$(TOP_DIR)/place_chain_broken.odb) > $(TOP_DIR)/chain_broken.rpt 2>&1
 	grep '^FAIL scan chains' -A3 $(TOP_DIR)/chain_broken.rpt
 
-$(TOP_DIR)/place_sync_latch.odb: $(TOP_DIR)/place.odb tests/cases/scan_sync_before_latch.py
-	$(OPENROAD_PYTHON) tests/cases/scan_sync_before_latch.py $< $@ > $(TOP_DIR)/place_sync_latch.log 2>&1
+$(TOP_DIR)/place_sync_latch.sig: $(TOP_DIR)/place.odb tests/cases/scan_sync_before_latch.py FORCE
+	$(call sign,$@,$^)
+
+$(TOP_DIR)/place_sync_latch.odb: $(TOP_DIR)/place_sync_latch.sig
+	$(OPENROAD_PYTHON) tests/cases/scan_sync_before_latch.py $(TOP_DIR)/place.odb $@ > $(TOP_DIR)/place_sync_latch.log 2>&1
 
 check-floorplan-sync-fails: $(TOP_DIR)/place_sync_latch.odb $(FRAMER_DIR)/place.odb
 	! $(CHECK_FLOORPLAN:$(TOP_DIR)/place.odb=$(TOP_DIR)/place_sync_latch.odb) > $(TOP_DIR)/sync_latch.rpt 2>&1
@@ -360,11 +367,16 @@ check-pad-table-fails: $(TOP_DIR)/place.odb
 	grep -A1 '^FAIL core_clk at the southwest corner' $(TOP_DIR)/pad_table_fails.rpt
 
 # scan shift simulation through all 16 chains, on the placed netlists unless others are given
-$(FRAMER_DIR)/place.v: $(FRAMER_DIR)/place.odb flow/netlist.tcl
-	$(call run_stage,$@,LEVEL_DIR=$(FRAMER_DIR) INPUT=place $(OPENROAD) flow/netlist.tcl)
+define placed_netlist
+$(1)/place_netlist.sig: $(1)/place.odb flow/netlist.tcl FORCE
+	$$(call sign,$$@,$$^)
 
-$(TOP_DIR)/place.v: $(TOP_DIR)/place.odb flow/netlist.tcl
-	$(call run_stage,$@,LEVEL_DIR=$(TOP_DIR) INPUT=place $(OPENROAD) flow/netlist.tcl)
+$(1)/place.v: $(1)/place_netlist.sig
+	$$(call run_stage,$$@,LEVEL_DIR=$(1) INPUT=place $$(OPENROAD) flow/netlist.tcl)
+endef
+
+$(eval $(call placed_netlist,$(FRAMER_DIR)))
+$(eval $(call placed_netlist,$(TOP_DIR)))
 
 netlists: $(FRAMER_DIR)/place.v $(TOP_DIR)/place.v
 
@@ -408,11 +420,15 @@ clean-$(FRAMER):
 
 # the test command: sign-off of the function at both levels, the top placed with the committed abstract, the
 # early constraint checks, the floorplan check with its failing cases, and the scan shift simulation with its
-# failing case
+# failing case. Two lanes run side by side within the core count: the framer's function sign-off (seven jobs),
+# and the top's (seven jobs) followed by the flow steps (NUM_THREADS); each lane's steps run in order.
 SIGNOFF_OUT = build/signoff
-CI_STEPS = ci-function ci-place ci-early check-floorplan check-floorplan-fails check-floorplan-chain-fails \
+CI_DIR = build/ci
+CI_LANE_FRAMER = ci-function-$(FRAMER)
+CI_LANE_MAIN = ci-function-$(TOP) ci-place ci-early check-floorplan check-floorplan-fails check-floorplan-chain-fails \
 	check-floorplan-sync-fails check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails \
 	scan-sim scan-sim-fails
+CI_STEPS = $(CI_LANE_FRAMER) $(CI_LANE_MAIN)
 
 # the crossing timer's phase register and its seven copies stay apart through synthesis (specification,
 # crossing timer), and the check must reject a netlist with one copy merged
@@ -424,16 +440,36 @@ check-phase-copies-fails:
 	! python3 flow/check_phase_copies.py tests/cases/phase_copies_merged.v --expected $(PHASE_REGISTERS)
 
 ci:
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.count; start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-lane CI_LANE=framer CI_LANE_STEPS="$(CI_LANE_FRAMER)" > $(CI_DIR)/framer.log 2>&1 & \
+	framer=$$!; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE=main CI_LANE_STEPS="$(CI_LANE_MAIN)"; \
+	wait $$framer; \
+	echo "== lane framer (log $(CI_DIR)/framer.log)"; cat $(CI_DIR)/framer.log; \
+	passed=0; failed=0; \
+	for lane in main framer; do \
+	  test -f $(CI_DIR)/$$lane.count || { echo "ci lane $$lane gave no result"; failed=$$((failed + 1)); continue; }; \
+	  read p f < $(CI_DIR)/$$lane.count; passed=$$((passed + p)); failed=$$((failed + f)); \
+	done; \
+	echo "ci: $$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
+
+# one lane of the test command: its steps in order, each run even when an earlier one failed
+ci-lane:
 	@failed=0; passed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_LANE_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "ci lane $(CI_LANE): $$passed passed, $$failed failed"; \
+	echo "$$passed $$failed" > $(CI_DIR)/$(CI_LANE).count
 
-# bench, mutants and coverage of each level, one level after the other so that the benches keep their run times
-ci-function:
+# bench, mutants and coverage of each level
+ci-function: ci-function-$(TOP) ci-function-$(FRAMER)
+
+ci-function-$(TOP):
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 7 --out $(SIGNOFF_OUT)/ci_$(TOP)_function
+
+ci-function-$(FRAMER):
 	signoff run signoff/$(FRAMER).toml --only lock,design,bench,mutants,coverage -j 7 --out $(SIGNOFF_OUT)/ci_$(FRAMER)_function
 
 ci-early: $(TOP_DIR)/place.odb $(FRAMER_DIR)/place.odb

@@ -7,8 +7,11 @@ FINISH_SCRIPTS = flow/finish_gds.sh flow/die_outline.py flow/fill_devices.py flo
 
 .PHONY: finish-$(TOP) density-$(TOP) density-$(TOP)-fails
 
-$(FINISHED_GDS): $(STREAMED_GDS) $(FINISH_SCRIPTS)
-	flow/finish_gds.sh $< $@ $(FINISH_DIR)
+$(FINISH_DIR)/finish.sig: $(STREAMED_GDS) $(FINISH_SCRIPTS) FORCE
+	$(call sign,$@,$^,PDK_ROOT)
+
+$(FINISHED_GDS): $(FINISH_DIR)/finish.sig
+	flow/finish_gds.sh $(STREAMED_GDS) $@ $(FINISH_DIR)
 
 finish-$(TOP): $(FINISHED_GDS)
 

@@ -14,23 +14,39 @@ VIEW_PADS = LIB_PADS_SLOW=$(PAD_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	LIB_PADS_TYP=$(PAD_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	LIB_PADS_FAST=$(PAD_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 
+# Each view is keyed by the content of what it is made from, as the flow's stages are: its signature under
+# KEYS_DIR is rewritten only when it differs, and a copied view is copied only when it differs.
+KEYS_DIR = $(VIEWS_DIR)/keys
+copy_view = @mkdir -p $(dir $(2)); cmp -s $(1) $(2) || cp $(1) $(2)
+
 # layout, netlists, parasitics and constraints of one level
 define level_views
-$(VIEWS_DIR)/$(1)/$(1).gds: $(3)
-	@mkdir -p $$(dir $$@)
-	cp $$< $$@
+$(VIEWS_DIR)/$(1)/$(1).gds: $(3) FORCE
+	$$(call copy_view,$(3),$$@)
 
-$(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(1)/$(1)_power.v &: build/$(1)/final/$(1).odb $$(VIEW_SCRIPTS)
+$(KEYS_DIR)/$(1)/netlist.sig: build/$(1)/final/$(1).odb $$(VIEW_SCRIPTS) FORCE
+	$$(call sign,$$@,$$^)
+
+$(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(1)/$(1)_power.v &: $(KEYS_DIR)/$(1)/netlist.sig
 	$$(call run_stage,$$(call view_log,$$@),LEVEL=$(1) LEVEL_DIR=build/$(1) VIEWS_OUT=$(VIEWS_DIR)/$(1) VIEW=netlist \
 	  $$(OPENROAD) flow/views.tcl)
 
-$(VIEWS_DIR)/$(1)/$(1)_%.spef: build/$(1)/final/$(1).odb $$(VIEW_SCRIPTS)
+$(KEYS_DIR)/$(1)/spef_%.sig: build/$(1)/final/$(1).odb $$(VIEW_SCRIPTS) FORCE
+	$$(call sign,$$@,$$^,$$(KIT_SETTINGS))
+
+$(VIEWS_DIR)/$(1)/$(1)_%.spef: $(KEYS_DIR)/$(1)/spef_%.sig
 	$$(call run_stage,$$(call view_log,$$@),LEVEL=$(1) LEVEL_DIR=build/$(1) VIEWS_OUT=$(VIEWS_DIR)/$(1) VIEW=spef \
 	  CORNER=$$* $$(OPENROAD) flow/views.tcl)
 
-$(VIEWS_DIR)/$(1)/$(1)_%.sdc: $(VIEWS_DIR)/$(1)/$(1)_slow_1p08V_125C.spef constraints/$(1).sdc $(2) $$(VIEW_SCRIPTS)
+$(KEYS_DIR)/$(1)/sdc_%.sig: $(VIEWS_DIR)/$(1)/$(1)_slow_1p08V_125C.spef constraints/$(1).sdc $(2) $$(VIEW_SCRIPTS) FORCE
+	$$(call sign,$$@,$$^,$$(KIT_SETTINGS) PDK_ROOT)
+
+$(VIEWS_DIR)/$(1)/$(1)_%.sdc: $(KEYS_DIR)/$(1)/sdc_%.sig
 	$$(call run_stage,$$(call view_log,$$@),LEVEL=$(1) LEVEL_DIR=build/$(1) VIEWS_OUT=$(VIEWS_DIR)/$(1) VIEW=sdc \
 	  MODE=$$* $$(VIEW_PADS) $$(OPENROAD) flow/views.tcl)
+
+# signatures made by pattern rules are kept, or make would delete them as intermediate files
+.PRECIOUS: $(KEYS_DIR)/$(1)/spef_%.sig $(KEYS_DIR)/$(1)/sdc_%.sig
 
 views-$(1): $(addprefix $(VIEWS_DIR)/$(1)/,$(1).gds $(1).v $(1)_power.v $(1).lef \
 	$(foreach corner,$(CORNERS),$(1)_$(corner).spef $(1)_$(corner).lib) $(foreach mode,$(MODES),$(1)_$(mode).sdc))
@@ -40,19 +56,26 @@ $(eval $(call level_views,$(TOP),$(FRAMER_LIBS),$(FINISHED_GDS)))
 $(eval $(call level_views,$(FRAMER),,$(FRAMER_DIR)/final/$(FRAMER).gds))
 
 # the chip: an abstract with its outline and bond-pad pins, and a timing model at its pins for each corner
-$(VIEWS_DIR)/$(TOP)/$(TOP).lef: $(TOP_DIR)/final/$(TOP).odb $(VIEW_SCRIPTS)
+$(KEYS_DIR)/$(TOP)/lef.sig: $(TOP_DIR)/final/$(TOP).odb $(VIEW_SCRIPTS) FORCE
+	$(call sign,$@,$^)
+
+$(VIEWS_DIR)/$(TOP)/$(TOP).lef: $(KEYS_DIR)/$(TOP)/lef.sig
 	$(call run_stage,$(call view_log,$@),LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) VIEWS_OUT=$(VIEWS_DIR)/$(TOP) VIEW=lef \
 	  $(OPENROAD) flow/views.tcl)
 
-$(VIEWS_DIR)/$(TOP)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)/$(TOP)_%.spef constraints/$(TOP).sdc $(FRAMER_LIBS) $(VIEW_SCRIPTS)
+$(KEYS_DIR)/$(TOP)/lib_%.sig: $(VIEWS_DIR)/$(TOP)/$(TOP)_%.spef constraints/$(TOP).sdc $(FRAMER_LIBS) $(VIEW_SCRIPTS) FORCE
+	$(call sign,$@,$^,$(KIT_SETTINGS) PDK_ROOT)
+
+.PRECIOUS: $(KEYS_DIR)/$(TOP)/lib_%.sig
+
+$(VIEWS_DIR)/$(TOP)/$(TOP)_%.lib: $(KEYS_DIR)/$(TOP)/lib_%.sig
 	$(call run_stage,$(call view_log,$@),LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) VIEWS_OUT=$(VIEWS_DIR)/$(TOP) VIEW=lib \
 	  CORNER=$* $(VIEW_PADS) $(OPENROAD) flow/views.tcl)
 
 # the framer: its committed abstract, which the top is built with
 FRAMER_ABSTRACT = $(notdir $(FRAMER_LEF) $(FRAMER_LIBS))
 
-$(addprefix $(VIEWS_DIR)/$(FRAMER)/,$(FRAMER_ABSTRACT)): $(VIEWS_DIR)/$(FRAMER)/%: $(FRAMER_VIEWS)/%
-	@mkdir -p $(dir $@)
-	cp $< $@
+$(addprefix $(VIEWS_DIR)/$(FRAMER)/,$(FRAMER_ABSTRACT)): $(VIEWS_DIR)/$(FRAMER)/%: $(FRAMER_VIEWS)/% FORCE
+	$(call copy_view,$<,$@)
 
 views: views-$(TOP) views-$(FRAMER)

@@ -63,7 +63,10 @@ Sign-off is the installed `signoff` command, which the project configures in `si
 
     make ci
 
-It runs, in this order: `signoff run` of `lock,design,bench,mutants,coverage` at both levels, the top through placement with the committed framer abstract (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both placed levels, the floorplan and scan check with its three failing cases, the pad order table check with its failing case, and the scan shift simulation of the placed netlists with its failing case.
+It runs two lanes side by side within the 15 cores, each lane's steps in order.
+One lane is `signoff run` of `lock,design,bench,mutants,coverage` on `link_framer` (seven jobs).
+The other is the same on the top (seven jobs), then the top through placement with the committed framer abstract (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both placed levels, the floorplan and scan check with its three failing cases, the pad order table check with its failing case, the phase-copy check with its failing case, and the scan shift simulation of the placed netlists with its failing case.
+It prints each lane's steps, the count of passed and failed steps and its own run time, and fails if any step fails.
 `.ci/run` calls it on a clean checkout.
 
 ## Sign-off
@@ -72,7 +75,7 @@ It runs, in this order: `signoff run` of `lock,design,bench,mutants,coverage` at
 
 It builds `link_framer` and the top from the RTL to GDS (synthesis, floorplan, pads, macros, scan, power grid, placement with scan stitching, clock tree, routing, the antenna ECO, fill cells, layout, seal ring and fill), runs `signoff run` at each level (the framer's beside the top's flow, which needs only the framer's GDS), then the project's own scripts: the scan shift simulation and the four-state reset simulation on the routed netlists, and the scripts in `checks/` (flat timing across both levels, insertion delay and skew, clock-to-out spread and link window, hold-buffer area, utilization, DC electromigration, signal nets above Metal5).
 In the sixth pass (eight threads, with other jobs on the machine) `link_framer` took 37 minutes to its GDS and 19 more for its sign-off, the top 65 minutes from the clone to its GDS (19 of them from placement to the routed database, 32 in the repair on the routed database) and its sign-off 80 minutes, most of it in DRC; `link_framer` runs at a fixed four threads so that its abstract repeats.
-Stages are redone when the content of their inputs changes, except the extractions on the routed top, which follow dates: a `make` in a second clone with the same build directory redoes the repair from them.
+Every stage of both levels, the extractions on the routed top, the finishing of its layout and the hand-off views included, is keyed by the content of its inputs (scripts, settings, netlists, databases and views) through a signature file beside it, so file dates start nothing: a `make` in a second clone that shares the build directory redoes no stage, and a changed script redoes the stages that read it and those after them.
 `make update-views` copies a rebuilt framer abstract into `views/`, which the top is placed with.
 
 ## Hand-off views
