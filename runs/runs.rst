@@ -4,7 +4,8 @@ Runs
 Placed timing is at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup and 0.05 ns hold uncertainty, ideal ``core_clk`` and propagated link clocks.
 Slack columns give the worst endpoint; the link window is the ``link_data`` to ``link_clk`` comparison.
 Overflow before the routing rows is from trial global routes with five congestion iterations, which do not settle routability.
-Routed rows give sign-off's own figures (extracted parasitics, each corner in its own session); DRC counts are the kit's decks as sign-off runs them.
+Routed rows give sign-off's own figures (extracted parasitics, each corner in its own session).
+The DRC column counts the markers that the kit's decks gave in sign-off's drc check of the run's GDS, and where no deck ran it gives the detailed router's violations if they were recorded.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +18,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - TNS
      - worst hold
      - overflow
+     - DRC
      - standard-cell area
      - record
    * - first placement
@@ -27,6 +29,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - -24.82 ns
      - -2.406 ns
      - 18,432
+     - not run
      - 107,820 um2 (synthesis)
      - placement_link_window.rst, global_route_read_path.rst
    * - matched output cells
@@ -36,6 +39,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - -0.563 ns (link window), +0.66 ns (``core_clk``)
      - -8.16 ns
      - -0.648 ns
+     - not run
      - not run
      - 107,820 um2 (synthesis)
      - placement_link_window.rst
@@ -47,6 +51,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - -9.12 ns
      - -0.644 ns
      - 1,395
+     - not run
      - 108,995 um2 (synthesis)
      - global_route_read_path.rst
    * - framer
@@ -56,6 +61,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - +1.753 ns
      - 0
      - +0.267 ns
+     - not run
      - not run
      - 28,482 um2 (synthesis)
      -
@@ -67,6 +73,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0
      - +0.124 ns
      - 0
+     - 0
      - 40,508 um2 (routed, 82% of the core)
      - SIGNOFF PASS; runs/signoff.csv
    * - top routed
@@ -77,6 +84,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - -24.5 ns
      - -0.597 ns func, -2.756 ns shift
      - 0 (global route, 1,716,000 um)
+     - not run
      - 193,410 um2 (routed)
      - top_routing_attempts.rst, top_hold_eco.rst, clock_tree_balance.rst, global_route_adjustments.rst
    * - make signoff, clean checkout
@@ -87,6 +95,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - top -32.9 ns
      - top -0.597 ns func, -3.159 ns shift
      - 0
+     - framer 0, top not recorded (density in 7 windows)
      - as the two rows above (layout repeated exactly)
      - SIGNOFF PASS for ``link_framer``; the top's open items in signoff/pending
    * - second pass, 40 um read band
@@ -97,6 +106,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - not timed
      - not timed
      - 0 (0.2 / 0.15 / 0.1 adjustments, 14 iterations)
+     - not run
      - 160,700 um2 (placed)
      - top_second_pass.rst
    * - second pass
@@ -107,6 +117,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - not recorded
      - -2.667 ns (fast, divided-clock latency of a two-corner session)
      - 112 after 50 iterations
+     - not run
      - not recorded
      - top_second_pass.rst; the antenna repair before detailed routing did not end in 95 minutes and was stopped
    * - second pass, routed
@@ -117,6 +128,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - -36.4 ns
      - -0.347 ns (7 endpoints, slow)
      - 109 after 50 iterations; 5 detailed-route violations and 8 antenna nets after the ECO
+     - not run (router: 5 violations)
      - not recorded
      - top_second_pass.rst
    * - second pass, sign-off
@@ -126,6 +138,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - -3.688 ns (59 endpoints), link window -0.061 ns, shift output -0.536 ns
      - -70.75 ns
      - -0.743 ns slow, -0.322 ns fast (func), -0.099 ns (shift)
+     - 0
      - 0
      - 212,002 um2 (routed)
      - top_second_pass.rst; DRC clean, 5 Metal5 shorts, 8 antenna nets, SIGNOFF FAIL (stale pending rows)
@@ -137,6 +150,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0
      - +0.118 ns
      - 0
+     - 0
      - 40,503 um2
      - SIGNOFF PASS, gate-level 22 of 22
    * - timing repair on the routed second pass
@@ -147,6 +161,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - -275.72 ns
      - +0.092 ns (slow); recovery +0.804 ns
      - 5 Metal5 shorts
+     - not run (router: 5 violations)
      - not recorded
      - top_routed_repair.rst
    * - clock tree of the current placement
@@ -157,6 +172,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - not recorded
      - -1.863 ns (link output registers)
      - 9 (global route of 7fa0265, 2,023,992 um)
+     - not run
      - not recorded
      - clock_tree_gates.rst
    * - third pass, routed
@@ -167,6 +183,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - -1.61 ns
      - -0.426 ns (54 endpoints)
      - 0
+     - not run (router: 0 violations)
      - not recorded
      - top_third_pass.rst; router violations 0
    * - release run, sign-off
@@ -177,6 +194,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - -10.56 ns
      - +0.059 ns fast (func), +0.013 ns fast (shift)
      - 0
+     - 0
      - 204,955 um2 (routed)
      - release_1_0.rst; DRC and LVS clean, 2 antenna nets, SIGNOFF FAIL on one stale pending row, slack OPEN without it
    * - release run, ``link_framer``
@@ -186,6 +204,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - +0.117 ns
      - 0
      - +0.118 ns
+     - 0
      - 0
      - 40,503 um2
      - release_1_0.rst; SIGNOFF PASS
@@ -198,6 +217,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - -0.58 ns
      - -0.044 ns
      - 0
+     - not run (router: 0 violations)
      - not recorded
      - top_fifth_pass.rst, wire_rc_calibration.rst; router violations 0
    * - fifth pass, repair of 2a2eccc
@@ -208,6 +228,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - -12.13 ns
      - -0.027 ns fast (func), -0.109 ns fast (shift)
      - 0
+     - not run
      - not recorded
      - top_fifth_pass.rst; repair_design on the estimate split diode-loaded nets with small buffers
    * - fifth pass, repair of 55be980, partial sign-off
@@ -218,6 +239,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0
      - -0.027 ns fast (func)
      - 0
+     - not run
      - not recorded
      - top_fifth_pass.rst; electrical failed on one pin (321 fF), clock slew one pin
    * - fifth pass, repair of ec93d98, sign-off
@@ -227,6 +249,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - +0.25 ns at slow (flow), met in sign-off at every corner
      - 0
      - -0.080 ns slow, -0.023 ns fast (func, one SRAM input); shift +0.07 ns fast
+     - 0
      - 0
      - 209,404 um2 (routed)
      - top_fifth_pass.rst; DRC clean; SIGNOFF FAIL on LVS and levels (framer sign-off absent from the build), both pass when rerun; otherwise OPEN; skew 0.476 ns passes (was 0.675)
@@ -238,6 +261,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - -0.32 ns
      - +0.057 ns fast (func), +0.064 ns fast (shift)
      - 0
+     - not run
      - not recorded
      - top_fifth_pass.rst; hold met everywhere, setup and one slew net missed
    * - fifth pass, ``link_framer``
@@ -247,6 +271,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - +0.117 ns
      - 0
      - +0.118 ns
+     - 0
      - 0
      - 40,503 um2
      - top_fifth_pass.rst; SIGNOFF PASS, figures equal to release 1.0
@@ -258,6 +283,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0
      - +0.048 ns fast (func), +0.050 ns fast (shift)
      - 0
+     - not run
      - not recorded
      - top_sixth_pass.rst; one inverter at 311 fF against 300
    * - sixth pass, trial B1 of the repair (margin 0.05 ns)
@@ -268,6 +294,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0
      - +0.040 ns fast (func), +0.047 ns fast (shift)
      - 0
+     - not run
      - not recorded
      - top_sixth_pass.rst; margin 0.08 kept for its larger slack
    * - sixth pass, trial A2 of the repair (drive from 85% of the capacitance limit)
@@ -278,6 +305,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0
      - +0.057 ns fast (func), +0.064 ns fast (shift)
      - 0
+     - not run
      - not recorded
      - top_sixth_pass.rst; no electrical violator, clock slew at most 141 ps at typical
    * - sixth pass, framer trial with ``sg13g2_buf_4`` clock buffers
@@ -287,6 +315,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - +0.414 ns
      - 0
      - +0.128 ns
+     - 0
      - 0
      - 39,318 um2
      - top_sixth_pass.rst; every check passed but record, which c646757 renews
@@ -298,6 +327,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0
      - +0.057 ns fast (func), +0.064 ns fast (shift)
      - 0
+     - 0
      - 210,389 um2 (routed)
      - top_sixth_pass.rst; SIGNOFF OPEN (the 'tool:' row and the record only), DRC clean; framer SIGNOFF PASS; every script passes but utilization (60.5%)
    * - sixth pass, clean run of c646757
@@ -308,6 +338,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0
      - +0.038 ns fast (func, flow), +0.050 ns fast (shift, flow)
      - 0
+     - not run
      - not recorded
      - top_sixth_pass.rst; DPL-0033, a resized FIRM read-path gate overlapped its neighbour; framer SIGNOFF PASS
    * - sixth pass, clean run of 44af49f
@@ -318,6 +349,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - 0
      - +0.034 ns fast (func), +0.051 ns fast (shift)
      - 0
+     - 0
      - 209,413 um2 (routed)
      - top_sixth_pass.rst; SIGNOFF OPEN (the 'tool:' row and the record only), DRC clean; every script passes, utilization 59.9%; sign-off: 0 steps failed
    * - sixth pass, clean run of 44af49f, ``link_framer``
@@ -327,6 +359,7 @@ Routed rows give sign-off's own figures (extracted parasitics, each corner in it
      - +0.414 ns
      - 0
      - +0.128 ns
+     - 0
      - 0
      - 39,318 um2
      - top_sixth_pass.rst; SIGNOFF PASS, its record within 2%
