@@ -7,11 +7,16 @@ glazingbar,bench_workload_start_ns,218774
 glazingbar,cell_area_um2,209413
 glazingbar,core_area_um2,3.4027e+06
 glazingbar,die_area_um2,7.20922e+06
+glazingbar,excepted_endpoints,418
+glazingbar,exceptions,28
 glazingbar,hold_slack_ns,0.034364
+glazingbar,max_delays_ns,8.316
+glazingbar,multicycles,2
 glazingbar,period_ns,8.316
 glazingbar,power_mw,96.3466
 glazingbar,setup_slack_ns,0.123411
 glazingbar,synth_cells,6286
+glazingbar,timed_endpoints,6760
 glazingbar,wire_length_um,1.27405e+06
 link_framer,bench_l1a_latency_bx,2.95
 link_framer,bench_l1a_latency_spread_cycles,0
