@@ -224,5 +224,5 @@ The 16 framer ``scan_in`` pins also miss setup in the functional mode by 0.7 to 
 Open
 ----
 
-Sign-off of this routed top, its DRC with the gap fill, and a repair of the remaining setup paths on the routed database are still to come.
+This routed top was signed off later (section Sign-off above, DRC clean with the gap fill), and the repair of its setup paths on the routed database is recorded in ``runs/top_routed_repair.rst``.
 The channel mouths remain the limit of this floorplan: the nets shared by the banks, which repair buffers from inside one channel, need a driver of their own at each channel mouth, placed in the east band.

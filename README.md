@@ -68,6 +68,7 @@ One lane is `signoff run` of `lock,design,bench,mutants,coverage` on `link_frame
 The other is the same on the top (seven jobs), then the top through placement with the committed framer abstract (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both placed levels, the floorplan and scan check with its three failing cases, the pad order table check with its failing case, the phase-copy check with its failing case, and the scan shift simulation of the placed netlists with its failing case.
 It prints each lane's steps, the count of passed and failed steps and its own run time, and fails if any step fails.
 `.ci/run` calls it on a clean checkout.
+On a clean clone of e4264d6 with an empty HOME, beside one single-threaded sign-off job, `.ci/run` took 15.3 minutes (917 s for the 14 steps), where it took about 25 minutes with the two levels one after the other. The framer's function sign-off sets the time, its mutants taking 15 minutes.
 
 ## Sign-off
 
