@@ -190,8 +190,8 @@ Its shift length is one cycle less than its register count, because the falling-
 The SRAMs are outside the chains, with their BIST inputs tied off, and they are not written while ``scan_en`` is 1.
 The tester strobes the 16 ``link_data`` pads 10 ns before each rising edge of ``core_clk``. The two ``link_clk`` pads toggle during shift, carry no chain and are not strobed.
 
-The lengths below are from the chain lists that scan stitching wrote for the fourth pass of the top flow (commit 1972fc8), which put each framer at the head of its chain.
-The scan shift simulation on that pass's routed netlists is part of ``make signoff`` and its result is in the README.
+The lengths below are from the chain list that scan stitching wrote in the release 1.1 run (commit 571945c), where each framer heads its chain.
+The scan shift simulation on that run's routed netlists is part of ``make signoff`` and its result is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -254,14 +254,14 @@ The scan shift simulation on that pass's routed netlists is part of ``make signo
      - ``ttc_data[8]``
      - ``link_data[8]``
      - 381
-     - 91
-     - 471
+     - 92
+     - 472
    * - 9
      - ``ttc_data[9]``
      - ``link_data[9]``
      - 381
-     - 91
-     - 471
+     - 92
+     - 472
    * - 10
      - ``ttc_data[10]``
      - ``link_data[10]``

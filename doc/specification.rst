@@ -530,7 +530,7 @@ At the top, each framer keeps its ``scan_in`` on its ``ttc_data[n]`` pad as synt
 Segment n runs from the ``scan_out`` of framer n to the test multiplexer of the output stage, which passes it to ``link_data[n]``.
 Segment n holds the link stage of link n, the two output registers of link n, and a band of the remaining top registers that lies at the height of framer n.
 Both stages of a synchronizer go into one segment, and within a clock tree's group the first stage of a synchronizer never comes last, so no first stage drives a lockup latch or a register of another tree.
-The 1464 top registers give eight segments of 92 and eight of 91.
+The 1466 top registers give ten segments of 92 and six of 91.
 
 A segment starts with the falling output register of its link, then the other falling registers, then the rising registers grouped by clock tree from west to east, and it ends on the rising output register of its link.
 Every framer register is on the rising edge, so the falling head of the segment captures half a period after the framer's last register on any tree.
@@ -549,12 +549,12 @@ The lockup latches add no cycle, and the framer's 381 registers add 381 cycles.
      - top registers
      - lockup latches
      - shift length
-   * - 0 to 7
+   * - 0 to 9
      - 381
      - 92
-     - 1 to 4
+     - 1 to 3
      - 472 cycles
-   * - 8 to 15
+   * - 10 to 15
      - 381
      - 91
      - 1 or 2
