@@ -76,3 +76,18 @@ Framer RESYNC register (101)
 With the mutant ``in_resync`` of framer 11 keeps its value at a reset instead of clearing.
 It loads ``bc_resync`` at every ``core_clk`` edge, and ``bc_resync`` is cleared by the same reset, so ``in_resync`` is 0 after the first edge of any reset.
 Every reset lasts at least 16 core cycles with ``core_clk`` running, and the framer's other registers hold it idle meanwhile, so the difference never reaches a pin.
+
+Survivors of ``link_framer``
+----------------------------
+
+The framer's own sign-off catches enough mutants to pass its bars, and four of its drawn mutants survive, the same four in the sixth pass and in the release 1.1 run:
+
+.. code-block:: text
+
+   survivor 3 (all): rtl/gb_clock_gate.sv:8: u_delay.g_group[7].u_gate.enable inverted at pin GATE of u_delay.g_group[7].u_gate.u_gate
+   survivor 28 (all): rtl/gb_coarse_delay.sv:39: u_delay.g_group[5].entry_b[1] stuck at 1 in '&entry_b', in the logic of u_delay.group_idle
+   survivor 92 (control): rtl/link_framer.sv:349: cfg_access stuck at 1 as the condition of 'cfg_rdata <= read_value;', in the logic of cfg_rdata
+   survivor 100 (control): rtl/gb_coarse_delay.sv:44: u_delay.g_group[4].u_gate.enable inverted
+
+They have not been worked through yet, and no better test has been written for them.
+Three sit in the coarse delay's clock gating of its entry groups (3, 28 and 100) and one in the configuration read register (92).
