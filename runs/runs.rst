@@ -363,3 +363,25 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - 0
      - 39,318 um2
      - top_sixth_pass.rst; SIGNOFF PASS, its record within 2%
+   * - release 1.1 run
+     - ``glazingbar``
+     - 571945c
+     - sign-off (GDS), ``make signoff`` from a clean clone
+     - +0.123 ns at slow
+     - 0
+     - +0.034 ns fast (func), +0.051 ns fast (shift)
+     - 0
+     - 0
+     - 209,413 um2 (routed)
+     - release_1_1.rst; SIGNOFF OPEN on the 'tool:' row only, record 21 of 21; release run SIGNOFF FAIL on that row; every script passes; sign-off: 0 steps failed
+   * - release 1.1 run, ``link_framer``
+     - ``link_framer``
+     - 571945c
+     - sign-off (GDS)
+     - +0.414 ns
+     - 0
+     - +0.128 ns
+     - 0
+     - 0
+     - 39,318 um2
+     - release_1_1.rst; SIGNOFF PASS, and SIGNOFF PASS under the release bars

@@ -7,45 +7,47 @@ The chip has an 80-pad ring and two levels: the top `glazingbar` and the hardene
 
 ![Routed top](doc/images/glazingbar_routed.png)
 
-The picture is the routed top of the sixth pass (`make signoff` from a clean clone of commit 44af49f, `flow/picture.py` on that run's final DEF, `runs/top_sixth_pass.rst`): SRAMs in blue, framers in green, standard-cell density over the core, the `core_clk` trunk in black and the clock buffers as dots.
+The picture is the routed top of release 1.1 (`make picture` in the clean clone of commit 571945c after its release run, `flow/picture.py` on that run's final DEF, `runs/release_1_1.rst`; the file is byte-identical to the sixth pass's): SRAMs in blue, framers in green, standard-cell density over the core, the `core_clk` trunk in black and the clock buffers as dots.
 
 ## Status
 
-The sixth pass (`runs/top_sixth_pass.rst`) is one `make signoff` from a clean clone of commit 44af49f at eight threads.
-`link_framer` gives SIGNOFF PASS (28 checks; its clock buffers are now `sg13g2_buf_4`, which took its cell area from 40,503 to 39,318 um2).
-The top gives SIGNOFF OPEN: every check passes except the routing item `top_layer`, a listed 'tool:' row, and the record item, for which the top's row in `runs/signoff.csv` is written from this run (`signoff run --only ... --record`, as sign-off directs) and committed after it.
-Setup, hold (both modes, every corner), electrical limits, clock slew, antennas, LVS and DRC pass in sign-off, and the project's own scripts pass, utilization included (59.9%).
-A clean run of the commit before the framer change (6f268b9) gave the same verdicts with utilization at 60.5% (`runs/top_sixth_pass.rst`).
-Release 1.0 is commit ef5bb72 (`runs/release_1_0.rst`), whose top missed setup by 0.96 ns at slow.
+Release 1.1 is commit 571945c (`runs/release_1_1.rst`).
+Its release run is one `make signoff` from a clean clone of that commit, with nothing else writing to its build directory, followed by `make views`.
+`link_framer` gives SIGNOFF PASS (28 checks), and SIGNOFF PASS under the release bars too.
+The top gives SIGNOFF OPEN, and its only open item is the 'tool:' row `routing:top_layer`: sign-off counts the 44 signal ports' pins on their TopMetal2 bond pads as signal routing, and `make check-top-layer`, which stands in for the item, passes on the routed top.
+The top is therefore not signed off, and its run under the release bars (`signoff run --release`) ends SIGNOFF FAIL on that row alone, with its other 31 checks passing.
+Everything else is closed in that run: setup and hold in both modes at every corner, electrical limits and clock slew, antennas, DRC (no marker), LVS, gate-level simulation, equivalence, crossings, power, IR drop, the record of all 19 main figures against `runs/signoff.csv`, and every project script (flat timing, insertion delay and skew, link clock-to-out spread, hold buffers, utilization at 59.9%, electromigration, scan shift and the four-state reset simulation).
+The figures equal those of the sixth pass (`runs/top_sixth_pass.rst`), whose layout the release run repeated exactly, apart from the top's mutants, of which the bench now catches 28 of 30.
+Release 1.0 is commit ef5bb72 (`runs/release_1_0.rst`), whose top missed setup by 0.96 ns at slow (-0.965 ns, 35 endpoints) and failed flat timing, clock skew and utilization.
 
-Top figures below come from `signoff run signoff/glazingbar.toml` in that run and from the project's checks on the same outputs.
+Top figures below come from `signoff run signoff/glazingbar.toml` in the release 1.1 run of 571945c and from the project's checks on the same outputs.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| link throughput, 16 links | 1280 Mb/s | 1282.1 Mb/s checked against the model | bench `test=workload`, sixth pass |
-| L1A latency, TTC pin to link pin, zero delay | 5 crossings | 2.72 to 3.16 crossings over the bench runs (phase sweep), 2.95 in the workload, the same on the final netlist | bench and gate-level simulation, sixth pass |
-| L1A latency at the pins with the routed delays | 5 crossings | 76.6 to 87.8 ns (3.07 to 3.52 crossings) at slow, 71.6 to 82.6 ns (2.87 to 3.31) at fast (`doc/integration.rst`) | bench crossings plus the forwarded clock's delay from flat timing, sixth pass |
+| link throughput, 16 links | 1280 Mb/s | 1282.1 Mb/s checked against the model | bench `test=workload`, release 1.1 run |
+| L1A latency, TTC pin to link pin, zero delay | 5 crossings | 2.72 to 3.16 crossings over the bench runs (phase sweep), 2.95 in the workload, the same on the final netlist | bench and gate-level simulation, release 1.1 run |
+| L1A latency at the pins with the routed delays | 5 crossings | 76.6 to 87.8 ns (3.07 to 3.52 crossings) at slow, 71.6 to 82.6 ns (2.87 to 3.31) at fast (`doc/integration.rst`) | bench crossings plus the forwarded clock's delay from flat timing, release 1.1 run |
 | L1A latency spread over links, L1As and resets | 0 core cycles | 0 | bench and gate-level simulation, all runs |
-| `link_framer` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.414 ns, hold +0.128 ns, gate-level 22 of 22 | sixth pass |
-| top setup, func | 0 ns | +0.123 / +0.180 / +0.237 ns (slow / typical / fast) | top sign-off, sixth pass |
+| `link_framer` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.414 ns, hold +0.128 ns, gate-level 22 of 22 | release 1.1 run |
+| top setup, func | 0 ns | +0.123 / +0.180 / +0.237 ns (slow / typical / fast) | top sign-off, release 1.1 run |
 | top hold, func | 0 ns | +0.080 / +0.064 / +0.034 ns (slow / typical / fast) | same |
 | top hold, shift | 0 ns | +0.198 / +0.124 / +0.051 ns | same |
 | top electrical (slew, capacitance, fanout) and clock slew | kit and SDC limits, 150 ps clock slew at typical | pass (19 of 19 and 19 of 19 items) | same |
 | link data within 1.0 ns of its forwarded clock | 1.0 ns | met with 5% OCV at every corner (output setup +0.158 ns, output hold +0.080 ns at slow) | same |
-| `core_clk` insertion delay from the pad | 3.5 ns | 2.77 ns at slow (latest sink: a lockup latch on the falling edge), 1.86 ns at typical, 1.28 ns at fast | `make checks` (flat, both levels), sixth pass |
+| `core_clk` insertion delay from the pad | 3.5 ns | 2.77 ns at slow (latest sink: a lockup latch on the falling edge), 1.86 ns at typical, 1.28 ns at fast | `make checks` (flat, both levels), release 1.1 run |
 | `core_clk` skew, SRAM pins and framer registers included | 0.6 ns | 0.484 ns at slow, 0.314 ns at typical, 0.252 ns at fast (rising edge, 7,317 sinks) | same |
 | clock-to-out spread over 16 links | 1.5 ns | 0.226 ns at slow, 0.075 ns at fast; each pad within 0.29 ns (slow) and 0.39 ns (fast) of its clock without OCV | same |
-| hold buffers | under 8% of cell area | top 6.85%, framer 2.95%, chip 3.92%; the clock tree's balancing delay cells are counted apart (5.37% of the top) | `checks/hold_buffers.py`, sixth pass |
-| utilization, both levels and the SRAMs over the core | 50% to 60% (the script's bar) | 59.9% (838,501 um2 of cells, 1,200,819 um2 of SRAM) | `checks/utilization.py`, sixth pass |
-| static IR drop per rail (top share 2.5%, framer 0.5%) | 3% | top VDD 0.27% (3.26 mV), VSS 0.24% (2.84 mV); framer passes | sign-off `ir`, sixth pass |
-| DC electromigration | technology LEF limits | passes | `make checks`, sixth pass |
-| power, workload | none | 96.3 mW at typical (68.7 mW in the pads, 16.5 mW in the SRAMs and framers, 6.9 mW in the clock network) | sign-off `power`, sixth pass |
-| scan shift through all 16 chains, no domain reset moving | pass | pass: lengths 471 and 472 cycles, 1432 shift cycles | `make scan-sim-final` on the routed netlists, sixth pass |
-| no control output unknown after reset, SRAMs uninitialized | pass | pass: every output known from 2 ns to 56.4 us | `make reset-xcheck-final`, sixth pass |
-| top DRC | no marker | clean (the kit's decks with the gap fill, 78 minutes) | sign-off, sixth pass |
-| top LVS | pass | pass, 25 of 25 items | sign-off, sixth pass |
-| cells over all levels | about 31,000 | 6,286 top + 16 x 1,430 = 29,166 at synthesis | sign-off `size`, sixth pass |
-| coverage and mutants | 90%, survivors given better tests | lines 98.8%, branches 99.1%; mutants 90% (top), 90% of the control mutants; the framer's pass | sign-off `coverage` and `mutants`, sixth pass |
+| hold buffers | under 8% of cell area | top 6.85%, framer 2.95%, chip 3.92%; the clock tree's balancing delay cells are counted apart (5.37% of the top) | `checks/hold_buffers.py`, release 1.1 run |
+| utilization, both levels and the SRAMs over the core | 50% to 60% (the script's bar) | 59.9% (838,501 um2 of cells, 1,200,819 um2 of SRAM) | `checks/utilization.py`, release 1.1 run |
+| static IR drop per rail (top share 2.5%, framer 0.5%) | 3% | top VDD 0.27% (3.26 mV), VSS 0.24% (2.84 mV); framer passes | sign-off `ir`, release 1.1 run |
+| DC electromigration | technology LEF limits | passes | `make checks`, release 1.1 run |
+| power, workload | none | 96.3 mW at typical (68.7 mW in the pads, 16.5 mW in the SRAMs and framers, 6.9 mW in the clock network) | sign-off `power`, release 1.1 run |
+| scan shift through all 16 chains, no domain reset moving | pass | pass: lengths 471 and 472 cycles, 1432 shift cycles | `make scan-sim-final` on the routed netlists, release 1.1 run |
+| no control output unknown after reset, SRAMs uninitialized | pass | pass: every output known from 2 ns to 56.4 us | `make reset-xcheck-final`, release 1.1 run |
+| top DRC | no marker | clean (the kit's decks with the gap fill, 87 minutes) | sign-off, release 1.1 run |
+| top LVS | pass | pass, 25 of 25 items | sign-off, release 1.1 run |
+| cells over all levels | about 31,000 | 6,286 top + 16 x 1,430 = 29,166 at synthesis | sign-off `size`, release 1.1 run |
+| coverage and mutants | 90%, survivors given better tests | lines 98.8%, branches 99.1%; mutants 28 of 30 (top), 18 of 20 control mutants; the framer's pass; survivors in `runs/mutant_survivors.rst` | sign-off `coverage` and `mutants`, release 1.1 run |
 
 ## RTL freeze
 
@@ -75,7 +77,7 @@ On a clean clone of e4264d6 with an empty HOME, beside one single-threaded sign-
     make signoff
 
 It builds `link_framer` and the top from the RTL to GDS (synthesis, floorplan, pads, macros, scan, power grid, placement with scan stitching, clock tree, routing, the antenna ECO, fill cells, layout, seal ring and fill), runs `signoff run` at each level (the framer's beside the top's flow, which needs only the framer's GDS), then the project's own scripts: the scan shift simulation and the four-state reset simulation on the routed netlists, and the scripts in `checks/` (flat timing across both levels, insertion delay and skew, clock-to-out spread and link window, hold-buffer area, utilization, DC electromigration, signal nets above Metal5).
-In the sixth pass (eight threads, with other jobs on the machine) `link_framer` took 37 minutes to its GDS and 19 more for its sign-off, the top 65 minutes from the clone to its GDS (19 of them from placement to the routed database, 32 in the repair on the routed database) and its sign-off 80 minutes, most of it in DRC; `link_framer` runs at a fixed four threads so that its abstract repeats.
+In the release 1.1 run (eight threads) `make signoff` took 2 hours 36 minutes: `link_framer` 30 minutes to its GDS and 32 more for its sign-off, the top 65 minutes from the clone to its finished GDS and its sign-off 83 minutes, most of it in DRC, then 8 minutes of project scripts; `link_framer` runs at a fixed four threads so that its abstract repeats.
 Every stage of both levels, the extractions on the routed top, the finishing of its layout and the hand-off views included, is keyed by the content of its inputs (scripts, settings, netlists, databases and views) through a signature file beside it, so file dates start nothing: a `make` in a second clone that shares the build directory redoes no stage, and a changed script redoes the stages that read it and those after them.
 `make update-views` copies a rebuilt framer abstract into `views/`, which the top is placed with.
 
@@ -85,7 +87,7 @@ Every stage of both levels, the extractions on the routed top, the finishing of 
 
 It writes the hand-off views of both levels from their routed databases into `build/views/glazingbar/` and `build/views/link_framer/`, and builds those databases first where they are missing.
 Each view, corner and mode is a make target of its own and runs in its own OpenROAD session (`flow/views.tcl`), and every generated text file names its generator in its first line.
-The views are not committed. In the release run `make views` built all 24 files of both levels from the routed databases in 1.5 minutes.
+The views are not committed. In the release 1.1 run `make views` built all 24 files of both levels from the routed databases in 1.5 minutes.
 
 | view | files | how they are made |
 |---|---|---|
@@ -120,11 +122,13 @@ At the board the links are timed by the data-to-clock window of the specificatio
 
 ## Open items
 
-The top is not signed off: its sign-off ends OPEN on the items that `signoff/pending` lists.
+The top is not signed off: its sign-off ends OPEN on the one item that `signoff/pending` lists, and its release run fails on it.
 
-- The one sign-off item with a 'tool:' reason, seen again with signoff 1.6d: the bond-pad connections counted as signal routing on TopMetal2. The 44 nets above Metal5 are the signal ports' pins on their bond pads, and `make check-top-layer`, which stands in for that item, passes on the routed top with no signal wire or via above Metal5.
-- The top's record: `runs/signoff.csv` holds the top's figures from the sixth pass from the commit after that run, so the run itself had no row to compare with.
-- The sixth pass's build directory was touched after its GDS was written: a second `make` in another clone of the same commit, at two threads, rebuilt three repair stages (`eco_slow`, `eco_slow2`, `eco_fast`) from freshly dated extractions and was stopped in the fourth, and the dates of two files (`eco_shift_slow.odb`, `eco_shift_fast_input.spef`) were then set so that the run's later steps kept the final database instead of rebuilding it. The final database, netlist and GDS that sign-off and the scripts read are the run's own at eight threads; the logs of those four sessions are the second make's (`runs/top_sixth_pass.rst`).
-- The link window, which missed by 0.06 ns on the second pass, passes with OCV at every corner. It took three attempts: matched output cells placed at the pads, a balanced falling-edge tree, and a delay cell on the clock register of the falling edge (`runs/placement_link_window.rst`, `doc/specification.rst`).
-- The bench's runs took 39.5 s together in a full sign-off and up to 66 s when they share cores with other jobs, against the 40 s aim. Nearly all of it is the design's own evaluation over 5.44 ms of chip time, most of which is ring frames (`runs/bench_run_time.rst`).
-- Ring status 2 stays unreachable from the pins of a one-slave ring, so its mutant survives. The other four survivors are worked through in `runs/mutant_survivors.rst`. The mutant that enables an SRAM in the fence cycle before a core reset survives too: the enables at the SRAM pins stay low during the reset with or without it, and the bench may not look inside the chip.
+- The one sign-off item with a 'tool:' reason, seen again with signoff 1.6d in the release 1.1 run: the bond-pad connections counted as signal routing on TopMetal2. The 44 nets above Metal5 are the signal ports' pins on their bond pads, and `make check-top-layer`, which stands in for that item, passes on the routed top with no signal wire or via above Metal5.
+- The bench's runs took 53 s together in a function sign-off of the top with nothing else running and 70 s in the release run's sign-off, against the 40 s aim. `queue_parity` now writes the command tables twice, once with the complemented values, which adds 0.8 ms of ring frames to the 5.44 ms before (`runs/bench_run_time.rst`).
+- Four mutants of the top survive. Ring status 2 stays unreachable from the pins of a one-slave ring. The mutant that enables an SRAM in the fence cycle before a core reset survives because the enables at the SRAM pins stay low during the reset with or without it, and the bench may not look inside the chip. The other two are worked through in `runs/mutant_survivors.rst`. The command-table mutant of earlier runs is now caught.
+- Four mutants of `link_framer`'s own sign-off survive (three in the coarse delay's clock gating, one in the configuration read register). They are listed in `runs/mutant_survivors.rst` and have not yet been answered by a better test.
+- The entries of the command tables that neither pass of `queue_parity` writes stay at 0, so their bits are checked at one level only.
+
+Closed in release 1.1: the top's record (all 19 main figures compared and within 2%), the stage keys (the sixth pass's extractions followed file dates, and a second `make` that shared its build directory rebuilt three repair stages, `runs/top_sixth_pass.rst`), the `[[inserted]]` reason of the top's sign-off configuration, and the run table's DRC column.
+The link window, which missed by 0.06 ns on the second pass, passes with OCV at every corner after three attempts: matched output cells placed at the pads, a balanced falling-edge tree, and a delay cell on the clock register of the falling edge (`runs/placement_link_window.rst`, `doc/specification.rst`).
