@@ -78,7 +78,7 @@ On a clean clone of e4264d6 with an empty HOME, beside one single-threaded sign-
 
 It builds `link_framer` and the top from the RTL to GDS (synthesis, floorplan, pads, macros, scan, power grid, placement with scan stitching, clock tree, routing, the antenna ECO, fill cells, layout, seal ring and fill), runs `signoff run` at each level (the framer's beside the top's flow, which needs only the framer's GDS), then the project's own scripts: the scan shift simulation and the four-state reset simulation on the routed netlists, and the scripts in `checks/` (flat timing across both levels, insertion delay and skew, clock-to-out spread and link window, hold-buffer area, utilization, DC electromigration, signal nets above Metal5).
 In the release 1.1 run (eight threads) `make signoff` took 2 hours 36 minutes: `link_framer` 30 minutes to its GDS and 32 more for its sign-off, the top 65 minutes from the clone to its finished GDS and its sign-off 83 minutes, most of it in DRC, then 8 minutes of project scripts; `link_framer` runs at a fixed four threads so that its abstract repeats.
-Every stage of both levels, the extractions on the routed top, the finishing of its layout and the hand-off views included, is keyed by the content of its inputs (scripts, settings, netlists, databases and views) through a signature file beside it, so file dates start nothing: a `make` in a second clone that shares the build directory redoes no stage, and a changed script redoes the stages that read it and those after them.
+Every stage of both levels, the extractions on the routed top, the finishing of its layout and the hand-off views included, is keyed by the content of its inputs (scripts, settings, netlists, databases and views) through a signature file beside it, so file dates start nothing: a `make` in a second clone that shares the build directory redoes no stage, and a changed script redoes the stages that read it and those after them (both tried on the release 1.1 build, `runs/release_1_1.rst`).
 `make update-views` copies a rebuilt framer abstract into `views/`, which the top is placed with.
 
 ## Hand-off views
