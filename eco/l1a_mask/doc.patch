@@ -1,3 +1,32 @@
+diff --git a/doc/integration.rst b/doc/integration.rst
+index eae18d5..5bdc8c7 100644
+--- a/doc/integration.rst
++++ b/doc/integration.rst
+@@ -160,7 +160,7 @@ After power-up and after every ``rst_n`` the chip is brought up in these steps,
+ #. Hold ``test_mode`` and ``scan_en`` at 0, start the three clocks, and release ``rst_n`` after its minimum length.
+    While ``rst_n`` is low every ``link_data`` and ``link_clk`` pin is 0.
+    The link clocks start, with idle symbols (A = 0, B = 1), at the ninth rising edge of ``core_clk`` after ``rst_n`` rises.
+-#. Read ``ID`` (0x47B1) to check the ring.
++#. Read ``ID`` (0x47B2) to check the ring.
+ #. Choose the synchronizer copy.
+    Read ``RISE_CHANGES``, ``FALL_CHANGES`` and ``ARRIVAL`` over at least 1 ms and take the copy whose change count stays 0 (``COPY`` 0 for the rising copy, 1 for the falling copy).
+    This is done once per board, and the same value is written after every ``rst_n``.
+@@ -170,13 +170,14 @@ After power-up and after every ``rst_n`` the chip is brought up in these steps,
+ #. Write ``BC0_OFFSET`` and wait for ``STATUS`` bit 2 (BC0 aligned) after the first BC0.
+ #. Load the link configuration, which is ``COMMAND`` entries 1 to 15, ``LINK_CONTROL`` and ``DELAY`` of each link.
+    ``DELAY`` is accepted only while the link is disabled, so the link is disabled first, ``DELAY`` is written once ``DISABLED`` reads 1, and the link is enabled again.
++   Links whose L1As are to be stopped get their bits set in ``L1A_MASK``.
+ #. Load the schedule, quarters 0 to 3 of slots 0 to 3563 at 0x4000 + 4s + q, with ``SCHED_MASK`` at 0xFFFF.
+    Every one of these slots must be written, because the SRAM contents are undefined after power-up and after ``rst_n``, and an unwritten slot would send unknown codes once the schedule runs.
+ #. Enable the schedule by writing 0x0001 to ``CONTROL`` (bits 1 to 3 start resets when written with 1).
+ #. Clear ``ERROR`` by writing 1 to its set bits, and check that ``status[0]`` (ready) is 1 and ``status[1]`` is 0.
+ 
+ A core or TTC soft reset keeps the lock, the recorded latency and ``SCHED_ENABLE``, so the latency is the same afterwards.
+-After a core soft reset the link configuration and ``BC0_OFFSET`` return to their reset values and must be written again, and the schedule resumes after the next BC0.
++After a core soft reset the link configuration, ``BC0_OFFSET`` and ``L1A_MASK`` return to their reset values and must be written again, and the schedule resumes after the next BC0.
+ After a TTC soft reset the host clears ``ERROR``, because the missing arrivals during the reset set its bit 2.
+ 
+ Test mode
 diff --git a/doc/interface.rst b/doc/interface.rst
 index c667604..211d559 100644
 --- a/doc/interface.rst
@@ -67,7 +96,7 @@ index c667604..211d559 100644
  A TTC soft reset stops the write side, and the reader delivers idle words without a count while the TTC reset, seen in the core, is asserted and for two cycles after.
  It then finds its read pointer again.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index d0653f0..b095e3e 100644
+index 04f50ac..b095e3e 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -439,6 +439,10 @@ A TTC stream that realigns to the same bank in every crossing would hold a ring
@@ -98,26 +127,21 @@ index d0653f0..b095e3e 100644
  Segment n runs from the ``scan_out`` of framer n to the test multiplexer of the output stage, which passes it to ``link_data[n]``.
  Segment n holds the link stage of link n, the two output registers of link n, and a band of the remaining top registers that lies at the height of framer n.
  Both stages of a synchronizer go into one segment, and within a clock tree's group the first stage of a synchronizer never comes last, so no first stage drives a lockup latch or a register of another tree.
--The 1464 top registers give eight segments of 92 and eight of 91.
+-The 1466 top registers give ten segments of 92 and six of 91.
 +The 1482 top registers, the 16 L1A mask registers among them, give ten segments of 93 and six of 92.
  
  A segment starts with the falling output register of its link, then the other falling registers, then the rising registers grouped by clock tree from west to east, and it ends on the rising output register of its link.
  Every framer register is on the rising edge, so the falling head of the segment captures half a period after the framer's last register on any tree.
-@@ -549,16 +559,16 @@ The lockup latches add no cycle, and the framer's 381 registers add 381 cycles.
-      - top registers
-      - lockup latches
+@@ -551,14 +561,14 @@ The lockup latches add no cycle, and the framer's 381 registers add 381 cycles.
       - shift length
--   * - 0 to 7
-+   * - 0 to 9
+    * - 0 to 9
       - 381
 -     - 92
--     - 1 to 4
--     - 472 cycles
--   * - 8 to 15
 +     - 93
-+     - 1 to 3
+      - 1 to 3
+-     - 472 cycles
 +     - 473 cycles
-+   * - 10 to 15
+    * - 10 to 15
       - 381
 -     - 91
 +     - 92
