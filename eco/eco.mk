@@ -13,8 +13,9 @@ ECO_CASE_JOBS = 4
 $(ECO_DIR)/src.sig: $(ECO_COPIED) $(ECO_PATCHES) FORCE
 	$(call sign,$@,$^)
 
-# a hunk that does not apply exactly stops the stage, so no patch lands with fuzz; the cases are written again
-# from the patched model, because the patches change what several released runs expect
+# a hunk that does not apply exactly stops the stage. --forward in place of --batch, because --batch quietly
+# applies a patch in reverse when it looks already applied. The cases are written again from the patched model,
+# since the patches change what several released runs expect.
 $(ECO_SRC)/patched: $(ECO_DIR)/src.sig
 	@echo "== $(ECO_SRC)"
 	rm -rf $(ECO_SRC)
@@ -22,7 +23,7 @@ $(ECO_SRC)/patched: $(ECO_DIR)/src.sig
 	@cp --parents $(ECO_COPIED) $(ECO_SRC)
 	ln -s "$$(cd build && pwd -P)" $(ECO_SRC)/build
 	set -e; for patch in $(ECO_PATCHES); do \
-	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
+	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
 	done
 	set -o pipefail; cd $(ECO_SRC) && python3 -c 'import sys; sys.path.insert(0, "model"); import make_cases; print(*make_cases.CASES)' | \
 	  xargs -n 1 -P $(ECO_CASE_JOBS) python3 model/make_cases.py > $(abspath $(ECO_DIR))/cases.log 2>&1 || \
