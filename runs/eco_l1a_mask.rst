@@ -1,0 +1,97 @@
+ECO L1A mask (release 1.2)
+==========================
+
+Release 1.2 adds ``L1A_MASK`` at ring address 0x0015, one bit per link that stops the link's L1A ahead of its coarse delay, and changes ``ID`` to 0x47B2.
+The released RTL, model, cases and scripts stay as they are, so ``make`` still rebuilds release 1.1.
+The changes to the RTL, the model and case generator, ``design.json`` and the documents are patches in ``eco/l1a_mask/``.
+``make eco-src`` copies the committed sources to ``build/eco/src``, applies the patches there with no fuzz, and writes every bench case again from the patched model.
+The copy is checked from its own root with ``signoff/glazingbar_eco.toml``, which includes the released limits and takes the patched ``design.json``.
+
+Function
+--------
+
+The function side was run from commit 56789dc with the patches of ff3ddc3, on 4 jobs beside an unrelated 8-thread OpenROAD session on the same machine (load 5 to 6 on 15 cores):
+
+.. code-block:: text
+
+   make ci-function-eco
+   cd build/eco/src && signoff run signoff/glazingbar_eco.toml --only lock,design,bench,mutants,coverage -j 4 \
+     --out <build>/signoff/ci_glazingbar_eco_function
+
+The patches applied without fuzz.
+Case generation rewrote ``resets_act.hex`` and ``ring_act.hex`` (the ``ID`` reads, and the ring run's unmapped read moved to 0x0016) and wrote the three files of the new ``l1a_mask`` run, and every other case file came out the same as the released one.
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 86 s
+           note: the runs took 57 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 89 s
+   PASS  mutants      2 of 2 items passed, 751 s
+           note: survivor 9 (all): rtl/gb_reset_ctrl.sv:83: u_reset_ctrl.core_step[2] inverted in 'if (core_count == '0) begin', in the logic of u_reset_ctrl.sram_allow (Yosys's $eq, pin A, bit 2 of 3)
+           note: survivor 28 (all): rtl/gb_register_file.sv:175: u_regs.target_core stuck at 0 in 'target_core & core_busy', in the logic of u_regs.blocked
+           note: survivor 97 (control): rtl/gb_ring_slave.sv:149: u_ring.addressed stuck at 1 in 'field_bit && addressed', in the logic of u_ring.request_shift
+           note: survivor 102 (control): rtl/link_framer.sv:55: g_link[11].u_framer.in_resync is never reset
+   figures: bench_link_mbps=1282.1 bench_workload_start_ns=2.1877e+05 bench_workload_end_ns=2.7835e+05 bench_l1a_latency_bx=2.95 bench_l1a_latency_spread_cycles=0
+   SIGNOFF PARTIAL glazingbar_eco (not signed off): 4 passed; not applicable: lock; not run: gatesim, size, equiv, ...
+
+All 12 bench runs print BENCH PASS, ``bench/runs`` counts 12 runs against the limit of 12, and the ``l1a_mask`` run checked 314,228 link bits in 277 us of chip time.
+The mutants check caught 28 of 30 (two more proved equivalent) and 18 of 20 in control logic.
+Mutant 90, the mask register of link 0 stuck at 0, is one of the drawn mutants and ``+test=l1a_mask`` caught it.
+The four survivors are those that the released top leaves, worked through in Mutant survivors of the top (numbers 8, 28, 96 and 101 there), and none lies in the new logic.
+Coverage reached 98.8% of lines (771 of 780) and 99.1% of branches (326 of 329).
+The branches not reached are the status 2 answer while the core drains (``gb_register_file.sv`` line 359) and two ``default`` items of case statements.
+
+The bench runs took 57 s of simulation together, over the 40 s aim, with ``queue_parity`` at 16.2 s and ``phase_sweep`` at 14.4 s under the load above.
+The new run took 3.3 s.
+The whole ``make ci-function-eco`` took 13 minutes 43 seconds at 4 jobs from an empty ``build/eco``, of which the copy, the patches and the case generation (12 runs, 4 at a time) took about 70 s.
+
+The released design's own ``make ci-function-glazingbar``, run afterwards from the same checkout and held to 4 cores (``taskset -c 0-3``), gave what it gave before the ECO files were added: bench 16 of 16 items with 11 runs, coverage 98.8% of lines and 99.1% of branches, and mutants 28 of 30 and 18 of 20 with the same four survivors (numbers 9, 28, 96 and 101 in that draw).
+Its bench was built from the checkout's own ``rtl/`` and ``tb/`` and read the committed cases.
+
+The new run was also tried once against the released RTL, with the bench built by the same Verilator command from ``rtl/`` and run from the copy's root.
+It failed as it should:
+
+.. code-block:: text
+
+   BENCH ERROR at 7111234 ps: ring op 0 (write 0015): status 3, allowed mask 0001
+   BENCH ERROR at 13723479 ps: slot 549: A bits ffff ffff, expected befb under mask ffff
+   BENCH FAIL: 7849 errors
+
+Synthesis
+---------
+
+``make synth-eco`` synthesizes the copy with ``flow/synth.tcl`` and the Makefile's settings, ``link_framer`` as a black box, into ``build/eco/synth/glazingbar.v``, the reference netlist of the ECO's equivalence check.
+It keeps every register name of the released netlist and adds the 16 mask registers (``g_link[n].u_stage.l1a_mask_reg``), so the crossing entries of the released configuration still match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (``make synth-glazingbar``)
+     - release 1.2 (``make synth-eco``)
+   * - standard cells
+     - 6242 (111,594 um2)
+     - 6283 (112,710 um2)
+   * - flip-flops and latches
+     - 1466
+     - 1482
+   * - register names of release 1.1 missing
+     - 0
+     - 0
+
+Stage keys
+----------
+
+The copy and its synthesis are keyed by content like the other stages.
+A second ``make eco-src synth-eco`` did nothing, nor did one after ``touch`` on the RTL, the patches, the model and the Makefile.
+A changed copied file (a blank line added to ``doc/pad_order.rst`` and taken out again) remade the copy and the cases each time and left the synthesis alone.
+From a clean clone of cda2c0f, with no ``../shared`` and an empty build folder, ``make eco-src synth-eco`` took 64 s, and its cases and netlist were identical to those of the worktree.
+
+Not checked
+-----------
+
+The lock check found no locked copy beside the checkout and compared nothing.
+Gate-level simulation and every layout check need the ECO's netlist and database and were not run here.
+Status 2 is still not reached by any run, as in release 1.1.
