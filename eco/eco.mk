@@ -1,5 +1,4 @@
-# functional ECO of release 1.2: the released sources are copied, patched and checked in build/eco/src, and the
-# released tree itself is never touched, so make still rebuilds release 1.1
+# release 1.2 functional ECO, on a patched copy so that the released tree stays as it is
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(addprefix eco/l1a_mask/,rtl.patch model.patch design.patch doc.patch)

@@ -27,7 +27,7 @@ gds = "build/glazingbar_eco/final/glazingbar.gds"
 ports = []
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
-reason = "scan flops replace the registers before placement, and lockup latches and the chain wiring are added after global placement; each framer keeps its scan_in on its ttc_data pad as synthesized, and the top segment behind its scan_out ends on the link pad's test multiplexer, which the framer's scan_out drove before; no port is added or rewired, and scan_en and test_mode are held at 0 where the final netlist is compared with the synthesized one"
+reason = "scan flops replace the registers before placement, and lockup latches and the chain wiring are added after global placement; each framer keeps its scan_in on its ttc_data pad as synthesized, and the top segment behind its scan_out ends on the link pad's test multiplexer, which the framer's scan_out drove before; no port is added or rewired, and scan_en and test_mode are held at 0 where the final netlist is compared with the synthesized one; the ECO places its 16 mask registers as scan flops in the segment of their link"
 
 [[mode]]
 name = "func"
