@@ -10,7 +10,7 @@ The copy is checked from its own root with ``signoff/glazingbar_eco.toml``, whic
 Function
 --------
 
-The function side was run from commit 56789dc with the patches of ff3ddc3, on 4 jobs beside an unrelated 8-thread OpenROAD session on the same machine (load 5 to 6 on 15 cores):
+The function side was run twice, from commits ff3ddc3 and cda2c0f, each time from an empty ``build/eco`` at 4 jobs, beside other sessions on the same machine (load 5 to 8 on 15 cores):
 
 .. code-block:: text
 
@@ -43,9 +43,33 @@ The four survivors are those that the released top leaves, worked through in Mut
 Coverage reached 98.8% of lines (771 of 780) and 99.1% of branches (326 of 329).
 The branches not reached are the status 2 answer while the core drains (``gb_register_file.sv`` line 359) and two ``default`` items of case statements.
 
-The bench runs took 57 s of simulation together, over the 40 s aim, with ``queue_parity`` at 16.2 s and ``phase_sweep`` at 14.4 s under the load above.
+The lines above are those of the first run.
+The second gave the same results, items and survivors.
+The bench runs took 57 s of simulation together in the first run and 65 s in the second, over the 40 s aim, with ``queue_parity`` at 16.2 s and ``phase_sweep`` at 14.4 s in the first.
 The new run took 3.3 s.
-The whole ``make ci-function-eco`` took 13 minutes 43 seconds at 4 jobs from an empty ``build/eco``, of which the copy, the patches and the case generation (12 runs, 4 at a time) took about 70 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - jobs
+     - load
+     - time
+   * - ``make ci-function-eco``, first run
+     - 4
+     - 5 to 6
+     - 13 min 43 s
+   * - ``make ci-function-eco``, second run
+     - 4
+     - 6 to 8
+     - 12 min 12 s
+   * - ``make ci-function-glazingbar`` (released top, for comparison)
+     - 7 on 4 cores
+     - 5 to 8
+     - 10 min 52 s
+
+Of each ECO run, the copy, the patches and the case generation (12 runs, 4 at a time) took 65 to 75 s, and mutants took 751 and 677 s.
+``make ci`` does not run the ECO's function sign-off.
 
 The released design's own ``make ci-function-glazingbar``, run afterwards from the same checkout and held to 4 cores (``taskset -c 0-3``), gave what it gave before the ECO files were added: bench 16 of 16 items with 11 runs, coverage 98.8% of lines and 99.1% of branches, and mutants 28 of 30 and 18 of 20 with the same four survivors (numbers 9, 28, 96 and 101 in that draw).
 Its bench was built from the checkout's own ``rtl/`` and ``tb/`` and read the committed cases.
