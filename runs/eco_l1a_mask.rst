@@ -119,3 +119,5 @@ Not checked
 The lock check found no locked copy beside the checkout and compared nothing.
 Gate-level simulation and every layout check need the ECO's netlist and database and were not run here.
 Status 2 is still not reached by any run, as in release 1.1.
+The run of ``+test=l1a_mask`` against the released RTL was made once by hand and is not a make target.
+In the patched copy the chain table of the integration notes still gives the lengths of the release 1.1 chain list, and it waits for the ECO's own chain list.
