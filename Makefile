@@ -240,17 +240,18 @@ endef
 
 # top: a timing repair on the routed database, one corner a session, since with several corners loaded the
 # divided link clocks take a mixed latency; each session reads the wires extracted from its input
-ECO_INPUTS = flow/eco_timing.tcl flow/eco_clock.tcl flow/eco_size.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc $(FRAMER_LIBS)
+ECO_INPUTS = flow/eco_timing.tcl flow/eco_clock.tcl flow/eco_size.tcl flow/eco_reroute.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc $(FRAMER_LIBS)
 EXTRACT = flow/extract.tcl flow/common.tcl flow/wire_rc.tcl
 
-# an extraction of a repair stage's input, keyed like every stage by the content of its database and scripts
+# an extraction of a repair stage's input, keyed like every stage by the content of its database and scripts;
+# the fourth argument is the folder, the top's unless given
 define extraction
-$(TOP_DIR)/$(1)_input.sig: $(TOP_DIR)/$(2).odb $(EXTRACT) FORCE
+$(or $(4),$(TOP_DIR))/$(1)_input.sig: $(or $(4),$(TOP_DIR))/$(2).odb $(EXTRACT) FORCE
 	$$(call sign,$$@,$$^,$$(KIT_SETTINGS))
 
-$(TOP_DIR)/$(1)_input.spef: $(TOP_DIR)/$(1)_input.sig
-	$$(call run_stage,$$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) EXTRACT_INPUT=$(2) EXTRACT_OUTPUT=$$@ EXTRACT_CORNER=$(3) \
-	  $$(OPENROAD) flow/extract.tcl)
+$(or $(4),$(TOP_DIR))/$(1)_input.spef: $(or $(4),$(TOP_DIR))/$(1)_input.sig
+	$$(call run_stage,$$@,LEVEL=$(TOP) LEVEL_DIR=$(or $(4),$(TOP_DIR)) EXTRACT_INPUT=$(2) EXTRACT_OUTPUT=$$@ \
+	  EXTRACT_CORNER=$(3) $$(OPENROAD) flow/extract.tcl)
 endef
 
 $(eval $(call extraction,eco_slow,eco,slow))
@@ -382,11 +383,13 @@ netlists: $(FRAMER_DIR)/place.v $(TOP_DIR)/place.v
 
 TOP_NETLIST ?= $(TOP_DIR)/place.v
 FRAMER_NETLIST ?= $(FRAMER_DIR)/place.v
+TOP_CHAINS ?= $(TOP_DIR)/scan_chains.json
+SCAN_SIM_OUT ?= build/scan_sim
 SCAN_SIM = python3 flow/scan_sim.py --top $(TOP_NETLIST) --framer $(FRAMER_NETLIST) \
-	--top-chains $(TOP_DIR)/scan_chains.json --framer-chains $(FRAMER_DIR)/scan_chains.json
+	--top-chains $(TOP_CHAINS) --framer-chains $(FRAMER_DIR)/scan_chains.json
 
 scan-sim: $(TOP_NETLIST) $(FRAMER_NETLIST)
-	$(SCAN_SIM) --out build/scan_sim
+	$(SCAN_SIM) --out $(SCAN_SIM_OUT)
 
 # the simulation must reject a framer chain list one cycle short
 scan-sim-fails: $(TOP_NETLIST) $(FRAMER_NETLIST)
@@ -419,15 +422,16 @@ clean-$(FRAMER):
 	rm -rf $(FRAMER_DIR)
 
 # the test command: sign-off of the function at both levels, the top placed with the committed abstract, the
-# early constraint checks, the floorplan check with its failing cases, and the scan shift simulation with its
-# failing case. Two lanes run side by side within the core count: the framer's function sign-off (seven jobs),
-# and the top's (seven jobs) followed by the flow steps (NUM_THREADS); each lane's steps run in order.
+# early constraint checks, the floorplan check with its failing cases, the scan shift simulation with its failing
+# case, and the bench of the L1A mask ECO on its patched copy. Two lanes run side by side within the core count:
+# the framer's function sign-off (seven jobs), and the top's (seven jobs) followed by the flow steps
+# (NUM_THREADS) and the ECO's bench (four jobs); each lane's steps run in order.
 SIGNOFF_OUT = build/signoff
 CI_DIR = build/ci
 CI_LANE_FRAMER = ci-function-$(FRAMER)
 CI_LANE_MAIN = ci-function-$(TOP) ci-place ci-early check-floorplan check-floorplan-fails check-floorplan-chain-fails \
 	check-floorplan-sync-fails check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails \
-	scan-sim scan-sim-fails
+	scan-sim scan-sim-fails ci-bench-eco
 CI_STEPS = $(CI_LANE_FRAMER) $(CI_LANE_MAIN)
 
 # the crossing timer's phase register and its seven copies stay apart through synthesis (specification,
@@ -494,6 +498,7 @@ reset-xcheck-final: $(TOP_DIR)/final/$(TOP).odb $(FRAMER_DIR)/final/$(FRAMER).od
 	$(MAKE) --no-print-directory reset-xcheck-netlist XCHECK_TOP=$(TOP_DIR)/final.v XCHECK_FRAMER=$(FRAMER_DIR)/final.v
 
 SIGNOFF_SCRIPTS = scan-sim-final reset-xcheck-final checks
+ECO_SCRIPTS = scan-sim-eco reset-xcheck-eco checks-eco
 
 # sign-off: every level from the RTL to GDS, the command at each level, then the project's own scripts
 SIGNOFF_JOBS ?= 8
@@ -504,10 +509,12 @@ signoff-$(FRAMER): $(FRAMER_DIR)/final/$(FRAMER).gds
 signoff-$(TOP): $(TOP_DIR)/final/$(TOP).gds $(ABSTRACT_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)
 
-# The framer's sign-off runs beside the top's flow, which needs only the framer's GDS; each step reports apart.
+# The framer's sign-off runs beside the top's flow, which needs only the framer's GDS, and the top's sign-off
+# beside the L1A mask ECO's layout, which starts from the top's routed database; each step reports apart.
 signoff:
 	@failed=0; \
-	for step in "-k -j 2 signoff-$(FRAMER) $(TOP_DIR)/final/$(TOP).gds" signoff-$(TOP) $(SIGNOFF_SCRIPTS); do \
+	for step in "-k -j 2 signoff-$(FRAMER) $(TOP_DIR)/final/$(TOP).gds" "-k -j 2 signoff-$(TOP) eco-build" \
+	  $(SIGNOFF_SCRIPTS) signoff-eco $(ECO_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "sign-off step $$step failed"; }; \
 	done; \
 	echo "sign-off: $$failed steps failed"; \
@@ -517,3 +524,4 @@ include checks/checks.mk
 include flow/finish.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/eco_layout.mk

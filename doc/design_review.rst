@@ -196,5 +196,5 @@ The equivalence check against the synthesized patched RTL is what shows that the
    * - M-12
      - The release 1.1 chains hold 1466 top registers (ten segments of 92 and six of 91) and shift 472 and 471 cycles. A tester program that keeps those lengths after the ECO shifts every chain one cycle short.
      - low
-     - The patched specification gives 1482 top registers, ten segments of 93 (473 cycles) and six of 92 (472 cycles), with the mask register of link n in segment n. The chain table of the integration notes still gives the chain list of the release 1.1 run and is taken again from the ECO's chain list.
+     - The patched specification gives 1482 top registers, ten segments of 93 (473 cycles) and six of 92 (472 cycles), with the mask register of link n in segment n. The patch gives the chain table of the integration notes the same lengths, from the ECO's chain list.
      - scan shift simulation on the ECO's netlist, which takes its lengths from the chain list

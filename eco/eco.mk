@@ -2,9 +2,9 @@
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(addprefix eco/l1a_mask/,rtl.patch model.patch design.patch doc.patch)
-ECO_COPIED = $(shell git ls-files Makefile design.json designs rtl tb model tests doc constraints signoff views flow checks eco 2>/dev/null)
+ECO_COPIED = $(shell git ls-files Makefile design.json designs rtl tb model tests doc constraints signoff views flow checks eco runs/signoff.csv 2>/dev/null)
 
-.PHONY: eco-src synth-eco ci-function-eco
+.PHONY: eco-src synth-eco ci-function-eco ci-bench-eco
 
 # patched copy
 ECO_CASE_JOBS = 4
@@ -54,3 +54,8 @@ synth-eco: $(ECO_SYNTH_DIR)/$(TOP).v
 ci-function-eco: $(ECO_SRC)/patched
 	cd $(ECO_SRC) && signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,mutants,coverage -j 4 \
 	  --out $(abspath $(SIGNOFF_OUT))/ci_$(TOP)_eco_function
+
+# the test command's share: design and bench of the patched copy; mutants and coverage run in its sign-off
+ci-bench-eco: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j 4 \
+	  --out $(abspath $(SIGNOFF_OUT))/ci_$(TOP)_eco_bench

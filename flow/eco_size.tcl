@@ -54,7 +54,7 @@ for {set round 1} {$round <= $::env(ECO_SIZE_ROUNDS)} {incr round} {
         set ref [get_property $cell ref_name]
         set delay [expr {$arrival - $previous}]
         if {![regexp {^sg13g2_(s?dfr|dl[lh]|sdfbb|dlygate|s?lgcp)} $ref] && $delay > $best_delay
-            && [eco_size_next $ref] ne ""} {
+            && [eco_size_next $ref] ne "" && ![frozen $cell]} {
           set best [get_full_name $cell]
           set best_delay $delay
         }
@@ -150,6 +150,7 @@ proc eco_size_violators {} {
   return [lsort -unique $pins]
 }
 set eco_drive_sized 0
+set eco_drive_prefix [expr {[dict size $frozen] ? "${output}_drive" : "eco_drive"}]
 set eco_drive_buffered 0
 for {set round 1} {$round <= 3} {incr round} {
   set drivers {}
@@ -178,6 +179,10 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![string match sg13g2_* $driver_ref] || [string match sg13g2_IOPad* $driver_ref]} {
       continue
     }
+    # an ECO leaves the start design's own nets at the margins that they were released with
+    if {[untouched $net]} {
+      continue
+    }
     dict set drivers [get_full_name $driver] 1
   }
   if {[dict size $drivers] == 0} {
@@ -187,7 +192,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set driver [get_pins $name]
     set cell [get_cells -of_objects $driver]
     set next [eco_size_next [get_property $cell ref_name]]
-    if {$next ne "" && ![regexp {^sg13g2_(s?dfr|dl[lh]|sdfbb|dlygate|s?lgcp)} [get_property $cell ref_name]]} {
+    if {$next ne "" && ![regexp {^sg13g2_(s?dfr|dl[lh]|sdfbb|dlygate|s?lgcp)} [get_property $cell ref_name]]
+        && ![frozen $cell]} {
       replace_cell $cell $next
       incr eco_drive_sized
       continue
@@ -206,7 +212,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set location [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] \
       [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
     insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net [get_full_name $net] -load_pins $loads \
-      -location $location -buffer_name eco_drive_$eco_drive_buffered -net_name eco_drive_net_$eco_drive_buffered
+      -location $location -buffer_name ${eco_drive_prefix}_$eco_drive_buffered \
+      -net_name ${eco_drive_prefix}_net_$eco_drive_buffered
     incr eco_drive_buffered
   }
   puts "eco drive round $round: [dict size $drivers] drivers of pins over their slew or capacitance limit"

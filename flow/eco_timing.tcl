@@ -13,6 +13,35 @@ if {$mode eq "func"} {
 }
 set block [ord::get_db_block]
 
+# a functional ECO keeps every cell of its start database as it is, so only the ECO's own cells are sized
+set frozen {}
+if {[info exists ::env(ECO_START_CELLS)]} {
+  set file [open $::env(ECO_START_CELLS)]
+  foreach name [split [string trim [read $file]] \n] {
+    dict set frozen $name 1
+  }
+  close $file
+  if {[dict size $frozen] == 0} {
+    error "$::env(ECO_START_CELLS) lists no cell"
+  }
+}
+proc frozen {cell} {
+  dict exists $::frozen [[sta::sta_to_db_inst $cell] getName]
+}
+
+# a net of the start database that the ECO left alone, whose margins stay as released
+proc untouched {net} {
+  if {[dict size $::frozen] == 0} {
+    return 0
+  }
+  foreach pin [get_pins -of_objects $net] {
+    if {![frozen [get_cells -of_objects $pin]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # wires extracted in a session of their own (flow/extract.tcl)
 set extracted $::env(ECO_SPEF)
 read_spef $extracted
@@ -20,19 +49,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # cells and connections before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc connections {net} {
-  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
-set wired {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set wired [$net getName] [connections $net]
-  }
-}
+source flow/eco_reroute.tcl
+set before [cell_places $block]
+set wired [net_pins $block]
 
 global_route -start_incremental
 
@@ -47,7 +66,7 @@ if {$corner eq "slow" && $mode eq "func"} {
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
     foreach point [get_property $path points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell ne "" && [string match hold* [get_full_name $cell]]} {
+      if {$cell ne "" && [string match hold* [get_full_name $cell]] && ![frozen $cell]} {
         lappend delays [get_full_name $cell]
       }
     }
@@ -72,7 +91,7 @@ if {$mode eq "shift"} {
   foreach framer [get_cells -hierarchical -filter "ref_name == link_framer"] {
     set pin [get_pins -of_objects $framer -filter "lib_pin_name == scan_in"]
     set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
-    if {$path eq "" || [get_property $path slack] >= $::env(HOLD_MARGIN)} {
+    if {$path eq "" || [get_property $path slack] >= $::env(HOLD_MARGIN) || [untouched [get_nets -of_objects $pin]]} {
       continue
     }
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
@@ -96,7 +115,8 @@ if {$mode eq "func"} {
   foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
       -slack_max $::env(ECO_SRAM_HOLD_MARGIN)] {
     set pin [get_property $path endpoint]
-    if {![string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {![string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]
+        || [untouched [get_nets -of_objects $pin]]} {
       continue
     }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -141,25 +161,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # nets whose pins changed or moved, and nets with router violations, are routed again
-set rerouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $wired $name] || [dict get $wired $name] ne [connections $net]}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set was [expr {[dict exists $before [$inst getName]] ? [dict get $before [$inst getName]] : ""}]
-    if {$was ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      set changed 1
-    }
-  }
-  if {$changed} {
-    lappend rerouted $net
-  }
-}
-foreach report [glob -nocomplain $level_dir/eco_drc.rpt $level_dir/eco_*_drc.rpt] {
+set rerouted [changed_nets $block $before $wired]
+foreach report [glob -nocomplain $level_dir/eco_drc.rpt $level_dir/eco_*_drc.rpt $level_dir/l1a_*_drc.rpt] {
   set in [open $report]
   foreach name [regexp -all -inline {net:(\S+)} [read $in]] {
     set net [$block findNet [string range $name 4 end]]
@@ -170,12 +173,7 @@ foreach report [glob -nocomplain $level_dir/eco_drc.rpt $level_dir/eco_*_drc.rpt
   close $in
 }
 set rerouted [lsort -unique $rerouted]
-foreach net $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+unroute $rerouted
 puts "eco: [llength $rerouted] nets routed again"
 global_route -end_incremental -allow_congestion
 global_connect

@@ -113,4 +113,18 @@ from = ["response_data[*]_reg", "response_status[*]_reg"]
 to = ["u_ring.response_shift[*]_reg"]
 reason = "the response fields stay still while the handshake is open and the ring side loads them after the synchronized acknowledge"
 
-# layout side of the ECO: the [frozen] table against the routed top of release 1.1, and the ECO's goals
+# the ECO starts from release 1.1's routed top as its last repair stage left it, ahead of the fill cells, which
+# the ECO places again
+[frozen]
+start = "build/glazingbar/eco_antenna.odb"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["g_link*.u_stage.l1a_mask_reg"]
+reason = "the 16 mask registers are new sinks of the ungated core_clk tree, each on an existing leaf with room under the fanout limit of eight"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0

@@ -1,5 +1,5 @@
 diff --git a/doc/integration.rst b/doc/integration.rst
-index eae18d5..5bdc8c7 100644
+index eae18d5..57bcd85 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
 @@ -160,7 +160,7 @@ After power-up and after every ``rst_n`` the chip is brought up in these steps,
@@ -27,6 +27,148 @@ index eae18d5..5bdc8c7 100644
  After a TTC soft reset the host clears ``ERROR``, because the missing arrivals during the reset set its bit 2.
  
  Test mode
+@@ -190,8 +191,8 @@ Its shift length is one cycle less than its register count, because the falling-
+ The SRAMs are outside the chains, with their BIST inputs tied off, and they are not written while ``scan_en`` is 1.
+ The tester strobes the 16 ``link_data`` pads 10 ns before each rising edge of ``core_clk``. The two ``link_clk`` pads toggle during shift, carry no chain and are not strobed.
+ 
+-The lengths below are from the chain list that scan stitching wrote in the release 1.1 run (commit 571945c), where each framer heads its chain.
+-The scan shift simulation on that run's routed netlists is part of ``make signoff`` and its result is in the README.
++The lengths below are from the chain list of the L1A mask ECO, which places the mask register of link n in the top's segment of chain n behind that link's crossing start register, where each framer heads its chain.
++The scan shift simulation on the ECO's routed netlists is part of ``make signoff`` and its result is in the README.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -206,98 +207,98 @@ The scan shift simulation on that run's routed netlists is part of ``make signof
+      - ``ttc_data[0]``
+      - ``link_data[0]``
+      - 381
+-     - 92
+-     - 472
++     - 93
++     - 473
+    * - 1
+      - ``ttc_data[1]``
+      - ``link_data[1]``
+      - 381
+-     - 92
+-     - 472
++     - 93
++     - 473
+    * - 2
+      - ``ttc_data[2]``
+      - ``link_data[2]``
+      - 381
+-     - 92
+-     - 472
++     - 93
++     - 473
+    * - 3
+      - ``ttc_data[3]``
+      - ``link_data[3]``
+      - 381
+-     - 92
+-     - 472
++     - 93
++     - 473
+    * - 4
+      - ``ttc_data[4]``
+      - ``link_data[4]``
+      - 381
+-     - 92
+-     - 472
++     - 93
++     - 473
+    * - 5
+      - ``ttc_data[5]``
+      - ``link_data[5]``
+      - 381
+-     - 92
+-     - 472
++     - 93
++     - 473
+    * - 6
+      - ``ttc_data[6]``
+      - ``link_data[6]``
+      - 381
+-     - 92
+-     - 472
++     - 93
++     - 473
+    * - 7
+      - ``ttc_data[7]``
+      - ``link_data[7]``
+      - 381
+-     - 92
+-     - 472
++     - 93
++     - 473
+    * - 8
+      - ``ttc_data[8]``
+      - ``link_data[8]``
+      - 381
+-     - 92
+-     - 472
++     - 93
++     - 473
+    * - 9
+      - ``ttc_data[9]``
+      - ``link_data[9]``
+      - 381
+-     - 92
+-     - 472
++     - 93
++     - 473
+    * - 10
+      - ``ttc_data[10]``
+      - ``link_data[10]``
+      - 381
+-     - 91
+-     - 471
++     - 92
++     - 472
+    * - 11
+      - ``ttc_data[11]``
+      - ``link_data[11]``
+      - 381
+-     - 91
+-     - 471
++     - 92
++     - 472
+    * - 12
+      - ``ttc_data[12]``
+      - ``link_data[12]``
+      - 381
+-     - 91
+-     - 471
++     - 92
++     - 472
+    * - 13
+      - ``ttc_data[13]``
+      - ``link_data[13]``
+      - 381
+-     - 91
+-     - 471
++     - 92
++     - 472
+    * - 14
+      - ``ttc_data[14]``
+      - ``link_data[14]``
+      - 381
+-     - 91
+-     - 471
++     - 92
++     - 472
+    * - 15
+      - ``ttc_data[15]``
+      - ``link_data[15]``
+      - 381
+-     - 91
+-     - 471
++     - 92
++     - 472
+ 
+ Power and IR drop
+ -----------------
 diff --git a/doc/interface.rst b/doc/interface.rst
 index c667604..211d559 100644
 --- a/doc/interface.rst
