@@ -498,7 +498,7 @@ reset-xcheck-final: $(TOP_DIR)/final/$(TOP).odb $(FRAMER_DIR)/final/$(FRAMER).od
 	$(MAKE) --no-print-directory reset-xcheck-netlist XCHECK_TOP=$(TOP_DIR)/final.v XCHECK_FRAMER=$(FRAMER_DIR)/final.v
 
 SIGNOFF_SCRIPTS = scan-sim-final reset-xcheck-final checks
-ECO_SCRIPTS = scan-sim-eco reset-xcheck-eco checks-eco
+ECO_SCRIPTS = scan-sim-eco scan-sim-eco-fails reset-xcheck-eco checks-eco
 
 # sign-off: every level from the RTL to GDS, the command at each level, then the project's own scripts
 SIGNOFF_JOBS ?= 8

@@ -155,7 +155,9 @@ set address_0 [net {u_regs.access_address\[0\]}]
 set address_1 [net {u_regs.access_address\[1\]}]
 set address_10 [net {u_regs.access_address\[10\]}]
 set index_0 [net _2898_]
-set busy [net _0266_]
+set idle [net _0266_]
+set step_2 [net {u_regs.step\[2\]}]
+set step_4 [net {u_regs.step\[4\]}]
 set write [net cfg_we]
 set anchor [cell {u_regs.step\[3\]_reg}]
 foreach {net function} [list $executing_n "not step 3" $upper_a "bits 5 and 6 low" $upper_b "bits 7, 8, 11, 12 low" \
@@ -183,26 +185,49 @@ join_pins [pin_net $index_n Y] $hit B
 join_pins [pin_net $upper_n Y] $hit C
 join_pins [tap $address_10 $anchor] $hit D
 
-# the register is a core register, so a busy core blocks it with status 2
-set open [add sg13g2_nor2b_1 eco_l1a_decode_open $anchor]
-join_pins [new_net eco_l1a_open] $open Y
-join_pins [tap $busy $anchor] $open A
-join_pins [pin_net $hit Y] $open B_N
+# The register is a core register, so a busy core blocks it with status 2. core_busy_reg holds core_busy
+# inverted, since it is set by reset and the scan flop only clears.
+set open [add sg13g2_and2_1 eco_l1a_decode_open $anchor]
+join_pins [new_net eco_l1a_open] $open X
+join_pins [tap $idle $anchor] $open A
+join_pins [pin_net $hit Y] $open B
+
+# The step register is one-hot. In the synthesized access sequence the write strobes take step 3 alone, and the
+# response registers let steps 2 and 4 win over it, so their terms decode the step as it does, and the corrected
+# registers equal the synthesized patched RTL in every state, reachable or not, as the equivalence check compares
+# them.
+set step_n [add sg13g2_or3_1 eco_l1a_decode_step $anchor]
+join_pins [new_net eco_l1a_step_n] $step_n X
+join_pins [tap $executing_n $anchor] $step_n A
+join_pins [tap $step_2 $anchor] $step_n B
+join_pins [tap $step_4 $anchor] $step_n C
+
+set response_hit [add sg13g2_nor4_1 eco_l1a_decode_response $anchor]
+join_pins [new_net eco_l1a_response_hit] $response_hit Y
+join_pins [pin_net $step_n X] $response_hit A
+join_pins [pin_net $index_n Y] $response_hit B
+join_pins [pin_net $upper_n Y] $response_hit C
+join_pins [tap $address_10 $anchor] $response_hit D
+
+set response_open [add sg13g2_and2_1 eco_l1a_decode_response_open $anchor]
+join_pins [new_net eco_l1a_response_open] $response_open X
+join_pins [tap $idle $anchor] $response_open A
+join_pins [pin_net $response_hit Y] $response_open B
 
 set strobe [add sg13g2_and2_1 eco_l1a_decode_write $anchor]
 join_pins [new_net l1a_mask_write] $strobe X
-join_pins [pin_net $open Y] $strobe A
+join_pins [pin_net $open X] $strobe A
 join_pins [tap $write $anchor] $strobe B
 
 set read [add sg13g2_nor2b_1 eco_l1a_decode_read $anchor]
 join_pins [new_net eco_l1a_read] $read Y
 join_pins [tap $write $anchor] $read A
-join_pins [pin_net $open Y] $read B_N
+join_pins [pin_net $response_open X] $read B_N
 
 # ID at address 0: executing, a read, bits 14 to 0 low
 set identity [add sg13g2_nor4_1 eco_l1a_decode_id $anchor]
 join_pins [new_net eco_l1a_id_address] $identity Y
-join_pins [tap $executing_n $anchor] $identity A
+join_pins [pin_net $step_n X] $identity A
 join_pins [tap $index_0 $anchor] $identity B
 join_pins [pin_net $upper_n Y] $identity C
 join_pins [tap $address_10 $anchor] $identity D
@@ -217,14 +242,14 @@ set status_0 [cell {response_status\[0\]_reg}]
 set gate [add sg13g2_nor2b_1 eco_l1a_status_0 $status_0]
 set old [pin_net $status_0 D]
 join_pins [new_net eco_l1a_status_0_d] $gate Y $status_0 D
-join_pins [pin_net $hit Y] $gate A
+join_pins [pin_net $response_hit Y] $gate A
 join_pins $old $gate B_N
 
 set status_1 [cell {response_status\[1\]_reg}]
 set gate [add sg13g2_nor2b_1 eco_l1a_status_1 $status_1]
 set old [pin_net $status_1 D]
 join_pins [new_net eco_l1a_status_1_d] $gate Y $status_1 D
-join_pins [pin_net $open Y] $gate A
+join_pins [pin_net $response_open X] $gate A
 join_pins $old $gate B_N
 
 # The mask register takes core_clk without a clock gate, as the crossing start register does, from the nearest

@@ -87,3 +87,10 @@ checks-eco:
 
 .PHONY: eco-build
 eco-build: eco-layout $(ECO_SRC)/patched $(ECO_SYNTH_DIR)/$(TOP).v
+
+# the ECO's netlist must fail with release 1.1's chain list, which lacks the mask registers
+.PHONY: scan-sim-eco-fails
+scan-sim-eco-fails: $(ECO_TOP_DIR)/final/$(TOP).odb $(FRAMER_DIR)/final/$(FRAMER).odb
+	! $(MAKE) --no-print-directory scan-sim TOP_NETLIST=$(ECO_TOP_DIR)/final.v FRAMER_NETLIST=$(FRAMER_DIR)/final.v \
+	  SCAN_SIM_OUT=build/scan_sim_eco_fails > build/scan_sim_eco_fails.log 2>&1
+	grep '^SCAN SIM FAIL' build/scan_sim_eco_fails.log
