@@ -121,6 +121,8 @@ keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["g_link*.u_stage.l1a_mask_reg"]
 reason = "the 16 mask registers are new sinks of the ungated core_clk tree, each on an existing leaf with room under the fanout limit of eight"
 
+# the ECO's own targets: no start cell moves or goes, and the change stays within its review's estimate of
+# about 85 logic cells and 20 to 35 buffers on the new nets, with room for the repair
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -128,3 +130,11 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 130
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
