@@ -123,6 +123,22 @@ proc tap {root near} {
   return $best
 }
 
+# the net at the top of a buffer tree
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [pin_net $driver A]
+  }
+}
+
 # a buffer at the nearest pin of a signal's tree, driving a new net towards a distant load
 proc tap_buffer {root near name} {
   set net [tap $root $near]
@@ -359,8 +375,8 @@ for {set n 0} {$n < 16} {incr n} {
   set mask_net [new_net "g_link\\\[$n\\\].u_stage.l1a_mask"]
   join_pins $mask_net $mask Q
   lappend masks $mask
-  join_pins [pin_net $start RESET_B] $mask RESET_B
-  join_pins [pin_net $start SCE] $mask SCE
+  join_pins [tap [tree_root [pin_net $start RESET_B]] $mask] $mask RESET_B
+  join_pins [tap [tree_root [pin_net $start SCE]] $mask] $mask SCE
 
   # the mask register follows the crossing start register on link n's chain, behind any hold cells of that hop
   set next {}

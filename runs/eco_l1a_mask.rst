@@ -113,6 +113,54 @@ A second ``make eco-src synth-eco`` did nothing, nor did one after ``touch`` on 
 A changed copied file (a blank line added to ``doc/pad_order.rst`` and taken out again) remade the copy and the cases each time and left the synthesis alone.
 From a clean clone of cda2c0f, with no ``../shared`` and an empty build folder, ``make eco-src synth-eco`` took 64 s, and its cases and netlist were identical to those of the worktree.
 
+Splice
+------
+
+``make eco-layout`` starts from ``build/glazingbar/eco_antenna.odb``, the routed top of release 1.1 as its last repair stage leaves it, before fill cells.
+``flow/eco_l1a_mask.tcl`` edits that database in place and writes ``build/glazingbar_eco/eco_splice.odb``.
+It corrects the registers that the change alters at their inputs, from terms that the start netlist already decodes, and looks up every start name before it uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - correction
+   * - ``response_data[15:0]``
+     - OR with the mask bit for a read of 0x0015 that is not blocked (``sg13g2_a21o_1``), and for bits 0 and 1 the ``ID`` change from 01 to 10
+   * - ``response_status[1:0]``
+     - status 3 becomes 0, or 2 while the core is busy (``sg13g2_nor2b_1`` each)
+   * - ``g_link[n].u_stage.l1a_mask_reg`` (new)
+     - ``sg13g2_sdfrbpq_1`` beside link n's distribution register, loaded through a ``sg13g2_mux2_1`` by the 0x0015 write strobe with ``sched_wdata[n]``
+   * - ``g_link[n].bc_l1a_reg``
+     - L1A AND NOT mask (``sg13g2_nor2b_1``)
+
+The 0x0015 decode takes the start netlist's terms for address bits 5 to 14 (``_0656_``, ``_0659_``, ``_0660_`` and bit 10), bits 4 to 2 at 101 (``_2379_``) and the execute step (``_0649_``), and the ``ID`` decode takes ``_2898_`` for bits 4 to 0.
+No load goes on the ``u_regs.access_address[4]`` tree, which starts the worst path of release 1.1.
+Each new load joins the net of its signal's buffer tree that is nearest and has room under the fanout limit of eight, and ``sched_wdata[n]`` reaches the link column through a buffer of its own at the nearest pin of its tree.
+``repair_design`` then buffers the new nets alone, with every start cell and net held by ``dont_touch``, and detailed placement puts the new cells in free sites beside their loads with every start cell locked.
+The script stops if a start cell has moved or changed size.
+
+Each mask register is clocked from a leaf of the ungated ``core_clk`` tree with room under the fanout limit, the nearest pairs first, and follows link n's crossing start register on chain n, behind any hold cell of that hop.
+Masks 12 and 13 found no leaf with room near their stages and were placed beside link 10's crossing start register, at 228 and 311 um from the nearest sink of the leaf that they share, so that their clock branch stays short and their data wires are long instead.
+``flow/eco_scan_chains.py`` writes the chain list with the same insertion.
+
+The release's repair sessions follow on the extraction of each input (slow twice, fast, shift at slow and at fast), with ``ECO_START_CELLS`` naming the start cells: only the ECO's own cells may change size, no clock correction runs, and electrical repair, the SRAM hold delays and the framer scan-input delays leave the nets that the ECO did not touch.
+Then come the antenna rounds, fill cells, the stream, seal ring and fill.
+The layout took 33 minutes at eight threads.
+
+Faults found on the way
+-----------------------
+
+Four trial sign-offs of partial layouts found four faults, each fixed in the script before the next layout:
+
+* Instance and net names were the same for the data tap buffers, the read terms and the ``ID`` terms (``eco_l1a_data_0`` both), which Verilator and Yosys reject, so equivalence, structure, crossings and the scan simulation could not read the netlist. The nets now take an ``_x`` suffix.
+* Taps on full nets gave ten pins over the fanout limit (``fanout7176/X`` 10, ``_3858_/Y`` 9, ``u_regs.access_address[0]_reg/Q`` 9). Taps now take only nets with room.
+* Equivalence and the gate-level ``l1a_mask`` run failed: a write of 0x0015 answered status 2. ``core_busy_reg`` holds ``core_busy`` inverted (it is set by reset, and the scan flop only clears), and the first decode took it as ``core_busy``.
+* Equivalence then failed on the 18 response registers alone. The check compares next states in every state of the registers, and the synthesized access sequence lets steps 2 and 4 of the one-hot step register win over step 3, while the write strobes take step 3 alone. The response terms now decode ``step[3] & ~step[2] & ~step[4]``. A comparison of the corrected terms with the synthesized netlist over random states of all five step bits and addresses 0x0015, 0x0000, 0x0014 and 0x0016 then found no difference in 3,600 register patterns of 64 lanes, and sign-off's equivalence passed on the splice alone.
+
+Before the ECO sessions were given ``ECO_START_CELLS``, the release's electrical repair buffered start nets that sit inside its own margin (``_5434_`` and two framer scan inputs, eight buffers), and the SRAM hold step added 15 delay cells on untouched SRAM inputs at fast. Both stay out of the ECO now.
+The release's own sessions were rerun once with the first form of these changes (``ECO_START_CELLS`` and the frozen checks, before the rule on untouched nets and the shared reroute procedures of ``flow/eco_reroute.tcl``), and the DEF of their ``eco_antenna.odb`` was identical to that of release 1.1. The final form was not rerun on the release's sessions, and the clean release run of release 1.2 is where that shows.
+
 Not checked
 -----------
 
