@@ -67,9 +67,14 @@ eco-layout: $(ECO_TOP_DIR)/final/$(TOP).gds $(ECO_TOP_DIR)/scan_chains.json
 # through its build link
 ECO_SIGNOFF = $(SIGNOFF_OUT)/$(TOP)_eco
 
-.PHONY: signoff-eco scan-sim-eco reset-xcheck-eco checks-eco
-signoff-eco: $(ECO_TOP_DIR)/final/$(TOP).gds $(ECO_SRC)/patched $(ECO_SYNTH_DIR)/$(TOP).v $(ABSTRACT_VIEWS)
+.PHONY: signoff-eco signoff-$(FRAMER)-eco scan-sim-eco reset-xcheck-eco checks-eco
+signoff-eco: $(ECO_TOP_DIR)/final/$(TOP).gds $(ECO_SRC)/patched $(ECO_SYNTH_DIR)/$(TOP).v $(ABSTRACT_VIEWS) signoff-$(FRAMER)-eco
 	cd $(ECO_SRC) && signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --out $(abspath $(ECO_SIGNOFF))
+
+# link_framer is tested by the top's bench, so the ECO's levels check needs its sign-off on the patched copy; its
+# layout and configuration are release 1.1's
+signoff-$(FRAMER)-eco: $(FRAMER_DIR)/final/$(FRAMER).gds $(ECO_SRC)/patched
+	cd $(ECO_SRC) && signoff run signoff/$(FRAMER).toml -j $(SIGNOFF_JOBS) --out $(abspath $(SIGNOFF_OUT))/$(FRAMER)_eco
 
 # the project's scripts on the ECO's netlist, chains and sign-off
 scan-sim-eco: $(ECO_TOP_DIR)/final/$(TOP).odb $(ECO_TOP_DIR)/scan_chains.json $(FRAMER_DIR)/final/$(FRAMER).odb

@@ -40,8 +40,10 @@ sdc = ["constraints/glazingbar.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# link_framer's own sign-off read from this copy, since its bench is the top's bench and so takes the patched RTL
 [[macro]]
 name = "link_framer"
+report = "build/signoff/link_framer_eco/report.json"
 lef = "views/link_framer.lef"
 gds = "build/link_framer/final/link_framer.gds"
 lib = { slow = "views/link_framer_slow_1p08V_125C.lib", typical = "views/link_framer_typ_1p20V_25C.lib", fast = "views/link_framer_fast_1p32V_m40C.lib" }
