@@ -161,11 +161,180 @@ Four trial sign-offs of partial layouts found four faults, each fixed in the scr
 Before the ECO sessions were given ``ECO_START_CELLS``, the release's electrical repair buffered start nets that sit inside its own margin (``_5434_`` and two framer scan inputs, eight buffers), and the SRAM hold step added 15 delay cells on untouched SRAM inputs at fast. Both stay out of the ECO now.
 The release's own sessions were rerun once with the first form of these changes (``ECO_START_CELLS`` and the frozen checks, before the rule on untouched nets and the shared reroute procedures of ``flow/eco_reroute.tcl``), and the DEF of their ``eco_antenna.odb`` was identical to that of release 1.1. The final form was not rerun on the release's sessions, and the clean release run of release 1.2 is where that shows.
 
+Repair and finishing
+--------------------
+
+The splice added 106 cells (2,001 um2), with 11 buffers from ``repair_design`` on the new nets, and routed 212 nets again.
+Its detailed route ended with no violation.
+On the extraction of the splice the slow session read +0.089 ns setup and +0.081 ns hold, and no path under the 0.1 ns sizing margin had an ECO cell to size, so the two slow sessions changed nothing.
+The fast session read +0.034 ns hold, the release's own figure on a start path, and the hold repair added one delay cell there (``sg13g2_dlygate4sd3_1``) to reach its 0.05 ns margin.
+The shift sessions read +0.201 ns and +0.060 ns hold and changed nothing.
+The antenna step found 9 violations after the repair sessions and none after its first round, with 21 diodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells added by the ECO
+     - count
+     - um2
+   * - mask registers (``sg13g2_sdfrbpq_1``)
+     - 16
+     - 1,016.1
+   * - select multiplexers (``sg13g2_mux2_1``)
+     - 16
+     - 290.3
+   * - response data terms (``sg13g2_a21o_1``)
+     - 16
+     - 203.2
+   * - L1A gates, status terms, ``ID`` bit 0 and decode (``sg13g2_nor2b_1`` 21, ``sg13g2_nor4_1`` 3, ``sg13g2_and2_1`` 3, ``sg13g2_nand3_1``, ``sg13g2_nand3b_1``, ``sg13g2_or3_1``, ``sg13g2_or2_1``)
+     - 31
+     - 294.0
+   * - buffers (16 data taps, 11 on the new nets)
+     - 27
+     - 197.8
+   * - hold delay cell
+     - 1
+     - 16.3
+   * - antenna diodes
+     - 21
+     - 114.3
+   * - total
+     - 128
+     - 2,131.9
+
+No start cell was removed, resized or moved.
+The utilization script counts 840,633 um2 of standard cells (release 1.1: 838,501 um2) and 1,200,819 um2 of SRAM over the 3,402,697 um2 core, 59.995%, which passes its 60% bar with 166 um2 to spare.
+The review's estimate was 2,000 to 2,150 um2 of the 2,298 um2 that release 1.1 left.
+
+Sign-off
+--------
+
+The layout was made with the flow files of commit 0c654cf on the build of the release 1.1 run (whose release stages came from 571945c), and signed off from the patched copy:
+
+.. code-block:: text
+
+   make eco-layout eco-src synth-eco
+   cd build/eco/src && signoff run signoff/glazingbar_eco.toml -j 8 --record --out <build>/signoff/glazingbar_eco
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  size         2 of 2 items passed, 2 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  structure    7 of 7 items passed, 12 s
+   PASS  equiv        6 of 6 items passed, 14 s
+   PASS  placement    3 of 3 items passed, 45 s
+   PASS  antenna      1 of 1 items passed, 89 s
+   PASS  bench        17 of 17 items passed, 92 s
+   PASS  parasitics   3 of 3 items passed, 109 s
+   PASS  slack        36 of 36 items passed, 111 s
+   PASS  electrical   19 of 19 items passed, 111 s
+   PASS  crossings    8 of 8 items passed, 113 s
+   PASS  frozen       7 of 7 items passed, 115 s
+   PASS  corners      12 of 12 items passed, 117 s
+   PASS  constrained  19 of 19 items passed, 133 s
+   PASS  clocks       19 of 19 items passed, 134 s
+   PASS  sdc          22 of 22 items passed, 134 s
+   PASS  exceptions   3 of 3 items passed, 140 s
+   PASS  power        5 of 5 items passed, 172 s
+   PASS  coverage     3 of 3 items passed, 198 s
+   PASS  grid         11 of 11 items passed, 216 s
+   PASS  rtl          6 of 6 items passed, 237 s
+   PASS  macros       11 of 11 items passed, 239 s
+   PASS  gatesim      24 of 24 items passed, 248 s
+   PASS  ir           2 of 2 items passed, 584 s
+   OPEN  routing      5 of 6 items passed, 618 s
+           fail top_layer: 44 nets above Metal5: core_clk on TopMetal2 at 399.000 105.000 um, link_clk[0] on TopMetal2 at 2580.000 875.000 um, link_clk[1] on TopMetal2 at 2580.000 1810.000 um, link_data[0] on TopMetal2 at 2580.000 535.000 um, 
+   PASS  lvs          25 of 25 items passed, 994 s
+   PASS  mutants      2 of 2 items passed, 1040 s
+   PASS  drc          3 of 3 items passed, 4625 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail link_framer: /var/cache/glazingbar/eco-build/signoff/link_framer/report.json says PASS, but changed since: rtl/gb_register_file.sv, rtl/gb_link_stage.sv, rtl/glazingbar.sv
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: bench_link_mbps=1282.1 bench_workload_start_ns=2.1877e+05 bench_workload_end_ns=2.7835e+05 bench_l1a_latency_bx=2.95 bench_l1a_latency_spread_cycles=0 synth_cells=6327 die_area_um2=7.2092e+06 core_area_um2=3.4027e+06 cell_area_um2=
+   SIGNOFF FAIL glazingbar_eco (not signed off): 29 passed; failed: levels; open: routing; not applicable: lock, faults, record
+
+The one failed item is ``levels``: ``link_framer``'s report had been made from the released RTL, and its bench is the top's bench (``designs/link_framer.json``), so the patched RTL counts as a change since that report.
+Nothing of the framer changes, but its sign-off has to be made from the patched copy to say so.
+``make signoff-link_framer-eco`` now runs ``signoff/link_framer.toml`` from the copy into ``build/signoff/link_framer_eco``, the ECO's ``[[macro]]`` reads that report, and ``make signoff-eco`` runs it first.
+Run that way after the ECO's sign-off, it gave ``SIGNOFF PASS link_framer: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults`` (its mutants 1,069 s, ``record`` 19 of 19), and ``signoff run signoff/glazingbar_eco.toml --only levels`` from the refreshed copy then gave ``PASS  levels  1 of 1 items passed``.
+The ECO's whole sign-off was not run again after this change, so no single run yet shows the ECO with ``levels`` passing and only the 'tool:' row open.
+
+The figures of ``frozen`` are 107 cells added (the 106 of the splice and the fast session's delay cell; antenna diodes and fill cells are not counted), 0 removed, 0 resized, 0 moved and 339 nets routed again, and ``goals`` passed all nine goals, the ECO's four among them.
+The ``[frozen]`` check compared the final layout with ``build/glazingbar/eco_antenna.odb``: ports, placement, pins, pin order, outline and clock tree are unchanged, apart from the 16 mask registers as new sinks of the clock tree, which its ``except`` entry names.
+The ``record`` check wrote the ECO's main figures into ``runs/signoff.csv`` in this run (``--record``), so it compares them from the next run on.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 run
+     - ECO
+   * - setup, func (slow / typical / fast)
+     - +0.123 / +0.180 / +0.237 ns
+     - +0.089 / +0.180 / +0.237 ns
+   * - hold, func
+     - +0.080 / +0.064 / +0.034 ns
+     - +0.080 / +0.109 / +0.065 ns
+   * - hold, shift
+     - +0.198 / +0.124 / +0.051 ns
+     - +0.201 / +0.129 / +0.060 ns
+   * - link window at slow (output setup / hold)
+     - +0.158 / +0.080 ns
+     - +0.158 / +0.080 ns
+   * - flat setup at slow, both levels
+     - +0.121 ns
+     - +0.080 ns
+   * - ``core_clk`` skew at slow, insertion delay
+     - 0.484 ns, 2.773 ns
+     - 0.486 ns, 2.772 ns
+   * - clock-to-out spread (slow / fast)
+     - 0.226 / 0.075 ns
+     - 0.226 / 0.075 ns
+   * - utilization (script's count)
+     - 59.9%
+     - 59.995%
+   * - hold buffers, top
+     - 6.85%
+     - 6.79%
+   * - DRC
+     - no marker
+     - no marker (77 minutes)
+   * - LVS
+     - 25 of 25
+     - 25 of 25
+
+The worst setup path at slow is now the release's second, from ``u_regs.access_address[4]_reg`` to the row gate of bank 1 (``u_schedule.g_bank[1].u_bank.u_row_gate.u_gate/GATE``), at +0.089 ns where release 1.1 had +0.130 ns, because the new decode loads sit on the address decode that it passes. The release's worst path (``u_schedule.read_select[0]_reg`` to ``sched_rdata[7]_reg``) reads +0.121 ns, and a response data path through a new ``sg13g2_a21o_1`` +0.136 ns.
+The fast hold figure rose from +0.034 ns because the fast session's hold repair put its one delay cell on that path.
+
+Project scripts
+---------------
+
+``make checks-eco``, ``make scan-sim-eco``, ``make scan-sim-eco-fails`` and ``make reset-xcheck-eco`` all passed on this layout:
+
+.. code-block:: text
+
+   SCAN SIM PASS: 16 chains, lengths 472 to 473, 1435 shift cycles, no domain reset moved
+   SCAN SIM FAIL: 16 chains, lengths 471 to 472, 1432 shift cycles, 16 chains differ, 0 domain reset changes during shift
+   RESET XCHECK PASS: every output pin known from 2 ns to 56353 ns, 11283 samples
+   core_clk rise skew 0.486 ns over 7333 sinks, g_link[15].bc_cmd[4]_reg/CLK 2.278 to u_schedule.g_bank[1].u_bank.write_q_reg/CLK 2.764
+   chip count: 840633 um2 of standard cells (16 framers included) and 1200819 um2 of SRAM over 3402697 um2 of core, 60.0%
+
+The second line is the expected failure: the ECO's netlist with release 1.1's chain list, which lacks the mask registers.
+The reset simulation passed on the patched RTL and on the ECO's netlist.
+
 Not checked
 -----------
 
-The lock check found no locked copy beside the checkout and compared nothing.
-Gate-level simulation and every layout check need the ECO's netlist and database and were not run here.
+The lock check found no locked copy beside the copy's root and compared nothing, both in the function runs and in the ECO's sign-off.
+The routing item ``top_layer`` is open on the same 'tool:' reason as release 1.1's, and ``make check-top-layer`` stands in for it on the ECO's layout.
 Status 2 is still not reached by any run, as in release 1.1.
 The run of ``+test=l1a_mask`` against the released RTL was made once by hand and is not a make target.
-In the patched copy the chain table of the integration notes still gives the lengths of the release 1.1 chain list, and it waits for the ECO's own chain list.
+The ECO's sign-off and scripts ran on a build that had the release stages of the release 1.1 run, not from a clean checkout, and the release's own repair sessions were not rerun with the final form of ``flow/eco_timing.tcl`` and ``flow/eco_size.tcl``. The clean ``make signoff`` of release 1.2 has not been run.
+The ECO used 2,132 um2 of the 2,298 um2 that release 1.1 left under the utilization bar, and 166 um2 remain for a later change.

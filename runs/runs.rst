@@ -385,3 +385,25 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - 0
      - 39,318 um2
      - release_1_1.rst; SIGNOFF PASS, and SIGNOFF PASS under the release bars
+   * - ECO L1A mask, trial sign-offs
+     - ``glazingbar`` (ECO)
+     - ed2f2b8 to 6d93f4e, working tree
+     - partial sign-offs of four trial layouts
+     - +0.111 ns at slow
+     - 0
+     - +0.058 ns fast
+     - 0
+     - not run
+     - 211,490 um2 (routed)
+     - eco_l1a_mask.rst; names shared by instances and nets, taps over the fanout limit, core_busy_reg taken at the wrong polarity, the one-hot step decoded unlike synthesis, the mask registers' reset nets at nine loads
+   * - ECO L1A mask sign-off
+     - ``glazingbar`` (ECO)
+     - 0c654cf, on the release 1.1 run's build
+     - sign-off (GDS) of the ECO from the patched copy
+     - +0.089 ns at slow
+     - 0
+     - +0.065 ns fast (func), +0.060 ns fast (shift)
+     - 0
+     - 0
+     - 211,545 um2 (routed)
+     - eco_l1a_mask.rst; SIGNOFF FAIL on levels (link_framer's report from the released RTL) with routing open on the 'tool:' row; frozen 7 of 7, equiv, gatesim, DRC and LVS pass; every script passes
