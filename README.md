@@ -60,7 +60,7 @@ The RTL, model, case generator, `design.json` and document changes are patches i
 The release's repair sessions, antenna rounds, fill, stream, seal ring and fill shapes follow in `build/glazingbar_eco`, with every start cell kept as it is.
 The ECO is signed off from the copy with `signoff/glazingbar_eco.toml` (`make signoff-eco`), which includes the same locked limits and has a `[frozen]` table and its own goals, and `make signoff` builds and signs it off after release 1.1 and runs the project's scripts on it (`runs/eco_l1a_mask.rst`).
 
-The ECO was built and signed off in this session on the build of the release 1.1 run, with the flow files of commit 0c654cf: `make eco-layout` from release 1.1's routed top, then `signoff run signoff/glazingbar_eco.toml` from the patched copy and the project's scripts on the ECO's layout (`runs/eco_l1a_mask.rst`).
+The ECO was built and signed off on the build of the release 1.1 run, with the flow files of commit 0c654cf: `make eco-layout` from release 1.1's routed top, then `signoff run signoff/glazingbar_eco.toml` from the patched copy and the project's scripts on the ECO's layout (`runs/eco_l1a_mask.rst`).
 Its sign-off ended `SIGNOFF FAIL glazingbar_eco (not signed off): 29 passed; failed: levels; open: routing`. The `levels` item failed because `link_framer`'s report had been made from the released RTL, while the framer is tested by the top's bench and so takes the patched RTL; `link_framer`'s sign-off is now also run from the patched copy (`make signoff-link_framer-eco`), and the ECO's configuration reads that report. That framer run gave SIGNOFF PASS (27 checks), and the ECO's `levels` check alone then passed; the ECO's whole sign-off has not been run again since. The only other item not passed is the 'tool:' row `routing:top_layer`, as for release 1.1.
 Every `[frozen]` item passes: no start cell was moved, removed or resized, 107 cells were added (the 106 of the splice and one hold delay cell; the 21 antenna diodes and the fill cells are not counted) and 339 nets were routed again, within the goals of at most 130 and 400.
 Equivalence with the synthesized patched RTL, the RTL comparison, gate-level simulation of all 12 runs on both netlists, LVS, electrical limits and every timing check pass, and so do all project scripts on the ECO (flat timing, clock tree, link skew, hold buffers, utilization at 59.995% against the 60% bar, electromigration, the top-layer check, the scan shift simulation with 473 and 472 cycles and the four-state reset simulation on the patched RTL and the ECO's netlist).
