@@ -264,10 +264,13 @@ def case_queue_parity():
     start(s, phase=7000)
     lock(s, reads=False)
 
-    # half of every table is written, while the links are disabled, so that a write to another
-    # register is seen to leave DELAY alone. Writing every entry would double the ring time.
+    # Half of every table is written, while the links are disabled, so that a write to another register is seen to
+    # leave DELAY alone. Five links take delays of 33 to 64 first, which the table writes must keep. Writing every
+    # entry would double the ring time.
     for n in range(16):
         s.write(link_address(n, LINK_CONTROL), 0, label="link %d disable" % n)
+    for n, delay in ((3, 33), (6, 41), (9, 50), (12, 57), (15, 64)):
+        s.write(link_address(n, DELAY), delay, label="link %d delay %d" % (n, delay))
     write_tables(s, entry_value)
     for n in range(16):
         s.write(link_address(n, LINK_CONTROL), 3, label="link %d enable" % n)
@@ -350,8 +353,16 @@ def case_resync_delay():
     s.write(link_address(6, LINK_CONTROL), 0, label="link 6 disable")
     s.write(link_address(6, DELAY), 32, label="link 6 delay 32")
     s.write(link_address(6, LINK_CONTROL), 1, label="link 6 enable")
+    s.write(link_address(0, LINK_CONTROL), 0, label="link 0 disable")
+    s.write(link_address(0, DELAY), 64, label="link 0 delay 64")
+    s.write(link_address(0, LINK_CONTROL), 1, label="link 0 enable")
     idle_until(s, after(s.ops[-1], 4))
     s.send(make_word(bc0=1))
+
+    # The frame of 0x0F has its only late 0 (bit 13) between seven 1s and two 1s, with no L1A near it. A delay
+    # group that took that bit for idle would stop its clock and hold the bit.
+    s.send(make_word(command=0x0F))
+    s.send_until(s.cursor + 20 * gm.XING)
 
     # a frame in progress at each of its 16 bits when RESYNC comes; two more commands queued
     for position in range(18):
