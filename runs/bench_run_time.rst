@@ -112,3 +112,34 @@ Second command-table pass
 That adds 124 ring frames and takes the run from 1437 us to 2243 us of chip time, and all eleven runs to 6250 us.
 In a function sign-off of the top at seven jobs (``signoff run --only lock,design,bench,mutants,coverage``, coverage building beside the bench) the run took 17.1 s and the eleven runs 53 s together, which sign-off notes as over the 40 s aim.
 The aim is missed by the chip time that the extra frames need, since a ring frame cannot be shortened and both passes check table bits that no other run writes.
+
+Deep coarse delays
+------------------
+
+``resync_delay`` now gives link 0 a delay of 64 and sends one more frame, and ``queue_parity`` gives five links delays of 33 to 64, so that the framer's mutants in the upper delay groups are caught (Mutant survivors, section Survivors of link_framer).
+That adds eight ring frames and 52 us of chip time, and all eleven runs now simulate 6302 us.
+
+Each changed run was timed on the release 1.1 bench binary, whose RTL and testbench are unchanged, pinned to one core, with the old and the new cases on two cores side by side and then swapped.
+Other jobs kept the machine at a load of 8 to 10 on 15 cores, so single times scatter by up to 50%, and the table gives the median of six to eight runs with the range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated before
+     - simulated now
+     - before
+     - now
+   * - ``resync_delay``
+     - 178 us
+     - 198 us
+     - 1.4 s (1.2 to 2.2)
+     - 1.8 s (1.3 to 2.5)
+   * - ``queue_parity``
+     - 2243 us
+     - 2275 us
+     - 17.7 s (15.6 to 25.8)
+     - 16.7 s (15.8 to 21.6)
+
+The change is within the scatter, and the added chip time predicts about 0.5 s at the usual speed.
+In ``signoff run --only bench -j 2`` of the framer with the new cases the runs took 57 s together, with ``resync_delay`` at 1.7 s and ``queue_parity`` at 22.2 s, and the bench of the ECO's patched copy took 54 s, both over the 40 s aim as before.

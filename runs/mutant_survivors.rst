@@ -80,7 +80,8 @@ Every reset lasts at least 16 core cycles with ``core_clk`` running, and the fra
 Survivors of ``link_framer``
 ----------------------------
 
-The framer's own sign-off catches enough mutants to pass its bars, and four of its drawn mutants survive, the same four in the sixth pass and in the release 1.1 run:
+The framer's own sign-off places its mutants in the framer of link 0 (``dut.g_link[0].u_framer``), so only link 0 can show them.
+It caught enough to pass its bars, and four drawn mutants survived in the sixth pass and in the release 1.1 run:
 
 .. code-block:: text
 
@@ -89,5 +90,84 @@ The framer's own sign-off catches enough mutants to pass its bars, and four of i
    survivor 92 (control): rtl/link_framer.sv:349: cfg_access stuck at 1 as the condition of 'cfg_rdata <= read_value;', in the logic of cfg_rdata
    survivor 100 (control): rtl/gb_coarse_delay.sv:44: u_delay.g_group[4].u_gate.enable inverted
 
-They have not been worked through yet, and no better test has been written for them.
-Three sit in the coarse delay's clock gating of its entry groups (3, 28 and 100) and one in the configuration read register (92).
+Three sit in the clock gating of the coarse delay's entry groups (eight entries each, group 4 holding entries 33 to 40 and group 7 entries 57 to 64).
+No run gave link 0 a delay, and the largest delay of any link was 32 (link 6 in ``resync_delay``), so groups 4 to 7 never held an active symbol.
+The fourth sits in the configuration read register and cannot be reached from the pins.
+
+Delay group clocks (3 and 100)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group is clocked in the first cycle of a crossing (``shift``) unless the group and the entry that feeds it are all idle (A bit 0, B bit 1).
+Mutant 100 inverts this enable for group 4 and mutant 3 for group 7.
+The group is then clocked in the two other cycles of every crossing, so an active symbol moves two entries per crossing through it and reaches its first entry one crossing early and its last entry five crossings early.
+Every tap from 33 (mutant 100) or 57 (mutant 3) up shows it, with any L1A or frame bit.
+
+Idle detect of group 5 (28)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With mutant 28, group 5 counts itself idle while entry 42 holds a B bit of 0 and its other seven entries are idle.
+If entry 40, which feeds the group, is idle too, the group's clock stops and the 0 bit stays in entry 42 until an active symbol reaches entry 40.
+The bit then comes out late at every tap from 42 up, or never, and the false idle also reaches ``DISABLED``.
+
+The pattern needs a 0 bit with six idle symbols before it and two after, and no L1A among them.
+Bits 0 and 1 of every frame are 0, so the bit must be bit 8 or later of its frame.
+Of the 256 commands only 0x0F (bit 13) has such a bit whatever follows its frame, while 0xB7 and 0xDB (bit 14, the parity bit) have it only when no frame follows at once.
+Random broadcast commands seldom give one with no L1A near it, so the run sends 0x0F on purpose.
+
+Configuration read register (92)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With mutant 92, ``cfg_rdata`` loads the read value in every cycle instead of only in the cycle after the select.
+That breaks the hold that the Glazingbar-TTC specification gives for ``cfg_rdata`` (section link_framer), but no pin shows it.
+The register file is the only reader, and it takes ``cfg_rdata`` at one fixed edge of its link step.
+It raises ``cfg_sel`` for one cycle from edge E, the framer registers it as ``cfg_access`` at E+1 and loads ``cfg_rdata`` at E+2, and the register file takes ``cfg_rdata`` into the response at E+3.
+That value is the one loaded at E+2 with or without the mutant, because the enable only decides whether ``cfg_rdata`` changes in cycles that nothing reads.
+Both blocks run on the same core clock, and the register file serves one access at a time.
+A core soft reset cannot fall inside a link step, since it starts from a ``CONTROL`` write of its own and a link access is answered with status 2 while the core is busy, and ``rst_n`` resets both blocks.
+
+Sign-off's equivalence proof works on the framer alone, where ``cfg_rdata`` is an output, so the mutant stays a survivor.
+Only a bench of the framer itself that checks the hold between accesses could catch it.
+The framer's sign-off runs the chip's testbench, and no such bench was added.
+
+Change and results
+~~~~~~~~~~~~~~~~~~
+
+``resync_delay`` now disables link 0, writes ``DELAY`` = 64 and enables it again, beside link 6 at 32 (three ring frames).
+After its first BC0 the run sends a word with the broadcast command 0x0F and then 20 idle crossings, before the RESYNC series.
+Every frame and L1A of the run on link 0 then passes all eight groups.
+``queue_parity`` writes delays of 33, 41, 50, 57 and 64 to links 3, 6, 9, 12 and 15 while they are disabled for the first pass's table writes (five ring frames).
+These links carry scheduled frames in every crossing through the delay groups that no run used before, and the table writes must leave a nonzero ``DELAY`` alone.
+They do not touch link 0, so they do not bear on the framer's mutants.
+
+The two runs were written again with the model, and each was run on the release 1.1 mutant bench of the framer with the new cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - ``resync_delay`` before
+     - ``resync_delay`` now
+   * - none
+     - pass
+     - pass
+   * - 3
+     - pass
+     - fail, 3066 errors
+   * - 28
+     - pass
+     - fail, 2 errors
+   * - 92
+     - pass
+     - pass
+   * - 100
+     - pass
+     - fail, 3066 errors
+
+.. code-block:: text
+
+   mutant 28:  BENCH ERROR at 47727603 ps: slot 1912: B bits ffff ffff, expected fffe under mask ffff
+               BENCH ERROR at 47852343 ps: slot 1917: B bits fffe fffe, expected ffff under mask ffff
+   mutant 100: BENCH ERROR at 47278539 ps: slot 1894: B bits ffbe ffbe, expected ffbf under mask ffff
+
+Under mutant 28 bit 13 of the 0x0F frame comes out of link 0 five crossings late, once the next word's L1A reaches entry 40.
+Under mutants 3 and 100 the first frame bit comes out of link 0 early, beside link 6's bit, which is on time.
