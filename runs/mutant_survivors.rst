@@ -171,3 +171,32 @@ The two runs were written again with the model, and each was run on the release 
 
 Under mutant 28 bit 13 of the 0x0F frame comes out of link 0 five crossings late, once the next word's L1A reaches entry 40.
 Under mutants 3 and 100 the first frame bit comes out of link 0 early, beside link 6's bit, which is on time.
+
+The framer's mutant sign-off with the new cases (``signoff run signoff/link_framer.toml --only mutants -j 2``) drew the same 50 mutants as the release 1.1 run and caught all but 92.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2059 s
+           note: survivor 92 (control): rtl/link_framer.sv:349: cfg_access stuck at 1 as the condition of 'cfg_rdata <= read_value;', in the logic of cfg_rdata
+   100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - framer mutants
+     - release 1.1
+     - now
+   * - all
+     - 28 of 30
+     - 30 of 30
+   * - control
+     - 18 of 20
+     - 19 of 20
+   * - survivors
+     - 3, 28, 92, 100
+     - 92
+
+The bench of the framer (``--only bench -j 2``) passed 14 of 14 items with the new cases.
+The ECO's model patch still applies without fuzz, two of its hunks in the case generator moving by 11 lines, and the bench of the ECO's patched copy (``lock,design,bench`` at two jobs) passed 17 of 17 items.
+The top's function sign-off (its mutants and coverage) and the framer's coverage were not run again with the new cases.
