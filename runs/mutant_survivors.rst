@@ -170,7 +170,7 @@ The two runs were written again with the model, and each was run on the release 
    mutant 100: BENCH ERROR at 47278539 ps: slot 1894: B bits ffbe ffbe, expected ffbf under mask ffff
 
 Under mutant 28 bit 13 of the 0x0F frame comes out of link 0 five crossings late, once the next word's L1A reaches entry 40.
-Under mutants 3 and 100 the first frame bit comes out of link 0 early, beside link 6's bit, which is on time.
+Under mutants 3 and 100 the first bit of that frame comes out of link 0 five crossings early (slot 1894 in place of 1899), and so does every later bit.
 
 The framer's mutant sign-off with the new cases (``signoff run signoff/link_framer.toml --only mutants -j 2``) drew the same 50 mutants as the release 1.1 run and caught all but 92.
 
