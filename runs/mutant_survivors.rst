@@ -199,4 +199,5 @@ The framer's mutant sign-off with the new cases (``signoff run signoff/link_fram
 
 The bench of the framer (``--only bench -j 2``) passed 14 of 14 items with the new cases.
 The ECO's model patch still applies without fuzz, two of its hunks in the case generator moving by 11 lines, and the bench of the ECO's patched copy (``lock,design,bench`` at two jobs) passed 17 of 17 items.
-The top's function sign-off (its mutants and coverage) and the framer's coverage were not run again with the new cases.
+The top's mutant sign-off with the new cases (``--only mutants -j 2``) gave the verdicts of the release 1.1 run for every drawn mutant, 28 of 30 and 18 of 20 caught, with survivors 9, 28, 96 and 101.
+The framer's coverage (``--only coverage -j 2``) stayed at 135 of 135 lines and 50 of 50 branches, and the top's coverage was not run again with the new cases.
