@@ -264,9 +264,8 @@ def case_queue_parity():
     start(s, phase=7000)
     lock(s, reads=False)
 
-    # Half of every table is written, while the links are disabled, so that a write to another register is seen to
-    # leave DELAY alone. Five links take delays of 33 to 64 first, which the table writes must keep. Writing every
-    # entry would double the ring time.
+    # half of every table is written while the links are disabled, after five links take delays of 33 to 64, so
+    # that a write to another register is seen to leave DELAY alone. Writing every entry would double the ring time.
     for n in range(16):
         s.write(link_address(n, LINK_CONTROL), 0, label="link %d disable" % n)
     for n, delay in ((3, 33), (6, 41), (9, 50), (12, 57), (15, 64)):
@@ -359,8 +358,8 @@ def case_resync_delay():
     idle_until(s, after(s.ops[-1], 4))
     s.send(make_word(bc0=1))
 
-    # The frame of 0x0F has its only late 0 (bit 13) between seven 1s and two 1s, with no L1A near it. A delay
-    # group that took that bit for idle would stop its clock and hold the bit.
+    # 0x0F has its one late 0 (bit 13) between seven 1s and two 1s. A delay group that took that bit for idle
+    # would stop its clock and hold it.
     s.send(make_word(command=0x0F))
     s.send_until(s.cursor + 20 * gm.XING)
 
