@@ -13,6 +13,7 @@ $(ECO_TOP_DIR)/eco_splice.odb: $(ECO_TOP_DIR)/eco_splice.sig
 
 # the chain list with each mask register behind its link's crossing start register
 $(ECO_TOP_DIR)/scan_chains.json: $(TOP_DIR)/scan_chains.json flow/eco_scan_chains.py
+	@mkdir -p $(dir $@)
 	python3 flow/eco_scan_chains.py $< $@
 
 # repair sessions as in the release, one corner a session on the extraction of its input, with every start cell
