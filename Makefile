@@ -509,12 +509,13 @@ signoff-$(FRAMER): $(FRAMER_DIR)/final/$(FRAMER).gds
 signoff-$(TOP): $(TOP_DIR)/final/$(TOP).gds $(ABSTRACT_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)
 
-# The framer's sign-off runs beside the top's flow, which needs only the framer's GDS, and the top's sign-off
-# beside the L1A mask ECO's layout, which starts from the top's routed database; each step reports apart.
+# The framer's sign-off runs beside the top's flow, which needs only the framer's GDS. The top's sign-off runs
+# beside the L1A mask ECO, whose layout starts from the top's routed database and whose sign-off follows the
+# framer's on the patched copy. Each step reports apart.
 signoff:
 	@failed=0; \
-	for step in "-k -j 2 signoff-$(FRAMER) $(TOP_DIR)/final/$(TOP).gds" "-k -j 2 signoff-$(TOP) eco-build" \
-	  $(SIGNOFF_SCRIPTS) signoff-eco $(ECO_SCRIPTS); do \
+	for step in "-k -j 2 signoff-$(FRAMER) $(TOP_DIR)/final/$(TOP).gds" "-k -j 3 signoff-$(TOP) eco-build signoff-eco" \
+	  $(SIGNOFF_SCRIPTS) $(ECO_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "sign-off step $$step failed"; }; \
 	done; \
 	echo "sign-off: $$failed steps failed"; \
