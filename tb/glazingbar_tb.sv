@@ -71,6 +71,7 @@ module glazingbar_tb;
   int ring_checked = 0;
   longint status_checked = 0;
   bit test_mode_tail = 1'b0;
+  bit link_done = 1'b0;
   int test_mode_checked = 0;
 
   real latency_max = 0.0;
@@ -213,6 +214,7 @@ module glazingbar_tb;
       link_checker();
     join_none
     wait_until(end_time);
+    wait (link_done);
     if (test_mode_tail) test_mode_check();
     finish_run();
   end
@@ -362,11 +364,63 @@ module glazingbar_tb;
     end
   endtask
 
+  // quarter points of the link clock
+  // the pins are taken as they stood before their first change at or after a quarter point, which gives the
+  // value at that point without a time step of its own
+  longint quarter_time = -1;
+  int quarter_slot = 0;
+  bit quarter_held;
+  logic [15:0] quarter_data;
+  logic [1:0] quarter_clock;
+  logic [15:0] settled_data;
+  logic [1:0] settled_clock;
+  bit quarter_rise_held [2];
+  longint quarter_rise_time [2];
+  int quarter_rise_count [2];
+
+  initial forever begin
+    @(link_data or link_clk);
+    if (quarter_time >= 0 && !quarter_held && $time >= quarter_time) begin
+      quarter_held = 1'b1;
+      quarter_data = settled_data;
+      quarter_clock = settled_clock;
+    end
+    settled_data = link_data;
+    settled_clock = link_clk;
+  end
+
+  task automatic arm_quarter(longint t, int index);
+    quarter_time = t;
+    quarter_slot = index;
+    quarter_held = 1'b0;
+    quarter_rise_held = '{1'b0, 1'b0};
+    settled_data = link_data;
+    settled_clock = link_clk;
+  endtask
+
+  task automatic take_quarter(output logic [15:0] data, output logic [1:0] clock, output longint last_rise [2],
+                              output int rises [2]);
+    if ($time < quarter_time)
+      wait_until(quarter_time);
+    data = quarter_held ? quarter_data : link_data;
+    clock = quarter_held ? quarter_clock : link_clk;
+    for (int c = 0; c < 2; c++) begin
+      last_rise[c] = quarter_rise_held[c] ? quarter_rise_time[c] : rise_time[c];
+      rises[c] = quarter_rise_held[c] ? quarter_rise_count[c] : rise_count[c][quarter_slot];
+    end
+    quarter_time = -1;
+  endtask
+
   // link clocks: every rising edge in a checked slot must be where the model puts it
   for (genvar clock = 0; clock < 2; clock++) begin : g_clock_watch
     always @(posedge link_clk[clock]) begin
       automatic longint index = $time / CROSSING;
       automatic longint offset = $time % CROSSING;
+      if (quarter_time >= 0 && !quarter_rise_held[clock] && $time >= quarter_time) begin
+        quarter_rise_held[clock] = 1'b1;
+        quarter_rise_time[clock] = rise_time[clock];
+        quarter_rise_count[clock] = rise_count[clock][quarter_slot];
+      end
       rise_time[clock] = $time;
       if (index < slot.size() && slot[index][112]) begin
         rise_count[clock][index]++;
@@ -385,70 +439,96 @@ module glazingbar_tb;
   end
 
   task automatic link_checker();
-    logic [15:0] a_first, a_second, b_first, b_second, a_expect, b_expect, mask, latency_links;
+    logic [15:0] a_first, a_second, b_first, b_second;
     logic [1:0] clock_high_first, clock_high_second, clock_low_first, clock_low_second;
-    longint t_rise, word, group;
+    longint last_rise [2], rise_unused [2];
+    int rises [2], count_unused [2];
+    longint t_rise;
+    int pending = -1;
+
+    // a slot is checked once its last quarter point has passed, at the next slot's first sample
     for (int j = 0; j < slot.size(); j++) begin
       if (!slot[j][112]) continue;
       t_rise = longint'(j) * CROSSING + longint'(slot[j][63:48]);
       if (t_rise + CROSSING > end_time) break;
-      a_expect = slot[j][15:0];
-      b_expect = slot[j][31:16];
-      mask = slot[j][47:32];
-      latency_links = slot[j][79:64];
-      word = longint'(slot[j][103:80]);
-      group = longint'(slot[j][111:104]);
 
       wait_until(t_rise + CORE_PERIOD / 2);
+      if (pending >= 0) begin
+        take_quarter(b_second, clock_low_second, last_rise, rises);
+        check_slot(pending, a_first, a_second, b_first, b_second, clock_high_first, clock_high_second,
+                   clock_low_first, clock_low_second, last_rise, rises);
+      end
       a_first = link_data;
       clock_high_first = link_clk;
-      wait_until(t_rise + 5 * CORE_PERIOD / 4);
-      a_second = link_data;
-      clock_high_second = link_clk;
+      arm_quarter(t_rise + 5 * CORE_PERIOD / 4, j);
+
       wait_until(t_rise + 2 * CORE_PERIOD);
       b_first = link_data;
       clock_low_first = link_clk;
-      wait_until(t_rise + 11 * CORE_PERIOD / 4);
-      b_second = link_data;
-      clock_low_second = link_clk;
-
-      slots_checked++;
-      if (j >= trace_from && j <= trace_to)
-        $display("trace slot %0d: A %h B %h, expected A %h B %h mask %h", j, a_first, b_first, a_expect, b_expect,
-                 mask);
-      if (clock_high_first !== 2'b11 || clock_high_second !== 2'b11 || clock_low_first !== 2'b00
-          || clock_low_second !== 2'b00)
-        fail($sformatf("slot %0d: link_clk %b %b while high, %b %b while low", j, clock_high_first,
-                       clock_high_second, clock_low_first, clock_low_second));
-      if (rise_count[0][j] != 1 || rise_count[1][j] != 1)
-        fail($sformatf("slot %0d: link_clk rose %0d and %0d times", j, rise_count[0][j], rise_count[1][j]));
-      if (((a_first ^ a_expect) & mask) != 0 || ((a_second ^ a_expect) & mask) != 0)
-        fail($sformatf("slot %0d: A bits %h %h, expected %h under mask %h", j, a_first, a_second, a_expect,
-                       mask));
-      if (((b_first ^ b_expect) & mask) != 0 || ((b_second ^ b_expect) & mask) != 0)
-        fail($sformatf("slot %0d: B bits %h %h, expected %h under mask %h", j, b_first, b_second, b_expect,
-                       mask));
-      for (int n = 0; n < 16; n++)
-        if (mask[n]) begin
-          bits_checked += 2;
-          if (window_start >= 0 && t_rise >= window_start && t_rise + CROSSING <= window_end)
-            window_bits += 2;
-        end
-
-      for (int n = 0; n < 16; n++)
-        if (latency_links[n] && a_first[n] && word < edge_time.size()) begin
-          automatic longint latency = rise_time[n / 8] - edge_time[word];
-          latency_samples++;
-          if (real'(latency) > latency_max) latency_max = real'(latency);
-          if (!group_used[group]) begin
-            group_used[group] = 1'b1;
-            group_low[group] = latency;
-            group_high[group] = latency;
-          end
-          if (latency < group_low[group]) group_low[group] = latency;
-          if (latency > group_high[group]) group_high[group] = latency;
-        end
+      take_quarter(a_second, clock_high_second, rise_unused, count_unused);
+      arm_quarter(t_rise + 11 * CORE_PERIOD / 4, j);
+      pending = j;
     end
+
+    if (pending >= 0) begin
+      wait_until(end_time);
+      take_quarter(b_second, clock_low_second, last_rise, rises);
+      check_slot(pending, a_first, a_second, b_first, b_second, clock_high_first, clock_high_second,
+                 clock_low_first, clock_low_second, last_rise, rises);
+    end
+    link_done = 1'b1;
+  endtask
+
+  task automatic check_slot(int j, logic [15:0] a_first, logic [15:0] a_second, logic [15:0] b_first,
+                            logic [15:0] b_second, logic [1:0] clock_high_first, logic [1:0] clock_high_second,
+                            logic [1:0] clock_low_first, logic [1:0] clock_low_second, longint last_rise [2],
+                            int rises [2]);
+    logic [15:0] a_expect, b_expect, mask, latency_links;
+    longint t_rise, word, group;
+    t_rise = longint'(j) * CROSSING + longint'(slot[j][63:48]);
+    a_expect = slot[j][15:0];
+    b_expect = slot[j][31:16];
+    mask = slot[j][47:32];
+    latency_links = slot[j][79:64];
+    word = longint'(slot[j][103:80]);
+    group = longint'(slot[j][111:104]);
+
+    slots_checked++;
+    if (j >= trace_from && j <= trace_to)
+      $display("trace slot %0d: A %h B %h, expected A %h B %h mask %h", j, a_first, b_first, a_expect, b_expect,
+               mask);
+    if (clock_high_first !== 2'b11 || clock_high_second !== 2'b11 || clock_low_first !== 2'b00
+        || clock_low_second !== 2'b00)
+      fail($sformatf("slot %0d: link_clk %b %b while high, %b %b while low", j, clock_high_first,
+                     clock_high_second, clock_low_first, clock_low_second));
+    if (rises[0] != 1 || rises[1] != 1)
+      fail($sformatf("slot %0d: link_clk rose %0d and %0d times", j, rises[0], rises[1]));
+    if (((a_first ^ a_expect) & mask) != 0 || ((a_second ^ a_expect) & mask) != 0)
+      fail($sformatf("slot %0d: A bits %h %h, expected %h under mask %h", j, a_first, a_second, a_expect,
+                     mask));
+    if (((b_first ^ b_expect) & mask) != 0 || ((b_second ^ b_expect) & mask) != 0)
+      fail($sformatf("slot %0d: B bits %h %h, expected %h under mask %h", j, b_first, b_second, b_expect,
+                     mask));
+    for (int n = 0; n < 16; n++)
+      if (mask[n]) begin
+        bits_checked += 2;
+        if (window_start >= 0 && t_rise >= window_start && t_rise + CROSSING <= window_end)
+          window_bits += 2;
+      end
+
+    for (int n = 0; n < 16; n++)
+      if (latency_links[n] && a_first[n] && word < edge_time.size()) begin
+        automatic longint latency = last_rise[n / 8] - edge_time[word];
+        latency_samples++;
+        if (real'(latency) > latency_max) latency_max = real'(latency);
+        if (!group_used[group]) begin
+          group_used[group] = 1'b1;
+          group_low[group] = latency;
+          group_high[group] = latency;
+        end
+        if (latency < group_low[group]) group_low[group] = latency;
+        if (latency > group_high[group]) group_high[group] = latency;
+      end
   endtask
 
   // test mode tail: every domain runs on core_clk, so both link clocks follow it
