@@ -166,15 +166,26 @@ module glazingbar_tb;
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
   // ttc_clk and ttc_data; a word is driven after the edge before the one that captures it
+  // the next word waits for the core_clk edge nearest to TTC_DATA_DELAY, still inside the input delay and hold
+  // of the pads, because every time step costs the simulator one evaluation of the whole design
+  // in test mode the ttc pads feed scan flops on core_clk, so there the word keeps its delay
+  function automatic longint ttc_word_time(longint t_rise);
+    longint t = t_rise + TTC_DATA_DELAY;
+    if (test_mode) return t;
+    return (t + CORE_PERIOD / 4) / (CORE_PERIOD / 2) * (CORE_PERIOD / 2);
+  endfunction
+
   initial begin
+    longint t_rise;
     #1;
     if (edge_time.size() > 0) ttc_data = edge_word[0];
     for (int i = 0; i < edge_time.size(); i++) begin
       wait_until(edge_time[i]);
+      t_rise = $time;
       ttc_clk = 1'b1;
-      #(TTC_DATA_DELAY);
+      wait_until(ttc_word_time(t_rise));
       if (i + 1 < edge_time.size()) ttc_data = edge_word[i + 1];
-      #(TTC_HIGH - TTC_DATA_DELAY);
+      wait_until(t_rise + TTC_HIGH);
       ttc_clk = 1'b0;
     end
   end
