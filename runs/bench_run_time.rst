@@ -306,6 +306,8 @@ The framer's bench passed with its runs at 62 s together, and it catches 30 of 3
    PASS  mutants      2 of 2 items passed, 1160 s
            note: survivor 92 (control): rtl/link_framer.sv:349: cfg_access stuck at 1 as the condition of 'cfg_rdata <= read_value;', in the logic of cfg_rdata
 
+The bench of the ECO's patched copy (``make ci-bench-eco``), which takes this testbench with the patched RTL and cases, passed its twelve runs, which took 47 s together.
+
 The bench still misses the 40 s aim.
 The 53 s that the runs took in a sign-off with nothing else running would become about 46 s at 13% fewer instructions.
 What remains is the evaluation of the frozen RTL at the ``core_clk`` edges and at the edges of ``ttc_clk`` and ``ring_clk``, under the options that sign-off sets.
