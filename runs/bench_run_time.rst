@@ -297,6 +297,9 @@ They scatter by up to 50% and follow the counts only roughly.
    PASS  bench        16 of 16 items passed, 44 s
            note: the runs took 61 s in all; over 40 s makes gatesim and mutants slow
 
+Run again at a load of 4, the same command noted 53 s.
+Right after it the old and the new binaries, each running the eleven runs four at a time as sign-off does, took 53 s and 48 s, and in a second round 48 s and 43 s.
+
 The mutants of both levels were run again on the new bench (``--only mutants -j 4`` on the top, ``--only bench,mutants -j 4`` on ``link_framer``).
 The top's bench catches 28 of 30 and 18 of 20, with the survivors 9, 28, 96 and 101 of release 1.1, in 669 s.
 The framer's bench passed with its runs at 62 s together, and it catches 30 of 30 and 19 of 20 mutants, in 1160 s:
