@@ -162,7 +162,7 @@ At the board the links are timed by the data-to-clock window of the specificatio
 The top is not signed off: its sign-off ends OPEN on the one item that `signoff/pending` lists, and its release run fails on it.
 
 - The one sign-off item with a 'tool:' reason, seen again with signoff 1.6d in the release 1.1 run: the bond-pad connections counted as signal routing on TopMetal2. The 44 nets above Metal5 are the signal ports' pins on their bond pads, and `make check-top-layer`, which stands in for that item, passes on the routed top with no signal wire or via above Metal5.
-- The bench's runs took 53 s together in a function sign-off of the top with nothing else running and 70 s in the release run's sign-off, against the 40 s aim. `queue_parity` now writes the command tables twice, once with the complemented values, which adds 0.8 ms of ring frames to the 5.44 ms before (`runs/bench_run_time.rst`).
+- The bench's runs miss the 40 s aim: 53 s together in a bench sign-off at a load of 4 and 61 s at a load of 8, with the testbench that no longer makes time steps of its own (13% fewer instructions and about 10% less time than before), and 67 s in the sign-off of the release 1.2 run of 98da3f1, which had the older testbench. What remains is the evaluation of the RTL at the clock edges under sign-off's Verilator options. `queue_parity` writes the command tables twice, once with the complemented values, and takes 2.3 ms of the 6.3 ms that the runs simulate (`runs/bench_run_time.rst`, sections Second command-table pass and Time steps of the testbench).
 - Four mutants of the top survive. Ring status 2 stays unreachable from the pins of a one-slave ring. The mutant that enables an SRAM in the fence cycle before a core reset survives because the enables at the SRAM pins stay low during the reset with or without it, and the bench may not look inside the chip. The other two are worked through in `runs/mutant_survivors.rst`. The command-table mutant of earlier runs is now caught.
 - One mutant of `link_framer`'s own sign-off survives after this release's cases: the enable of the configuration read register, which changes `cfg_rdata` only in cycles that the register file never reads, so that no pin shows it. The three others of the release runs (the coarse delay's clock gating of groups 4, 5 and 7) now fail `resync_delay`, which runs link 0 at a delay of 64 with a 0x0F frame, and the framer's mutants on the same draw are 30 of 30 and 19 of 20 (`runs/mutant_survivors.rst`). The release 1.1 and 1.2 runs predate these cases.
 - The entries of the command tables that neither pass of `queue_parity` writes stay at 0, so their bits are checked at one level only.
