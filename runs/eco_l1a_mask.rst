@@ -159,7 +159,7 @@ Four trial sign-offs of partial layouts found four faults, each fixed in the scr
 * Equivalence then failed on the 18 response registers alone. The check compares next states in every state of the registers, and the synthesized access sequence lets steps 2 and 4 of the one-hot step register win over step 3, while the write strobes take step 3 alone. The response terms now decode ``step[3] & ~step[2] & ~step[4]``. A comparison of the corrected terms with the synthesized netlist over random states of all five step bits and addresses 0x0015, 0x0000, 0x0014 and 0x0016 then found no difference in 3,600 register patterns of 64 lanes, and sign-off's equivalence passed on the splice alone.
 
 Before the ECO sessions were given ``ECO_START_CELLS``, the release's electrical repair buffered start nets that sit inside its own margin (``_5434_`` and two framer scan inputs, eight buffers), and the SRAM hold step added 15 delay cells on untouched SRAM inputs at fast. Both stay out of the ECO now.
-The release's own sessions were rerun once with the first form of these changes (``ECO_START_CELLS`` and the frozen checks, before the rule on untouched nets and the shared reroute procedures of ``flow/eco_reroute.tcl``), and the DEF of their ``eco_antenna.odb`` was identical to that of release 1.1. The final form was not rerun on the release's sessions, and the clean release run of release 1.2 is where that shows.
+The release's own sessions were rerun once with the first form of these changes (``ECO_START_CELLS`` and the frozen checks, before the rule on untouched nets and the shared reroute procedures of ``flow/eco_reroute.tcl``), and the DEF of their ``eco_antenna.odb`` was identical to that of release 1.1. The final form ran on the release's sessions in the clean ``make signoff`` of 98da3f1, whose final DEF of the top equals release 1.1's (Release 1.2: make signoff from a clean checkout).
 
 Repair and finishing
 --------------------
@@ -336,5 +336,5 @@ The lock check found no locked copy beside the copy's root and compared nothing,
 The routing item ``top_layer`` is open on the same 'tool:' reason as release 1.1's, and ``make check-top-layer`` stands in for it on the ECO's layout.
 Status 2 is still not reached by any run, as in release 1.1.
 The run of ``+test=l1a_mask`` against the released RTL was made once by hand and is not a make target.
-The ECO's sign-off and scripts ran on a build that had the release stages of the release 1.1 run, not from a clean checkout, and the release's own repair sessions were not rerun with the final form of ``flow/eco_timing.tcl`` and ``flow/eco_size.tcl``. The clean ``make signoff`` of release 1.2 has not been run.
+The ECO's sign-off and scripts ran on a build that had the release stages of the release 1.1 run, not from a clean checkout, and the release's own repair sessions were not rerun with the final form of ``flow/eco_timing.tcl`` and ``flow/eco_size.tcl``. The clean ``make signoff`` of 98da3f1 then built and signed off the same ECO layout from an empty build, with the whole ECO sign-off OPEN on the 'tool:' row only, but it failed one make step and so does not make release 1.2 (Release 1.2: make signoff from a clean checkout).
 The ECO used 2,132 um2 of the 2,298 um2 that release 1.1 left under the utilization bar, and 166 um2 remain for a later change.

@@ -11,7 +11,7 @@ The picture is the routed top of release 1.1 (`make picture` in the clean clone 
 
 ## Status
 
-Release 1.2, the L1A mask ECO on release 1.1's routed top, is described in its own section below; its clean release run is still to come.
+Release 1.2, the L1A mask ECO on release 1.1's routed top, is described in its own section below. Its first clean `make signoff`, of commit 98da3f1, gave every sign-off and script result that the release needs but ended with one failed make step, the rule of the ECO's chain list running before the ECO's folder existed, so release 1.2 is not yet made (`runs/release_1_2.rst`). The rule is mended, and the next clean run makes the release.
 
 Release 1.1 is commit 571945c (`runs/release_1_1.rst`).
 Its release run is one `make signoff` from a clean clone of that commit, with nothing else writing to its build directory, followed by `make views`.
@@ -54,19 +54,19 @@ Top figures below come from `signoff run signoff/glazingbar.toml` in the release
 ## Release 1.2: the L1A mask ECO
 
 Release 1.2 adds `L1A_MASK` (ring address 0x0015, one bit per link that stops the link's L1As ahead of its coarse delay while its other fast commands keep flowing) and reads `ID` as 0x47B2.
-It is made as an ECO on release 1.1's routed top, which stays frozen: `rtl/`, `model/`, `tb/`, `tests/cases/` and the release's flow are unchanged, so `make` still builds release 1.1.
+It is made as an ECO on release 1.1's routed top, which stays frozen: `rtl/` and the release's flow are unchanged, so `make` still builds release 1.1's database. The testbench and cases have changed since only to test more and to run faster (deep coarse delays, no time steps of the testbench's own).
 The RTL, model, case generator, `design.json` and document changes are patches in `eco/l1a_mask/`, which `make eco-src` applies to a copy in `build/eco/src` (the patched interface, specification and integration notes are there), and `make synth-eco` synthesizes that copy as the reference for equivalence.
 `make eco-layout` runs `flow/eco_l1a_mask.tcl` on the release's routed database: it corrects the changed registers at their inputs from terms that the start netlist already decodes, adds a mask scan register, a select multiplexer and an L1A gate in each link stage, places the new cells in free sites beside their loads with every start cell locked, and routes the changed nets again.
 The release's repair sessions, antenna rounds, fill, stream, seal ring and fill shapes follow in `build/glazingbar_eco`, with every start cell kept as it is.
 The ECO is signed off from the copy with `signoff/glazingbar_eco.toml` (`make signoff-eco`), which includes the same locked limits and has a `[frozen]` table and its own goals, and `make signoff` builds and signs it off after release 1.1 and runs the project's scripts on it (`runs/eco_l1a_mask.rst`).
 
-The ECO was built and signed off on the build of the release 1.1 run, with the flow files of commit 0c654cf: `make eco-layout` from release 1.1's routed top, then `signoff run signoff/glazingbar_eco.toml` from the patched copy and the project's scripts on the ECO's layout (`runs/eco_l1a_mask.rst`).
-Its sign-off ended `SIGNOFF FAIL glazingbar_eco (not signed off): 29 passed; failed: levels; open: routing`. The `levels` item failed because `link_framer`'s report had been made from the released RTL, while the framer is tested by the top's bench and so takes the patched RTL; `link_framer`'s sign-off is now also run from the patched copy (`make signoff-link_framer-eco`), and the ECO's configuration reads that report. That framer run gave SIGNOFF PASS (27 checks), and the ECO's `levels` check alone then passed; the ECO's whole sign-off has not been run again since. The only other item not passed is the 'tool:' row `routing:top_layer`, as for release 1.1.
+The figures below come from the clean `make signoff` of commit 98da3f1 (`runs/release_1_2.rst`), whose ECO layout equals, to the byte of its DEF and netlist, the one first built on the release 1.1 run's build (`runs/eco_l1a_mask.rst`).
+The ECO's sign-off ended `SIGNOFF OPEN glazingbar_eco (not signed off): 31 passed; open: routing`, its only open item the 'tool:' row `routing:top_layer`, as for release 1.1. Its `levels` check reads `link_framer`'s sign-off on the patched copy (`make signoff-link_framer-eco`, SIGNOFF PASS with 27 checks), since the framer is tested by the top's bench and so takes the patched RTL, and its `record` check passed 21 of 21 against `runs/signoff.csv`.
 Every `[frozen]` item passes: no start cell was moved, removed or resized, 107 cells were added (the 106 of the splice and one hold delay cell; the 21 antenna diodes and the fill cells are not counted) and 339 nets were routed again, within the goals of at most 130 and 400.
 Equivalence with the synthesized patched RTL, the RTL comparison, gate-level simulation of all 12 runs on both netlists, LVS, electrical limits and every timing check pass, and so do all project scripts on the ECO (flat timing, clock tree, link skew, hold buffers, utilization at 59.995% against the 60% bar, electromigration, the top-layer check, the scan shift simulation with 473 and 472 cycles and the four-state reset simulation on the patched RTL and the ECO's netlist).
-Release 1.2 is not yet released: the clean `make signoff` that builds release 1.1, `link_framer` and the ECO from one checkout has not been run.
+Release 1.2 is not yet made: that run's `make signoff` failed one step, since the rule of the ECO's chain list ran before the ECO's folder existed, although no result depended on it. The rule now makes its folder.
 
-| figure | release 1.1 | ECO | source |
+| figure | release 1.1 (571945c) | ECO (run of 98da3f1) | source |
 |---|---|---|---|
 | top setup, func (slow / typical / fast) | +0.123 / +0.180 / +0.237 ns | +0.089 / +0.180 / +0.237 ns | sign-off `slack` |
 | top hold, func | +0.080 / +0.064 / +0.034 ns | +0.080 / +0.109 / +0.065 ns | same |
@@ -78,7 +78,7 @@ Release 1.2 is not yet released: the clean `make signoff` that builds release 1.
 | hold buffers, top | 6.85% | 6.79% | same |
 | utilization, both levels and the SRAMs over the core | 59.9% (838,501 um2 of cells) | 59.995% (840,633 um2 of cells, 166 um2 under the bar) | same |
 | cells added, removed, resized, moved; nets routed again | | 107 added, 0 removed, 0 resized, 0 moved; 339 nets (goals: at most 130 added, 400 nets) | sign-off `frozen` |
-| DRC / LVS | clean / 25 of 25 | clean (77 minutes) / 25 of 25 | sign-off |
+| DRC / LVS | clean / 25 of 25 | clean (81 minutes) / 25 of 25 | sign-off |
 | power, workload | 96.3 mW | 96.5 mW | sign-off `power` |
 | scan chains (shift cycles) | 472 and 471, 1432 shift cycles | 473 and 472, 1435 shift cycles; the ECO's netlist fails with release 1.1's chain list | `make scan-sim-eco`, `make scan-sim-eco-fails` |
 | bench, gate level, mutants, coverage | 11 runs; 22 of 22; 28 of 30 and 18 of 20; 98.8% / 99.1% | 12 runs; 24 of 24; 28 of 30 and 18 of 20; 98.8% / 99.1% | sign-off |
@@ -115,7 +115,7 @@ It builds `link_framer` and the top from the RTL to GDS (synthesis, floorplan, p
 In the release 1.1 run (eight threads) `make signoff` took 2 hours 36 minutes: `link_framer` 30 minutes to its GDS and 32 more for its sign-off, the top 65 minutes from the clone to its finished GDS and its sign-off 83 minutes, most of it in DRC, then 8 minutes of project scripts; `link_framer` runs at a fixed four threads so that its abstract repeats.
 Every stage of both levels, the extractions on the routed top, the finishing of its layout and the hand-off views included, is keyed by the content of its inputs (scripts, settings, netlists, databases and views) through a signature file beside it, so file dates start nothing: a `make` in a second clone that shares the build directory redoes no stage, and a changed script redoes the stages that read it and those after them (both tried on the release 1.1 build, `runs/release_1_1.rst`).
 `make update-views` copies a rebuilt framer abstract into `views/`, which the top is placed with.
-The ECO's layout starts beside the top's sign-off, since it needs only the top's routed database, and its sign-off and scripts follow those of release 1.1. In this build the ECO's layout took 32 minutes at eight threads; a clean `make signoff` with the ECO has not been run yet.
+The ECO's layout starts beside the top's sign-off, since it needs only the top's routed database, and `link_framer`'s sign-off on the patched copy and the ECO's sign-off follow it in the same step; the scripts of both tops come last. In the run of 98da3f1, which still ran the framer's and the ECO's sign-offs after the top's scripts, `make signoff` took 4 hours 12 minutes: the ECO's layout 37 minutes beside the top's sign-off (80 minutes), then the framer's sign-off on the copy 20 minutes, the ECO's 82 minutes (DRC 81 of them) and its scripts 5 minutes (`runs/release_1_2.rst`).
 
 ## Hand-off views
 
@@ -167,7 +167,7 @@ The top is not signed off: its sign-off ends OPEN on the one item that `signoff/
 - One mutant of `link_framer`'s own sign-off survives after this release's cases: the enable of the configuration read register, which changes `cfg_rdata` only in cycles that the register file never reads, so that no pin shows it. The three others of the release runs (the coarse delay's clock gating of groups 4, 5 and 7) now fail `resync_delay`, which runs link 0 at a delay of 64 with a 0x0F frame, and the framer's mutants on the same draw are 30 of 30 and 19 of 20 (`runs/mutant_survivors.rst`). The release 1.1 and 1.2 runs predate these cases.
 - The entries of the command tables that neither pass of `queue_parity` writes stay at 0, so their bits are checked at one level only.
 
-- Release 1.2 (the L1A mask ECO) has been signed off on the build of the release 1.1 run but not from a clean checkout. Its sign-off has the same 'tool:' row (`glazingbar_eco:routing:top_layer`), with `make check-top-layer` standing in. The ECO leaves 166 um2 under the utilization bar for any later change.
+- Release 1.2 (the L1A mask ECO) is not yet made. The clean `make signoff` of 98da3f1 gave `link_framer` SIGNOFF PASS on both sources, the top and the ECO SIGNOFF OPEN on the 'tool:' row alone (`glazingbar_eco:routing:top_layer` for the ECO, with `make check-top-layer` standing in), every `[frozen]` item and every script passing, but make failed one step on the ECO's chain-list folder (`runs/release_1_2.rst`). The ECO leaves 166 um2 under the utilization bar for any later change.
 
 Closed in release 1.1: the top's record (all 19 main figures compared and within 2%), the stage keys (the sixth pass's extractions followed file dates, and a second `make` that shared its build directory rebuilt three repair stages, `runs/top_sixth_pass.rst`), the `[[inserted]]` reason of the top's sign-off configuration, and the run table's DRC column.
 The link window, which missed by 0.06 ns on the second pass, passes with OCV at every corner after three attempts: matched output cells placed at the pads, a balanced falling-edge tree, and a delay cell on the clock register of the falling edge (`runs/placement_link_window.rst`, `doc/specification.rst`).
