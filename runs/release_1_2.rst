@@ -213,4 +213,4 @@ The bench's runs took 62 to 67 s together against the 40 s aim.
 ``make views`` was not run after this run, since release 1.2 changes no view of ``link_framer``.
 The testbench and cases that main has since this commit (the deep-delay cases and the testbench without time steps of its own) were not part of this run.
 Their gate-level runs were tried on this run's netlists with the checkout of 82f11e9 (``signoff run --only gatesim`` at six jobs, output outside the build): 22 of 22 on the top and 22 of 22 on ``link_framer``.
-The ECO's gate-level runs with them were not tried.
+From a patched copy of the same checkout, made by ``make eco-src`` in a separate build folder that linked this run's layouts and synthesized reference, the ECO's sign-off gave gate level 24 of 24, mutants 28 of 30 and 18 of 20 with the four survivors of the first ECO sign-off, and coverage of 98.8% of lines and 99.1% of branches (``--only gatesim`` and ``--only mutants,coverage`` at seven jobs, outputs outside the build).
