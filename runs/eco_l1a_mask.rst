@@ -23,7 +23,6 @@ Case generation rewrote ``resets_act.hex`` and ``ring_act.hex`` (the ``ID`` read
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 2 s
    PASS  bench        17 of 17 items passed, 86 s
            note: the runs took 57 s in all; over 40 s makes gatesim and mutants slow
@@ -111,7 +110,7 @@ Stage keys
 The copy and its synthesis are keyed by content like the other stages.
 A second ``make eco-src synth-eco`` did nothing, nor did one after ``touch`` on the RTL, the patches, the model and the Makefile.
 A changed copied file (a blank line added to ``doc/pad_order.rst`` and taken out again) remade the copy and the cases each time and left the synthesis alone.
-From a clean clone of cda2c0f, with no ``../shared`` and an empty build folder, ``make eco-src synth-eco`` took 64 s, and its cases and netlist were identical to those of the worktree.
+From a clean clone of cda2c0f, with nothing beside it and an empty build folder, ``make eco-src synth-eco`` took 64 s, and its cases and netlist were identical to those of the worktree.
 
 Splice
 ------
@@ -218,7 +217,6 @@ The layout was made with the flow files of commit 0c654cf on the build of the re
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      4 of 4 items passed, 0 s
    PASS  size         2 of 2 items passed, 2 s
    PASS  design       14 of 14 items passed, 2 s

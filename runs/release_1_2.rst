@@ -90,7 +90,6 @@ The ECO, from the patched copy:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  equiv        6 of 6 items passed, 40 s
    PASS  bench        17 of 17 items passed, 116 s
            note: the runs took 67 s in all; over 40 s makes gatesim and mutants slow
