@@ -35,6 +35,7 @@ Case generation rewrote ``resets_act.hex`` and ``ring_act.hex`` (the ``ID`` read
    figures: bench_link_mbps=1282.1 bench_workload_start_ns=2.1877e+05 bench_workload_end_ns=2.7835e+05 bench_l1a_latency_bx=2.95 bench_l1a_latency_spread_cycles=0
    SIGNOFF PARTIAL glazingbar_eco (not signed off): 4 passed; not applicable: lock; not run: gatesim, size, equiv, ...
 
+The lock is not applicable from the patched copy, which has no lock beside it; the released top's sign-off compares it.
 All 12 bench runs print BENCH PASS, ``bench/runs`` counts 12 runs against the limit of 12, and the ``l1a_mask`` run checked 314,228 link bits in 277 us of chip time.
 The mutants check caught 28 of 30 (two more proved equivalent) and 18 of 20 in control logic.
 Mutant 90, the mask register of link 0 stuck at 0, is one of the drawn mutants and ``+test=l1a_mask`` caught it.
