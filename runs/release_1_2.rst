@@ -4,16 +4,24 @@ Release 1.2: make signoff from a clean checkout
 Release 1.2 is the L1A mask ECO on release 1.1's routed top (``runs/eco_l1a_mask.rst``).
 It is made by one ``make signoff`` from a clean clone, which builds release 1.1's ``link_framer`` and top from the RTL, signs both off, builds the ECO on the top's routed database, signs off ``link_framer`` on the patched copy and then the ECO, and runs the project's scripts on both tops.
 
-The first such run, of commit 98da3f1, gave every sign-off and script result that the release asks for, but ``make signoff`` ended with one failed step: the rule of the ECO's chain list ran before the ECO's folder existed.
-Release 1.2 is therefore not yet made.
-The rule makes its folder since 743dc81, and ``make signoff`` runs the ECO's layout and sign-off beside the top's sign-off since 8d3ccf9; release 1.2 will be the commit of the next clean run.
+Release 1.2 is commit 46385ed.
+Its ``make signoff`` ran from 06:43 to 09:57 UTC on 2026-12-26 (3 hours 15 minutes) and ended "sign-off: 0 steps failed":
 
-The run of 98da3f1
+* ``link_framer``: SIGNOFF PASS (28 passed), and SIGNOFF PASS again on the patched copy (27 passed, lock not applicable in the copy);
+* release 1.1's top: SIGNOFF OPEN, 31 passed, open only on the 'tool:' row ``routing:top_layer``; its final DEF equals release 1.1's;
+* the ECO: SIGNOFF OPEN, 31 passed, open only on the same 'tool:' row; frozen 7 of 7, goals 9 of 9, record 21 of 21;
+* every project script passes on both tops.
+
+The first clean run, of commit 98da3f1, gave the same sign-off and script results but failed one make step, and is described at the end.
+
+The run of 46385ed
 ------------------
 
-The clone had an empty ``HOME`` and an empty build directory that nothing else wrote to.
+The clone had an empty ``HOME`` and an empty build directory that nothing else wrote to, and no other job ran on the machine.
 The top's flow and every sign-off ran at eight threads (``NUM_THREADS`` and ``SIGNOFF_JOBS`` at their defaults), and ``link_framer``'s flow at its fixed four.
-Other jobs shared the machine from other checkouts and build folders: bench and mutant sign-offs of both levels at two to four jobs from about 02:00 to 05:40, and a CI rehearsal held to six cores from 03:18 to 03:42.
+The second step of ``make signoff`` runs three targets side by side (``-k -j 3``): the top's sign-off, the ECO's layout, and ``link_framer``'s sign-off on the patched copy followed by the ECO's sign-off.
+The load average reached about 22 on the 15 cores while the three ran at once (07:45 to 08:07), and memory in use stayed under 22 GB of 47 GB.
+Times come from the files that each step wrote in the build directory.
 
 .. list-table::
    :header-rows: 1
@@ -22,49 +30,34 @@ Other jobs shared the machine from other checkouts and build folders: bench and 
      - time (UTC)
      - result
    * - ``link_framer`` from RTL to GDS
-     - 01:44 to 02:17
+     - 06:43 to 07:12
      - GDS written
    * - ``link_framer`` sign-off, beside the top's flow
-     - 02:17 to 02:38
-     - SIGNOFF PASS, 28 passed
+     - 07:12 to 07:30
+     - SIGNOFF PASS, 28 passed, record 19 of 19
    * - the top from RTL to its finished GDS
-     - 01:44 to 02:44
+     - 06:43 to 07:43
      - GDS with seal ring and fill; final DEF equal to release 1.1's (``cmp``)
    * - the top's sign-off
-     - 02:45 to 04:05
+     - 07:43 to 09:22
      - SIGNOFF OPEN, 31 passed, open only ``routing`` on its 'tool:' row; record 21 of 21
-   * - the ECO's layout, beside the top's sign-off
-     - 02:44 to 03:21
-     - the splice, five repair sessions, antenna rounds, fill and GDS; the chain list failed (below)
-   * - the top's scripts
-     - 04:05 to 04:10
-     - every script passes
-   * - ``link_framer`` sign-off on the patched copy
-     - 04:10 to 04:30
+   * - ``link_framer`` sign-off on the patched copy, beside it
+     - 07:45 to 08:08
      - SIGNOFF PASS, 27 passed (lock not applicable in the copy)
-   * - the ECO's sign-off
-     - 04:30 to 05:52
+   * - the ECO's layout, beside it
+     - 07:43 to 08:27
+     - the splice, five repair sessions, antenna rounds, fill and GDS
+   * - the ECO's sign-off, beside it
+     - 08:27 to 09:50
      - SIGNOFF OPEN, 31 passed, open only ``routing`` on its 'tool:' row; frozen 7 of 7, goals 9 of 9, record 21 of 21
+   * - the top's scripts
+     - 09:50 to 09:54
+     - every script passes
    * - the ECO's scripts
-     - 05:52 to 05:57
-     - every script passes; ``make signoff`` ends "sign-off: 1 steps failed" at 05:57:10
+     - 09:54 to 09:58
+     - every script passes; ``make signoff`` ends "sign-off: 0 steps failed" at 09:57:51
 
-The failed step
----------------
-
-.. code-block:: text
-
-   FileNotFoundError: [Errno 2] No such file or directory: 'build/glazingbar_eco/scan_chains.json'
-   make[1]: *** [flow/eco_layout.mk:16: build/glazingbar_eco/scan_chains.json] Error 1
-   ...
-   make[1]: Target 'eco-build' not remade because of errors.
-   sign-off step -k -j 2 signoff-glazingbar eco-build failed
-
-The second step builds the top's sign-off and the ECO's layout at two jobs.
-The ECO's chain list needs only the top's chain list, so make ran it at once, before the splice had made ``build/glazingbar_eco``, and the script could not write its output.
-Every earlier ECO build had that folder already.
-Make went on with ``-k``: the ECO's layout and the top's sign-off completed, and the later step that runs the scan shift simulation on the ECO wrote the chain list, the folder then being there.
-No result of the run depends on the order, but the run is not the clean pass that a release needs.
+Running the three targets of the second step together took 57 minutes off the 98da3f1 run (4 hours 12 minutes), whose ECO sign-offs ran after the top's.
 
 Sign-off's own lines
 --------------------
@@ -73,16 +66,21 @@ Sign-off's own lines
 
 .. code-block:: text
 
+   PASS  mutants      2 of 2 items passed, 1066 s
+           note: survivor 92 (control): rtl/link_framer.sv:349: cfg_access stuck at 1 as the condition of 'cfg_rdata <= read_value;', in the logic of cfg_rdata
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS link_framer: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
 
-   OPEN  routing      5 of 6 items passed, 397 s
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  routing      5 of 6 items passed, 480 s
            fail top_layer: 44 nets above Metal5: core_clk on TopMetal2 at 399.000 105.000 um, ... and 39 more [open: tool: ...]
-   PASS  drc          3 of 3 items passed, 4762 s
+   PASS  mutants      2 of 2 items passed, 1562 s
+   PASS  lvs          25 of 25 items passed, 1614 s
+   PASS  drc          3 of 3 items passed, 5890 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF OPEN glazingbar (not signed off): 31 passed; open: routing; not applicable: frozen, faults
 
-   PASS  mutants      2 of 2 items passed, 1244 s
+   PASS  mutants      2 of 2 items passed, 1356 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS link_framer: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
 
@@ -90,27 +88,28 @@ The ECO, from the patched copy:
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed, 40 s
-   PASS  bench        17 of 17 items passed, 116 s
-           note: the runs took 67 s in all; over 40 s makes gatesim and mutants slow
-   PASS  frozen       7 of 7 items passed, 181 s
+   PASS  equiv        6 of 6 items passed, 24 s
+   PASS  bench        17 of 17 items passed, 149 s
+           note: the runs took 64 s in all; over 40 s makes gatesim and mutants slow
+   PASS  frozen       7 of 7 items passed, 186 s
            note: clock_tree: frozen.except allows 16 changes
-   OPEN  routing      5 of 6 items passed, 370 s
+   OPEN  routing      5 of 6 items passed, 399 s
            fail top_layer: 44 nets above Metal5: core_clk on TopMetal2 at 399.000 105.000 um, ... and 39 more [open: tool: ...]
-   PASS  gatesim      24 of 24 items passed, 535 s
-   PASS  mutants      2 of 2 items passed, 1261 s
-   PASS  lvs          25 of 25 items passed, 1264 s
-   PASS  drc          3 of 3 items passed, 4870 s
+   PASS  gatesim      24 of 24 items passed, 421 s
+   PASS  mutants      2 of 2 items passed, 1326 s
+   PASS  lvs          25 of 25 items passed, 1392 s
+   PASS  drc          3 of 3 items passed, 4966 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        9 of 9 items passed, 0 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF OPEN glazingbar_eco (not signed off): 31 passed; open: routing; not applicable: lock, faults
 
-The ECO's ``levels`` check, which failed in the first ECO sign-off because ``link_framer``'s report came from the released RTL, now reads the report of ``link_framer``'s sign-off on the patched copy and passes.
-Its ``record`` check passed all 21 items against the ``glazingbar_eco`` rows of ``runs/signoff.csv``, which were written from the ECO's sign-off on the release 1.1 run's build.
-The lock is not compared from the patched copy, which has no lock beside it, and the top's own sign-off of the same checkout compared it and passed.
+The top's four surviving mutants are those of release 1.1 (9, 28, 96 and 101 on the top; the same four are numbered 9, 28, 97 and 102 on the patched copy), and ``link_framer``'s only survivor is 92, the load enable of ``cfg_rdata`` (Mutant survivors, section Survivors of link_framer).
+The ECO's ``levels`` check reads the report of ``link_framer``'s sign-off on the patched copy.
+Its ``record`` check passed all 21 items against the ``glazingbar_eco`` rows of ``runs/signoff.csv``.
+The lock is not compared from the patched copy, which has no lock beside it; the top's own sign-off of the same checkout compared it and passed.
 
-The 'tool:' row ``routing:top_layer`` was tried again with signoff 1.6d and is unchanged at both tops: the 44 signal ports' pins on their TopMetal2 bond pads count as routing above Metal5.
+The 'tool:' row ``routing:top_layer`` was tried again in this run, with signoff 1.6d, and is unchanged at both tops: the 44 signal ports' pins on their TopMetal2 bond pads count as routing above Metal5.
 ``make check-top-layer``, which stands in for it, passes on both.
 
 The project's scripts
@@ -153,8 +152,8 @@ Figures
 -------
 
 Both layouts repeat the earlier builds exactly.
-The top's final DEF equals that of the release 1.1 run, so the repair sessions, in the final form of ``flow/eco_timing.tcl`` and ``flow/eco_size.tcl`` with the ECO mode switched off, give release 1.1's database.
-The ECO's final DEF, its netlist and the synthesized patched RTL equal those of the ECO's first sign-off on the release 1.1 run's build (``cmp``), and every figure of the two ECO sign-offs is the same.
+The top's final DEF equals that of the release 1.1 run, and the ECO's final DEF, its netlist, the synthesized patched RTL and ``link_framer``'s DEF and netlist equal those of the 98da3f1 run (``cmp``).
+Every timing, area, power and layout figure of the four sign-offs equals the 98da3f1 run's; only the bench's run times and ``link_framer``'s mutants differ, since this commit has the faster testbench and the deep-delay cases.
 
 .. list-table::
    :header-rows: 1
@@ -197,19 +196,78 @@ The ECO's final DEF, its netlist and the synthesized patched RTL equal those of 
      - 24 of 24; 28 of 30 / 18 of 20; 98.8 / 99.1%
    * - bench runs together (sign-off's ``rtl_simulation_s``)
      - 70 s
-     - 62 s
-     - 67 s
+     - 70 s
+     - 64 s
 
-``link_framer`` gave setup +0.414 ns and hold +0.128 ns in both of its sign-offs, as in release 1.1, and its mutants were 28 of 30 and 18 of 20 with the four survivors of release 1.1, since this commit predates the cases that catch three of them (Mutant survivors, section Survivors of link_framer).
+``link_framer`` gave setup +0.414 ns and hold +0.128 ns in both of its sign-offs, as in release 1.1, gate level 22 of 22, and mutants of 30 of 30 and 19 of 20 (28 of 30 and 18 of 20 in release 1.1), with coverage of 100% of lines and branches.
+Its bench runs took 57 s alone and 69 s on the patched copy, which ran while the top's and the ECO's steps loaded the machine.
 
-What failed or was left unchecked
----------------------------------
+What was left unchecked or open
+-------------------------------
 
-``make signoff`` failed its second step on the ECO's chain list, as described above, and so exited with an error, although every sign-off and script gave its expected result.
 Both tops are open on the 'tool:' row ``routing:top_layer``, with ``make check-top-layer`` standing in and passing, so neither is signed off.
 The ECO's sign-off does not compare the lock, since it runs from the patched copy.
-The bench's runs took 62 to 67 s together against the 40 s aim.
-``make views`` was not run after this run, since release 1.2 changes no view of ``link_framer``.
-The testbench and cases that main has since this commit (the deep-delay cases and the testbench without time steps of its own) were not part of this run.
-Their gate-level runs were tried on this run's netlists with the checkout of 82f11e9 (``signoff run --only gatesim`` at six jobs, output outside the build): 22 of 22 on the top and 22 of 22 on ``link_framer``.
-From a patched copy of the same checkout, made by ``make eco-src`` in a separate build folder that linked this run's layouts and synthesized reference, the ECO's sign-off gave gate level 24 of 24, mutants 28 of 30 and 18 of 20 with the four survivors of the first ECO sign-off, and coverage of 98.8% of lines and 99.1% of branches (``--only gatesim`` and ``--only mutants,coverage`` at seven jobs, outputs outside the build).
+The bench's runs took 57 to 70 s together against the 40 s aim.
+``make views`` was not run after this run. It writes the views of release 1.1's top and of ``link_framer``, whose layouts this run repeated exactly, and has no target for the ECO's views, so release 1.2 hands off its GDS, netlist and sign-off outputs from ``build/glazingbar_eco`` and ``build/signoff/glazingbar_eco`` only.
+``signoff run --release`` was not run on the tops, since its bars allow no open item and both are open on the 'tool:' row.
+
+The earlier run of 98da3f1
+--------------------------
+
+The first clean run, of commit 98da3f1 on 2026-12-26 from 01:44 to 05:57 UTC, gave every sign-off and script result above, with the same layouts, but ``make signoff`` ended with one failed step: the rule of the ECO's chain list ran before the ECO's folder existed.
+It did not make the release.
+The rule makes its folder since 743dc81, and ``make signoff`` runs the ECO's layout and sign-off beside the top's sign-off since 8d3ccf9.
+Other jobs shared the machine during that run: bench and mutant sign-offs of both levels at two to four jobs from about 02:00 to 05:40, and a CI rehearsal held to six cores from 03:18 to 03:42.
+Its framer's mutants were 28 of 30 and 18 of 20, since that commit predates the deep-delay cases, and its bench runs took 62 s (top) and 67 s (ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (UTC)
+     - result
+   * - ``link_framer`` from RTL to GDS
+     - 01:44 to 02:17
+     - GDS written
+   * - ``link_framer`` sign-off, beside the top's flow
+     - 02:17 to 02:38
+     - SIGNOFF PASS, 28 passed
+   * - the top from RTL to its finished GDS
+     - 01:44 to 02:44
+     - GDS with seal ring and fill; final DEF equal to release 1.1's (``cmp``)
+   * - the top's sign-off
+     - 02:45 to 04:05
+     - SIGNOFF OPEN, 31 passed, open only ``routing`` on its 'tool:' row; record 21 of 21
+   * - the ECO's layout, beside the top's sign-off
+     - 02:44 to 03:21
+     - the splice, five repair sessions, antenna rounds, fill and GDS; the chain list failed (below)
+   * - the top's scripts
+     - 04:05 to 04:10
+     - every script passes
+   * - ``link_framer`` sign-off on the patched copy
+     - 04:10 to 04:30
+     - SIGNOFF PASS, 27 passed (lock not applicable in the copy)
+   * - the ECO's sign-off
+     - 04:30 to 05:52
+     - SIGNOFF OPEN, 31 passed, open only ``routing`` on its 'tool:' row; frozen 7 of 7, goals 9 of 9, record 21 of 21
+   * - the ECO's scripts
+     - 05:52 to 05:57
+     - every script passes; ``make signoff`` ends "sign-off: 1 steps failed" at 05:57:10
+
+The failed step of the 98da3f1 run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   FileNotFoundError: [Errno 2] No such file or directory: 'build/glazingbar_eco/scan_chains.json'
+   make[1]: *** [flow/eco_layout.mk:16: build/glazingbar_eco/scan_chains.json] Error 1
+   ...
+   make[1]: Target 'eco-build' not remade because of errors.
+   sign-off step -k -j 2 signoff-glazingbar eco-build failed
+
+The second step builds the top's sign-off and the ECO's layout at two jobs.
+The ECO's chain list needs only the top's chain list, so make ran it at once, before the splice had made ``build/glazingbar_eco``, and the script could not write its output.
+Every earlier ECO build had that folder already.
+Make went on with ``-k``: the ECO's layout and the top's sign-off completed, and the later step that runs the scan shift simulation on the ECO wrote the chain list, the folder then being there.
+No result of the run depends on the order, but the run is not the clean pass that a release needs.
+

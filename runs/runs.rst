@@ -429,3 +429,25 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - 0
      - 211,545 um2 (routed)
      - release_1_2.rst; layout equal to the first ECO build's; SIGNOFF OPEN on the 'tool:' row only, frozen 7 of 7, goals 9 of 9, record 21 of 21; every script passes; make failed one step (the chain list's folder), so not a release
+   * - release 1.2 run
+     - ``glazingbar``
+     - 46385ed
+     - sign-off (GDS), ``make signoff`` from a clean clone
+     - +0.123 ns at slow
+     - 0
+     - +0.034 ns fast (func), +0.051 ns fast (shift)
+     - 0
+     - 0
+     - 209,413 um2 (routed)
+     - release_1_2.rst; final DEF equal to release 1.1's; SIGNOFF OPEN on the 'tool:' row only, record 21 of 21; every script passes; link_framer SIGNOFF PASS with mutants 30 of 30 and 19 of 20
+   * - release 1.2 run, ECO
+     - ``glazingbar`` (ECO)
+     - 46385ed
+     - sign-off (GDS) of the ECO from the patched copy, in the same ``make signoff``
+     - +0.089 ns at slow
+     - 0
+     - +0.065 ns fast (func), +0.060 ns fast (shift)
+     - 0
+     - 0
+     - 211,545 um2 (routed)
+     - release_1_2.rst; release 1.2; layout equal to the 98da3f1 run's; SIGNOFF OPEN on the 'tool:' row only, frozen 7 of 7, goals 9 of 9, record 21 of 21; every script passes; "sign-off: 0 steps failed"

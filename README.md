@@ -11,7 +11,8 @@ The picture is the routed top of release 1.1 (`make picture` in the clean clone 
 
 ## Status
 
-Release 1.2, the L1A mask ECO on release 1.1's routed top, is described in its own section below. Its first clean `make signoff`, of commit 98da3f1, gave every sign-off and script result that the release needs but ended with one failed make step, the rule of the ECO's chain list running before the ECO's folder existed, so release 1.2 is not yet made (`runs/release_1_2.rst`). The rule is mended, and the next clean run makes the release.
+Release 1.2 is commit 46385ed: the L1A mask ECO on release 1.1's routed top, described in its own section below (`runs/release_1_2.rst`).
+Its release run, one `make signoff` from a clean clone of that commit, ended "sign-off: 0 steps failed" in 3 hours 15 minutes. `link_framer` gives SIGNOFF PASS, on the released RTL and on the patched copy. Release 1.1's top, rebuilt to the byte of its final DEF, and the ECO give SIGNOFF OPEN, each open only on the 'tool:' row `routing:top_layer`, with every `[frozen]` item of the ECO and every project script on both tops passing. Neither top is signed off, because of that row.
 
 Release 1.1 is commit 571945c (`runs/release_1_1.rst`).
 Its release run is one `make signoff` from a clean clone of that commit, with nothing else writing to its build directory, followed by `make views`.
@@ -60,13 +61,14 @@ The RTL, model, case generator, `design.json` and document changes are patches i
 The release's repair sessions, antenna rounds, fill, stream, seal ring and fill shapes follow in `build/glazingbar_eco`, with every start cell kept as it is.
 The ECO is signed off from the copy with `signoff/glazingbar_eco.toml` (`make signoff-eco`), which includes the same locked limits and has a `[frozen]` table and its own goals, and `make signoff` builds and signs it off after release 1.1 and runs the project's scripts on it (`runs/eco_l1a_mask.rst`).
 
-The figures below come from the clean `make signoff` of commit 98da3f1 (`runs/release_1_2.rst`), whose ECO layout equals, to the byte of its DEF and netlist, the one first built on the release 1.1 run's build (`runs/eco_l1a_mask.rst`).
+The figures below come from the release 1.2 run, the clean `make signoff` of commit 46385ed (`runs/release_1_2.rst`), whose ECO layout equals, to the byte of its DEF and netlist, that of the earlier clean run of 98da3f1 and the one first built on the release 1.1 run's build (`runs/eco_l1a_mask.rst`).
 The ECO's sign-off ended `SIGNOFF OPEN glazingbar_eco (not signed off): 31 passed; open: routing`, its only open item the 'tool:' row `routing:top_layer`, as for release 1.1. Its `levels` check reads `link_framer`'s sign-off on the patched copy (`make signoff-link_framer-eco`, SIGNOFF PASS with 27 checks), since the framer is tested by the top's bench and so takes the patched RTL, and its `record` check passed 21 of 21 against `runs/signoff.csv`.
 Every `[frozen]` item passes: no start cell was moved, removed or resized, 107 cells were added (the 106 of the splice and one hold delay cell; the 21 antenna diodes and the fill cells are not counted) and 339 nets were routed again, within the goals of at most 130 and 400.
 Equivalence with the synthesized patched RTL, the RTL comparison, gate-level simulation of all 12 runs on both netlists, LVS, electrical limits and every timing check pass, and so do all project scripts on the ECO (flat timing, clock tree, link skew, hold buffers, utilization at 59.995% against the 60% bar, electromigration, the top-layer check, the scan shift simulation with 473 and 472 cycles and the four-state reset simulation on the patched RTL and the ECO's netlist).
-Release 1.2 is not yet made: that run's `make signoff` failed one step, since the rule of the ECO's chain list ran before the ECO's folder existed, although no result depended on it. The rule now makes its folder.
+The run of 98da3f1 gave the same results but failed one make step (the ECO's chain list was written before its folder existed), so it did not make the release; the rule now makes its folder.
+`make views` has no target for the ECO: its GDS, netlist and sign-off outputs are in `build/glazingbar_eco` and `build/signoff/glazingbar_eco`, and its LEF, Liberty and SPEF views are not written.
 
-| figure | release 1.1 (571945c) | ECO (run of 98da3f1) | source |
+| figure | release 1.1 (571945c) | ECO, release 1.2 run (46385ed) | source |
 |---|---|---|---|
 | top setup, func (slow / typical / fast) | +0.123 / +0.180 / +0.237 ns | +0.089 / +0.180 / +0.237 ns | sign-off `slack` |
 | top hold, func | +0.080 / +0.064 / +0.034 ns | +0.080 / +0.109 / +0.065 ns | same |
@@ -78,7 +80,7 @@ Release 1.2 is not yet made: that run's `make signoff` failed one step, since th
 | hold buffers, top | 6.85% | 6.79% | same |
 | utilization, both levels and the SRAMs over the core | 59.9% (838,501 um2 of cells) | 59.995% (840,633 um2 of cells, 166 um2 under the bar) | same |
 | cells added, removed, resized, moved; nets routed again | | 107 added, 0 removed, 0 resized, 0 moved; 339 nets (goals: at most 130 added, 400 nets) | sign-off `frozen` |
-| DRC / LVS | clean / 25 of 25 | clean (81 minutes) / 25 of 25 | sign-off |
+| DRC / LVS | clean / 25 of 25 | clean (83 minutes) / 25 of 25 | sign-off |
 | power, workload | 96.3 mW | 96.5 mW | sign-off `power` |
 | scan chains (shift cycles) | 472 and 471, 1432 shift cycles | 473 and 472, 1435 shift cycles; the ECO's netlist fails with release 1.1's chain list | `make scan-sim-eco`, `make scan-sim-eco-fails` |
 | bench, gate level, mutants, coverage | 11 runs; 22 of 22; 28 of 30 and 18 of 20; 98.8% / 99.1% | 12 runs; 24 of 24; 28 of 30 and 18 of 20; 98.8% / 99.1% | sign-off |
@@ -115,7 +117,7 @@ It builds `link_framer` and the top from the RTL to GDS (synthesis, floorplan, p
 In the release 1.1 run (eight threads) `make signoff` took 2 hours 36 minutes: `link_framer` 30 minutes to its GDS and 32 more for its sign-off, the top 65 minutes from the clone to its finished GDS and its sign-off 83 minutes, most of it in DRC, then 8 minutes of project scripts; `link_framer` runs at a fixed four threads so that its abstract repeats.
 Every stage of both levels, the extractions on the routed top, the finishing of its layout and the hand-off views included, is keyed by the content of its inputs (scripts, settings, netlists, databases and views) through a signature file beside it, so file dates start nothing: a `make` in a second clone that shares the build directory redoes no stage, and a changed script redoes the stages that read it and those after them (both tried on the release 1.1 build, `runs/release_1_1.rst`).
 `make update-views` copies a rebuilt framer abstract into `views/`, which the top is placed with.
-The ECO's layout starts beside the top's sign-off, since it needs only the top's routed database, and `link_framer`'s sign-off on the patched copy and the ECO's sign-off follow it in the same step; the scripts of both tops come last. In the run of 98da3f1, which still ran the framer's and the ECO's sign-offs after the top's scripts, `make signoff` took 4 hours 12 minutes: the ECO's layout 37 minutes beside the top's sign-off (80 minutes), then the framer's sign-off on the copy 20 minutes, the ECO's 82 minutes (DRC 81 of them) and its scripts 5 minutes (`runs/release_1_2.rst`).
+The ECO's layout starts beside the top's sign-off, since it needs only the top's routed database, and `link_framer`'s sign-off on the patched copy and the ECO's sign-off follow it in the same step; the scripts of both tops come last. In the release 1.2 run `make signoff` took 3 hours 15 minutes: `link_framer` 29 minutes to its GDS and 18 more for its sign-off, the top 60 minutes to its finished GDS, then the top's sign-off (99 minutes) beside the framer's sign-off on the copy (23 minutes), the ECO's layout (44 minutes) and the ECO's sign-off (83 minutes, DRC most of it), and 8 minutes of scripts on both tops (`runs/release_1_2.rst`). Memory in use stayed under 22 GB.
 
 ## Hand-off views
 
@@ -159,15 +161,15 @@ At the board the links are timed by the data-to-clock window of the specificatio
 
 ## Open items
 
-The top is not signed off: its sign-off ends OPEN on the one item that `signoff/pending` lists, and its release run fails on it.
+Neither top is signed off: the sign-offs of release 1.1's top and of the release 1.2 ECO each end OPEN on their one row in `signoff/pending`, the same 'tool:' item, and a run under the release bars fails on it.
 
 - The one sign-off item with a 'tool:' reason, seen again with signoff 1.6d in the release 1.1 run: the bond-pad connections counted as signal routing on TopMetal2. The 44 nets above Metal5 are the signal ports' pins on their bond pads, and `make check-top-layer`, which stands in for that item, passes on the routed top with no signal wire or via above Metal5.
-- The bench's runs miss the 40 s aim: 53 s together in a bench sign-off at a load of 4 and 61 s at a load of 8, with the testbench that no longer makes time steps of its own (13% fewer instructions and about 10% less time than before), and 67 s in the sign-off of the release 1.2 run of 98da3f1, which had the older testbench. What remains is the evaluation of the RTL at the clock edges under sign-off's Verilator options. `queue_parity` writes the command tables twice, once with the complemented values, and takes 2.3 ms of the 6.3 ms that the runs simulate (`runs/bench_run_time.rst`, sections Second command-table pass and Time steps of the testbench).
+- The bench's runs miss the 40 s aim: 53 s together in a bench sign-off at a load of 4 and 61 s at a load of 8, with the testbench that no longer makes time steps of its own (13% fewer instructions and about 10% less time than before), and 57 s (`link_framer`), 70 s (top) and 64 s (ECO) in the sign-offs of the release 1.2 run, whose three sign-offs ran side by side. What remains is the evaluation of the RTL at the clock edges under sign-off's Verilator options. `queue_parity` writes the command tables twice, once with the complemented values, and takes 2.3 ms of the 6.3 ms that the runs simulate (`runs/bench_run_time.rst`, sections Second command-table pass and Time steps of the testbench).
 - Four mutants of the top survive. Ring status 2 stays unreachable from the pins of a one-slave ring. The mutant that enables an SRAM in the fence cycle before a core reset survives because the enables at the SRAM pins stay low during the reset with or without it, and the bench may not look inside the chip. The other two are worked through in `runs/mutant_survivors.rst`. The command-table mutant of earlier runs is now caught.
-- One mutant of `link_framer`'s own sign-off survives after this release's cases: the enable of the configuration read register, which changes `cfg_rdata` only in cycles that the register file never reads, so that no pin shows it. The three others of the release runs (the coarse delay's clock gating of groups 4, 5 and 7) now fail `resync_delay`, which runs link 0 at a delay of 64 with a 0x0F frame, and the framer's mutants on the same draw are 30 of 30 and 19 of 20 (`runs/mutant_survivors.rst`). The release 1.1 and 1.2 runs predate these cases.
+- One mutant of `link_framer`'s own sign-off survives after this release's cases: the enable of the configuration read register, which changes `cfg_rdata` only in cycles that the register file never reads, so that no pin shows it. The three others of the release runs (the coarse delay's clock gating of groups 4, 5 and 7) now fail `resync_delay`, which runs link 0 at a delay of 64 with a 0x0F frame, and the framer's mutants on the same draw are 30 of 30 and 19 of 20 (`runs/mutant_survivors.rst`), as in the release 1.2 run. The release 1.1 run predates these cases.
 - The entries of the command tables that neither pass of `queue_parity` writes stay at 0, so their bits are checked at one level only.
 
-- Release 1.2 (the L1A mask ECO) is not yet made. The clean `make signoff` of 98da3f1 gave `link_framer` SIGNOFF PASS on both sources, the top and the ECO SIGNOFF OPEN on the 'tool:' row alone (`glazingbar_eco:routing:top_layer` for the ECO, with `make check-top-layer` standing in), every `[frozen]` item and every script passing, but make failed one step on the ECO's chain-list folder (`runs/release_1_2.rst`). The ECO leaves 166 um2 under the utilization bar for any later change.
+- The ECO of release 1.2 is open on the same 'tool:' row (`glazingbar_eco:routing:top_layer`, with `make check-top-layer` standing in and passing), so it is not signed off either. Its sign-off runs from the patched copy, which has no lock beside it, so the lock is compared only by the top's sign-off of the same checkout. It leaves 166 um2 under the utilization bar for any later change, and `make views` writes no hand-off views for it.
 
 Closed in release 1.1: the top's record (all 19 main figures compared and within 2%), the stage keys (the sixth pass's extractions followed file dates, and a second `make` that shared its build directory rebuilt three repair stages, `runs/top_sixth_pass.rst`), the `[[inserted]]` reason of the top's sign-off configuration, and the run table's DRC column.
 The link window, which missed by 0.06 ns on the second pass, passes with OCV at every corner after three attempts: matched output cells placed at the pads, a balanced falling-edge tree, and a delay cell on the clock register of the falling edge (`runs/placement_link_window.rst`, `doc/specification.rst`).
