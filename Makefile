@@ -61,7 +61,7 @@ define run_stage
 endef
 
 .PHONY: all synth-$(TOP) synth-$(FRAMER) floorplan-$(TOP) floorplan-$(FRAMER) place-$(TOP) place-$(FRAMER) \
-	abstract update-views picture ci ci-lane ci-function ci-function-$(TOP) ci-function-$(FRAMER) ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
+	abstract update-views picture picture-eco ci ci-lane ci-function ci-function-$(TOP) ci-function-$(FRAMER) ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
 	check-floorplan-chain-fails check-floorplan-sync-fails pad-table check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
 	route-$(FRAMER) signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
 FORCE:

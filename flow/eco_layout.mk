@@ -100,3 +100,10 @@ scan-sim-eco-fails: $(ECO_TOP_DIR)/final/$(TOP).odb $(FRAMER_DIR)/final/$(FRAMER
 	! $(MAKE) --no-print-directory scan-sim TOP_NETLIST=$(ECO_TOP_DIR)/final.v FRAMER_NETLIST=$(FRAMER_DIR)/final.v \
 	  SCAN_SIM_OUT=build/scan_sim_eco_fails > build/scan_sim_eco_fails.log 2>&1
 	grep '^SCAN SIM FAIL' build/scan_sim_eco_fails.log
+
+# picture of the ECO's routed top, with the logic cells that it adds to the released top marked
+PICTURE_ECO ?= doc/images/glazingbar_eco_routed.png
+
+picture-eco: $(ECO_TOP_DIR)/final/$(TOP).odb $(TOP_DIR)/final/$(TOP).odb
+	@mkdir -p $(dir $(PICTURE_ECO))
+	$(PYTHON_EXE) flow/picture.py $(ECO_TOP_DIR)/final.def $(PICTURE_ECO) $(TOP_DIR)/final.def

@@ -7,6 +7,27 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png = sys.argv[1], sys.argv[2]
+# with a start DEF, the logic cells that the final DEF adds to it (an ECO's) are marked
+start_def = sys.argv[3] if len(sys.argv) > 3 else None
+
+
+def component_names(path):
+    names = set()
+    with open(path) as text:
+        inside = False
+        for line in text:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                return names
+            elif inside:
+                match = re.match(r"\s*- (\S+) ", line)
+                if match:
+                    names.add(match.group(1).replace("\\", ""))
+    sys.exit("no COMPONENTS section in " + path)
+
+
+start_names = component_names(start_def) if start_def else None
 
 # routed top with instance and net names
 options = db.LoadLayoutOptions()
@@ -28,6 +49,7 @@ scale = design.dbu
 # instances by kind
 srams, framers, pads, bond_pads, ring_cells = [], [], [], [], []
 clock_buffers, trunk_buffers = [], {}
+added_cells = []
 cell_boxes = []
 clock_pad = None
 # the rows are full of fill cells, so the core is the extent of the standard cells
@@ -55,12 +77,16 @@ for instance in top.each_inst():
         if "fill" in master or "decap" in master:
             continue
         cell_boxes.append(box)
+        if start_names is not None and name not in start_names and "antenna" not in master:
+            added_cells.append(box)
         if re.fullmatch(r"core_clk_trunk_\d+", name):
             trunk_buffers[int(name.rsplit("_", 1)[1])] = box
         elif name.startswith("clkbuf_"):
             clock_buffers.append(box)
 if clock_pad is None or not trunk_buffers:
     sys.exit("no core_clk pad or trunk buffers in " + def_file)
+if start_names is not None and not added_cells:
+    sys.exit("no logic cell of " + def_file + " is missing from " + start_def)
 
 die = top.bbox_per_layer(design.find_layer(config.cell_outline_layer))
 
@@ -155,12 +181,18 @@ for box in trunk_buffers.values():
 buffer_layer = layer(0x00c8e0, 0x005f70)
 for box in clock_buffers:
     buffer_layer.insert(db.Box(box.center(), box.center()).enlarged(int(6 / scale), int(6 / scale)))
+added_layer = layer(0xd000d0, 0x600060)
+for box in added_cells:
+    added_layer.insert(db.Box(box.center(), box.center()).enlarged(int(12 / scale), int(12 / scale)))
 label_layer = layer(0x000000)
 label(label_layer, "core_clk", clock_pad.center().x * scale + 30, clock_pad.top * scale + 15, 45, False)
 
 # legend below the die
 entries = [(sram_layer, "SRAM bank (8)"), (framer_layer, "link_framer (16)"), (pad_layer, "IO pad (80)"),
            (bond_layer, "bond pad"), (clock_layer, "core_clk trunk"), (buffer_layer, "clock buffer")]
+if start_names is not None:
+    entries.append((added_layer, f"cell added by the ECO ({len(added_cells)})"))
+legend_rows = (len(entries) + 1) // 2
 row_pitch = 110
 left = die.left * scale
 top_of_legend = die.bottom * scale - 90
@@ -169,7 +201,7 @@ for number, (shapes, text) in enumerate(entries):
     y = top_of_legend - (number // 2) * row_pitch
     shapes.insert(db.Box(int(x / scale), int((y - 70) / scale), int((x + 110) / scale), int(y / scale)))
     label(label_layer, text, x + 150, y - 70, 60, False)
-y = top_of_legend - 3 * row_pitch
+y = top_of_legend - legend_rows * row_pitch
 label(label_layer, "cell area per 20 um bin", left, y - 70, 60, False)
 for level, shapes in enumerate(heat_layers):
     x = left + 1500 + level * 110
@@ -193,11 +225,12 @@ for index, fill, frame_color, width in styles:
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 margin = 40 / scale
-legend_bottom = (top_of_legend - 4 * row_pitch) / scale
+legend_bottom = (top_of_legend - (legend_rows + 1) * row_pitch) / scale
 target = db.DBox(db.Box(die.left - margin, legend_bottom - margin, die.right + margin, die.top + margin)) * scale
 width_px = 600
 height_px = int(round(width_px * target.height() / target.width()))
 view.save_image_with_options(png, width_px, height_px, 0, 3, 0, target, False)
 print(f"{png}: {width_px} x {height_px} px, {len(srams)} SRAMs, {len(framers)} framers, {len(pads)} pads, "
       f"{len(bond_pads)} bond pads, {len(trunk_buffers)} trunk buffers, {len(clock_buffers)} clock buffers, "
-      f"die {die.width() * scale:.2f} um, peak bin {density.max():.0%}")
+      f"die {die.width() * scale:.2f} um, peak bin {density.max():.0%}"
+      + (f", {len(added_cells)} cells added to the start DEF" if start_names is not None else ""))
