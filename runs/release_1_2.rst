@@ -202,6 +202,13 @@ Every timing, area, power and layout figure of the four sign-offs equals the 98d
 ``link_framer`` gave setup +0.414 ns and hold +0.128 ns in both of its sign-offs, as in release 1.1, gate level 22 of 22, and mutants of 30 of 30 and 19 of 20 (28 of 30 and 18 of 20 in release 1.1), with coverage of 100% of lines and branches.
 Its bench runs took 57 s alone and 69 s on the patched copy, which ran while the top's and the ECO's steps loaded the machine.
 
+The picture
+-----------
+
+``doc/images/glazingbar_eco_routed.png`` is ``make picture-eco`` on this run's final DEFs of the ECO and of release 1.1's top, with ``flow/picture.py`` as it was changed after the release to mark the logic cells that the ECO adds: it printed "107 cells added to the start DEF", the count of sign-off's ``frozen`` check.
+Given the top's own DEF as both final and start, the target stops with "no logic cell ... is missing from ...", as it should.
+``make picture`` on the same build still gives a file byte-identical to ``doc/images/glazingbar_routed.png``.
+
 What was left unchecked or open
 -------------------------------
 

@@ -63,7 +63,7 @@ The ECO is signed off from the copy with `signoff/glazingbar_eco.toml` (`make si
 
 ![Routed top of release 1.2](doc/images/glazingbar_eco_routed.png)
 
-The picture is the ECO's routed top in the release 1.2 run (`make picture-eco` on the final DEFs of that run's build of 46385ed; the target and the marking of added cells came after the release and change no layout): the release 1.1 picture's colours, with the 107 logic cells that the ECO adds to the released top marked in magenta. Most of them (89) stand within 110 um of the framers' left edge, beside the link stages, and the rest in the logic between the SRAMs and the framers; the 21 antenna diodes and the fill are not marked.
+The picture is the ECO's routed top in the release 1.2 run (`make picture-eco` on the final DEFs of that run's build of 46385ed; the target and the marking of added cells came after the release and change no layout): the release 1.1 picture's colours, with the 107 logic cells that the ECO adds to the released top marked in magenta. Most of them (94) stand within 110 um of the framers' left edge, beside the link stages, and the rest in the logic between the SRAMs and the framers; the 21 antenna diodes and the fill are not marked.
 
 The figures below come from the release 1.2 run, the clean `make signoff` of commit 46385ed (`runs/release_1_2.rst`), whose ECO layout equals, to the byte of its DEF and netlist, that of the earlier clean run of 98da3f1 and the one first built on the release 1.1 run's build (`runs/eco_l1a_mask.rst`).
 The ECO's sign-off ended `SIGNOFF OPEN glazingbar_eco (not signed off): 31 passed; open: routing`, its only open item the 'tool:' row `routing:top_layer`, as for release 1.1. Its `levels` check reads `link_framer`'s sign-off on the patched copy (`make signoff-link_framer-eco`, SIGNOFF PASS with 27 checks), since the framer is tested by the top's bench and so takes the patched RTL, and its `record` check passed 21 of 21 against `runs/signoff.csv`.
