@@ -107,3 +107,9 @@ PICTURE_ECO ?= doc/images/glazingbar_eco_routed.png
 picture-eco: $(ECO_TOP_DIR)/final/$(TOP).odb $(TOP_DIR)/final/$(TOP).odb
 	@mkdir -p $(dir $(PICTURE_ECO))
 	$(PYTHON_EXE) flow/picture.py $(ECO_TOP_DIR)/final.def $(PICTURE_ECO) $(TOP_DIR)/final.def
+
+# hand-off views of the ECO's chip, as for release 1.1's top, in build/views/glazingbar_eco; make views writes them too
+.PHONY: views-$(TOP)_eco
+$(eval $(call level_views,$(TOP),$(FRAMER_LIBS),$(ECO_TOP_DIR)/final/$(TOP).gds,$(ECO_TOP_DIR),$(TOP)_eco))
+$(eval $(call chip_views,$(ECO_TOP_DIR),$(TOP)_eco))
+views: views-$(TOP)_eco

@@ -336,5 +336,5 @@ The routing item ``top_layer`` is open on the same 'tool:' reason as release 1.1
 Status 2 is still not reached by any run, as in release 1.1.
 The run of ``+test=l1a_mask`` against the released RTL was made once by hand and is not a make target.
 The ECO's sign-off and scripts ran on a build that had the release stages of the release 1.1 run, not from a clean checkout, and the release's own repair sessions were not rerun with the final form of ``flow/eco_timing.tcl`` and ``flow/eco_size.tcl``. The clean ``make signoff`` of 98da3f1 then built and signed off the same ECO layout from an empty build, with the whole ECO sign-off OPEN on the 'tool:' row only, but it failed one make step and so does not make release 1.2. The clean ``make signoff`` of 46385ed, which is release 1.2, built the same layout again, byte for byte, with the same sign-off verdicts and script results and no failed step (Release 1.2: make signoff from a clean checkout).
-The ECO has no hand-off views: ``make views`` writes those of release 1.1's top and of ``link_framer`` only.
+The release 1.2 commit writes no hand-off views of the ECO; ``make views`` writes them since the commit after the release (Release 1.2: make signoff from a clean checkout, section What was left unchecked or open).
 The ECO used 2,132 um2 of the 2,298 um2 that release 1.1 left under the utilization bar, and 166 um2 remain for a later change.

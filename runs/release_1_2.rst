@@ -215,7 +215,12 @@ What was left unchecked or open
 Both tops are open on the 'tool:' row ``routing:top_layer``, with ``make check-top-layer`` standing in and passing, so neither is signed off.
 The ECO's sign-off does not compare the lock, since it runs from the patched copy.
 The bench's runs took 57 to 70 s together against the 40 s aim.
-``make views`` was not run after this run. It writes the views of release 1.1's top and of ``link_framer``, whose layouts this run repeated exactly, and has no target for the ECO's views, so release 1.2 hands off its GDS, netlist and sign-off outputs from ``build/glazingbar_eco`` and ``build/signoff/glazingbar_eco`` only.
+At this commit ``make views`` writes the views of release 1.1's top and of ``link_framer`` only, and has no target for the ECO's.
+After the run, ``make views`` at 46385ed on the run's build wrote the 24 views of both levels in 1.9 minutes.
+The target ``views-glazingbar_eco`` came after the release, with ``flow/views.mk`` taking each level's build folder and views folder as arguments: ``make views`` with it, on the same build, wrote the ten views of the ECO's chip into ``build/views/glazingbar_eco/`` in 1.7 minutes, started none of the other 24, which kept their checksums, and a second ``make views`` started nothing.
+The ECO's netlist has the 315 lines that name its ``eco_l1a`` cells, its GDS view equals its finished GDS, and its abstract differs from the top's only in the obstruction rectangles near the added cells.
+Its timing models have the top's 46 arcs at each corner. Their values differ from the top's by up to 67 ps at slow (the setup and hold arcs of ``ttc_data[14]``, ``ttc_data[13]`` and ``ttc_data[4]``), 34 ps on the ``rst_n`` arcs, 11 ps on ``ring_out`` and 10 ps on ``core_clk``'s insertion. The routes of the ``ttc_data`` nets are unchanged (the final DEFs compared net by net: 232 of the released nets differ, among them one ``core_clk`` trunk net and 20 other clock nets (branch, leaf, gate and balance nets), and 107 are new); the ECO's mask registers hang on the ``core_clk`` tree and sit in the scan chains that ``ttc_data[n]`` starts. The cause of each difference was not traced further.
+The models were compared as text and not used in any timing run; sign-off's timing of the ECO's chip, which passes, is flat and does not read them.
 ``signoff run --release`` was not run on the tops, since its bars allow no open item and both are open on the 'tool:' row.
 
 The earlier run of 98da3f1

@@ -70,7 +70,7 @@ The ECO's sign-off ended `SIGNOFF OPEN glazingbar_eco (not signed off): 31 passe
 Every `[frozen]` item passes: no start cell was moved, removed or resized, 107 cells were added (the 106 of the splice and one hold delay cell; the 21 antenna diodes and the fill cells are not counted) and 339 nets were routed again, within the goals of at most 130 and 400.
 Equivalence with the synthesized patched RTL, the RTL comparison, gate-level simulation of all 12 runs on both netlists, LVS, electrical limits and every timing check pass, and so do all project scripts on the ECO (flat timing, clock tree, link skew, hold buffers, utilization at 59.995% against the 60% bar, electromigration, the top-layer check, the scan shift simulation with 473 and 472 cycles and the four-state reset simulation on the patched RTL and the ECO's netlist).
 The run of 98da3f1 gave the same results but failed one make step (the ECO's chain list was written before its folder existed), so it did not make the release; the rule now makes its folder.
-`make views` has no target for the ECO: its GDS, netlist and sign-off outputs are in `build/glazingbar_eco` and `build/signoff/glazingbar_eco`, and its LEF, Liberty and SPEF views are not written.
+`make views` also writes the ECO chip's hand-off views into `build/views/glazingbar_eco/` (target `views-glazingbar_eco`, added after the release); the release 1.2 commit itself has no target for them. On the release 1.2 run's build the ten ECO views took 1.7 minutes, and the release 1.1 and `link_framer` views were not remade (`runs/release_1_2.rst`).
 
 | figure | release 1.1 (571945c) | ECO, release 1.2 run (46385ed) | source |
 |---|---|---|---|
@@ -127,7 +127,7 @@ The ECO's layout starts beside the top's sign-off, since it needs only the top's
 
     make views
 
-It writes the hand-off views of both levels from their routed databases into `build/views/glazingbar/` and `build/views/link_framer/`, and builds those databases first where they are missing.
+It writes the hand-off views of both levels from their routed databases into `build/views/glazingbar/` and `build/views/link_framer/`, and those of the release 1.2 ECO's chip into `build/views/glazingbar_eco/` (the same files as the top's, from `build/glazingbar_eco`), and builds those databases first where they are missing.
 Each view, corner and mode is a make target of its own and runs in its own OpenROAD session (`flow/views.tcl`), and every generated text file names its generator in its first line.
 The views are not committed. In the release 1.1 run `make views` built all 24 files of both levels from the routed databases in 1.5 minutes.
 
@@ -173,7 +173,7 @@ Neither top is signed off: the sign-offs of release 1.1's top and of the release
 - One mutant of `link_framer`'s own sign-off survives after this release's cases: the enable of the configuration read register, which changes `cfg_rdata` only in cycles that the register file never reads, so that no pin shows it. The three others of the release runs (the coarse delay's clock gating of groups 4, 5 and 7) now fail `resync_delay`, which runs link 0 at a delay of 64 with a 0x0F frame, and the framer's mutants on the same draw are 30 of 30 and 19 of 20 (`runs/mutant_survivors.rst`), as in the release 1.2 run. The release 1.1 run predates these cases.
 - The entries of the command tables that neither pass of `queue_parity` writes stay at 0, so their bits are checked at one level only.
 
-- The ECO of release 1.2 is open on the same 'tool:' row (`glazingbar_eco:routing:top_layer`, with `make check-top-layer` standing in and passing), so it is not signed off either. Its sign-off runs from the patched copy, which has no lock beside it, so the lock is compared only by the top's sign-off of the same checkout. It leaves 166 um2 under the utilization bar for any later change, and `make views` writes no hand-off views for it.
+- The ECO of release 1.2 is open on the same 'tool:' row (`glazingbar_eco:routing:top_layer`, with `make check-top-layer` standing in and passing), so it is not signed off either. Its sign-off runs from the patched copy, which has no lock beside it, so the lock is compared only by the top's sign-off of the same checkout. It leaves 166 um2 under the utilization bar for any later change.
 
 Closed in release 1.1: the top's record (all 19 main figures compared and within 2%), the stage keys (the sixth pass's extractions followed file dates, and a second `make` that shared its build directory rebuilt three repair stages, `runs/top_sixth_pass.rst`), the `[[inserted]]` reason of the top's sign-off configuration, and the run table's DRC column.
 The link window, which missed by 0.06 ns on the second pass, passes with OCV at every corner after three attempts: matched output cells placed at the pads, a balanced falling-edge tree, and a delay cell on the clock register of the falling edge (`runs/placement_link_window.rst`, `doc/specification.rst`).
