@@ -111,7 +111,7 @@ The other is the same on the top (seven jobs), then the top through placement wi
 It prints each lane's steps, the count of passed and failed steps and its own run time, and fails if any step fails.
 `.ci/run` calls it on a clean checkout.
 On a clean clone of e4264d6 with an empty HOME, beside one single-threaded sign-off job, `.ci/run` took 15.3 minutes (917 s for the 14 steps), where it took about 25 minutes with the two levels one after the other. The framer's function sign-off sets the time, its mutants taking 15 minutes.
-With the ECO's bench added, clean clones of ed2f2b8 and 6d93f4e gave "ci: 15 passed, 0 failed" in 1212 s and 1284 s, each beside an eight-thread layout run of the ECO. With the deep-delay cases, a clean clone of 48fc6c9 held to six cores beside a sign-off gave the same in 1440 s, and one of 41d463b, which also has the faster testbench, in 945 s with little else running.
+With the ECO's bench added, clean clones of ed2f2b8 and 6d93f4e gave "ci: 15 passed, 0 failed" in 1212 s and 1284 s, each beside an eight-thread layout run of the ECO. With the deep-delay cases, a clean clone of 48fc6c9 held to six cores beside a sign-off gave the same in 1440 s, and one of 41d463b, which also has the faster testbench, in 945 s with little else running. After release 1.2, clean clones of 939b4e6 and 0b22c69 with an empty HOME gave the same in 942 s and 928 s, alone on the machine.
 
 ## Sign-off
 
