@@ -61,7 +61,7 @@ define run_stage
 endef
 
 .PHONY: all synth-$(TOP) synth-$(FRAMER) floorplan-$(TOP) floorplan-$(FRAMER) place-$(TOP) place-$(FRAMER) \
-	abstract update-views picture picture-eco ci ci-lane ci-function ci-function-$(TOP) ci-function-$(FRAMER) ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
+	abstract update-views picture ci ci-lane ci-function ci-function-$(TOP) ci-function-$(FRAMER) ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
 	check-floorplan-chain-fails check-floorplan-sync-fails pad-table check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
 	route-$(FRAMER) signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
 FORCE:
@@ -423,15 +423,14 @@ clean-$(FRAMER):
 
 # the test command: sign-off of the function at both levels, the top placed with the committed abstract, the
 # early constraint checks, the floorplan check with its failing cases, the scan shift simulation with its failing
-# case, and the bench of the L1A mask ECO on its patched copy. Two lanes run side by side within the core count:
-# the framer's function sign-off (seven jobs), and the top's (seven jobs) followed by the flow steps
-# (NUM_THREADS) and the ECO's bench (four jobs); each lane's steps run in order.
+# case. Two lanes run side by side within the core count: the framer's function sign-off (seven jobs), and the
+# top's (seven jobs) followed by the flow steps (NUM_THREADS); each lane's steps run in order.
 SIGNOFF_OUT = build/signoff
 CI_DIR = build/ci
 CI_LANE_FRAMER = ci-function-$(FRAMER)
 CI_LANE_MAIN = ci-function-$(TOP) ci-place ci-early check-floorplan check-floorplan-fails check-floorplan-chain-fails \
 	check-floorplan-sync-fails check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails \
-	scan-sim scan-sim-fails ci-bench-eco
+	scan-sim scan-sim-fails
 CI_STEPS = $(CI_LANE_FRAMER) $(CI_LANE_MAIN)
 
 # the crossing timer's phase register and its seven copies stay apart through synthesis (specification,
@@ -498,7 +497,6 @@ reset-xcheck-final: $(TOP_DIR)/final/$(TOP).odb $(FRAMER_DIR)/final/$(FRAMER).od
 	$(MAKE) --no-print-directory reset-xcheck-netlist XCHECK_TOP=$(TOP_DIR)/final.v XCHECK_FRAMER=$(FRAMER_DIR)/final.v
 
 SIGNOFF_SCRIPTS = scan-sim-final reset-xcheck-final checks
-ECO_SCRIPTS = scan-sim-eco scan-sim-eco-fails reset-xcheck-eco checks-eco
 
 # sign-off: every level from the RTL to GDS, the command at each level, then the project's own scripts
 SIGNOFF_JOBS ?= 8
@@ -509,13 +507,10 @@ signoff-$(FRAMER): $(FRAMER_DIR)/final/$(FRAMER).gds
 signoff-$(TOP): $(TOP_DIR)/final/$(TOP).gds $(ABSTRACT_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)
 
-# The framer's sign-off runs beside the top's flow, which needs only the framer's GDS. The top's sign-off runs
-# beside the L1A mask ECO, whose layout starts from the top's routed database and whose sign-off follows the
-# framer's on the patched copy. Each step reports apart.
+# The framer's sign-off runs beside the top's flow, which needs only the framer's GDS. Each step reports apart.
 signoff:
 	@failed=0; \
-	for step in "-k -j 2 signoff-$(FRAMER) $(TOP_DIR)/final/$(TOP).gds" "-k -j 3 signoff-$(TOP) eco-build signoff-eco" \
-	  $(SIGNOFF_SCRIPTS) $(ECO_SCRIPTS); do \
+	for step in "-k -j 2 signoff-$(FRAMER) $(TOP_DIR)/final/$(TOP).gds" signoff-$(TOP) $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "sign-off step $$step failed"; }; \
 	done; \
 	echo "sign-off: $$failed steps failed"; \
@@ -524,5 +519,3 @@ signoff:
 include checks/checks.mk
 include flow/finish.mk
 include flow/views.mk
-include eco/eco.mk
-include flow/eco_layout.mk

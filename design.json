@@ -14,6 +14,7 @@
     "rtl/gb_sram_bank.sv",
     "rtl/gb_schedule.sv",
     "rtl/gb_ring_slave.sv",
+    "rtl/gb_revision.sv",
     "rtl/gb_register_file.sv",
     "rtl/gb_frame_encoder.sv",
     "rtl/gb_command_queue.sv",
@@ -68,7 +69,8 @@
       "+test=queue_parity",
       "+test=bc0",
       "+test=ring",
-      "+test=lock"
+      "+test=lock",
+      "+test=l1a_mask"
     ],
     "timescale": "1ns/1ps"
   },

@@ -128,6 +128,7 @@ It was reviewed the same way before the ECO was built, against the requirements 
 The gate-level change is made at register inputs and leaves the released read multiplexer and the range compare of the register file as they are.
 The response data and response status registers get a small correction term for address 0x0015 and for the two ``ID`` bits that change, the write strobe of 0x0015 is decoded anew, and each link stage gets a mask register, a select multiplexer and a NOR gate on its L1A.
 The equivalence check against the synthesized patched RTL is what shows that these terms give the patched function.
+The second base takes the same function into the RTL (``runs/release_1_2.rst`` records the ECO's run), so rows that judged the splice and its room were closed by the release 1.2 run of commit 46385ed and have no test in the second base, and the others are covered by the bench and the flow of the second base.
 
 .. list-table::
    :header-rows: 1
@@ -147,12 +148,12 @@ The equivalence check against the synthesized patched RTL is what shows that the
      - The flow's synthesis maps the 16 mask registers to plain flip-flops, since the scan flip-flops are on its don't-use list and the scan step swaps them later, and the ECO does not run that step. Left plain, they are off the chains, so full scan misses them and capture no longer tests each link's L1A gate. Stitched into one segment, they make it 107 or 108 registers long where the others hold 92 or 93, and its chain shifts 487 or 488 cycles.
      - high
      - Each mask register is placed as an ``sg13g2_sdfrbpq_1`` beside its link stage and stitched into segment n with that stage's registers. Chains 0 to 9 then hold 93 top registers and shift 473 cycles, and chains 10 to 15 hold 92 and shift 472.
-     - scan shift simulation on the ECO's netlist with the ECO's chain list
+     - second base: the mask registers are scan flops from the scan step, and ``make scan-sim-final`` shifts every chain with the lengths of the second base's chain list
    * - M-3
      - The flow's synthesis flattens the top and maps it in one global pass, so the patched netlist differs from the released one far beyond the change. Copying the cones of the changed registers (the response data and status, the access decode, the distribution registers) from the patched netlist brings a second read multiplexer and access decode, and sweeping the first removes start cells and adds them again under other names.
      - high
      - The change is written against the released netlist as patches at the register inputs, as described above, so the released read multiplexer and range compare stay in place and no start cell has to be removed.
-     - the ``[frozen]`` check of the ECO's sign-off, and its equivalence check against the synthesized patched RTL
+     - closed by the release 1.2 run of 46385ed (``[frozen]`` and equivalence of the ECO's sign-off); the second base is synthesized from the RTL and has no splice
    * - M-4
      - The ring run reads 0x0015 for status 3. After the patch that read returns status 0 and no case reads 0x0016, so a mutant that widens the address compare by one register survives.
      - medium
@@ -162,7 +163,7 @@ The equivalence check against the synthesized patched RTL is what shows that the
      - The sixth pass's layout holds 838,501 um2 of cells and 1,200,819 um2 of SRAM, 2,298 um2 under the utilization script's bar of 60% of the 3,402,697 um2 core. The change needs 16 scan registers (1,016 um2), 16 select multiplexers (290 um2), 16 L1A gates (145 um2) and about 40 gates of correction terms and write decode (about 300 um2), plus buffers on the new nets across the die (the write strobe along the framer column, data bits 15 to 8 to the column and 16 read bits back to the register file), about 250 to 400 um2. That leaves 150 to 300 um2 for the ECO's repair.
      - high
      - The change adds no register stage and no clock gate, and its cells are counted against the room before placement. The repair sizes only where the extraction fails.
-     - ``check-utilization`` on the ECO's layout, with the before-and-after table in the ECO's run record
+     - closed by the release 1.2 run of 46385ed (``check-utilization`` on the ECO's layout, 59.995%); the second base derives its bar again (row S-5)
    * - M-6
      - A link at ``DELAY`` 64 is masked. The L1As of up to 64 earlier words are in its delay line and still leave it for up to 64 crossings after the write, and after a clear the link stays silent for the stopped words in its line. A host that expects the mask to act on the pins at once reads these L1As as a fault of the mask.
      - medium
@@ -182,19 +183,60 @@ The equivalence check against the synthesized patched RTL is what shows that the
      - Sign-off's design check allows at most 12 bench runs and the bench has 11, while the change brings six new scenarios. Each as a run of its own fails the design check.
      - medium
      - One run, ``+test=l1a_mask``, holds the scenarios in sequence, and the new ``ID`` is checked by the reads that ``+test=ring`` and ``+test=resets`` already make.
-     - sign-off's design check (``bench/runs``) on the patched copy
+     - sign-off's design check (``bench/runs``) on the RTL, 12 runs
    * - M-10
      - The sixth pass closed setup at slow with +0.123 ns. The correction terms and the new write decode add loads to ``u_regs.access_address``, whose paths inside ``u_regs`` were among the worst before the timing repair, and the L1A gate lengthens the one-cycle path from the decode register across the die to every distribution register.
      - medium
      - The L1A gate and the select multiplexer sit beside the distribution register of their link, and the correction terms beside the response registers. The repair runs on the extraction of the changed layout.
-     - setup at slow in the ECO's sign-off and the flat timing script on the ECO
+     - setup at slow in the top's sign-off and ``check-flat-timing`` on the second base
    * - M-11
      - With a net of its own for the mask write data, synthesis named the 16 access data registers ``l1a_mask_data[*]_reg`` in place of ``sched_wdata[*]_reg``. The splice matches registers by name, and the top's sign-off configuration names them among the qualified crossings.
      - medium
      - The link stages take bit n of ``sched_wdata``, and the synthesized patched top keeps all 1,466 released register names.
-     - the ``[frozen]`` check and the crossings check of the ECO's sign-off
+     - closed by the release 1.2 run of 46385ed (``[frozen]`` and crossings of the ECO's sign-off); in the second base the crossings check of the top's sign-off names the same registers
    * - M-12
      - The release 1.1 chains hold 1466 top registers (ten segments of 92 and six of 91) and shift 472 and 471 cycles. A tester program that keeps those lengths after the ECO shifts every chain one cycle short.
      - low
      - The patched specification gives 1482 top registers, ten segments of 93 (473 cycles) and six of 92 (472 cycles), with the mask register of link n in segment n. The patch gives the chain table of the integration notes the same lengths, from the ECO's chain list.
-     - scan shift simulation on the ECO's netlist, which takes its lengths from the chain list
+     - ``make scan-sim-final`` on the second base's netlists, which takes its lengths from the chain list, and the chain table of the specification
+
+Second base
+-----------
+
+The second base is built from the RTL again with the L1A mask in it, revision bits that a metal change can set, spare cells in both levels and decoupling cells in the free sites, so that a later fix can be made in the metal layers alone.
+The request was read against the design in the same way before the base was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - Decoupling cells placed before detailed routing fill the SRAM channels, and the post-route sessions, which keep every other cell locked, need sites at the SRAM pins (68 input delay cells in the fifth pass, 110 in a sixth-pass trial). A delay cell then lands away from its pin (1.03 ns of slew in the fifth pass) or placement stops. The kit's decoupling cells are spacer cells, so removing the fill removes all of them, and putting them back after routing risks M1.b and wire spacing.
+     - high
+     - Decoupling cells go in after the repair at global route and before detailed routing, out of the SRAM channels and out of a band at the SRAM and framer pins, with room left in each region for the cells that the post-route sessions added in the release 1.2 run. A post-route session that needs a site removes only the decoupling cells where it places.
+     - DRC of the release run, the post-route sessions' report of the distance of each SRAM-pin delay cell from its pin, and the decoupling cells' count and area in the run record
+   * - S-2
+     - A fix on the TTC write side or in the ring's serial registers needs a ``ttc_clk`` or ``ring_clk`` register. A ``core_clk`` spare must then be cut from its leaf and given an unbalanced branch of another tree, and in shift it changes tree twice inside its segment with no lockup latch, which a metal change cannot add.
+     - high
+     - The spare flops beside the TTC capture and beside the ring slave sit on the ungated ``ttc_clk`` and ``ring_clk`` trees, behind their test multiplexers, in their tree's part of the segment.
+     - ``make scan-sim-final`` through every chain, ``make check-floorplan`` (spare flops on a chain, on their region's clock), and the clock tree script's sink list
+   * - S-3
+     - Release 1.2, new metal on release 1.1's base, reads ``ID`` 0x47B2. A new base at revision 2 would read the same, so parts of two mask sets could not be told apart over the ring.
+     - high
+     - The second base is revision 3 and reads 0x47B3, with the revision in ``ID`` bits 3:0 from tie cells that a metal change can reconnect.
+     - the ID reads of ``+test=ring`` and ``+test=resets`` against the model, the interface's register table and the integration notes' bring-up step
+   * - S-4
+     - Rows M-3 and M-11 cite the ECO's ``[frozen]`` and crossings checks, M-5 its utilization run, and M-2 and M-12 its scan simulation. Once the ECO's configuration and layout leave the main line, no target runs them.
+     - medium
+     - M-3, M-5 and M-11 are closed by the release 1.2 run of 46385ed, with no test in the second base, and M-2 and M-12 move to the scan shift simulation of the second base's chain list.
+     - this table, which names a target of the second base or the release 1.2 run for every row
+   * - S-5
+     - The release 1.2 layout leaves 166 um2 under the utilization bar of 60%, and the second base adds about 2% of cell area in spares and the L1A mask's logic, so the old bar fails a layout that is correct.
+     - medium
+     - The specification derives the bar again with the spare share as its own term, and ``check-utilization`` reports the count with and without spares.
+     - ``check-utilization`` in the release run

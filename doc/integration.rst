@@ -160,7 +160,9 @@ After power-up and after every ``rst_n`` the chip is brought up in these steps, 
 #. Hold ``test_mode`` and ``scan_en`` at 0, start the three clocks, and release ``rst_n`` after its minimum length.
    While ``rst_n`` is low every ``link_data`` and ``link_clk`` pin is 0.
    The link clocks start, with idle symbols (A = 0, B = 1), at the ninth rising edge of ``core_clk`` after ``rst_n`` rises.
-#. Read ``ID`` (0x47B1) to check the ring.
+#. Read ``ID`` to check the ring and the part.
+   Bits 15:4 read 0x47B on every Glazingbar-TTC, and bits 3:0 give the revision, which changes with every mask set and every metal change.
+   This base reads 0x47B3. Release 1.1 read 0x47B1 and release 1.2, new metal on release 1.1's base, reads 0x47B2.
 #. Choose the synchronizer copy.
    Read ``RISE_CHANGES``, ``FALL_CHANGES`` and ``ARRIVAL`` over at least 1 ms and take the copy whose change count stays 0 (``COPY`` 0 for the rising copy, 1 for the falling copy).
    This is done once per board, and the same value is written after every ``rst_n``.
@@ -170,13 +172,14 @@ After power-up and after every ``rst_n`` the chip is brought up in these steps, 
 #. Write ``BC0_OFFSET`` and wait for ``STATUS`` bit 2 (BC0 aligned) after the first BC0.
 #. Load the link configuration, which is ``COMMAND`` entries 1 to 15, ``LINK_CONTROL`` and ``DELAY`` of each link.
    ``DELAY`` is accepted only while the link is disabled, so the link is disabled first, ``DELAY`` is written once ``DISABLED`` reads 1, and the link is enabled again.
+   Links whose L1As are to be stopped get their bits set in ``L1A_MASK``.
 #. Load the schedule, quarters 0 to 3 of slots 0 to 3563 at 0x4000 + 4s + q, with ``SCHED_MASK`` at 0xFFFF.
    Every one of these slots must be written, because the SRAM contents are undefined after power-up and after ``rst_n``, and an unwritten slot would send unknown codes once the schedule runs.
 #. Enable the schedule by writing 0x0001 to ``CONTROL`` (bits 1 to 3 start resets when written with 1).
 #. Clear ``ERROR`` by writing 1 to its set bits, and check that ``status[0]`` (ready) is 1 and ``status[1]`` is 0.
 
 A core or TTC soft reset keeps the lock, the recorded latency and ``SCHED_ENABLE``, so the latency is the same afterwards.
-After a core soft reset the link configuration and ``BC0_OFFSET`` return to their reset values and must be written again, and the schedule resumes after the next BC0.
+After a core soft reset the link configuration, ``BC0_OFFSET`` and ``L1A_MASK`` return to their reset values and must be written again, and the schedule resumes after the next BC0.
 After a TTC soft reset the host clears ``ERROR``, because the missing arrivals during the reset set its bit 2.
 
 Test mode
@@ -190,8 +193,8 @@ Its shift length is one cycle less than its register count, because the falling-
 The SRAMs are outside the chains, with their BIST inputs tied off, and they are not written while ``scan_en`` is 1.
 The tester strobes the 16 ``link_data`` pads 10 ns before each rising edge of ``core_clk``. The two ``link_clk`` pads toggle during shift, carry no chain and are not strobed.
 
-The lengths below are from the chain list that scan stitching wrote in the release 1.1 run (commit 571945c), where each framer heads its chain.
-The scan shift simulation on that run's routed netlists is part of ``make signoff`` and its result is in the README.
+The lengths below are from the chain list of the L1A mask ECO, which places the mask register of link n in the top's segment of chain n behind that link's crossing start register, where each framer heads its chain.
+The scan shift simulation on the ECO's routed netlists is part of ``make signoff`` and its result is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -206,98 +209,98 @@ The scan shift simulation on that run's routed netlists is part of ``make signof
      - ``ttc_data[0]``
      - ``link_data[0]``
      - 381
-     - 92
-     - 472
+     - 93
+     - 473
    * - 1
      - ``ttc_data[1]``
      - ``link_data[1]``
      - 381
-     - 92
-     - 472
+     - 93
+     - 473
    * - 2
      - ``ttc_data[2]``
      - ``link_data[2]``
      - 381
-     - 92
-     - 472
+     - 93
+     - 473
    * - 3
      - ``ttc_data[3]``
      - ``link_data[3]``
      - 381
-     - 92
-     - 472
+     - 93
+     - 473
    * - 4
      - ``ttc_data[4]``
      - ``link_data[4]``
      - 381
-     - 92
-     - 472
+     - 93
+     - 473
    * - 5
      - ``ttc_data[5]``
      - ``link_data[5]``
      - 381
-     - 92
-     - 472
+     - 93
+     - 473
    * - 6
      - ``ttc_data[6]``
      - ``link_data[6]``
      - 381
-     - 92
-     - 472
+     - 93
+     - 473
    * - 7
      - ``ttc_data[7]``
      - ``link_data[7]``
      - 381
-     - 92
-     - 472
+     - 93
+     - 473
    * - 8
      - ``ttc_data[8]``
      - ``link_data[8]``
      - 381
-     - 92
-     - 472
+     - 93
+     - 473
    * - 9
      - ``ttc_data[9]``
      - ``link_data[9]``
      - 381
-     - 92
-     - 472
+     - 93
+     - 473
    * - 10
      - ``ttc_data[10]``
      - ``link_data[10]``
      - 381
-     - 91
-     - 471
+     - 92
+     - 472
    * - 11
      - ``ttc_data[11]``
      - ``link_data[11]``
      - 381
-     - 91
-     - 471
+     - 92
+     - 472
    * - 12
      - ``ttc_data[12]``
      - ``link_data[12]``
      - 381
-     - 91
-     - 471
+     - 92
+     - 472
    * - 13
      - ``ttc_data[13]``
      - ``link_data[13]``
      - 381
-     - 91
-     - 471
+     - 92
+     - 472
    * - 14
      - ``ttc_data[14]``
      - ``link_data[14]``
      - 381
-     - 91
-     - 471
+     - 92
+     - 472
    * - 15
      - ``ttc_data[15]``
      - ``link_data[15]``
      - 381
-     - 91
-     - 471
+     - 92
+     - 472
 
 Power and IR drop
 -----------------
@@ -401,6 +404,45 @@ The link skew comes from the same flat timing sessions (``checks/link_skew.py``)
      - 1.5 ns
      - 0.226 ns at slow, 0.075 ns at fast
      - same
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of both levels from their routed databases into ``build/views/glazingbar/`` and ``build/views/link_framer/``, and builds those databases first where they are missing.
+Each view, corner and mode is a make target of its own and runs in its own OpenROAD session, and every generated text file names its generator in its first line.
+The views are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - how they are made
+   * - layout
+     - ``glazingbar.gds``, ``link_framer.gds``
+     - copies of the finished top (with seal ring and fill) and of the framer's stream
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL_power.v``
+     - ``write_verilog`` of the routed database, without and with supply connections
+   * - parasitics
+     - ``LEVEL_CORNER.spef``
+     - ``extract_parasitics`` with the kit's ``IHP_rcx_patterns.rules`` and the via resistances of the technology LEF, one session a corner
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``write_sdc`` of the level's constraints in that mode, with propagated clocks and the slow corner's parasitics
+   * - abstract
+     - ``glazingbar.lef``, ``link_framer.lef``
+     - ``write_abstract_lef`` of the routed top, with the die outline and 48 pins on the 80 bond pads, which are cut out of the TopMetal2 obstruction; the framer's abstract is the committed one in ``views/``
+   * - timing model
+     - ``glazingbar_CORNER.lib``, ``link_framer_CORNER.lib``
+     - ``write_timing_model`` of the top in the functional mode, with the corner's parasitics read back and the kit's pad views; the framer's models are the committed ones in ``views/``
+
+LEVEL is ``glazingbar`` or ``link_framer``, and CORNER is one of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+The kit's extraction rules are nominal only, so the slow corner's SPEF states their capacitance times 1.12 and the fast corner's times 0.88 through ``*C_UNIT``.
+The extraction repeats sign-off's, so the top's SPEF files match the ones that sign-off extracts from the same database, apart from their first line and date.
+The chip's timing models hold the TTC, ring, status and reset arcs and the insertion delays of ``core_clk`` and ``ring_clk``.
+The link pins carry no arcs, because their clocks are generated inside the chip and a model can relate an arc only to a clock defined at one of its pins.
+At the board the links are timed by the data-to-clock window of the specification.
 
 Open items
 ----------

@@ -214,6 +214,22 @@ Clearing its enable bit starts a disable: from the next crossing the link takes 
 Once every entry of the delay line holds an idle symbol, ``DISABLED`` reads 1, at most 15 + ``COARSE_DEPTH`` crossings after the disable.
 Setting the enable bit again takes effect from the next crossing and clears ``DISABLED``.
 
+L1A mask
+~~~~~~~~
+
+``L1A_MASK`` stops the L1As of chosen links while their commands keep flowing.
+While bit n is set, link n sends A = 0 for every TTC word.
+Its B bits, frames, commands, queue, ``OVERFLOW_COUNT``, ``DELAY`` and enable behave as with the bit clear, and the event counter counts every L1A, masked or not.
+An L1A that a link sends has the latency given under L1A latency.
+
+The mask acts where a TTC word enters the link, ahead of the command queue and the coarse delay.
+Here crossing X is the crossing in which the core reads word X from the buffer, and its first core cycle is the read strobe (see the specification's section on the crossing phase).
+A write of ``L1A_MASK`` that the core executes in the first or second core cycle of crossing X applies from word X, and one executed in the third cycle applies from word X+1.
+Setting and clearing a bit follow the same rule, so the first word stopped and the first word let through again are the same on all links, whatever their ``DELAY``.
+Each link sends the A bit of a word ``DELAY`` crossings after it would at ``DELAY`` = 0.
+L1As of earlier words that are in a delay line at the write are therefore still sent, and after a clear the link keeps sending A = 0 for the stopped words still in its line.
+The core executes the write in a cycle that ends three to five core cycles after the ``ring_clk`` edge that samples bit 37 of the frame.
+
 L1A latency
 ~~~~~~~~~~~
 
@@ -318,7 +334,7 @@ An access to a core register while the core is draining or in reset returns stat
      - ``ID``
      - r
      - hard
-     - 0x47B1
+     - 0x47B3: bits 15:4 the part number (0x47B), bits 3:0 the revision (3)
    * - 0x0001
      - ``CONTROL``
      - rw
@@ -419,6 +435,11 @@ An access to a core register while the core is draining or in reset returns stat
      - rw
      - core
      - write mask of schedule writes, 0xFFFF after reset
+   * - 0x0015
+     - ``L1A_MASK``
+     - rw
+     - core
+     - bit n set stops the L1As of link n (see L1A mask), 0 after reset
    * - 0x0400 + 32n + k
      - link n, register k
      - see below
@@ -434,6 +455,10 @@ An access to a core register while the core is draining or in reset returns stat
      -
      -
      - status 3
+
+``ID`` holds the part number 0x47B in bits 15:4 and the revision in bits 3:0.
+The revision is 3 for this mask set, and a later metal change sets another value.
+Release 1.1 read 1 and release 1.2 reads 2.
 
 Reading ``CONTROL`` gives bit 0 ``SCHED_ENABLE``, bit 1 set while a core soft reset drains or is asserted, bit 2 set while the TTC soft reset is asserted, and bit 3 as 0.
 Writing 1 to bit 1, 2 or 3 starts that reset, and writing 0 there does nothing.
@@ -517,6 +542,10 @@ Where requests meet
      - the frame is sent through its stop bit and the delay lines empty before the reset is asserted (see Resets)
    * - link disable during a frame
      - the frame is sent through its stop bit before the link sends idle
+   * - ``L1A_MASK`` write while L1As are in a link's delay line
+     - those L1As are sent, and the mask applies from the word given under L1A mask
+   * - ``L1A_MASK`` bit set on a disabled link, or in a crossing with RESYNC
+     - each acts as it would alone. A disabled or masked link sends A = 0, and RESYNC empties the queue of a masked link as of any other. ``DISABLED`` keeps its rule, so a masked link, whose stopped words enter the delay line with A = 0, can read 1 there sooner
    * - soft reset request while the same reset runs
      - ignored
 
@@ -557,7 +586,7 @@ A core soft reset first drains: TTC words are dropped, every framer gets an inte
 The SRAM enables are then switched off, the core domain is reset for 16 core cycles, and the enables return once the reset has been released.
 The crossing timer, the dividers, the output stage, the latency records, ``SCHED_ENABLE`` and the schedule contents are kept.
 After the reset the reader finds its read pointer again at the recorded distance, so the latency is the same as before, and the schedule stays off until the next BC0.
-The link configuration and ``BC0_OFFSET`` return to their reset values.
+The link configuration, ``BC0_OFFSET`` and ``L1A_MASK`` return to their reset values, so every link sends L1As again until the host writes the mask again.
 
 A TTC soft reset stops the write side, and the reader delivers idle words without a count while the TTC reset, seen in the core, is asserted and for two cycles after.
 It then finds its read pointer again.

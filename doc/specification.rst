@@ -314,6 +314,10 @@ Wrappers
      -
      - ``clk0``, ``clk1``, ``select``, ``clk_out``
      - kit cell ``sg13g2_mux2_2``; ``select`` 1 gives ``clk1``
+   * - ``gb_revision``
+     - ``VALUE`` (0)
+     - ``revision``
+     - four bits, each with an ``sg13g2_tiehi`` and an ``sg13g2_tielo`` of its own, taken from the one that ``VALUE`` selects
 
 gb_reset_ctrl
 ~~~~~~~~~~~~~
@@ -439,6 +443,13 @@ A TTC stream that realigns to the same bank in every crossing would hold a ring 
 A slave whose ``acknowledge`` has not come by bit 41 returns status 3.
 The ring slave also sends ``ring_reset_start`` after a frame that wrote 1 to ``CONTROL`` bit 3, keeps the ring parity error flag that ``ERROR`` bit 5 shows (cleared by its own write of 1 there), and synchronizes ready and the error summary for the status pins.
 
+``ID`` is read from the part number and the four revision bits of ``u_regs.u_revision``.
+Its eight tie cells are kept through synthesis and placement and are placed beside the read multiplexer of the register file, so that a metal change can set any revision by moving the connection of a bit from one tie cell to the other.
+
+``L1A_MASK`` is a core register whose 16 bits sit in the link stages, beside the registers that they gate.
+The register file decodes a write of it into ``l1a_mask_write`` and reads the bits back through ``l1a_mask``.
+The link stages take the write data from ``sched_wdata``, which carries the data of every ring write, because a net of its own for the same bits would rename the access registers in synthesis.
+
 link_framer
 ~~~~~~~~~~~
 
@@ -478,6 +489,12 @@ gb_link_stage
 One per link, placed at the framer column, core domain.
 At the end of phase 2 it loads the distribution register (the decode fields and the link's schedule code) and the alignment register (the framer's symbol), and ``xing_start`` is a register that is high in phase 0.
 The alignment register resets to the idle symbol.
+
+Each stage also holds the link's bit of ``L1A_MASK``, a core-domain register on ``core_clk`` cleared by the core reset.
+It takes bit n of the ring write data (``sched_wdata``) in the cycle in which the register file executes a write of ``L1A_MASK`` and pulses ``l1a_mask_write``.
+The distribution register takes the L1A only while that bit is 0, through one gate at its input, so no register stage is added and an unmasked L1A keeps its latency.
+Every stage loads at the same edge, so a write meets the same TTC word on every link.
+That is word Y for a write executed in phase 0 or 1 of crossing Y, and word Y+1 for one executed in phase 2.
 
 gb_clock_div3
 ~~~~~~~~~~~~~
@@ -530,7 +547,7 @@ At the top, each framer keeps its ``scan_in`` on its ``ttc_data[n]`` pad as synt
 Segment n runs from the ``scan_out`` of framer n to the test multiplexer of the output stage, which passes it to ``link_data[n]``.
 Segment n holds the link stage of link n, the two output registers of link n, and a band of the remaining top registers that lies at the height of framer n.
 Both stages of a synchronizer go into one segment, and within a clock tree's group the first stage of a synchronizer never comes last, so no first stage drives a lockup latch or a register of another tree.
-The 1466 top registers give ten segments of 92 and six of 91.
+The 1482 top registers, the 16 L1A mask registers among them, give ten segments of 93 and six of 92.
 
 A segment starts with the falling output register of its link, then the other falling registers, then the rising registers grouped by clock tree from west to east, and it ends on the rising output register of its link.
 Every framer register is on the rising edge, so the falling head of the segment captures half a period after the framer's last register on any tree.
@@ -551,14 +568,14 @@ The lockup latches add no cycle, and the framer's 381 registers add 381 cycles.
      - shift length
    * - 0 to 9
      - 381
-     - 92
+     - 93
      - 1 to 3
-     - 472 cycles
+     - 473 cycles
    * - 10 to 15
      - 381
-     - 91
+     - 92
      - 1 or 2
-     - 471 cycles
+     - 472 cycles
 
 The number of latches in a chain depends on the trees that its band crosses.
 In functional mode the scan data checks of the scan registers are disabled, since ``scan_en`` is held low and the kit's scan register checks its scan data without a condition on its enable.

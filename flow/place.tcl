@@ -4,6 +4,19 @@ read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The revision bits keep their own tie cells, one of each level a bit, so that a metal change can set any
+# revision; dont_touch keeps the tie repair and the resizer off them.
+set revision_ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_regs.u_revision.* [$inst getName]]} {
+    lappend revision_ties $inst
+    $inst setDoNotTouch 1
+  }
+}
+if {$level eq "glazingbar" && [llength $revision_ties] != 8} {
+  error "[llength $revision_ties] revision tie cells, expected 8"
+}
+
 # one tie cell for each load, placed beside it
 repair_tie_fanout -separation 10 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 10 sg13g2_tiehi/L_HI
@@ -15,6 +28,41 @@ if {$level eq "link_framer"} {
 
 set density [expr {$level eq "link_framer" ? $::env(FRAMER_PLACE_DENSITY) : $::env(TOP_PLACE_DENSITY)}]
 global_placement -timing_driven -density $density
+
+# each bit's pair of tie cells beside the read multiplexer gate that takes the bit
+set revision_bits 0
+foreach inst $revision_ties {
+  set name [$inst getName]
+  set bit [string range $name 0 [string last . $name]]
+  set load ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach sink [[$iterm getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+          set load [$sink getInst]
+        }
+      }
+    }
+  }
+  if {$load eq ""} {
+    continue
+  }
+  incr revision_bits
+  set box [$load getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  foreach tie $revision_ties {
+    if {[string first $bit [$tie getName]] == 0} {
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set x [expr {$x + [[$tie getMaster] getWidth]}]
+    }
+  }
+}
+if {$revision_bits != [llength $revision_ties] / 2} {
+  error "$revision_bits revision bits reach a gate, expected [expr {[llength $revision_ties] / 2}]"
+}
+
 source flow/scan_stitch.tcl
 
 estimate_parasitics -placement

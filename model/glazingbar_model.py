@@ -17,19 +17,20 @@ ORBIT = 3564
 LOOKAHEAD = 3
 QUEUE_DEPTH = 4
 IDLE_WORD = 0x8000
-ID_VALUE = 0x47B1
+ID_VALUE = 0x47B3
 IDLE_SYMBOL = (0, 1)
 
 DRAIN_CROSSINGS = 82
 CORE_RESET_CROSSINGS = 6
 TTC_RESET_CYCLES = 12
+MASK_EXECUTE_CYCLES = (3, 5)
 
 # register map
 ID, CONTROL, STATUS, ERROR, LOCK, ARRIVAL = 0x0, 0x1, 0x2, 0x3, 0x4, 0x5
 RISE_CHANGES, FALL_CHANGES, LATENCY_ERRORS, OTHER_CHANGES = 0x6, 0x7, 0x8, 0x9
 PARITY_ERRORS, IDLE_WORDS, BC0_OFFSET, BC0_MISMATCHES = 0xA, 0xB, 0xC, 0xD
 BUNCH, ORBIT_LOW, ORBIT_HIGH, EVENT_LOW, EVENT_HIGH = 0xE, 0xF, 0x10, 0x11, 0x12
-OVERFLOW, SCHED_MASK = 0x13, 0x14
+OVERFLOW, SCHED_MASK, L1A_MASK = 0x13, 0x14, 0x15
 LINK_BASE = 0x0400
 SCHED_BASE = 0x4000
 LINK_CONTROL, DELAY, OVERFLOW_COUNT = 0, 16, 17
@@ -214,7 +215,7 @@ class Framer:
         self.overflow_count.add(1, 1, 0xFF)
         return 1
 
-    def step(self, fields, code):
+    def step(self, fields, code, masked=0):
         """One crossing: the symbol is decided first, then the commands are queued."""
         if self.frame is None and self.queue and not fields.resync and self.enable:
             self.frame = frame_bits(self.queue.pop(0))
@@ -226,7 +227,7 @@ class Framer:
                 self.frame = None
         else:
             b = 1
-        a = fields.l1a if self.enable else 0
+        a = fields.l1a if self.enable and not masked else 0
 
         dropped = 0
         if fields.resync or not self.enable:
@@ -287,6 +288,7 @@ class Chip:
         self.event = 0
         self.overflow = [Span() for _ in range(16)]
         self.sched_mask = 0xFFFF
+        self.l1a_mask = 0
         self.pending_read = None
         self.codes = {}
         self.reader_aligned = 0
@@ -310,7 +312,7 @@ class Chip:
                 gaps, tuple(self.jumps), self.ignore_until, self.ttc_busy_until,
                 self.core_sequence, self.sequence_end, self.last_phases,
                 self.bc0_offset, self.bunch, self.aligned, self.bc0_seen, self.orbit, self.event,
-                self.sched_mask, self.pending_read, tuple(sorted(self.codes.items())),
+                self.sched_mask, self.l1a_mask, self.pending_read, tuple(sorted(self.codes.items())),
                 self.reader_aligned, rp_edge,
                 tuple(sorted((s, tuple(v)) for s, v in self.sram.items())),
                 tuple(f.key() for f in self.framers))
@@ -422,7 +424,7 @@ class Chip:
     # register access
 
     def core_register(self, address):
-        if PARITY_ERRORS <= address <= SCHED_MASK:
+        if PARITY_ERRORS <= address <= L1A_MASK:
             return True
         if LINK_BASE <= address < LINK_BASE + 16 * 32:
             return True
@@ -489,6 +491,8 @@ class Chip:
             return exact(value, 0xFFFF & ~mask)
         if address == SCHED_MASK:
             return exact(self.sched_mask)
+        if address == L1A_MASK:
+            return exact(self.l1a_mask)
         if address < SCHED_BASE:
             framer = self.framers[(address - LINK_BASE) // 32]
             register = (address - LINK_BASE) % 32
@@ -601,6 +605,8 @@ class Chip:
                     self.overflow[n].set(0)
         elif address == SCHED_MASK:
             self.sched_mask = data
+        elif address == L1A_MASK:
+            self.l1a_mask = data
         elif address < SCHED_BASE:
             framer = self.framers[(address - LINK_BASE) // 32]
             register = (address - LINK_BASE) % 32
@@ -707,7 +713,7 @@ class Chip:
 
         symbols = []
         for n, framer in enumerate(self.framers):
-            symbol, dropped = framer.step(fields, codes >> (4 * n) & 0xF)
+            symbol, dropped = framer.step(fields, codes >> (4 * n) & 0xF, self.l1a_mask >> n & 1)
             if dropped:
                 self.overflow[n].set(1)
                 self.error[ERR_OVERFLOW].set(1)
@@ -716,7 +722,7 @@ class Chip:
         latency_links = 0
         if word_edge is not None and fields.l1a:
             for n, framer in enumerate(self.framers):
-                if framer.delay == 0 and framer.enable:
+                if framer.delay == 0 and framer.enable and not self.l1a_mask >> n & 1:
                     latency_links |= 1 << n
         return (symbols, word_edge, latency_links)
 
@@ -947,6 +953,20 @@ def run(scenario, horizon=4000):
     return result
 
 
+def execute_cycles(anchor, t_sample):
+    """Crossing and phase of each core cycle that can execute a write whose bit 37 is sampled at t_sample."""
+    earliest, latest = MASK_EXECUTE_CYCLES
+    first = -((HALF - t_sample - earliest * P) // P)
+    last = (t_sample + latest * P - HALF) // P
+    return [divmod((HALF + (k - 1) * P - anchor) // P, 3) for k in range(first, last + 1)]
+
+
+def mask_words(anchor, t_sample):
+    """First and last word from which an L1A_MASK write can apply."""
+    words = [crossing + int(phase == 2) for crossing, phase in execute_cycles(anchor, t_sample)]
+    return min(words), max(words)
+
+
 def apply_op(chip, op, m):
     if op.bad_parity:
         chip.error[ERR_RING].set(1)
@@ -987,6 +1007,8 @@ def simulate_segment(scenario, segment, result, horizon):
             continue
         c1 = max(m_first, segment.crossing_at(op.t_first - 6 * P))
         c2 = min(m_last, segment.crossing_at(op.t_last + 6 * P) + 1)
+        if op.executes and op.write and op.address == L1A_MASK:
+            c1, c2 = mask_words(segment.anchor, op.t_first)
         windows[op] = (c1, c2, (c1 + c2) // 2)
         if op.effect:
             effect_at.setdefault((c1 + c2) // 2, []).append(op)

@@ -217,7 +217,7 @@ def case_ring():
     s.read(BC0_OFFSET, label="offset after bad write")
     s.read(ERROR, label="ring parity flag")
     s.read(ID, bad_parity=True, hop=4, label="bad parity passing")
-    for address in (0x0015, 0x0100, 0x03FF, 0x0600, 0x3FFF):
+    for address in (0x0016, 0x0100, 0x03FF, 0x0600, 0x3FFF):
         s.read(address, label="unmapped read %x" % address)
     s.write(0x0200, 0x1234, label="unmapped write")
     s.read(link_address(6, 18), label="link reserved")
@@ -716,6 +716,101 @@ def case_ring_sram():
     s.finish(s.cursor)
     return s
 
+
+class MaskTraffic(Traffic):
+    """Random words with an L1A in every word near each L1A_MASK write, so that the first word stopped or let through
+    again carries one. Near the writes in resync_ops every fourth word also has RESYNC."""
+
+    def __init__(self, scenario, seed, **kw):
+        super().__init__(seed, **kw)
+        self.scenario = scenario
+        self.resync_ops = set()
+
+    def __call__(self, i):
+        word = super().__call__(i)
+        t = self.scenario.cursor
+        near = [op for op in self.scenario.ops if op.write and op.address == L1A_MASK
+                and -16 * gm.XING <= t - op.t_first <= 8 * gm.XING]
+        if not near:
+            return word
+        fields = Decoded(word)
+        resync = fields.resync or (i % 4 == 0 and any(op in self.resync_ops for op in near))
+        return make_word(l1a=1, bc0=fields.bc0, ecr=fields.ecr, ocr=fields.ocr, resync=int(resync),
+                         calreq=fields.calreq, command=fields.command if fields.valid else None)
+
+
+def mask_write(s, value, phases=None, label=None):
+    """A write of L1A_MASK, held back until the core cycles that can execute it have the given crossing phases."""
+    cycle = max(s.ring_free, ring_cycle_at(s.cursor))
+    if phases is not None:
+        grid = arrival_time(s.edges[0][0], 0)
+        while tuple(phase for _, phase in gm.execute_cycles(grid, gm.ring_edge(cycle + 38))) != phases:
+            cycle += 1
+    return s.write(L1A_MASK, value, at=gm.ring_edge(cycle), label=label or "mask %04x" % value)
+
+
+def case_l1a_mask():
+    """L1A_MASK set and cleared in mid-traffic on links with unequal delays, with link disable, RESYNC, a core soft
+    reset and rst_n."""
+    s = Scenario("l1a_mask")
+    start(s, phase=3700)
+    mask_write(s, 0x4104, label="mask in the first frame after rst_n")
+    op = lock(s, reads=False)
+    s.send_until(after(op, 2))
+    traffic = MaskTraffic(s, 91, l1a=0.7, command=0.06, calreq=0.03, ecr=0.0, resync=0.01, bc0_period=0)
+
+    # unequal delays, calibration on link 2
+    s.write(link_address(2, 15), 0x3C, label="link 2 calibration entry")
+    for n, delay in ((1, 20), (2, 64), (7, 1), (8, 33)):
+        s.write(link_address(n, LINK_CONTROL), 0, label="link %d disable" % n)
+        s.write(link_address(n, DELAY), delay, label="link %d delay %d" % (n, delay))
+        s.write(link_address(n, LINK_CONTROL), 3 if n == 2 else 1, label="link %d enable" % n)
+    s.send_until(after(s.ops[-1], 4), traffic)
+
+    # set and clear in each phase
+    mask_write(s, 0xA5A5, phases=(2, 0))
+    s.read(L1A_MASK, label="mask read a5a5")
+    mask_write(s, 0x5A5A, phases=(0, 1))
+    s.read(L1A_MASK, label="mask read 5a5a")
+    traffic.resync_ops.add(mask_write(s, 0xFFFF, phases=(1, 2), label="mask ffff among RESYNC words"))
+    s.send_until(after(s.ops[-1], 4), traffic)
+
+    # writes beside the mask's address leave it alone
+    s.write(SCHED_MASK, 0, at=s.cursor, label="schedule mask 0")
+    s.write(0x0016, 0, label="unmapped write 16")
+    s.send_until(after(s.ops[-1], 4), traffic)
+
+    # mask with link disable and a delay change
+    s.write(link_address(1, LINK_CONTROL), 0, at=s.cursor, label="masked link 1 disable")
+    s.write(link_address(1, DELAY), 5, label="masked link 1 delay 5")
+    mask_write(s, 0x0082, phases=(2, 0), label="mask 0082, link 1 disabled")
+    s.write(link_address(1, LINK_CONTROL), 1, label="masked link 1 enable")
+    s.write(link_address(8, LINK_CONTROL), 0, label="link 8 disable")
+    mask_write(s, 0x0102, phases=(0, 1), label="mask 0102, link 8 disabled")
+    s.write(link_address(8, LINK_CONTROL), 1, label="masked link 8 enable")
+    s.read(SCHED_MASK, label="schedule mask kept")
+    mask_write(s, 0x0000, phases=(2, 0), label="mask cleared")
+    s.read(EVENT_LOW, label="events, masked ones too")
+    s.send_until(after(s.ops[-1], 4), traffic)
+
+    # core soft reset clears the mask
+    mask_write(s, 0xFFF0, phases=(0, 1), label="mask fff0 before core soft reset")
+    s.write(CONTROL, 2, label="core soft reset with the mask set")
+    mask_write(s, 0x0F0F, label="mask in the first frame after the core soft reset")
+    s.read(L1A_MASK, label="mask read 0f0f")
+    s.send_until(after(s.ops[-1], 4), traffic)
+
+    # rst_n in mid-traffic with the mask set
+    release = s.reset(s.cursor + 1000)
+    s.send_until(release + 20 * gm.XING, traffic)
+    s.read(L1A_MASK, label="mask read in the first frame after rst_n")
+    s.read(ID, label="id")
+    op = lock(s, reads=False)
+    s.send_until(after(op, 100), traffic)
+    s.finish(s.cursor)
+    return s
+
+
 CASES = {
     "workload": case_workload,
     "resets": case_resets,
@@ -728,6 +823,7 @@ CASES = {
     "phase_sweep": case_phase_sweep,
     "reset_min": case_reset_min,
     "ring_sram": case_ring_sram,
+    "l1a_mask": case_l1a_mask,
 }
 
 

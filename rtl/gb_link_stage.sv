@@ -5,6 +5,8 @@ module gb_link_stage (
   input  logic [1:0] phase,
 
   input  logic       l1a,
+  input  logic       l1a_mask_write,
+  input  logic       l1a_mask_data,
   input  logic       cmd_valid,
   input  logic [7:0] cmd,
   input  logic       calreq,
@@ -18,6 +20,7 @@ module gb_link_stage (
   output logic       bc_calreq,
   output logic       bc_resync,
   output logic [3:0] sch_code,
+  output logic       l1a_mask,
 
   input  logic       lnk_a,
   input  logic       lnk_b,
@@ -34,6 +37,15 @@ module gb_link_stage (
       xing_start <= 1'b0;
     end else begin
       xing_start <= phase == 2'd2;
+    end
+  end
+
+  // the mask acts here, ahead of the framer and its coarse delay, so a write meets the same word on every link
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      l1a_mask <= 1'b0;
+    end else if (l1a_mask_write) begin
+      l1a_mask <= l1a_mask_data;
     end
   end
 
@@ -57,7 +69,7 @@ module gb_link_stage (
       align_a <= 1'b0;
       align_b <= 1'b1;
     end else begin
-      bc_l1a <= l1a;
+      bc_l1a <= l1a & ~l1a_mask;
       bc_valid <= cmd_valid;
       bc_cmd <= cmd;
       bc_calreq <= calreq;

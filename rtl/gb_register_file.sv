@@ -60,11 +60,15 @@ module gb_register_file (
   input  logic [15:0][7:0] cfg_rdata,
   input  logic [15:0]      link_overflow,
 
+  output logic             l1a_mask_write,
+  input  logic [15:0]      l1a_mask,
+
   output logic             ready,
   output logic             error_summary
 );
 
-  localparam logic [15:0] CHIP_ID = 16'h47B1;
+  localparam logic [11:0] PART_NUMBER = 12'h47B;
+  localparam logic [3:0] REVISION = 4'd3;
   localparam logic [11:0] LAST_BUNCH = 12'd3563;
 
   // the read distance is fixed by the buffer, and is recorded with the phases
@@ -95,6 +99,7 @@ module gb_register_file (
   localparam logic [4:0] ADDRESS_EVENT_HIGH = 5'h12;
   localparam logic [4:0] ADDRESS_OVERFLOW = 5'h13;
   localparam logic [4:0] ADDRESS_SCHED_MASK = 5'h14;
+  localparam logic [4:0] ADDRESS_L1A_MASK = 5'h15;
 
   // handshake from the ring
   logic request_seen;
@@ -157,7 +162,7 @@ module gb_register_file (
   logic mapped;
 
   assign register_index = access_address[4:0];
-  assign target_register = (access_address[14:5] == 10'd0) && (register_index <= ADDRESS_SCHED_MASK);
+  assign target_register = (access_address[14:5] == 10'd0) && (register_index <= ADDRESS_L1A_MASK);
   assign target_link = access_address[14:9] == 6'b000010;
   assign target_schedule = access_address[14];
   assign target_core = target_link | target_schedule | (target_register & (register_index >= ADDRESS_PARITY_ERRORS));
@@ -281,11 +286,18 @@ module gb_register_file (
   end
 
   // register reads
+  logic [3:0] revision;
   logic [15:0] read_value;
+
+  gb_revision #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
 
   always_comb begin
     case (register_index)
-      ADDRESS_ID: read_value = CHIP_ID;
+      ADDRESS_ID: read_value = {PART_NUMBER, revision};
       ADDRESS_CONTROL: read_value = {13'd0, ttc_busy, core_busy, sched_enable};
       ADDRESS_STATUS: read_value = {8'd0, error_summary, sched_running, ttc_busy, core_busy, in_step, aligned, locked, ready};
       ADDRESS_ERROR: read_value = {10'd0, parity_flag, error_bits};
@@ -306,6 +318,7 @@ module gb_register_file (
       ADDRESS_EVENT_HIGH: read_value = {8'd0, event_count[23:16]};
       ADDRESS_OVERFLOW: read_value = overflow_bits;
       ADDRESS_SCHED_MASK: read_value = sched_mask;
+      ADDRESS_L1A_MASK: read_value = l1a_mask;
       default: read_value = 16'd0;
     endcase
   end
@@ -321,6 +334,9 @@ module gb_register_file (
   assign sched_write = access_write;
   assign sched_index = access_address[13:0];
   assign sched_wdata = access_data;
+
+  // l1a mask, one bit in each link stage
+  assign l1a_mask_write = register_writes[ADDRESS_L1A_MASK];
 
   // access sequence
   always_ff @(posedge core_clk or negedge core_hard_rst_n) begin

@@ -375,6 +375,8 @@ module glazingbar (
   logic [7:0] cfg_wdata;
   logic [15:0][7:0] cfg_rdata;
   logic [15:0] link_overflow;
+  logic l1a_mask_write;
+  logic [15:0] l1a_mask;
 
   gb_register_file u_regs (
     .core_clk(core_clock),
@@ -431,6 +433,8 @@ module glazingbar (
     .cfg_wdata(cfg_wdata),
     .cfg_rdata(cfg_rdata),
     .link_overflow(link_overflow),
+    .l1a_mask_write(l1a_mask_write),
+    .l1a_mask(l1a_mask),
     .ready(ready),
     .error_summary(error_summary)
   );
@@ -471,12 +475,16 @@ module glazingbar (
     logic lnk_a;
     logic lnk_b;
 
+    // the mask bit takes its data from sched_wdata, which carries the data of every ring write, since a net of
+    // its own would rename the access registers in synthesis
     gb_link_stage u_stage (
       .core_clk(core_clock),
       .core_rst_n(core_rst_n),
       .scan_en(scan_enable),
       .phase(phase_copy[PHASE_LINKS + n / 4]),
       .l1a(l1a),
+      .l1a_mask_write(l1a_mask_write),
+      .l1a_mask_data(sched_wdata[n]),
       .cmd_valid(cmd_valid),
       .cmd(cmd),
       .calreq(calreq),
@@ -489,6 +497,7 @@ module glazingbar (
       .bc_calreq(bc_calreq),
       .bc_resync(bc_resync),
       .sch_code(sch_code),
+      .l1a_mask(l1a_mask[n]),
       .lnk_a(lnk_a),
       .lnk_b(lnk_b),
       .align_a(align_a[n]),
