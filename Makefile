@@ -17,7 +17,8 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION PAD_WIDTH PAD_DEPTH BOND_PAD BOND_PAD_SIZE
 	CORE_TO_PAD_MIN FRAMER_ROWS FRAMER_UTILIZATION SRAM_CHANNEL SRAM_PAIR_GAP_MIN
 MACRO_SETTINGS = SRAM_CHANNEL SRAM_HALO SRAM_PAIR_GAP_MIN FRAMER_HALO FRAMER_TO_CORE_EAST SRAM_TO_FRAMER READ_BAND
 PDN_SETTINGS = CORE_RING_WIDTH CORE_RING_SPACING GRID_PITCH GRID_WIDTH SRAM_STRAP_PITCH FRAMER_STRAP_PITCH
-PLACE_SETTINGS = DONT_USE_CELLS FRAMER_PLACE_DENSITY TOP_PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_SETTINGS = DONT_USE_CELLS FRAMER_PLACE_DENSITY TOP_PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	SPARE_CELLS SPARE_CELLS_TOP SPARE_TIE_LOADS SPARE_REACH SPARE_REACH_TOP
 CTS_SETTINGS = CTS_BALANCE_TARGET CTS_BALANCE_LIMIT CTS_BALANCE_STEP CTS_TRUNK_STEP CTS_TRUNK_BUFFER CTS_SINK_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_ROOT_BUFFER_TOP \
 	CTS_BUFFERS_TOP CTS_BUFFER_DISTANCE_TOP SETUP_MARGIN \
 	HOLD_MARGIN HOLD_BUFFER_PERCENT
@@ -108,7 +109,7 @@ $(FRAMER_DIR)/pdn.sig: $(FRAMER_DIR)/scan.odb flow/pdn_$(FRAMER).tcl flow/common
 $(FRAMER_DIR)/pdn.odb: $(FRAMER_DIR)/pdn.sig
 	$(call run_stage,$@,LEVEL=$(FRAMER) LEVEL_DIR=$(FRAMER_DIR) $(OPENROAD) flow/pdn_$(FRAMER).tcl)
 
-$(FRAMER_DIR)/place.sig: $(FRAMER_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(FRAMER).sdc FORCE
+$(FRAMER_DIR)/place.sig: $(FRAMER_DIR)/pdn.odb flow/place.tcl flow/spares.tcl flow/spares.tsv flow/scan_stitch.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(FRAMER).sdc FORCE
 	$(call sign,$@,$^,$(PLACE_SETTINGS))
 
 $(FRAMER_DIR)/place.odb: $(FRAMER_DIR)/place.sig
@@ -176,7 +177,7 @@ $(TOP_DIR)/pdn.sig: $(TOP_DIR)/output.odb flow/pdn_$(TOP).tcl flow/common.tcl fl
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/pdn_$(TOP).tcl)
 
-$(TOP_DIR)/place.sig: $(TOP_DIR)/pdn.odb $(FRAMER_LIB_SLOW) flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc FORCE
+$(TOP_DIR)/place.sig: $(TOP_DIR)/pdn.odb $(FRAMER_LIB_SLOW) flow/place.tcl flow/spares.tcl flow/spares.tsv flow/scan_stitch.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc FORCE
 	$(call sign,$@,$^,$(PLACE_SETTINGS))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sig

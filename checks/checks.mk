@@ -6,6 +6,8 @@ CHECKS_TOP_ODB ?= $(TOP_DIR)/final/$(TOP).odb
 CHECKS_FRAMER_ODB ?= $(FRAMER_DIR)/final/$(FRAMER).odb
 CHECKS_TIMEOUT ?= 3600
 CHECKS_ODB_PYTHON = timeout $(CHECKS_TIMEOUT) $(OPENROAD_PYTHON)
+# highest chip utilization with the spare cells counted
+SPARE_UTILIZATION_LIMIT = 60.7
 
 .PHONY: checks checks-fail check-flat-timing check-clock-tree check-link-skew check-hold-buffers \
 	check-utilization check-electromigration check-top-layer check-top-layer-fails
@@ -51,7 +53,7 @@ check-hold-buffers:
 
 check-utilization:
 	$(CHECKS_ODB_PYTHON) checks/utilization.py --top $(CHECKS_TOP_ODB) --framer $(CHECKS_FRAMER_ODB) \
-	  --report $(CHECKS_DIR)/utilization.rpt
+	  --spare-limit $(SPARE_UTILIZATION_LIMIT) --report $(CHECKS_DIR)/utilization.rpt
 
 # signal nets above Metal5 on the top
 check-top-layer:
@@ -80,7 +82,8 @@ checks-fail:
 	! $(CHECKS_ODB_PYTHON) checks/hold_buffers.py --top $(CHECK_CASES)/not_a_database.odb \
 	  --framer $(CHECK_CASES)/not_a_database.odb --report $(FAIL_DIR)/hold_buffers.rpt
 	! $(CHECKS_ODB_PYTHON) checks/utilization.py --top $(CHECK_CASES)/not_a_database.odb \
-	  --framer $(CHECK_CASES)/not_a_database.odb --report $(FAIL_DIR)/utilization.rpt
+	  --framer $(CHECK_CASES)/not_a_database.odb --spare-limit $(SPARE_UTILIZATION_LIMIT) \
+	  --report $(FAIL_DIR)/utilization.rpt
 	! $(CHECKS_ODB_PYTHON) checks/electromigration.py --tech-lef $(TECH_LEF) --report $(FAIL_DIR)/electromigration.rpt \
 	  $(CHECK_CASES)/signoff_bad_current
 	! $(CHECKS_ODB_PYTHON) checks/top_layer.py --top $(CHECK_CASES)/not_a_database.odb --report $(FAIL_DIR)/top_layer.rpt

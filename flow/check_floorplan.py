@@ -35,6 +35,10 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def is_placed(inst):
+    return inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "COVER")
+
+
 def um(block, value):
     return value / block.getDbUnitsPerMicron()
 
@@ -354,5 +358,148 @@ if duplicates or sorted(set(seen)) != sorted(flops(top)):
 print(f"scan chains: {len(framers)} framer chains, each followed by one of {segments} top segments, framer chain "
       f"{len([kind for kind, item in chain if kind == 'flop'])} flops")
 check("scan chains from ttc_data[n] through framer n and a top segment to link_data[n]", problems)
+
+
+# spare groups: each group of flow/spares.tsv beside its anchor, inputs on its own tie cells, outputs open,
+# flops on a chain and on the ungated tree of their clock
+def level_setting(block, name):
+    return setting(f"{name}_TOP") if block.getName() == "glazingbar" else setting(name)
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def stem(name):
+    return re.sub(r"_\d+$", "", name)
+
+
+def clock_root(inst):
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        driver = net.getFirstOutput()
+        if driver is None:
+            return net.getBTerms()[0].getName() if net.getBTerms() else None, None
+        master = driver.getInst().getMaster().getName()
+        if not re.match(r"sg13g2_(buf|inv|dlygate)", master):
+            return plain(driver.getInst().getName()), master
+        net = driver.getInst().findITerm("A").getNet()
+    return None, None
+
+
+chained = {"glazingbar": set(seen), "link_framer": {item.getName() for kind, item in chain if kind == "flop"}}
+groups = [line.rstrip("\n").split("\t") for line in open(os.path.join(os.path.dirname(__file__), "spares.tsv"))
+          if line.strip() and not line.startswith("level\t")]
+placed_problems, tie_problems, open_problems, flop_problems = [], [], [], []
+for block in (top, framer):
+    level = block.getName()
+    kinds = {}
+    for item in level_setting(block, "SPARE_CELLS").split():
+        kind, master, count = item.split(":")
+        kinds[kind] = (master, int(count))
+    reach = float(level_setting(block, "SPARE_REACH")) * block.getDbUnitsPerMicron()
+    tie_limit = int(setting("SPARE_TIE_LOADS"))
+    spares = {}
+    cells = []
+    for inst in block.getInsts():
+        name = plain(inst.getName())
+        match = re.match(r"spare_([a-z0-9]+)_([a-z]+)(\d+)$", name)
+        if match:
+            spares.setdefault(match.group(1), []).append((match.group(2), inst))
+        elif is_standard_cell(inst):
+            cells.append((name, inst))
+    listed = [row for row in groups if row[0] == level]
+    if not listed:
+        placed_problems.append(f"{level}: no spare groups listed")
+    for extra in sorted(set(spares) - {row[1] for row in listed}):
+        placed_problems.append(f"{level}: spare cells of unlisted group {extra}")
+    for _, group, pattern, part, band, clock in listed:
+        label = f"{level} {group}"
+        members = spares.get(group, [])
+        counts = {}
+        for kind, inst in members:
+            counts[kind] = counts.get(kind, 0) + 1
+            if kind in kinds and stem(inst.getMaster().getName()) != stem(kinds[kind][0]):
+                placed_problems.append(f"{label}: {plain(inst.getName())} is {inst.getMaster().getName()}")
+        wanted = {kind: count for kind, (master, count) in kinds.items()}
+        if {kind: counts.get(kind, 0) for kind in wanted} != wanted:
+            placed_problems.append(f"{label} holds {counts}, planned {wanted}")
+        if not members:
+            continue
+
+        # present in its region: the group's centre within reach of the anchor cells' centre
+        found = sorted((centre(inst) for name, inst in cells if re.search(pattern, name)), key=lambda point: point[1])
+        piece, pieces = (int(value) for value in part.split("/"))
+        size = len(found) // pieces
+        found = found[(piece - 1) * size:piece * size if piece < pieces else len(found)]
+        if not found:
+            placed_problems.append(f"{label}: no cell matches {pattern}")
+            continue
+        anchor = (sum(x for x, y in found) / len(found), sum(y for x, y in found) / len(found))
+        points = [centre(inst) for kind, inst in members]
+        middle = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+        distance = abs(middle[0] - anchor[0]) + abs(middle[1] - anchor[1])
+        if distance > reach:
+            placed_problems.append(f"{label} lies {um(block, distance):.0f} um from its anchor ({pattern}, "
+                                   f"part {part}), reach {um(block, reach):.0f} um")
+        if band != "-":
+            spans = [inst.getBBox() for inst in block.getInsts() if re.search(band, plain(inst.getName()))]
+            if not spans or not min(box.yMin() for box in spans) <= middle[1] <= max(box.yMax() for box in spans):
+                placed_problems.append(f"{label} at y {um(block, middle[1]):.1f} um lies outside the height of {band}")
+        for kind, inst in members:
+            if not is_placed(inst):
+                placed_problems.append(f"{label}: {plain(inst.getName())} is not placed")
+
+        # inputs on the group's own tie cells, within the fanout limit; outputs and diodes open
+        ties = {inst.getName() for kind, inst in members if kind in ("tielo", "tiehi")}
+        for kind, inst in members:
+            name = plain(inst.getName())
+            flop = inst.getMaster().getName().startswith("sg13g2_sdfrbp")
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                pin = iterm.getMTerm().getName()
+                net = iterm.getNet()
+                if kind == "diode":
+                    if net is not None:
+                        open_problems.append(f"{label}: diode {name} is connected to {plain(net.getName())}")
+                    continue
+                if iterm.isOutputSignal():
+                    if kind in ("tielo", "tiehi"):
+                        loads = [load for load in net.getITerms() if not load.isOutputSignal()] if net else []
+                        if not loads or len(loads) > tie_limit:
+                            tie_problems.append(f"{label}: {name} drives {len(loads)} inputs")
+                        strangers = [plain(load.getInst().getName()) for load in loads
+                                     if not plain(load.getInst().getName()).startswith(f"spare_{group}_")]
+                        if strangers or (net is not None and net.getBTerms()):
+                            tie_problems.append(f"{label}: {name} also drives {strangers[:3] or 'a port'}")
+                    elif not flop and net is not None and (net.getBTerms() or len(net.getITerms()) > 1):
+                        open_problems.append(f"{label}: output {name}/{pin} drives {plain(net.getName())}")
+                    continue
+                if flop and pin in ("CLK", "SCE", "SCD"):
+                    continue
+                driver = net.getFirstOutput() if net is not None else None
+                wanted_tie = "sg13g2_tiehi" if flop and pin == "RESET_B" else "sg13g2_tielo"
+                if driver is None or driver.getInst().getName() not in ties \
+                        or driver.getInst().getMaster().getName() != wanted_tie:
+                    source = plain(driver.getInst().getName()) if driver else "nothing"
+                    tie_problems.append(f"{label}: {name}/{pin} is driven by {source}, not a {wanted_tie} of its group")
+
+            # flops: on a chain, clocked from the ungated tree of the group's clock
+            if flop:
+                if inst.getName() not in chained[level]:
+                    flop_problems.append(f"{label}: spare flop {name} is not on a scan chain")
+                root, master = clock_root(inst)
+                expected = {"core": ("core_clk", "u_pad_core_clk"), "ttc": ("u_ttc_clock_mux.u_mux",),
+                            "ring": ("u_ring_clock_mux.u_mux",)}[clock]
+                if root not in expected:
+                    flop_problems.append(f"{label}: spare flop {name} is clocked from {root} ({master}), "
+                                         f"not the ungated {clock} tree")
+print(f"spare groups: {len(groups)} listed")
+check("spare groups present in their regions", placed_problems)
+check("spare inputs tied to their group's tie cells", tie_problems)
+check("spare outputs and diodes open", open_problems)
+check("spare flops on a chain and an ungated tree", flop_problems)
 
 sys.exit(f"{len(failures)} floorplan checks failed" if failures else 0)

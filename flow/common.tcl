@@ -2,6 +2,10 @@ set level $::env(LEVEL)
 set level_dir $::env(LEVEL_DIR)
 set_thread_count $::env(NUM_THREADS)
 
+# Spare cells are held untouched with the supply pins that placement connected, and every later global_connect
+# would warn once for each of them.
+suppress_message ODB 383
+
 # The SRAM views give their outputs a capacitance limit of 6.4e-14 in pF, a unit slip for the 64 fF that their
 # tables reach. The flow reads a copy with the limit in pF, so that repair buffers those outputs as sign-off
 # judges them.

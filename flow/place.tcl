@@ -15,6 +15,9 @@ if {$level eq "link_framer"} {
 
 set density [expr {$level eq "link_framer" ? $::env(FRAMER_PLACE_DENSITY) : $::env(TOP_PLACE_DENSITY)}]
 global_placement -timing_driven -density $density
+
+# spare groups go in after global placement, so that their flops are stitched like any register
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 estimate_parasitics -placement

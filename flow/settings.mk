@@ -61,6 +61,17 @@ FRAMER_PLACE_DENSITY = 0.8
 MIN_ROUTING_LAYER = Metal2
 MAX_ROUTING_LAYER = Metal5
 
+# spare cells: kind, cell and count in each group (flow/spares.tsv places the groups), and the loads of one tie cell,
+# which is the kit's fanout limit
+SPARE_CELLS = inv:sg13g2_inv_2:1 nand:sg13g2_nand2_1:1 nor:sg13g2_nor2_1:1 aoi:sg13g2_a21oi_1:1 oai:sg13g2_o21ai_1:1 \
+	mux:sg13g2_mux2_1:1 buf:sg13g2_buf_2:1 flop:sg13g2_sdfrbpq_1:1 diode:sg13g2_antennanp:1
+SPARE_CELLS_TOP = inv:sg13g2_inv_2:2 nand:sg13g2_nand2_1:2 nor:sg13g2_nor2_1:2 aoi:sg13g2_a21oi_1:1 oai:sg13g2_o21ai_1:1 \
+	mux:sg13g2_mux2_1:1 buf:sg13g2_buf_2:2 flop:sg13g2_sdfrbpq_1:1 diode:sg13g2_antennanp:2
+SPARE_TIE_LOADS = 8
+# distance from a group's centre to its anchor that the floorplan check accepts
+SPARE_REACH = 40
+SPARE_REACH_TOP = 80
+
 # clock tree
 # link_framer: its trees clock 8 to 70 registers each within a block 232 um wide, and every one of its clock buffers
 # took this cell; sg13g2_buf_4 in place of sg13g2_buf_8 cut them from 3,110 to 2,050 um2 in each framer
