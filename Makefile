@@ -63,7 +63,7 @@ endef
 
 .PHONY: all synth-$(TOP) synth-$(FRAMER) floorplan-$(TOP) floorplan-$(FRAMER) place-$(TOP) place-$(FRAMER) \
 	abstract update-views picture picture-eco ci ci-lane ci-function ci-function-$(TOP) ci-function-$(FRAMER) ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
-	check-floorplan-chain-fails check-floorplan-sync-fails pad-table check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
+	check-floorplan-chain-fails check-floorplan-sync-fails check-floorplan-spares-fail pad-table check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
 	route-$(FRAMER) signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
 FORCE:
 
@@ -350,6 +350,32 @@ check-floorplan-sync-fails: $(TOP_DIR)/place_sync_latch.odb $(FRAMER_DIR)/place.
 	! $(CHECK_FLOORPLAN:$(TOP_DIR)/place.odb=$(TOP_DIR)/place_sync_latch.odb) > $(TOP_DIR)/sync_latch.rpt 2>&1
 	grep '^FAIL scan chains' -A3 $(TOP_DIR)/sync_latch.rpt | grep 'feeds lockup latch'
 
+# the check must reject a top with each of these faults in a spare group, and for that reason
+SPARE_FAULTS = region tie open chain clock
+SPARE_FAIL_region = present in their regions
+SPARE_LINE_region = glazingbar regs lies 4[0-9][0-9] um from its anchor
+SPARE_FAIL_tie = inputs tied
+SPARE_LINE_tie = spare_decode_nand0/A is driven by nothing
+SPARE_FAIL_open = outputs and diodes open
+SPARE_LINE_open = diode spare_capture_diode0 is connected
+SPARE_FAIL_chain = flops on a chain
+SPARE_LINE_chain = spare flop spare_ring_flop0 is not on a scan chain
+SPARE_FAIL_clock = ungated tree
+SPARE_LINE_clock = spare_regs_flop0 is clocked from u_regs.u_access_gate.u_gate
+.PRECIOUS: $(TOP_DIR)/place_spare_%.sig $(TOP_DIR)/place_spare_%.odb
+
+$(TOP_DIR)/place_spare_%.sig: $(TOP_DIR)/place.odb tests/cases/spare_group_broken.py FORCE
+	$(call sign,$@,$^)
+
+$(TOP_DIR)/place_spare_%.odb: $(TOP_DIR)/place_spare_%.sig
+	$(OPENROAD_PYTHON) tests/cases/spare_group_broken.py $* $(TOP_DIR)/place.odb $@ > $(TOP_DIR)/place_spare_$*.log 2>&1
+
+check-floorplan-spare-%-fails: $(TOP_DIR)/place_spare_%.odb $(FRAMER_DIR)/place.odb
+	! $(CHECK_FLOORPLAN:$(TOP_DIR)/place.odb=$(TOP_DIR)/place_spare_$*.odb) > $(TOP_DIR)/spare_$*.rpt 2>&1
+	grep -A4 '^FAIL spare .*$(SPARE_FAIL_$*)' $(TOP_DIR)/spare_$*.rpt | grep '$(SPARE_LINE_$*)'
+
+check-floorplan-spares-fail: $(foreach fault,$(SPARE_FAULTS),check-floorplan-spare-$(fault)-fails)
+
 # pad order table of the integration notes, drawn on the outline fixed at RTL freeze
 PAD_TABLE_INPUTS = --pad-order flow/pad_order.tsv --rtl rtl/$(TOP).sv --die-side $(DIE_SIDE)
 
@@ -431,7 +457,7 @@ SIGNOFF_OUT = build/signoff
 CI_DIR = build/ci
 CI_LANE_FRAMER = ci-function-$(FRAMER)
 CI_LANE_MAIN = ci-function-$(TOP) ci-place ci-early check-floorplan check-floorplan-fails check-floorplan-chain-fails \
-	check-floorplan-sync-fails check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails \
+	check-floorplan-sync-fails check-floorplan-spares-fail check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails \
 	scan-sim scan-sim-fails ci-bench-eco
 CI_STEPS = $(CI_LANE_FRAMER) $(CI_LANE_MAIN)
 
