@@ -525,12 +525,13 @@ Falling-edge registers sit at segment starts or behind lockup latches, and no ch
 Clock gates take ``scan_en`` as their test enable.
 
 The chains are stitched after global placement, in order of place.
-In ``link_framer`` one chain runs from ``scan_in`` through all 381 scan registers to ``scan_out``.
+In ``link_framer`` one chain runs from ``scan_in`` through all 384 scan registers to ``scan_out``.
+The spare flops (see Spare cells) are stitched like every other register.
 At the top, each framer keeps its ``scan_in`` on its ``ttc_data[n]`` pad as synthesized, so the framers' inputs are the same in the RTL, the synthesized netlist and the layout.
 Segment n runs from the ``scan_out`` of framer n to the test multiplexer of the output stage, which passes it to ``link_data[n]``.
 Segment n holds the link stage of link n, the two output registers of link n, and a band of the remaining top registers that lies at the height of framer n.
 Both stages of a synchronizer go into one segment, and within a clock tree's group the first stage of a synchronizer never comes last, so no first stage drives a lockup latch or a register of another tree.
-The 1466 top registers give ten segments of 92 and six of 91.
+The 1480 top registers give eight segments of 93 and eight of 92.
 
 A segment starts with the falling output register of its link, then the other falling registers, then the rising registers grouped by clock tree from west to east, and it ends on the rising output register of its link.
 Every framer register is on the rising edge, so the falling head of the segment captures half a period after the framer's last register on any tree.
@@ -539,7 +540,7 @@ A lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high) is placed whereve
 Its ``GATE_N`` takes the clock of the register in front of it, so it holds that register's old value while the clock is high and the next tree can capture up to half a period late.
 
 A segment's shift length is one cycle less than its register count, because the falling head and the first rising register behind it load in the same cycle.
-The lockup latches add no cycle, and the framer's 381 registers add 381 cycles.
+The lockup latches add no cycle, and the framer's 384 registers add 384 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -549,21 +550,193 @@ The lockup latches add no cycle, and the framer's 381 registers add 381 cycles.
      - top registers
      - lockup latches
      - shift length
-   * - 0 to 9
-     - 381
-     - 92
+   * - 0 to 7
+     - 384
+     - 93
      - 1 to 3
-     - 472 cycles
-   * - 10 to 15
-     - 381
-     - 91
+     - 476 cycles
+   * - 8 to 15
+     - 384
+     - 92
      - 1 or 2
-     - 471 cycles
+     - 475 cycles
 
 The number of latches in a chain depends on the trees that its band crosses.
 In functional mode the scan data checks of the scan registers are disabled, since ``scan_en`` is held low and the kit's scan register checks its scan data without a condition on its enable.
 The scan shift simulation drives ``rst_n`` high after a reset, ``test_mode`` and ``scan_en`` high, shifts 0011 and then a random pattern through all 16 chains at once, and expects each ``link_data[n]`` to return its ``ttc_data[n]`` after the chain's shift length.
 It fails if any domain reset changes during shift.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a late fix can be made by a change of the metal layers alone.
+Every group holds at least one cell of each kind below, with its own tie cells.
+Every input of a spare gate and the data input of a spare flop are tied low, and the flop's ``RESET_B`` high, through the group's tie cells, each of which drives at most eight pins (the kit's fanout limit).
+The gates' outputs are open, and so are the antenna diodes, because a metal-only change can add no diode and has only these and the router's layer changes.
+The AND-OR and OR-AND gates are the inverting ``sg13g2_a21oi_1`` and ``sg13g2_o21ai_1``, because the kit has no non-inverting OR-AND cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - ``link_framer`` group
+     - ``glazingbar`` group
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 1
+     - 2
+   * - ``nand``
+     - ``sg13g2_nand2_1``
+     - 1
+     - 2
+   * - ``nor``
+     - ``sg13g2_nor2_1``
+     - 1
+     - 2
+   * - ``aoi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 1
+   * - ``oai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 1
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 1
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - 2
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 1
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 1
+     - 2
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 2
+     - 3
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 1
+     - 1
+   * - group
+     -
+     - 12 cells, 157.9 um2
+     - 18 cells, 201.4 um2
+
+Each spare cell is named ``spare_<group>_<kind><n>``, for example ``spare_regs_nand1``, and its tie nets ``spare_<group>_lo<n>`` and ``spare_<group>_hi<n>``.
+No other instance name starts with ``spare_``.
+
+Placement
+~~~~~~~~~
+
+The groups are kept in the flow as a table, one row a group, with the name pattern of the cells that it serves.
+They are created after global placement.
+Each group is laid out in two rows centred on its anchor, the centre of the placed cells that match its pattern, and detailed placement legalizes it.
+A group that serves a pair of framers is kept within the height of the two framers.
+The gates, the tie cells and the tie nets are marked ``dont_touch``, so that no repair resizes, buffers or removes them.
+The spare flops are left free, because the clock tree builder stops at a register that it may not touch.
+
+Each spare flop is clocked from the root of the ungated tree of the clock that its region runs on, and the clock tree builder gives it a leaf of that tree.
+The root of ``core_clk`` is the output of the ``core_clk`` pad at the top and the ``core_clk`` port in ``link_framer``.
+``ttc_clk`` and ``ring_clk`` are taken at the outputs of ``u_ttc_clock_mux`` and ``u_ring_clock_mux``, behind which they are trees of their own in test mode.
+A spare flop takes ``scan_en`` on ``SCE`` and is stitched like every other register, into the segment of the band at its height and into its tree's part of that segment, so that a change that uses it keeps full scan and routes no clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - place (anchor)
+     - clock
+   * - ``link_framer``
+     - ``queue``
+     - command queue, ``u_queue``
+     - ``core_clk``
+   * - ``link_framer``
+     - ``encoder``
+     - frame register of the encoder, ``frame_bits``
+     - ``core_clk``
+   * - ``link_framer``
+     - ``delay``
+     - coarse delay, ``u_delay``
+     - ``core_clk``
+   * - ``glazingbar``
+     - ``link01``, ``link23``, ``link45``, ``link67``, ``link89``, ``link1011``, ``link1213``, ``link1415``
+     - column of link stages west of the framers, the registers of the two links of the pair (``g_link[n]``), within the height of framers n and n + 1
+     - ``core_clk``
+   * - ``glazingbar``
+     - ``regs``
+     - register file, ``u_regs``
+     - ``core_clk``
+   * - ``glazingbar``
+     - ``ring``
+     - ring slave, ``u_ring``
+     - ``ring_clk``
+   * - ``glazingbar``
+     - ``readsouth``, ``readnorth``
+     - southern and northern half of the schedule's 64-bit read register (``u_schedule.schedule_data``) in the band east of the SRAMs
+     - ``core_clk``
+   * - ``glazingbar``
+     - ``capture``
+     - TTC capture, ``u_capture``
+     - ``ttc_clk``
+   * - ``glazingbar``
+     - ``decode``
+     - TTC decode, at its clock gates ``u_decode``
+     - ``core_clk``
+
+The floorplan check holds each placed level to the table.
+Every group must have its planned cells, and its centre must lie within 40 um of its anchor in ``link_framer`` and within 80 um at the top, and a pair's group within the height of its framers.
+Every gate input, flop data input and ``RESET_B`` must be driven by a tie cell of its own group, every gate output and diode must be open, and every spare flop must be on a chain and clocked through buffers and inverters alone from the root of its clock.
+``make check-floorplan-spares-fail`` shows the check failing on five copies of the placed top, each with one fault: the register file's group moved 400 um north, a floating input of a spare NAND gate, a spare inverter wired to the group's diode, the ring slave's spare flop left out of its chain, and the register file's spare flop clocked behind that file's clock gate.
+
+Share
+~~~~~
+
+The usual share of spare cells is about 2% of a level's logic area, and each level's share is derived from its own logic and room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - logic area
+     - 2% of it
+     - places
+     - spare area
+     - share of logic
+   * - ``link_framer``
+     - 36,048 um2
+     - 721 um2
+     - 3
+     - 473.6 um2
+     - 1.3%
+   * - ``glazingbar``, own cells
+     - 155,924 um2
+     - 3,118 um2
+     - 14
+     - 2,819.6 um2
+     - 1.8%
+
+The logic area is the placed standard-cell area without spares (the top's as placed in the release 1.2 run).
+The top's cells fill 12% of the core that its macros leave free, so the top has room for 2%.
+Its share is 14 groups of 201.4 um2, one for each place that the table names, which comes to 1.8%.
+
+The framer has almost no room.
+Its core of 49,159 um2 is placed at a density of 0.8, and the release 1.2 run's routed framer held 39,318 um2 of cells (80.0%) after the clock tree, hold cells and repair had added 3,277 um2 to its placement.
+A 2% share would put the routed framer at about 81.5%.
+The framer therefore takes only the smallest share that covers its three places, one group with one cell of each kind at each, which is 473.6 um2 (1.3% of its logic and 1.0% of its core).
+
+Over the chip, the spare cells come to 2,819.6 um2 at the top and 16 times 473.6 um2 in the framers, or 10,397 um2 (0.31% of the core).
+The release 1.2 routed databases count 59.93% utilization, so the spares alone bring the count to about 60.2%.
+The utilization check therefore reports the count with and without the spare cells and holds each to a bar of its own.
 
 Floorplan
 ---------
