@@ -50,6 +50,7 @@ scale = design.dbu
 srams, framers, pads, bond_pads, ring_cells = [], [], [], [], []
 clock_buffers, trunk_buffers = [], {}
 added_cells = []
+spare_groups = {}
 cell_boxes = []
 clock_pad = None
 # the rows are full of fill cells, so the core is the extent of the standard cells
@@ -79,6 +80,9 @@ for instance in top.each_inst():
         cell_boxes.append(box)
         if start_names is not None and name not in start_names and "antenna" not in master:
             added_cells.append(box)
+        spare = re.match(r"spare_([a-z0-9]+)_", name)
+        if spare:
+            spare_groups[spare.group(1)] = spare_groups.get(spare.group(1), db.Box()) + box
         if re.fullmatch(r"core_clk_trunk_\d+", name):
             trunk_buffers[int(name.rsplit("_", 1)[1])] = box
         elif name.startswith("clkbuf_"):
@@ -184,12 +188,17 @@ for box in clock_buffers:
 added_layer = layer(0xd000d0, 0x600060)
 for box in added_cells:
     added_layer.insert(db.Box(box.center(), box.center()).enlarged(int(12 / scale), int(12 / scale)))
+spare_layer = layer(0x7000ff, 0x000000, 2)
+for box in spare_groups.values():
+    spare_layer.insert(db.Box(box.center(), box.center()).enlarged(int(16 / scale), int(16 / scale)))
 label_layer = layer(0x000000)
 label(label_layer, "core_clk", clock_pad.center().x * scale + 30, clock_pad.top * scale + 15, 45, False)
 
 # legend below the die
 entries = [(sram_layer, "SRAM bank (8)"), (framer_layer, "link_framer (16)"), (pad_layer, "IO pad (80)"),
            (bond_layer, "bond pad"), (clock_layer, "core_clk trunk"), (buffer_layer, "clock buffer")]
+if spare_groups:
+    entries.append((spare_layer, f"spare cell group ({len(spare_groups)})"))
 if start_names is not None:
     entries.append((added_layer, f"cell added by the ECO ({len(added_cells)})"))
 legend_rows = (len(entries) + 1) // 2
@@ -232,5 +241,5 @@ height_px = int(round(width_px * target.height() / target.width()))
 view.save_image_with_options(png, width_px, height_px, 0, 3, 0, target, False)
 print(f"{png}: {width_px} x {height_px} px, {len(srams)} SRAMs, {len(framers)} framers, {len(pads)} pads, "
       f"{len(bond_pads)} bond pads, {len(trunk_buffers)} trunk buffers, {len(clock_buffers)} clock buffers, "
-      f"die {die.width() * scale:.2f} um, peak bin {density.max():.0%}"
+      f"{len(spare_groups)} spare groups, die {die.width() * scale:.2f} um, peak bin {density.max():.0%}"
       + (f", {len(added_cells)} cells added to the start DEF" if start_names is not None else ""))
