@@ -7,7 +7,7 @@ proc plain {name} {
   string map {\\ ""} $name
 }
 
-# the group's cells: kind, master and count
+# cells of a group: kind, master and count
 set kinds {}
 foreach item [level_setting SPARE_CELLS] {
   lassign [split $item :] kind name count
