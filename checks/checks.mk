@@ -10,7 +10,7 @@ CHECKS_ODB_PYTHON = timeout $(CHECKS_TIMEOUT) $(OPENROAD_PYTHON)
 SPARE_UTILIZATION_LIMIT = 60.7
 
 .PHONY: checks checks-fail check-flat-timing check-clock-tree check-link-skew check-hold-buffers \
-	check-utilization check-electromigration check-top-layer check-top-layer-fails
+	check-utilization check-utilization-fails check-electromigration check-top-layer check-top-layer-fails
 
 CHECKS = check-flat-timing check-clock-tree check-link-skew check-hold-buffers check-utilization \
 	check-electromigration check-top-layer
@@ -88,6 +88,13 @@ checks-fail:
 	  $(CHECK_CASES)/signoff_bad_current
 	! $(CHECKS_ODB_PYTHON) checks/top_layer.py --top $(CHECK_CASES)/not_a_database.odb --report $(FAIL_DIR)/top_layer.rpt
 	@echo "checks-fail: every check failed on its bad input"
+
+# the routed databases must fail against a bar with spares below the count without them
+check-utilization-fails:
+	@mkdir -p $(FAIL_DIR)
+	! $(CHECKS_ODB_PYTHON) checks/utilization.py --top $(CHECKS_TOP_ODB) --framer $(CHECKS_FRAMER_ODB) \
+	  --spare-limit 50 --report $(FAIL_DIR)/utilization_spares.rpt > /dev/null 2>&1
+	grep '^FAIL: .*chip utilization with spares [0-9.]*% over 50.0%' $(FAIL_DIR)/utilization_spares.rpt
 
 # the routed top must fail with a TopMetal2 strap on a core net, and with the core_clk pin moved off its bond pad
 check-top-layer-fails:

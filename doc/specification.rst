@@ -737,6 +737,7 @@ The framer therefore takes only the smallest share that covers its three places,
 Over the chip, the spare cells come to 2,819.6 um2 at the top and 16 times 473.6 um2 in the framers, or 10,397 um2 (0.31% of the core).
 The release 1.2 routed databases count 59.93% utilization, so the spares alone bring the count to about 60.2%.
 The utilization check therefore reports the count with and without the spare cells and holds each to a bar of its own.
+``make check-utilization-fails`` shows it failing on the routed databases against a bar of 50% for the count with spares.
 
 Floorplan
 ---------
