@@ -733,6 +733,7 @@ The framer has almost no room.
 Its core of 49,159 um2 is placed at a density of 0.8, and the release 1.2 run's routed framer held 39,318 um2 of cells (80.0%) after the clock tree, hold cells and repair had added 3,277 um2 to its placement.
 A 2% share would put the routed framer at about 81.5%.
 The framer therefore takes only the smallest share that covers its three places, one group with one cell of each kind at each, which is 473.6 um2 (1.3% of its logic and 1.0% of its core).
+With it the routed framer holds 39,788 um2 of cells (80.9%) and routes without a violation.
 
 Over the chip, the spare cells come to 2,819.6 um2 at the top and 16 times 473.6 um2 in the framers, or 10,397 um2 (0.31% of the core).
 The release 1.2 routed databases count 59.93% utilization, so the spares alone bring the count to about 60.2%.

@@ -451,3 +451,25 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - 0
      - 211,545 um2 (routed)
      - release_1_2.rst; release 1.2; layout equal to the 98da3f1 run's; SIGNOFF OPEN on the 'tool:' row only, frozen 7 of 7, goals 9 of 9, record 21 of 21; every script passes; "sign-off: 0 steps failed"
+   * - spare cells trial, ``link_framer``
+     - ``link_framer``
+     - a9d499a
+     - final database (flow reports)
+     - +1.657 ns
+     - 0
+     - +0.118 ns fast
+     - 0
+     - 0 (detailed router)
+     - 39,788 um2 (routed, 473.6 um2 of spares)
+     - spare_cells.rst
+   * - spare cells trial, top
+     - ``glazingbar``
+     - a9d499a
+     - placement
+     - -0.126 ns (link window)
+     - -1.24 ns
+     - -0.657 ns
+     - not run
+     - not run
+     - 158,736 um2 (placed, 2,819.6 um2 of spares)
+     - spare_cells.rst

@@ -1,0 +1,59 @@
+Spare cells: trial on the release 1.2 design
+============================================
+
+The spare groups were first built into the flow on the release 1.2 RTL, starting from that release's databases, to see that the groups land in their regions, survive the later stages of ``link_framer`` and join the scan chains.
+Only placement was rerun at the top, and ``link_framer`` was taken on to its final database.
+The figures are the flow's own timing reports (slow corner with 5% OCV, placement estimates or the flow's extraction), not sign-off's.
+
+Placement created 3 groups of 12 cells (473.6 um2) in ``link_framer`` and 14 groups of 18 cells (2,819.6 um2) at the top, and the chains took the 3 and 14 spare flops with no new lockup latch.
+
+.. code-block:: text
+
+   spare cells: 3 groups, 36 cells, 473.6 um2
+   scan chains 1, scan flops 384
+   spare cells: 14 groups, 252 cells, 2819.6 um2
+   scan chains 16, scan flops 1480
+   SCAN SIM PASS: 16 chains, lengths 475 to 476, 1444 shift cycles, no domain reset moved
+
+The framer's clock tree put each spare flop on a leaf of the ungated ``core_clk`` tree (``clkbuf_4_10__f_core_clk_regs`` and ``clkbuf_4_14__f_core_clk_regs``, five sinks each).
+All 36 spare cells reached the final database with their planned cells, the detailed router ended with no violation, and the repair after routing left no antenna violation.
+The floorplan check passed on the placed top with the routed framer, the scan shift simulation passed with the routed framer netlist, and ``make ci-place``, ``make ci-early`` and the earlier failing cases of the floorplan check behaved as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - with spares
+   * - ``link_framer`` placed, worst setup (slow)
+     - +1.728 ns
+     - +1.728 ns
+   * - ``link_framer`` final, worst setup (slow, fast)
+     - +1.751 ns, +3.145 ns
+     - +1.657 ns, +3.110 ns
+   * - ``link_framer`` final, worst hold (slow, fast)
+     - +0.325 ns, +0.096 ns
+     - +0.350 ns, +0.118 ns
+   * - ``link_framer`` skew in the clock tree stage's report
+     - 0.818 ns
+     - 0.833 ns
+   * - ``link_framer`` final standard cells
+     - 39,318 um2 (80.0%)
+     - 39,788 um2 (80.9%), 473.6 um2 of spares
+   * - ``link_framer`` hold cells (``sg13g2_dlygate*``)
+     - 1,159 um2
+     - 1,159 um2
+   * - top placed, worst setup (slow, link window)
+     - -0.126 ns
+     - -0.126 ns
+   * - top placed standard cells
+     - 155,924 um2
+     - 158,736 um2, 2,819.6 um2 of spares
+   * - scan chains, top registers, shift lengths
+     - 1466, 471 and 472 cycles
+     - 1480, 475 and 476 cycles
+
+The framer's skew figure is the clock tree stage's setup skew between its gated and ungated trees, not the chip's skew target, which only the flat clock tree check on a routed top measures.
+
+Not run: the top's clock tree, routing and repair, sign-off at either level, and the chip's utilization after routing.
+The chip's count with spares is therefore an estimate, release 1.2's routed 59.93% plus 10,397 um2 of spares, about 60.2%.
