@@ -454,10 +454,10 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
    * - spare cells trial, ``link_framer``
      - ``link_framer``
      - a9d499a
-     - final database (flow reports)
-     - +1.657 ns
+     - final database, sign-off without GDS
+     - +0.296 ns
      - 0
-     - +0.118 ns fast
+     - +0.121 ns
      - 0
      - 0 (detailed router)
      - 39,788 um2 (routed, 473.6 um2 of spares)

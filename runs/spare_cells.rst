@@ -53,7 +53,21 @@ The floorplan check passed on the placed top with the routed framer, the scan sh
      - 1466, 471 and 472 cycles
      - 1480, 475 and 476 cycles
 
+Sign-off's own checks that need no GDS were then run on the final framer (``signoff run signoff/link_framer.toml --only equiv,rtl,placement,routing,antenna,electrical,clocks,slack`` and ``--only structure``), and all nine passed, so the spare flops, whose data is tied low, break neither equivalence check and the tie cells meet the electrical limits.
+
+.. code-block:: text
+
+   PASS  equiv        5 of 5 items passed, 2 s
+   PASS  electrical   19 of 19 items passed, 16 s
+   PASS  slack        36 of 36 items passed, 16 s
+   PASS  clocks       10 of 10 items passed, 19 s
+   PASS  structure    6 of 6 items passed, 1 s
+   figures: ... cell_area_um2=39788 ... setup_slack_ns=0.29616 hold_slack_ns=0.1206
+
+Sign-off's setup slack fell from +0.414 ns in release 1.2 to +0.296 ns and its hold slack from +0.128 ns to +0.121 ns.
+The worst path was not compared with release 1.2's, so how much of the change comes from the spare cells' detour of the nets around them is not known.
+
 The framer's skew figure is the clock tree stage's setup skew between its gated and ungated trees, not the chip's skew target, which only the flat clock tree check on a routed top measures.
 
-Not run: the top's clock tree, routing and repair, sign-off at either level, and the chip's utilization after routing.
+Not run: the top's clock tree, routing and repair, the rest of sign-off at either level (GDS, DRC, LVS, power and IR drop, and the function checks), and the chip's utilization after routing.
 The chip's count with spares is therefore an estimate, release 1.2's routed 59.93% plus 10,397 um2 of spares, about 60.2%.
