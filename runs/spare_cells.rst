@@ -64,10 +64,13 @@ Sign-off's own checks that need no GDS were then run on the final framer (``sign
    PASS  structure    6 of 6 items passed, 1 s
    figures: ... cell_area_um2=39788 ... setup_slack_ns=0.29616 hold_slack_ns=0.1206
 
+The checks that need the GDS or a simulation passed as well on the same framer: ``drc``, ``lvs`` and ``grid`` (the unconnected spare diodes included), and ``power``, ``ir``, ``corners``, ``parasitics``, ``crossings``, ``gatesim`` (22 of 22), ``size``, ``sdc``, ``constrained`` and ``exceptions``.
+The four-state reset simulation passed on the placed top and routed framer netlists (``RESET XCHECK PASS: every output pin known from 2 ns to 56353 ns``), because a spare flop, which has no reset, reads a constant 0 from its first clock and feeds only the next scan input.
+
 Sign-off's setup slack fell from +0.414 ns in release 1.2 to +0.296 ns and its hold slack from +0.128 ns to +0.121 ns.
 The worst path was not compared with release 1.2's, so how much of the change comes from the spare cells' detour of the nets around them is not known.
 
 The framer's skew figure is the clock tree stage's setup skew between its gated and ungated trees, not the chip's skew target, which only the flat clock tree check on a routed top measures.
 
-Not run: the top's clock tree, routing and repair, the rest of sign-off at either level (GDS, DRC, LVS, power and IR drop, and the function checks), and the chip's utilization after routing.
+Not run: the top's clock tree, routing, repair and sign-off, the framer's function checks (bench, mutants and coverage, which the spare cells do not reach) and its abstract, and the chip's utilization after routing.
 The chip's count with spares is therefore an estimate, release 1.2's routed 59.93% plus 10,397 um2 of spares, about 60.2%.
