@@ -694,7 +694,7 @@ A spare flop takes ``scan_en`` on ``SCE`` and is stitched like every other regis
      - ``core_clk``
 
 The floorplan check holds each placed level to the table.
-Every group must have its planned cells, and its centre must lie within 40 um of its anchor in ``link_framer`` and within 80 um at the top, and a pair's group within the height of its framers.
+Every group must have its planned cells, and its centre must lie within 40 um of its anchor in ``link_framer`` and within 80 um at the top (the x and y distances added), and a pair's group within the height of its framers.
 Every gate input, flop data input and ``RESET_B`` must be driven by a tie cell of its own group, every gate output and diode must be open, and every spare flop must be on a chain and clocked through buffers and inverters alone from the root of its clock.
 ``make check-floorplan-spares-fail`` shows the check failing on five copies of the placed top, each with one fault: the register file's group moved 400 um north, a floating input of a spare NAND gate, a spare inverter wired to the group's diode, the ring slave's spare flop left out of its chain, and the register file's spare flop clocked behind that file's clock gate.
 
