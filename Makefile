@@ -17,7 +17,8 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION PAD_WIDTH PAD_DEPTH BOND_PAD BOND_PAD_SIZE
 	CORE_TO_PAD_MIN FRAMER_ROWS FRAMER_UTILIZATION SRAM_CHANNEL SRAM_PAIR_GAP_MIN
 MACRO_SETTINGS = SRAM_CHANNEL SRAM_HALO SRAM_PAIR_GAP_MIN FRAMER_HALO FRAMER_TO_CORE_EAST SRAM_TO_FRAMER READ_BAND
 PDN_SETTINGS = CORE_RING_WIDTH CORE_RING_SPACING GRID_PITCH GRID_WIDTH SRAM_STRAP_PITCH FRAMER_STRAP_PITCH
-PLACE_SETTINGS = DONT_USE_CELLS FRAMER_PLACE_DENSITY TOP_PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_SETTINGS = DONT_USE_CELLS FRAMER_PLACE_DENSITY TOP_PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	SPARE_CELLS SPARE_CELLS_TOP SPARE_TIE_LOADS SPARE_REACH SPARE_REACH_TOP
 CTS_SETTINGS = CTS_BALANCE_TARGET CTS_BALANCE_LIMIT CTS_BALANCE_STEP CTS_TRUNK_STEP CTS_TRUNK_BUFFER CTS_SINK_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_ROOT_BUFFER_TOP \
 	CTS_BUFFERS_TOP CTS_BUFFER_DISTANCE_TOP SETUP_MARGIN \
 	HOLD_MARGIN HOLD_BUFFER_PERCENT
@@ -62,7 +63,7 @@ endef
 
 .PHONY: all synth-$(TOP) synth-$(FRAMER) floorplan-$(TOP) floorplan-$(FRAMER) place-$(TOP) place-$(FRAMER) \
 	abstract update-views picture ci ci-lane ci-function ci-function-$(TOP) ci-function-$(FRAMER) ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
-	check-floorplan-chain-fails check-floorplan-sync-fails pad-table check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
+	check-floorplan-chain-fails check-floorplan-sync-fails check-floorplan-spares-fail pad-table check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
 	route-$(FRAMER) signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
 FORCE:
 
@@ -108,7 +109,7 @@ $(FRAMER_DIR)/pdn.sig: $(FRAMER_DIR)/scan.odb flow/pdn_$(FRAMER).tcl flow/common
 $(FRAMER_DIR)/pdn.odb: $(FRAMER_DIR)/pdn.sig
 	$(call run_stage,$@,LEVEL=$(FRAMER) LEVEL_DIR=$(FRAMER_DIR) $(OPENROAD) flow/pdn_$(FRAMER).tcl)
 
-$(FRAMER_DIR)/place.sig: $(FRAMER_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(FRAMER).sdc FORCE
+$(FRAMER_DIR)/place.sig: $(FRAMER_DIR)/pdn.odb flow/place.tcl flow/spares.tcl flow/spares.tsv flow/scan_stitch.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(FRAMER).sdc FORCE
 	$(call sign,$@,$^,$(PLACE_SETTINGS))
 
 $(FRAMER_DIR)/place.odb: $(FRAMER_DIR)/place.sig
@@ -176,7 +177,7 @@ $(TOP_DIR)/pdn.sig: $(TOP_DIR)/output.odb flow/pdn_$(TOP).tcl flow/common.tcl fl
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/pdn_$(TOP).tcl)
 
-$(TOP_DIR)/place.sig: $(TOP_DIR)/pdn.odb $(FRAMER_LIB_SLOW) flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc FORCE
+$(TOP_DIR)/place.sig: $(TOP_DIR)/pdn.odb $(FRAMER_LIB_SLOW) flow/place.tcl flow/spares.tcl flow/spares.tsv flow/scan_stitch.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc FORCE
 	$(call sign,$@,$^,$(PLACE_SETTINGS))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sig
@@ -349,6 +350,32 @@ check-floorplan-sync-fails: $(TOP_DIR)/place_sync_latch.odb $(FRAMER_DIR)/place.
 	! $(CHECK_FLOORPLAN:$(TOP_DIR)/place.odb=$(TOP_DIR)/place_sync_latch.odb) > $(TOP_DIR)/sync_latch.rpt 2>&1
 	grep '^FAIL scan chains' -A3 $(TOP_DIR)/sync_latch.rpt | grep 'feeds lockup latch'
 
+# the check must reject a top with each of these faults in a spare group, and for that reason
+SPARE_FAULTS = region tie open chain clock
+SPARE_FAIL_region = present in their regions
+SPARE_LINE_region = glazingbar regs lies 4[0-9][0-9] um from its anchor
+SPARE_FAIL_tie = inputs tied
+SPARE_LINE_tie = spare_decode_nand0/A is driven by nothing
+SPARE_FAIL_open = outputs and diodes open
+SPARE_LINE_open = diode spare_capture_diode0 is connected
+SPARE_FAIL_chain = flops on a chain
+SPARE_LINE_chain = spare flop spare_ring_flop0 is not on a scan chain
+SPARE_FAIL_clock = ungated tree
+SPARE_LINE_clock = spare_regs_flop0 is clocked from u_regs.u_access_gate.u_gate
+.PRECIOUS: $(TOP_DIR)/place_spare_%.sig $(TOP_DIR)/place_spare_%.odb
+
+$(TOP_DIR)/place_spare_%.sig: $(TOP_DIR)/place.odb tests/cases/spare_group_broken.py FORCE
+	$(call sign,$@,$^)
+
+$(TOP_DIR)/place_spare_%.odb: $(TOP_DIR)/place_spare_%.sig
+	$(OPENROAD_PYTHON) tests/cases/spare_group_broken.py $* $(TOP_DIR)/place.odb $@ > $(TOP_DIR)/place_spare_$*.log 2>&1
+
+check-floorplan-spare-%-fails: $(TOP_DIR)/place_spare_%.odb $(FRAMER_DIR)/place.odb
+	! $(CHECK_FLOORPLAN:$(TOP_DIR)/place.odb=$(TOP_DIR)/place_spare_$*.odb) > $(TOP_DIR)/spare_$*.rpt 2>&1
+	grep -A4 '^FAIL spare .*$(SPARE_FAIL_$*)' $(TOP_DIR)/spare_$*.rpt | grep '$(SPARE_LINE_$*)'
+
+check-floorplan-spares-fail: $(foreach fault,$(SPARE_FAULTS),check-floorplan-spare-$(fault)-fails)
+
 # pad order table of the integration notes, drawn on the outline fixed at RTL freeze
 PAD_TABLE_INPUTS = --pad-order flow/pad_order.tsv --rtl rtl/$(TOP).sv --die-side $(DIE_SIDE)
 
@@ -429,7 +456,7 @@ SIGNOFF_OUT = build/signoff
 CI_DIR = build/ci
 CI_LANE_FRAMER = ci-function-$(FRAMER)
 CI_LANE_MAIN = ci-function-$(TOP) ci-place ci-early check-floorplan check-floorplan-fails check-floorplan-chain-fails \
-	check-floorplan-sync-fails check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails \
+	check-floorplan-sync-fails check-floorplan-spares-fail check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails \
 	scan-sim scan-sim-fails
 CI_STEPS = $(CI_LANE_FRAMER) $(CI_LANE_MAIN)
 

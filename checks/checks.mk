@@ -6,9 +6,11 @@ CHECKS_TOP_ODB ?= $(TOP_DIR)/final/$(TOP).odb
 CHECKS_FRAMER_ODB ?= $(FRAMER_DIR)/final/$(FRAMER).odb
 CHECKS_TIMEOUT ?= 3600
 CHECKS_ODB_PYTHON = timeout $(CHECKS_TIMEOUT) $(OPENROAD_PYTHON)
+# highest chip utilization with the spare cells counted
+SPARE_UTILIZATION_LIMIT = 60.7
 
 .PHONY: checks checks-fail check-flat-timing check-clock-tree check-link-skew check-hold-buffers \
-	check-utilization check-electromigration check-top-layer check-top-layer-fails
+	check-utilization check-utilization-fails check-electromigration check-top-layer check-top-layer-fails
 
 CHECKS = check-flat-timing check-clock-tree check-link-skew check-hold-buffers check-utilization \
 	check-electromigration check-top-layer
@@ -51,7 +53,7 @@ check-hold-buffers:
 
 check-utilization:
 	$(CHECKS_ODB_PYTHON) checks/utilization.py --top $(CHECKS_TOP_ODB) --framer $(CHECKS_FRAMER_ODB) \
-	  --report $(CHECKS_DIR)/utilization.rpt
+	  --spare-limit $(SPARE_UTILIZATION_LIMIT) --report $(CHECKS_DIR)/utilization.rpt
 
 # signal nets above Metal5 on the top
 check-top-layer:
@@ -80,11 +82,19 @@ checks-fail:
 	! $(CHECKS_ODB_PYTHON) checks/hold_buffers.py --top $(CHECK_CASES)/not_a_database.odb \
 	  --framer $(CHECK_CASES)/not_a_database.odb --report $(FAIL_DIR)/hold_buffers.rpt
 	! $(CHECKS_ODB_PYTHON) checks/utilization.py --top $(CHECK_CASES)/not_a_database.odb \
-	  --framer $(CHECK_CASES)/not_a_database.odb --report $(FAIL_DIR)/utilization.rpt
+	  --framer $(CHECK_CASES)/not_a_database.odb --spare-limit $(SPARE_UTILIZATION_LIMIT) \
+	  --report $(FAIL_DIR)/utilization.rpt
 	! $(CHECKS_ODB_PYTHON) checks/electromigration.py --tech-lef $(TECH_LEF) --report $(FAIL_DIR)/electromigration.rpt \
 	  $(CHECK_CASES)/signoff_bad_current
 	! $(CHECKS_ODB_PYTHON) checks/top_layer.py --top $(CHECK_CASES)/not_a_database.odb --report $(FAIL_DIR)/top_layer.rpt
 	@echo "checks-fail: every check failed on its bad input"
+
+# the routed databases must fail against a bar with spares below the count without them
+check-utilization-fails:
+	@mkdir -p $(FAIL_DIR)
+	! $(CHECKS_ODB_PYTHON) checks/utilization.py --top $(CHECKS_TOP_ODB) --framer $(CHECKS_FRAMER_ODB) \
+	  --spare-limit 50 --report $(FAIL_DIR)/utilization_spares.rpt > /dev/null 2>&1
+	grep '^FAIL: .*chip utilization with spares [0-9.]*% over 50.0%' $(FAIL_DIR)/utilization_spares.rpt
 
 # the routed top must fail with a TopMetal2 strap on a core net, and with the core_clk pin moved off its bond pad
 check-top-layer-fails:

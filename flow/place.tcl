@@ -63,6 +63,8 @@ if {$revision_bits != [llength $revision_ties] / 2} {
   error "$revision_bits revision bits reach a gate, expected [expr {[llength $revision_ties] / 2}]"
 }
 
+# spare groups go in after global placement, so that their flops are stitched like any register
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 estimate_parasitics -placement
