@@ -6,8 +6,9 @@ CHECKS_TOP_ODB ?= $(TOP_DIR)/final/$(TOP).odb
 CHECKS_FRAMER_ODB ?= $(FRAMER_DIR)/final/$(FRAMER).odb
 CHECKS_TIMEOUT ?= 3600
 CHECKS_ODB_PYTHON = timeout $(CHECKS_TIMEOUT) $(OPENROAD_PYTHON)
-# highest chip utilization with the spare cells counted
-SPARE_UTILIZATION_LIMIT = 60.7
+# highest chip utilization without and with the spare cells (specification, Hold buffers and utilization)
+UTILIZATION_LIMIT = 60.05
+SPARE_UTILIZATION_LIMIT = 60.36
 
 .PHONY: checks checks-fail check-flat-timing check-clock-tree check-link-skew check-hold-buffers \
 	check-utilization check-utilization-fails check-electromigration check-top-layer check-top-layer-fails
@@ -53,7 +54,7 @@ check-hold-buffers:
 
 check-utilization:
 	$(CHECKS_ODB_PYTHON) checks/utilization.py --top $(CHECKS_TOP_ODB) --framer $(CHECKS_FRAMER_ODB) \
-	  --spare-limit $(SPARE_UTILIZATION_LIMIT) --report $(CHECKS_DIR)/utilization.rpt
+	  --limit $(UTILIZATION_LIMIT) --spare-limit $(SPARE_UTILIZATION_LIMIT) --report $(CHECKS_DIR)/utilization.rpt
 
 # signal nets above Metal5 on the top
 check-top-layer:
@@ -82,7 +83,7 @@ checks-fail:
 	! $(CHECKS_ODB_PYTHON) checks/hold_buffers.py --top $(CHECK_CASES)/not_a_database.odb \
 	  --framer $(CHECK_CASES)/not_a_database.odb --report $(FAIL_DIR)/hold_buffers.rpt
 	! $(CHECKS_ODB_PYTHON) checks/utilization.py --top $(CHECK_CASES)/not_a_database.odb \
-	  --framer $(CHECK_CASES)/not_a_database.odb --spare-limit $(SPARE_UTILIZATION_LIMIT) \
+	  --framer $(CHECK_CASES)/not_a_database.odb --limit $(UTILIZATION_LIMIT) --spare-limit $(SPARE_UTILIZATION_LIMIT) \
 	  --report $(FAIL_DIR)/utilization.rpt
 	! $(CHECKS_ODB_PYTHON) checks/electromigration.py --tech-lef $(TECH_LEF) --report $(FAIL_DIR)/electromigration.rpt \
 	  $(CHECK_CASES)/signoff_bad_current
@@ -93,8 +94,8 @@ checks-fail:
 check-utilization-fails:
 	@mkdir -p $(FAIL_DIR)
 	! $(CHECKS_ODB_PYTHON) checks/utilization.py --top $(CHECKS_TOP_ODB) --framer $(CHECKS_FRAMER_ODB) \
-	  --spare-limit 50 --report $(FAIL_DIR)/utilization_spares.rpt > /dev/null 2>&1
-	grep '^FAIL: .*chip utilization with spares [0-9.]*% over 50.0%' $(FAIL_DIR)/utilization_spares.rpt
+	  --limit $(UTILIZATION_LIMIT) --spare-limit 50 --report $(FAIL_DIR)/utilization_spares.rpt > /dev/null 2>&1
+	grep '^FAIL: .*chip utilization with spares [0-9.]*% over 50.00%' $(FAIL_DIR)/utilization_spares.rpt
 
 # the routed top must fail with a TopMetal2 strap on a core net, and with the core_clk pin moved off its bond pad
 check-top-layer-fails:

@@ -10,6 +10,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True, help="routed database of glazingbar")
 parser.add_argument("--framer", required=True, help="routed database of link_framer")
 parser.add_argument("--report", required=True)
+parser.add_argument("--limit", type=float, required=True,
+                    help="highest chip utilization in percent without the spare cells")
 parser.add_argument("--spare-limit", type=float, required=True,
                     help="highest chip utilization in percent with the spare cells counted")
 arguments = parser.parse_args()
@@ -17,7 +19,6 @@ report.start(arguments.report)
 
 START = 52.0
 LOWEST = 50.0
-HIGHEST = 60.0
 FRAMERS = 16
 
 
@@ -57,8 +58,8 @@ failures = []
 lines = ["Utilization of the routed databases",
          f"specification: the core is sized to a starting utilization of {START:.0f}%, counted as all standard-cell "
          "area of both levels plus the SRAM area over the core",
-         f"pass bar: that count lies between {LOWEST:.0f}% and {HIGHEST:.0f}% after routing without the spare cells, "
-         f"and at most {arguments.spare_limit:.1f}% with them",
+         f"pass bar: that count lies between {LOWEST:.0f}% and {arguments.limit:.2f}% after routing without the spare "
+         f"cells, and at most {arguments.spare_limit:.2f}% with them",
          "",
          f"{'level':12} {'core um2':>10} {'cell um2':>10} {'spare um2':>10} {'macro um2':>10} {'utilization':>12} "
          f"{'density':>8}"]
@@ -90,9 +91,9 @@ if top_level["core"] > 0:
                  f"{chip_spares:.0f} um2 are spare cells, and {top_level['sram']:.0f} um2 of SRAM over "
                  f"{top_level['core']:.0f} um2 of core")
     lines.append(f"chip utilization without spares {without:.2f}%, with spares {chip:.2f}%")
-    if not LOWEST <= without <= HIGHEST:
-        failures.append(f"chip utilization without spares {without:.2f}%")
+    if not LOWEST <= without <= arguments.limit:
+        failures.append(f"chip utilization without spares {without:.2f}% outside {LOWEST:.0f}% to {arguments.limit:.2f}%")
     if chip > arguments.spare_limit:
-        failures.append(f"chip utilization with spares {chip:.2f}% over {arguments.spare_limit:.1f}%")
+        failures.append(f"chip utilization with spares {chip:.2f}% over {arguments.spare_limit:.2f}%")
 
 report.finish(arguments.report, lines, failures)

@@ -959,9 +959,31 @@ Hold buffers are the instances that the flow's hold repair names ``hold*`` and e
 Cell area leaves out fill, decap and tap cells, and the chip counts the top once and the framer 16 times.
 
 The utilization follows the floorplan's count: all standard-cell area of both levels plus the SRAM area over the top's core.
-The core is fixed at RTL freeze, so after routing the count can only have grown by the cells that the flow adds (clock tree, repair and hold buffers).
-The pass bar is therefore from 50% to 60%.
-A count below 50% means that the core was sized from a wrong count or that logic was lost, and above 60% the growth has taken more than the hold buffer share of 8% of the cell area and a clock tree.
+The core is fixed at RTL freeze, so after routing the count can only have grown by the logic added since, by the cells that the flow adds (clock tree, repair and hold buffers) and by the spare cells.
+Each of these is a term of the bar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - area
+     - share of the 3,402,697 um2 core
+   * - first synthesis, the core's sizing count
+     - 1,764,921 um2
+     - 51.9%
+   * - growth by scan, the clock tree, repair and hold buffers, up to the hold buffer share of 8% of the cell area and a clock tree
+     -
+     - up to 60% in all
+   * - the L1A mask: 1,360 um2 at synthesis and 174 um2 for its 16 scan flops
+     - 1,534 um2
+     - 0.05 points
+   * - spare cells: 16 framers of 473.6 um2 and 2,819.6 um2 at the top (Spare cells)
+     - 10,397 um2
+     - 0.31 points
+
+The count without the spare cells must therefore lie from 50% to 60.05%, and the count with them at most at 60.36%.
+A count below 50% means that the core was sized from a wrong count or that logic was lost, and above the bar the growth has taken more than the hold buffer share and a clock tree.
+The spares are counted apart, so that more spare cells cannot hide growth of the logic.
 Each level's own utilization (cells and macros over its core) and placed density (cells over the core area that the macros leave) are reported and not judged.
 
 Electromigration

@@ -73,6 +73,20 @@ estimate_parasitics -placement
 # electrical repair runs with test_mode free, so that the scan enable and test_mode nets get their buffer trees.
 if {$level eq "glazingbar"} {
   unset_case_analysis [get_ports test_mode]
+
+  # The later sessions time with test_mode held, so none of them sees the slew of its pad's net, which sign-off
+  # judges in both modes (1.22 ns against 1.2 on a trial where the pad drove 1.4 mm of wire). The pad drives a
+  # buffer at the core edge in front of it.
+  set pad [[ord::get_db_block] findInst u_pad_test_mode]
+  set net [[$pad findITerm p2c] getNet]
+  set core [[ord::get_db_block] getCoreArea]
+  set pad_box [$pad getBBox]
+  set x [expr {min(max([$pad_box xMin] + [$pad_box dx] / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$pad_box yMin] + [$pad_box dy] / 2, [$core yMin]), [$core yMax])}]
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap load $loads {get_property $load full_name}] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name test_mode_pad_buffer \
+    -net_name test_mode_core
 }
 repair_design
 if {$level eq "glazingbar"} {
