@@ -81,8 +81,8 @@ if {$level eq "glazingbar"} {
   set net [[$pad findITerm p2c] getNet]
   set core [[ord::get_db_block] getCoreArea]
   set pad_box [$pad getBBox]
-  set x [expr {min(max([$pad_box xMin] + [$pad_box dx] / 2, [$core xMin]), [$core xMax])}]
-  set y [expr {min(max([$pad_box yMin] + [$pad_box dy] / 2, [$core yMin]), [$core yMax])}]
+  set x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin]), [$core yMax])}]
   set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
   insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap load $loads {get_property $load full_name}] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name test_mode_pad_buffer \
