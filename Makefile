@@ -21,7 +21,8 @@ PLACE_SETTINGS = DONT_USE_CELLS FRAMER_PLACE_DENSITY TOP_PLACE_DENSITY MIN_ROUTI
 CTS_SETTINGS = CTS_BALANCE_TARGET CTS_BALANCE_LIMIT CTS_BALANCE_STEP CTS_TRUNK_STEP CTS_TRUNK_BUFFER CTS_SINK_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_ROOT_BUFFER_TOP \
 	CTS_BUFFERS_TOP CTS_BUFFER_DISTANCE_TOP SETUP_MARGIN \
 	HOLD_MARGIN HOLD_BUFFER_PERCENT
-ROUTE_SETTINGS = ANTENNA_CELL GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FILL_CELLS
+ROUTE_SETTINGS = ANTENNA_CELL GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FILL_CELLS DECAP_CELLS DECAP_SHARE \
+	DECAP_SRAM_BAND DECAP_FRAMER_BAND
 ECO_SETTINGS = ECO_CLOCK_SLEW ECO_CLOCK_GROUP ECO_CLOCK_LATE ECO_CLOCK_SKEW ECO_SIZE_MARGIN ECO_SIZE_ROUNDS ECO_DRIVE_BUFFER ECO_DRIVE_MACRO_SLEW ECO_DRIVE_CAP_MARGIN \
 	ECO_SRAM_HOLD_MARGIN
 
@@ -63,7 +64,7 @@ endef
 .PHONY: all synth-$(TOP) synth-$(FRAMER) floorplan-$(TOP) floorplan-$(FRAMER) place-$(TOP) place-$(FRAMER) \
 	abstract update-views picture picture-eco ci ci-lane ci-function ci-function-$(TOP) ci-function-$(FRAMER) ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
 	check-floorplan-chain-fails check-floorplan-sync-fails pad-table check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
-	route-$(FRAMER) signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
+	route-$(FRAMER) decap-capacitance signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
 FORCE:
 
 all: place-$(FRAMER) place-$(TOP)
@@ -211,7 +212,7 @@ $(2)/cts.odb: $(2)/cts.sig
 	$$(call run_stage,$$@,LEVEL=$(1) LEVEL_DIR=$(2) $$(OPENROAD) flow/cts.tcl)
 	@grep -A3 "^Clock core_clk" $(2)/cts.log | tail -4; grep "^worst slack" $(2)/cts.log | tail -2
 
-$(2)/route.sig: $(2)/cts.odb flow/route.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(1).sdc $(3) FORCE
+$(2)/route.sig: $(2)/cts.odb flow/route.tcl flow/decap.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(1).sdc $(3) FORCE
 	$$(call sign,$$@,$$^,$$(ROUTE_SETTINGS))
 
 $(2)/route.odb: $(2)/route.sig
@@ -308,6 +309,11 @@ $(TOP_DIR)/eco_antenna.sig: $(TOP_DIR)/eco_shift_fast.odb flow/eco_antenna.tcl f
 
 $(TOP_DIR)/eco_antenna.odb: $(TOP_DIR)/eco_antenna.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_INPUT=eco_shift_fast $(OPENROAD) flow/eco_antenna.tcl)
+
+# capacitance of the decap cells between VDD and VSS at the typical corner, on the kit's device models, for the
+# values in DECAP_CELLS; the kit's ngspice folder holds the start-up file that finds the models
+decap-capacitance:
+	cd $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice && PDK=ihp-sg13g2 ngspice -b $(CURDIR)/flow/decap_capacitance.sp | grep -i "_ff ="
 
 $(eval $(call backend,$(FRAMER),$(FRAMER_DIR),,,,eco))
 $(eval $(call backend,$(TOP),$(TOP_DIR),$(FRAMER_LIBS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/link_clock_skew.tcl flow/framer_antennas.tcl flow/route_repair.tcl,$(FRAMER_GDS),_streamed,eco_antenna))

@@ -42,6 +42,7 @@ if {$level ne "glazingbar"} {
   repair_antennas -iterations 5 -ratio_margin 20
 }
 check_antennas
+source flow/decap.tcl
 
 detailed_route -output_drc $level_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $level_dir/route_antenna.rpt

@@ -90,6 +90,13 @@ GRT_ADJUST_METAL2 = 0.2
 GRT_ADJUST_METAL3 = 0.15
 GRT_ADJUST_UPPER = 0.1
 FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+# decoupling cells before detailed routing (flow/decap.tcl), each with its capacitance between VDD and VSS in fF at
+# the typical corner (make decap-capacitance); the share of each gap between cells that they take; and the bands
+# outside the SRAM and framer pin edges that they leave to the post-route sessions
+DECAP_CELLS = sg13g2_decap_8 35.5 sg13g2_decap_4 17.9
+DECAP_SHARE = 0.5
+DECAP_SRAM_BAND = 70
+DECAP_FRAMER_BAND = 40
 ANTENNA_CELL = sg13g2_antennanp
 
 # clock corrections on the routed top at slow (flow/eco_clock.tcl): sink slew that gets a buffer at distant sink
