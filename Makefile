@@ -24,7 +24,7 @@ CTS_SETTINGS = CTS_BALANCE_TARGET CTS_BALANCE_LIMIT CTS_BALANCE_STEP CTS_TRUNK_S
 ROUTE_SETTINGS = ANTENNA_CELL GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FILL_CELLS DECAP_CELLS DECAP_SHARE \
 	DECAP_SRAM_BAND DECAP_FRAMER_BAND
 ECO_SETTINGS = ECO_CLOCK_SLEW ECO_CLOCK_GROUP ECO_CLOCK_LATE ECO_CLOCK_SKEW ECO_SIZE_MARGIN ECO_SIZE_ROUNDS ECO_DRIVE_BUFFER ECO_DRIVE_MACRO_SLEW ECO_DRIVE_CAP_MARGIN \
-	ECO_SRAM_HOLD_MARGIN
+	ECO_SRAM_HOLD_MARGIN ECO_SRAM_PIN_DISTANCE
 
 export FLOW_HOME NUM_THREADS FRAMER_VIEWS
 export $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
@@ -64,7 +64,7 @@ endef
 .PHONY: all synth-$(TOP) synth-$(FRAMER) floorplan-$(TOP) floorplan-$(FRAMER) place-$(TOP) place-$(FRAMER) \
 	abstract update-views picture picture-eco ci ci-lane ci-function ci-function-$(TOP) ci-function-$(FRAMER) ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
 	check-floorplan-chain-fails check-floorplan-sync-fails pad-table check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
-	route-$(FRAMER) decap-capacitance signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
+	route-$(FRAMER) check-sram-pin-cells check-sram-pin-cells-fails decap-capacitance signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
 FORCE:
 
 all: place-$(FRAMER) place-$(TOP)
@@ -218,7 +218,7 @@ $(2)/route.sig: $(2)/cts.odb flow/route.tcl flow/decap.tcl flow/common.tcl flow/
 $(2)/route.odb: $(2)/route.sig
 	$$(call run_stage,$$@,LEVEL=$(1) LEVEL_DIR=$(2) $$(OPENROAD) flow/route.tcl)
 
-$(2)/eco.sig: $(2)/route.odb flow/eco.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(1).sdc $(3) FORCE
+$(2)/eco.sig: $(2)/route.odb flow/eco.tcl flow/decap_cells.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(1).sdc $(3) FORCE
 	$$(call sign,$$@,$$^,$$(ROUTE_SETTINGS))
 
 $(2)/eco.odb: $(2)/eco.sig
@@ -241,7 +241,8 @@ endef
 
 # top: a timing repair on the routed database, one corner a session, since with several corners loaded the
 # divided link clocks take a mixed latency; each session reads the wires extracted from its input
-ECO_INPUTS = flow/eco_timing.tcl flow/eco_clock.tcl flow/eco_size.tcl flow/eco_reroute.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc $(FRAMER_LIBS)
+ECO_INPUTS = flow/eco_timing.tcl flow/eco_clock.tcl flow/eco_size.tcl flow/eco_reroute.tcl flow/decap_cells.tcl \
+	flow/sram_pin_cells.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc $(FRAMER_LIBS)
 EXTRACT = flow/extract.tcl flow/common.tcl flow/wire_rc.tcl
 
 # an extraction of a repair stage's input, keyed like every stage by the content of its database and scripts;
@@ -304,7 +305,7 @@ $(TOP_DIR)/eco_shift_fast.odb: $(TOP_DIR)/eco_shift_fast.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_MODE=shift ECO_CORNER=fast ECO_INPUT=eco_shift_slow \
 	  ECO_OUTPUT=eco_shift_fast ECO_SPEF=$(TOP_DIR)/eco_shift_fast_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
-$(TOP_DIR)/eco_antenna.sig: $(TOP_DIR)/eco_shift_fast.odb flow/eco_antenna.tcl flow/common.tcl flow/wire_rc.tcl FORCE
+$(TOP_DIR)/eco_antenna.sig: $(TOP_DIR)/eco_shift_fast.odb flow/eco_antenna.tcl flow/decap_cells.tcl flow/common.tcl flow/wire_rc.tcl FORCE
 	$(call sign,$@,$^,$(ROUTE_SETTINGS))
 
 $(TOP_DIR)/eco_antenna.odb: $(TOP_DIR)/eco_antenna.sig
@@ -314,6 +315,15 @@ $(TOP_DIR)/eco_antenna.odb: $(TOP_DIR)/eco_antenna.sig
 # values in DECAP_CELLS; the kit's ngspice folder holds the start-up file that finds the models
 decap-capacitance:
 	cd $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice && PDK=ihp-sg13g2 ngspice -b $(CURDIR)/flow/decap_capacitance.sp | grep -i "_ff ="
+
+# every SRAM-pin delay cell of the routed top within ECO_SRAM_PIN_DISTANCE of its pin, and the check's failing case,
+# the same top with one such cell moved 100 um off its pin
+check-sram-pin-cells: $(TOP_DIR)/eco_antenna.odb
+	SRAM_PIN_CELLS_INPUT=$< $(OPENROAD) flow/sram_pin_cells.tcl
+
+check-sram-pin-cells-fails: $(TOP_DIR)/eco_antenna.odb
+	! SRAM_PIN_CELLS_MOVED=$< $(OPENROAD) tests/cases/sram_pin_cell_moved.tcl > $(TOP_DIR)/sram_pin_cell_moved.log 2>&1
+	grep -A1 '^FAIL SRAM-pin delay cells beyond the limit: 1$$' $(TOP_DIR)/sram_pin_cell_moved.log
 
 $(eval $(call backend,$(FRAMER),$(FRAMER_DIR),,,,eco))
 $(eval $(call backend,$(TOP),$(TOP_DIR),$(FRAMER_LIBS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/link_clock_skew.tcl flow/framer_antennas.tcl flow/route_repair.tcl,$(FRAMER_GDS),_streamed,eco_antenna))
@@ -503,7 +513,7 @@ scan-sim-final: $(TOP_DIR)/final/$(TOP).odb $(FRAMER_DIR)/final/$(FRAMER).odb
 reset-xcheck-final: $(TOP_DIR)/final/$(TOP).odb $(FRAMER_DIR)/final/$(FRAMER).odb
 	$(MAKE) --no-print-directory reset-xcheck-netlist XCHECK_TOP=$(TOP_DIR)/final.v XCHECK_FRAMER=$(FRAMER_DIR)/final.v
 
-SIGNOFF_SCRIPTS = scan-sim-final reset-xcheck-final checks
+SIGNOFF_SCRIPTS = scan-sim-final reset-xcheck-final checks check-sram-pin-cells check-sram-pin-cells-fails
 ECO_SCRIPTS = scan-sim-eco scan-sim-eco-fails reset-xcheck-eco checks-eco
 
 # sign-off: every level from the RTL to GDS, the command at each level, then the project's own scripts

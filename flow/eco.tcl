@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/decap_cells.tcl
 open_stage route {slow fast}
 read_constraints
 set_propagated_clock [all_clocks]
@@ -11,7 +12,9 @@ if {$level eq "glazingbar"} {
 set violations [check_antennas]
 puts "antenna violations after routing: $violations"
 if {$violations > 0} {
+  set decaps [decap_take_out [ord::get_db_block]]
   repair_antennas -iterations 5 -ratio_margin 30
+  decap_put_back [ord::get_db_block] $decaps
   detailed_route -output_drc $level_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $level_dir/eco_antenna.rpt

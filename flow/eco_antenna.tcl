@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/decap_cells.tcl
 open_stage $::env(ECO_INPUT)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -10,7 +11,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set violations [check_antennas]
 puts "antenna violations after the timing repair: $violations"
 for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+  set decaps [decap_take_out [ord::get_db_block]]
   repair_antennas -iterations 1 -ratio_margin 30
+  decap_put_back [ord::get_db_block] $decaps
   detailed_route -output_drc $level_dir/eco_antenna_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [check_antennas]
   puts "antenna violations after round $round: $violations"

@@ -36,7 +36,7 @@ $(eval $(call eco_session,l1a_fast,l1a_slow2,fast,func))
 $(eval $(call eco_session,l1a_shift_slow,l1a_fast,slow,shift))
 $(eval $(call eco_session,l1a_shift_fast,l1a_shift_slow,fast,shift))
 
-$(ECO_TOP_DIR)/eco_antenna.sig: $(ECO_TOP_DIR)/l1a_shift_fast.odb flow/eco_antenna.tcl flow/common.tcl flow/wire_rc.tcl FORCE
+$(ECO_TOP_DIR)/eco_antenna.sig: $(ECO_TOP_DIR)/l1a_shift_fast.odb flow/eco_antenna.tcl flow/decap_cells.tcl flow/common.tcl flow/wire_rc.tcl FORCE
 	$(call sign,$@,$^,$(ROUTE_SETTINGS))
 
 $(ECO_TOP_DIR)/eco_antenna.odb: $(ECO_TOP_DIR)/eco_antenna.sig

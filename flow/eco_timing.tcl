@@ -50,6 +50,8 @@ report_worst_slack -min -digits 3
 
 # cells and connections before the repair
 source flow/eco_reroute.tcl
+source flow/decap_cells.tcl
+source flow/sram_pin_cells.tcl
 set before [cell_places $block]
 set wired [net_pins $block]
 
@@ -144,6 +146,7 @@ foreach inst [$block getInsts] {
     puts "eco: [$inst getName] resized from a fixed place, placed again"
   }
 }
+set decaps [decap_take_out $block]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -157,6 +160,8 @@ detailed_placement -max_displacement {500 100}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+decap_put_back $block $decaps
+sram_pin_cells $block
 # an illegal placement stops here rather than at the fill step
 check_placement -verbose
 

@@ -116,3 +116,5 @@ ECO_DRIVE_MACRO_SLEW = 0.54
 ECO_DRIVE_CAP_MARGIN = 0.15
 # SRAM inputs with less hold slack than this on the extraction get a delay cell at the pin
 ECO_SRAM_HOLD_MARGIN = 0.08
+# farthest that a session may place such a delay cell from its SRAM pin, centre to pin, in um
+ECO_SRAM_PIN_DISTANCE = 40
