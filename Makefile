@@ -64,7 +64,7 @@ endef
 .PHONY: all synth-$(TOP) synth-$(FRAMER) floorplan-$(TOP) floorplan-$(FRAMER) place-$(TOP) place-$(FRAMER) \
 	abstract update-views picture picture-eco ci ci-lane ci-function ci-function-$(TOP) ci-function-$(FRAMER) ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
 	check-floorplan-chain-fails check-floorplan-sync-fails pad-table check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
-	route-$(FRAMER) check-sram-pin-cells check-sram-pin-cells-fails decap-capacitance signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
+	route-$(FRAMER) check-sram-pin-cells check-sram-pin-cells-fails decap-capacitance decap-map signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
 FORCE:
 
 all: place-$(FRAMER) place-$(TOP)
@@ -315,6 +315,12 @@ $(TOP_DIR)/eco_antenna.odb: $(TOP_DIR)/eco_antenna.sig
 # values in DECAP_CELLS; the kit's ngspice folder holds the start-up file that finds the models
 decap-capacitance:
 	cd $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice && PDK=ihp-sg13g2 ngspice -b $(CURDIR)/flow/decap_capacitance.sp | grep -i "_ff ="
+
+# decap share and free area by region of both routed levels; DECAP_ADDED may name the databases before and after
+# the post-route sessions of a run, whose added cells are set against the room that the decaps leave
+decap-map: $(TOP_DIR)/route.odb $(FRAMER_DIR)/route.odb
+	$(OPENROAD_PYTHON) flow/decap_map.py $(TOP_DIR)/route.odb $(if $(DECAP_ADDED),--added $(DECAP_ADDED))
+	$(OPENROAD_PYTHON) flow/decap_map.py $(FRAMER_DIR)/route.odb --region 20
 
 # every SRAM-pin delay cell of the routed top within ECO_SRAM_PIN_DISTANCE of its pin, and the check's failing case,
 # the same top with one such cell moved 100 um off its pin

@@ -651,7 +651,72 @@ The cell stands at the pin, so that it drives only the pin and the driver keeps 
 The margin above the hold margin of 0.05 ns covers such shifts from the later sessions; a margin of 0.15 ns put 365 cells at the SRAM pins at fast and cost 0.32 ns of setup on one path.
 Two more sessions, at slow and then at fast, read the shift mode and repair hold only, on the chains and on the framers' scan inputs, which are driven straight from the TTC pads and which no functional session sees; a scan input short of the hold margin first gets a delay cell of its own, as the resizer puts no buffer in front of a block pin.
 Only new and resized cells are legalised, the others held in place; a resized cell that the floorplan fixed (a read multiplexer gate in an SRAM channel, an output stage cell) is freed for this, since left in place a wider cell overlaps its neighbour, and each session checks the placement before it routes.
+The decoupling cells are taken out for the legalisation and put back where no cell went, as described under Decoupling cells.
+A session stops when an SRAM-pin delay cell ends more than 40 um from the SRAM pin that it drives (``ECO_SRAM_PIN_DISTANCE``, from the cell's centre to the pin, along x plus along y).
+A cell that a later session put between an earlier one and the pin counts for both.
+In the release 1.2 run the 90 such cells lay at most 35.1 um from their pins.
 Each session then routes again the nets whose pins changed or moved and the nets of the router's remaining violations, and repairs antennas.
+
+Decoupling cells
+~~~~~~~~~~~~~~~~
+
+Both levels carry the kit's decoupling cells, ``sg13g2_decap_8`` and ``sg13g2_decap_4``, in their free sites.
+They are placed after the repair at global route and before detailed routing (``flow/decap.tcl``), so that the router sees their Metal1.
+A decap placed after detailed routing would lie under finished wires that were routed without it.
+The remaining sites take plain fill cells at the end of the flow.
+
+Every gap between two cells of a row gets decaps over half of its sites (``DECAP_SHARE``), rounded down to whole decaps, and they sit in the middle of the gap.
+The other half stays free at the two ends of the gap, at least one site at each end, so no decap abuts a logic cell and a cell that a later session grows or adds finds room beside its neighbours.
+A gap of fewer than eight sites (3.84 um) gets no decap.
+At the top the decaps stay out of these bands, which are found from the macros' pins in the database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - keep-out
+     - extent
+     - cells that the release 1.2 post-route sessions added or grew there
+   * - SRAM pin edge (``DECAP_SRAM_BAND``)
+     - 70 um outward from the edge that holds the SRAM's pins, and 70 um beyond each end of that edge, so the whole pin channel of a pair and its two mouths
+     - 175 of 236 within 40 um of an SRAM pin edge, among them every SRAM-pin delay cell
+   * - framer pin edge (``DECAP_FRAMER_BAND``)
+     - 40 um west of each framer's pin edge, and 40 um beyond its north and south ends
+     - 13 within 40 um of a framer pin edge
+
+The other 48 added or grown cells lie in the logic bands, where the share leaves their room.
+Inside ``link_framer`` there is no keep-out, because the only repair after its detailed routing is the antenna repair.
+On the release 1.2 placement with decaps added, every 100 um square region in which those sessions added cells keeps at least 1.9 times their area free, and every such region that also holds decaps keeps at least 8.3 times.
+
+The post-route sessions of the top take every decap out before they legalise new and resized cells, and the antenna repairs after routing at both levels do the same before they place diodes.
+Afterwards each decap is put back unless a new, moved or resized cell now overlaps its place, and the session reports how many were put back and how many were removed.
+The legaliser therefore sees the same free sites as without decaps, and a decap is lost only where a cell was placed.
+
+The capacitance between VDD and VSS of each decap is taken from an AC simulation of the kit's schematic on the kit's device models (``flow/decap_capacitance.sp``, ``make decap-capacitance``).
+The flow reports counts, area and capacitance from the typical values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - size
+     - gate area (NMOS and PMOS)
+     - slow, 1.08 V, 125 C
+     - typical, 1.2 V, 25 C
+     - fast, 1.32 V, -40 C
+   * - ``sg13g2_decap_8``
+     - 3.36 um by 3.78 um
+     - 0.84 and 2.0 um2
+     - 33.8 fF
+     - 35.5 fF
+     - 36.9 fF
+   * - ``sg13g2_decap_4``
+     - 1.92 um by 3.78 um
+     - 0.42 and 1.0 um2
+     - 17.1 fF
+     - 17.9 fF
+     - 18.6 fF
+
+Decaps are spacer cells (``CORE SPACER``) without logic, so they stay out of the cell area in the utilization and hold buffer checks, as fill cells do.
 
 RTL freeze
 ----------

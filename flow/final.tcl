@@ -1,7 +1,8 @@
 source flow/common.tcl
 open_stage $::env(FINAL_INPUT)
 
-# plain fill cells only, because the kit's decap cells break M1.b beside some cells
+# Plain fill cells only. The decaps went in before detailed routing (flow/decap.tcl), because a decap placed
+# under finished wires has Metal1 that the router never saw and can break M1.b and wire spacing.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
