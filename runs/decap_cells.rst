@@ -1,0 +1,127 @@
+Decoupling cells before detailed routing
+========================================
+
+Release 1.2 has no decoupling cells.
+The fill step placed plain fill cells only, under a note that the kit's decaps break M1.b beside some cells, and no run stood behind that note.
+The kit's decaps are spacer cells, so they cannot simply be added to the fill step's list without taking every free site, and at the top most repair runs after detailed routing with every other cell locked.
+In release 1.2 those sessions added 173 cells and resized 63, and 175 of them lie within 40 um of an SRAM pin edge, among them the 90 delay cells at the SRAM pins.
+
+The decaps now go in at both levels after the repair at global route and before detailed routing (``flow/decap.tcl``), over half of each gap between cells and outside bands at the SRAM and framer pin edges.
+The post-route sessions and the antenna repairs take every decap out before they place and put back those where no cell went (``flow/decap_cells.tcl``).
+Each post-route session also stops when an SRAM-pin delay cell ends more than 40 um from its pin (``flow/sram_pin_cells.tcl``).
+The rules and their derivation are in the specification, under Decoupling cells.
+The runs below started from copies of the release 1.2 build (46385ed), with the flow of this branch, at 4 threads.
+
+link_framer, routed to GDS
+--------------------------
+
+``make build/link_framer/final/link_framer.gds`` ran the route, eco, final and GDS stages from the release 1.2 ``cts.odb``.
+
+.. code-block:: text
+
+   decap sg13g2_decap_8      243 cells     3086.3 um2       8.6 pF
+   decap sg13g2_decap_4       79 cells      573.4 um2       1.4 pF
+   decap total 322 cells, 3659.6 um2, 10.0 pF between VDD and VSS, 2017 of 5424 free sites outside the keep-outs (37.2%)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 01:16:41, elapsed time = 00:25:28, memory = 1248.97 (MB), peak = 1655.67 (MB)
+   antenna violations after routing: 0
+
+The share of the free sites is below one half because gaps under eight sites take no decap, and the framer's core is dense in its west part.
+``signoff run signoff/link_framer.toml --only drc,lvs -j 4`` on that GDS:
+
+.. code-block:: text
+
+   PASS  lvs          9 of 9 items passed, 35 s
+   PASS  drc          3 of 3 items passed, 148 s
+           note: density was not checked
+   deck: ran 862 KLayout rules; markers in .../decap_framer_drc/drc
+   top/link_framer: compared 4151 instances, 1973 nets and 50 ports
+
+Every marker database of the deck (``front``, ``back`` and ``extra0`` to ``extra5``) holds no item, so the M1.b rule, which the deck ran, found nothing beside the decaps.
+The density note is the same as in the release 1.2 sign-off of the framer.
+
+The route log of this run was overwritten by a second start of the same stage, which was stopped at once; the lines above were read from it before.
+That start came from a change to ``flow/decap.tcl`` made during the run (a gap search that ran past the end of a row segment, which only the top's split rows have).
+On the framer's ``route.odb``, the changed script put every one of the 322 decaps at the same place, site and orientation as the run had, so the stage was not run again.
+
+glazingbar, at global route and routed
+--------------------------------------
+
+``make build/glazingbar/route.odb`` ran the top's route stage from the release 1.2 ``cts.odb``.
+Global route and its repair gave the release 1.2 placement, and the decaps went in as follows:
+
+.. code-block:: text
+
+   decap keep-out g_link\[0\].u_framer                     west  edge (1470.08 455.60) (1510.08 613.72) um
+   decap keep-out u_schedule.g_bank\[0\].u_bank.u_sram     north edge (435.44 584.46) (1359.92 654.46) um
+   decap keep-out u_schedule.g_bank\[1\].u_bank.u_sram     south edge (435.44 584.36) (1359.92 654.36) um
+   decap sg13g2_decap_8    29531 cells   375067.3 um2    1048.4 pF
+   decap sg13g2_decap_4      718 cells     5211.0 um2      12.9 pF
+   decap total 30249 cells, 380278.3 um2, 1061.2 pF between VDD and VSS, 209589 of 429959 free sites outside the keep-outs (48.7%)
+
+``make decap-map DECAP_ADDED=".../rel12b-build/glazingbar/eco.odb .../rel12b-build/glazingbar/eco_antenna.odb"`` sets the decaps against the cells that the release 1.2 post-route sessions added or grew, in 100 um regions.
+The map gives the decap share of each region's row area in tenths, north at the top, with the west band in the first column, the SRAM column and its channels (0) in the next eight, then the read band and link stages, the framer column and the output stage.
+
+.. code-block:: text
+
+   cells added or grown by the post-route sessions: 234
+   build/glazingbar/route.odb: 30249 decap cells, 380278 um2, 580608 um2 of free sites left, 100 um regions
+     5--------4233578710
+     50-------530------3
+     300000000240------3
+     400000000430------3
+     50-------4222679602
+     50-------5321478812
+     50-------420------3
+     200000000000------3
+     50-------1000138922
+     50-------2100049910
+     50-------1000138922
+     400000000110------3
+     300000000330------3
+     50-------5323247922
+     50-------5311789601
+     50-------530------3
+     300000000240------3
+     40-------430------3
+     50-------2147789300
+   regions with added cells, tightest first (lower left in um, added, free left, decap, um2)
+     (  693.1   493.1)    130.6     254.6       0.0
+     (  993.1   493.1)    119.8     244.9       0.0
+     (  893.1   493.1)    145.2     313.9       0.0
+   regions with both decaps and added cells: 33, free area left at least 8.3 times the added area
+   regions with added cells: 78, with less free area left than was added: 0
+
+The tightest regions are in the channel of banks 0 and 1, which holds no decap.
+
+Detailed routing ended clean in 22 minutes, against 11 minutes at 8 threads in release 1.2:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 8244.     (first iteration; release 1.2: 8269)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 01:15:00, elapsed time = 00:21:58, memory = 1825.06 (MB), peak = 2057.27 (MB)
+   [INFO ANT-0002] Found 156 net violations.        (release 1.2: 156)
+
+The eco stage's antenna repair took the decaps out and put them back:
+
+.. code-block:: text
+
+   decap: 30249 taken out
+   [INFO GRT-0015] Inserted 395 diodes.
+   [INFO GRT-0015] Inserted 16 diodes.
+   [INFO GRT-0015] Inserted 3 diodes.
+   decap: 30227 put back, 22 removed where cells were placed
+
+The first slow post-route session (``make build/glazingbar/eco_slow.odb``) took them out for its legalisation:
+
+.. code-block:: text
+
+   eco: 8 SRAM inputs short of the hold margin delayed
+   decap: 30227 taken out
+   decap: 30211 put back, 16 removed where cells were placed
+   SRAM-pin delay cells: 8, farthest 12.7 um from its pin, limit 40.0 um
+   eco: 175 nets routed again
+
+Release 1.2's session delayed seven SRAM inputs, and this one delayed the same seven and ``A_BM[17]`` of bank 1.
+Each of the seven stands at the same site as in release 1.2 (8.1 to 11.4 um from its pin), and the eighth is 12.7 um from its pin.
