@@ -691,8 +691,9 @@ The post-route sessions of the top take every decap out before they legalise new
 Afterwards each decap is put back unless a new, moved or resized cell now overlaps its place, and the session reports how many were put back and how many were removed.
 The legaliser therefore sees the same free sites as without decaps, and a decap is lost only where a cell was placed.
 
-The capacitance between VDD and VSS of each decap is taken from an AC simulation of the kit's schematic on the kit's device models (``flow/decap_capacitance.sp``, ``make decap-capacitance``).
-The flow reports counts, area and capacitance from the typical values.
+The capacitance between VDD and VSS of each decap is taken from an AC simulation of the kit's schematic on the kit's typical device models at 1.2 V and 25 C (``flow/decap_capacitance.sp``, ``make decap-capacitance``).
+It is mostly the gate capacitance of the two transistors, each with its gate on one rail and its source, drain and well on the other.
+The flow reports counts, area and capacitance from these values.
 
 .. list-table::
    :header-rows: 1
@@ -700,21 +701,15 @@ The flow reports counts, area and capacitance from the typical values.
    * - cell
      - size
      - gate area (NMOS and PMOS)
-     - slow, 1.08 V, 125 C
-     - typical, 1.2 V, 25 C
-     - fast, 1.32 V, -40 C
+     - capacitance
    * - ``sg13g2_decap_8``
      - 3.36 um by 3.78 um
      - 0.84 and 2.0 um2
-     - 33.8 fF
      - 35.5 fF
-     - 36.9 fF
    * - ``sg13g2_decap_4``
      - 1.92 um by 3.78 um
      - 0.42 and 1.0 um2
-     - 17.1 fF
      - 17.9 fF
-     - 18.6 fF
 
 Decaps are spacer cells (``CORE SPACER``) without logic, so they stay out of the cell area in the utilization and hold buffer checks, as fill cells do.
 

@@ -40,6 +40,16 @@ The share of the free sites is below one half because gaps under eight sites tak
 Every marker database of the deck (``front``, ``back`` and ``extra0`` to ``extra5``) holds no item, so the M1.b rule, which the deck ran, found nothing beside the decaps.
 The density note is the same as in the release 1.2 sign-off of the framer.
 
+The rest of the framer's sign-off that the layout can change was run on the same build (``--only placement,routing,antenna,equiv,structure,corners,parasitics,slack,clocks,electrical,power,ir,gatesim,record -j 2``), and every check passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 144 s
+   PASS  ir           2 of 2 items passed, 584 s
+   PASS  gatesim      22 of 22 items passed, 1215 s
+   PASS  record       9 of 9 items passed, 0 s
+   figures: die_area_um2=53697 core_area_um2=49159 cell_area_um2=39318 wire_length_um=97930 power_mw=1.0133 period_ns=8.316 setup_slack_ns=0.41996 hold_slack_ns=0.12747
+
 The route log of this run was overwritten by a second start of the same stage, which was stopped at once; the lines above were read from it before.
 That start came from a change to ``flow/decap.tcl`` made during the run (a gap search that ran past the end of a row segment, which only the top's split rows have).
 On the framer's ``route.odb``, the changed script put every one of the 322 decaps at the same place, site and orientation as the run had, so the stage was not run again.
@@ -125,3 +135,26 @@ The first slow post-route session (``make build/glazingbar/eco_slow.odb``) took 
 
 Release 1.2's session delayed seven SRAM inputs, and this one delayed the same seven and ``A_BM[17]`` of bank 1.
 Each of the seven stands at the same site as in release 1.2 (8.1 to 11.4 um from its pin), and the eighth is 12.7 um from its pin.
+
+The second slow session and the fast session followed:
+
+.. code-block:: text
+
+   eco_slow2   eco: 5 SRAM inputs short of the hold margin delayed
+               decap: 30207 put back, 4 removed where cells were placed
+               SRAM-pin delay cells: 13, farthest 15.1 um from its pin, limit 40.0 um
+   eco_fast    worst slack min -0.007                       (release 1.2: -0.002)
+               eco: 110 SRAM inputs short of the hold margin delayed   (release 1.2: 80)
+               decap: 30207 put back, 0 removed where cells were placed
+               SRAM-pin delay cells: 123, farthest 41.7 um from its pin, limit 40.0 um
+               FAIL SRAM-pin delay cells beyond the limit: 2
+                 hold_sram_eco_fast177350 at 40.5 um from u_schedule.g_bank\[1\].u_bank.u_sram/A_ADDR[1]
+                 hold_sram_eco_fast537386 at 41.7 um from u_schedule.g_bank\[1\].u_bank.u_sram/A_MEN
+               Error: eco_timing.tcl, 164 2 SRAM-pin delay cells farther than 40 um from their pins
+
+The fast session stopped on the new check.
+No decap stood where that session placed a cell, and the legaliser saw the same free sites as it would without decaps, since every decap was out during the legalisation and the SRAM channels hold none.
+The cause is the number of delay cells.
+The routes of this run differ from release 1.2's where the router met the decaps, and on their extraction 110 SRAM inputs fell short of the 0.08 ns margin at fast, against 80 in release 1.2 and as in the 110 of the sixth-pass trial (``runs/top_sixth_pass.rst``).
+The 30 more cells crowd bank 1's control and address pins in the middle of its pin edge, where release 1.2 delayed no pin, and two of them end just beyond 40 um.
+Such a wire adds a few fF to a pin that the cell drives alone, far from the 1.03 ns of slew of the fifth pass, where the cells stood at the drivers, but the check holds the limit that release 1.2 met, and this trial does not meet it.

@@ -451,3 +451,25 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - 0
      - 211,545 um2 (routed)
      - release_1_2.rst; release 1.2; layout equal to the 98da3f1 run's; SIGNOFF OPEN on the 'tool:' row only, frozen 7 of 7, goals 9 of 9, record 21 of 21; every script passes; "sign-off: 0 steps failed"
+   * - decap cells
+     - ``link_framer``
+     - decap branch, from release 1.2's ``cts.odb``
+     - sign-off (GDS), drc, lvs and the layout, timing, power and gate-level checks
+     - +0.420 ns at slow
+     - 0
+     - +0.127 ns fast
+     - 0
+     - 0
+     - 39,318 um2 (routed), and 322 decaps of 3,660 um2
+     - decap_cells.rst; 14 checks and drc and lvs pass
+   * - decap cells
+     - ``glazingbar``
+     - decap branch, from release 1.2's ``cts.odb``
+     - post-route sessions, stopped at ``eco_fast`` by the SRAM-pin delay cell check (41.7 um against 40 um)
+     - +0.156 ns at slow (flow extraction, after ``eco_slow2``)
+     - not run
+     - -0.007 ns fast (flow extraction, before ``eco_fast``)
+     - 0
+     - 0 (router)
+     - not run, and 30,249 decaps of 380,278 um2 at global route
+     - decap_cells.rst
