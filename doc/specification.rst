@@ -753,8 +753,8 @@ The framer therefore takes only the smallest share that covers its three places,
 With it the routed framer holds 39,788 um2 of cells (80.9%) and routes without a violation.
 
 Over the chip, the spare cells come to 2,819.6 um2 at the top and 16 times 473.6 um2 in the framers, or 10,397 um2 (0.31% of the core).
-The release 1.2 routed databases count 59.93% utilization, so the spares alone bring the count to about 60.2%.
-The utilization check therefore reports the count with and without the spare cells and holds each to a bar of its own.
+Release 1.1's routed top, as rebuilt in the release 1.2 run, counts 59.93%, so the spares alone bring the count to about 60.2%.
+The utilization check therefore reports the count with and without the spare cells and holds each to a bar of its own (Hold buffers and utilization).
 ``make check-utilization-fails`` shows it failing on the routed databases against a bar of 50% for the count with spares.
 
 Floorplan
