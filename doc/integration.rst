@@ -193,8 +193,8 @@ Its shift length is one cycle less than its register count, because the falling-
 The SRAMs are outside the chains, with their BIST inputs tied off, and they are not written while ``scan_en`` is 1.
 The tester strobes the 16 ``link_data`` pads 10 ns before each rising edge of ``core_clk``. The two ``link_clk`` pads toggle during shift, carry no chain and are not strobed.
 
-The lengths below are from the chain list of the L1A mask ECO, which places the mask register of link n in the top's segment of chain n behind that link's crossing start register, where each framer heads its chain.
-The scan shift simulation on the ECO's routed netlists is part of ``make signoff`` and its result is in the README.
+The lengths below are from the chain lists of the second base, in which each framer holds its three spare flops and the top's segments hold the 16 L1A mask registers and the 14 spare flops of the top.
+The scan shift simulation on the routed netlists is part of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -208,99 +208,99 @@ The scan shift simulation on the ECO's routed netlists is part of ``make signoff
    * - 0
      - ``ttc_data[0]``
      - ``link_data[0]``
-     - 381
-     - 93
-     - 473
+     - 384
+     - 94
+     - 477
    * - 1
      - ``ttc_data[1]``
      - ``link_data[1]``
-     - 381
-     - 93
-     - 473
+     - 384
+     - 94
+     - 477
    * - 2
      - ``ttc_data[2]``
      - ``link_data[2]``
-     - 381
-     - 93
-     - 473
+     - 384
+     - 94
+     - 477
    * - 3
      - ``ttc_data[3]``
      - ``link_data[3]``
-     - 381
-     - 93
-     - 473
+     - 384
+     - 94
+     - 477
    * - 4
      - ``ttc_data[4]``
      - ``link_data[4]``
-     - 381
-     - 93
-     - 473
+     - 384
+     - 94
+     - 477
    * - 5
      - ``ttc_data[5]``
      - ``link_data[5]``
-     - 381
-     - 93
-     - 473
+     - 384
+     - 94
+     - 477
    * - 6
      - ``ttc_data[6]``
      - ``link_data[6]``
-     - 381
-     - 93
-     - 473
+     - 384
+     - 94
+     - 477
    * - 7
      - ``ttc_data[7]``
      - ``link_data[7]``
-     - 381
-     - 93
-     - 473
+     - 384
+     - 94
+     - 477
    * - 8
      - ``ttc_data[8]``
      - ``link_data[8]``
-     - 381
+     - 384
      - 93
-     - 473
+     - 476
    * - 9
      - ``ttc_data[9]``
      - ``link_data[9]``
-     - 381
+     - 384
      - 93
-     - 473
+     - 476
    * - 10
      - ``ttc_data[10]``
      - ``link_data[10]``
-     - 381
-     - 92
-     - 472
+     - 384
+     - 93
+     - 476
    * - 11
      - ``ttc_data[11]``
      - ``link_data[11]``
-     - 381
-     - 92
-     - 472
+     - 384
+     - 93
+     - 476
    * - 12
      - ``ttc_data[12]``
      - ``link_data[12]``
-     - 381
-     - 92
-     - 472
+     - 384
+     - 93
+     - 476
    * - 13
      - ``ttc_data[13]``
      - ``link_data[13]``
-     - 381
-     - 92
-     - 472
+     - 384
+     - 93
+     - 476
    * - 14
      - ``ttc_data[14]``
      - ``link_data[14]``
-     - 381
-     - 92
-     - 472
+     - 384
+     - 93
+     - 476
    * - 15
      - ``ttc_data[15]``
      - ``link_data[15]``
-     - 381
-     - 92
-     - 472
+     - 384
+     - 93
+     - 476
 
 Power and IR drop
 -----------------

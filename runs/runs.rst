@@ -475,7 +475,7 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - spare_cells.rst
    * - decap cells
      - ``link_framer``
-     - decap branch, from release 1.2's ``cts.odb``
+     - 8933620, from release 1.2's ``cts.odb``
      - sign-off (GDS), drc, lvs and the layout, timing, power and gate-level checks
      - +0.420 ns at slow
      - 0
@@ -486,7 +486,7 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - decap_cells.rst; 14 checks and drc and lvs pass
    * - decap cells
      - ``glazingbar``
-     - decap branch, from release 1.2's ``cts.odb``
+     - 8933620, from release 1.2's ``cts.odb``
      - post-route sessions, stopped at ``eco_fast`` by the SRAM-pin delay cell check (41.7 um against 40 um)
      - +0.156 ns at slow (flow extraction, after ``eco_slow2``)
      - not run
