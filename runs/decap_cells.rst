@@ -158,3 +158,66 @@ The cause is the number of delay cells.
 The routes of this run differ from release 1.2's where the router met the decaps, and on their extraction 110 SRAM inputs fell short of the 0.08 ns margin at fast, against 80 in release 1.2 and as in the 110 of the sixth-pass trial (``runs/top_sixth_pass.rst``).
 The 30 more cells crowd bank 1's control and address pins in the middle of its pin edge, where release 1.2 delayed no pin, and two of them end just beyond 40 um.
 Such a wire adds a few fF to a pin that the cell drives alone, far from the 1.03 ns of slew of the fifth pass, where the cells stood at the drivers, but the check holds the limit that release 1.2 met, and this trial does not meet it.
+
+To see the removal through the remaining sessions, they were run again from ``eco_slow`` with the limit raised for this trial alone (``make build/glazingbar/eco_antenna.odb ECO_SRAM_PIN_DISTANCE=45``).
+The setting stays at 40 um in the flow.
+The slow sessions repeated the lines above exactly, and the fast session again delayed 110 inputs, with the farthest cell at 41.7 um.
+The shift sessions delayed 11 and then 1 framer scan inputs, as in release 1.2, and removed no decap.
+
+Capacitance per rail
+--------------------
+
+Every decap joins VDD to VSS, the one core supply of both levels, and the IO supplies carry none.
+On the placements above the top holds 1,061.2 pF and each framer 10.0 pF, so the chip holds 1,221 pF between VDD and VSS at the typical corner.
+The kit's slow and fast models (``mos_ss`` at 1.08 V and 125 C, ``mos_ff`` at 1.32 V and -40 C, the same deck with the section and supply changed) give 33.8 and 36.9 fF for ``sg13g2_decap_8`` and 17.1 and 18.6 fF for ``sg13g2_decap_4``, 5% less and 4% more than the typical values.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - this run
+   * - ``link_framer`` decaps, area, capacitance
+     - none
+     - 322, 3,659.6 um2, 10.0 pF
+   * - ``link_framer`` DRC markers, LVS
+     - 0, pass
+     - 0, pass
+   * - ``link_framer`` setup and hold slack (sign-off)
+     - +0.414 ns, +0.128 ns
+     - +0.420 ns, +0.127 ns
+   * - ``link_framer`` power, IR drop on VDD
+     - 1.0128 mW, 0.0265%
+     - 1.0133 mW, 0.0266%
+   * - ``link_framer`` cell area (decaps and fill left out)
+     - 39,318 um2
+     - 39,318 um2
+   * - top decaps at global route, area, capacitance
+     - none
+     - 30,249, 380,278 um2, 1,061.2 pF
+   * - top decaps removed by the eco stage and the six sessions
+     - none
+     - 22, 16, 4, 0, 0, 0 (see below for the antenna stage)
+   * - top router violations, first and last iteration of the route stage
+     - 8,269 and 0
+     - 8,244 and 0
+   * - top antenna violations after the route stage
+     - 156
+     - 156
+   * - SRAM-pin delay cells, slow, second slow and fast sessions
+     - 7, 3, 80
+     - 8, 5, 110
+   * - farthest SRAM-pin delay cell from its pin
+     - 35.1 um
+     - 41.7 um
+
+Not run or open
+---------------
+
+- The top's fast session fails the 40 um check in this run, so the flow as committed stops at ``eco_fast`` on this build. The cause is the 30 more delay cells at bank 1's control and address pins, not the decaps, and a fix belongs to the placement of those cells in the channel.
+- The top was not finished, streamed or signed off with decaps, so its DRC, LVS, IR drop and sign-off timing are not measured. The framer's DRC and LVS stand for the decap cells themselves.
+- ``flow/eco_l1a_mask.tcl``, the release 1.2 ECO's own legalisation, does not take the decaps out. That ECO leaves main, and release 1.2 is rebuilt from its own commit, whose base has no decaps.
+- The density note of the framer's DRC is sign-off's own and was the same in release 1.2.
