@@ -163,6 +163,13 @@ To see the removal through the remaining sessions, they were run again from ``ec
 The setting stays at 40 um in the flow.
 The slow sessions repeated the lines above exactly, and the fast session again delayed 110 inputs, with the farthest cell at 41.7 um.
 The shift sessions delayed 11 and then 1 framer scan inputs, as in release 1.2, and removed no decap.
+The antenna stage after them found 16 violations, took the decaps out for its first round of diodes and put all of them back:
+
+.. code-block:: text
+
+   antenna violations after the timing repair: 16
+   decap: 30207 taken out
+   decap: 30207 put back, 0 removed where cells were placed
 
 Capacitance per rail
 --------------------
@@ -198,9 +205,9 @@ Before and after
    * - top decaps at global route, area, capacitance
      - none
      - 30,249, 380,278 um2, 1,061.2 pF
-   * - top decaps removed by the eco stage and the six sessions
+   * - top decaps removed by the eco stage, the five sessions and the first antenna round after them
      - none
-     - 22, 16, 4, 0, 0, 0 (see below for the antenna stage)
+     - 22, then 16, 4, 0, 0, 0, then 0 (30,207 left)
    * - top router violations, first and last iteration of the route stage
      - 8,269 and 0
      - 8,244 and 0
