@@ -171,6 +171,17 @@ The antenna stage after them found 16 violations, took the decaps out for its fi
    decap: 30207 taken out
    decap: 30207 put back, 0 removed where cells were placed
 
+The check on its own (``make check-sram-pin-cells``, and ``make check-sram-pin-cells-fails`` with one cell moved 100 um east) was run on release 1.2's ``eco_antenna.odb`` and on this trial's ``eco_shift_fast.odb``:
+
+.. code-block:: text
+
+   release 1.2, 40 um        SRAM-pin delay cells: 90, farthest 35.1 um from its pin, limit 40.0 um
+   release 1.2, moved        FAIL SRAM-pin delay cells beyond the limit: 1
+                               hold_sram_eco_slow07304 at 109.0 um from u_schedule.g_bank\[0\].u_bank.u_sram/A_DIN[37]
+   this trial, 40 um         FAIL SRAM-pin delay cells beyond the limit: 2
+   this trial, 45 um, moved  FAIL SRAM-pin delay cells beyond the limit: 1
+                               hold_sram_eco_slow237331 at 115.1 um from u_schedule.g_bank\[0\].u_bank.u_sram/A_DIN[40]
+
 Capacitance per rail
 --------------------
 
