@@ -170,6 +170,11 @@ The antenna stage after them found 16 violations, took the decaps out for its fi
    antenna violations after the timing repair: 16
    decap: 30207 taken out
    decap: 30207 put back, 0 removed where cells were placed
+   antenna violations after round 1: 1
+   decap: 30207 taken out
+   decap: 30207 put back, 0 removed where cells were placed
+
+The stage's second detailed route was still running when this record was written, so its result and ``eco_antenna.odb`` of the trial are not recorded.
 
 The check on its own (``make check-sram-pin-cells``, and ``make check-sram-pin-cells-fails`` with one cell moved 100 um east) was run on release 1.2's ``eco_antenna.odb`` and on this trial's ``eco_shift_fast.odb``:
 
@@ -216,9 +221,9 @@ Before and after
    * - top decaps at global route, area, capacitance
      - none
      - 30,249, 380,278 um2, 1,061.2 pF
-   * - top decaps removed by the eco stage, the five sessions and the first antenna round after them
+   * - top decaps removed by the eco stage, the five sessions and two antenna rounds after them
      - none
-     - 22, then 16, 4, 0, 0, 0, then 0 (30,207 left)
+     - 22, then 16, 4, 0, 0, 0, then 0 and 0 (30,207 left)
    * - top router violations, first and last iteration of the route stage
      - 8,269 and 0
      - 8,244 and 0
