@@ -161,7 +161,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 decap_put_back $block $decaps
-sram_pin_cells $block
+sram_pin_cells $block 0
 # an illegal placement stops here rather than at the fill step
 check_placement -verbose
 

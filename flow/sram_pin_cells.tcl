@@ -1,6 +1,8 @@
 # SRAM-pin delay cells (hold_sram*) against ECO_SRAM_PIN_DISTANCE, from the cell's centre to the SRAM pin that it
-# drives; a cell farther away drives the pin through a long wire, which is what the cell is there to avoid
-proc sram_pin_cells {block} {
+# drives; a cell farther away drives the pin through a long wire, which is what the cell is there to avoid. The
+# post-route sessions only report it, so that a miss still reaches sign-off, and check-sram-pin-cells judges the
+# repaired top.
+proc sram_pin_cells {block stop} {
   set limit $::env(ECO_SRAM_PIN_DISTANCE)
   set count 0
   set worst 0.0
@@ -51,12 +53,14 @@ proc sram_pin_cells {block} {
   if {[llength $far] > 0} {
     puts "FAIL SRAM-pin delay cells beyond the limit: [llength $far]"
     puts [join $far \n]
-    error "[llength $far] SRAM-pin delay cells farther than $limit um from their pins"
+    if {$stop} {
+      error "[llength $far] SRAM-pin delay cells farther than $limit um from their pins"
+    }
   }
 }
 
 # a database of its own, when named
 if {[info exists ::env(SRAM_PIN_CELLS_INPUT)]} {
   read_db $::env(SRAM_PIN_CELLS_INPUT)
-  sram_pin_cells [ord::get_db_block]
+  sram_pin_cells [ord::get_db_block] 1
 }

@@ -8,4 +8,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 source flow/sram_pin_cells.tcl
-sram_pin_cells [ord::get_db_block]
+sram_pin_cells [ord::get_db_block] 1
