@@ -844,7 +844,7 @@ The margin above the hold margin of 0.05 ns covers such shifts from the later se
 Two more sessions, at slow and then at fast, read the shift mode and repair hold only, on the chains and on the framers' scan inputs, which are driven straight from the TTC pads and which no functional session sees; a scan input short of the hold margin first gets a delay cell of its own, as the resizer puts no buffer in front of a block pin.
 Only new and resized cells are legalised, the others held in place; a resized cell that the floorplan fixed (a read multiplexer gate in an SRAM channel, an output stage cell) is freed for this, since left in place a wider cell overlaps its neighbour, and each session checks the placement before it routes.
 The decoupling cells are taken out for the legalisation and put back where no cell went, as described under Decoupling cells.
-A session stops when an SRAM-pin delay cell ends more than 40 um from the SRAM pin that it drives (``ECO_SRAM_PIN_DISTANCE``, from the cell's centre to the pin, along x plus along y).
+Each session reports the distance of every SRAM-pin delay cell from the SRAM pin that it drives (from the cell's centre to the pin, along x plus along y), and ``make check-sram-pin-cells``, part of ``make signoff``, fails on the repaired top when one lies more than 40 um away (``ECO_SRAM_PIN_DISTANCE``).
 A cell that a later session put between an earlier one and the pin counts for both.
 In the release 1.2 run the 90 such cells lay at most 35.1 um from their pins.
 Each session then routes again the nets whose pins changed or moved and the nets of the router's remaining violations, and repairs antennas.
