@@ -35,6 +35,7 @@
       "rtl/gb_sram_bank.sv",
       "rtl/gb_schedule.sv",
       "rtl/gb_ring_slave.sv",
+      "rtl/gb_revision.sv",
       "rtl/gb_register_file.sv",
       "rtl/gb_link_stage.sv",
       "rtl/gb_clock_div3.sv",
@@ -58,7 +59,8 @@
       "+test=queue_parity",
       "+test=bc0",
       "+test=ring",
-      "+test=lock"
+      "+test=lock",
+      "+test=l1a_mask"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_link[0].u_framer"
