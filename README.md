@@ -21,9 +21,12 @@ What has landed for it:
 
 - the L1A mask of release 1.2 in the RTL, the model, the cases and the documents, with the function of release 1.2;
 - the revision field: `ID` reads 0x47B3, with bits 3:0 from tie cells that a metal change can reconnect (`gb_revision`, placed beside the register file's read multiplexer);
-- the review rows of the second base in `doc/design_review.rst`.
+- spare cells in both levels (`flow/spares.tcl`): 14 groups at the top and three in each framer, 10,397 um2 over the chip, with the spare flops on their region's clock tree and scan chain, and the floorplan check holding each level to its groups;
+- decoupling cells placed before detailed routing, out of the SRAM channels and the bands at the SRAM and framer pins (`flow/decap.tcl`), taken out and put back by the post-route sessions where no cell goes;
+- the utilization bar derived again with the L1A mask and the spares as terms of their own, and the framer's abstract rebuilt with its spares and decaps;
+- the review rows of the second base in `doc/design_review.rst`, and the trial passes in `runs/second_base.rst`, `runs/spare_cells.rst` and `runs/decap_cells.rst`.
 
-Spare cells, decoupling cells and the release run of the second base are not yet on the main line, and no layout of it has been signed off.
+No layout of the second base has been signed off, and its release run has not been made.
 The release 1.2 ECO's patches, splice and sign-off configuration have left the main line (see Releases).
 The RTL was frozen at 57fba7c. The changes since then (the closure changes of release 1.1, the L1A mask and the revision field) each have a row in `doc/design_review.rst`.
 
