@@ -495,3 +495,36 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - 0 (router)
      - not run, and 30,249 decaps of 380,278 um2 at global route
      - decap_cells.rst
+   * - second base, pass A (merged RTL)
+     - ``glazingbar``
+     - 3a21513
+     - sign-off without function, drc and lvs
+     - +0.106 ns
+     - 0
+     - +0.042 ns
+     - 0
+     - not run (router 0)
+     - 211,637 um2 (routed)
+     - second_base.rst; electrical failed at the test_mode pad (1.222 ns against 1.2)
+   * - second base, pass C, ``link_framer``
+     - ``link_framer``
+     - b9ba887
+     - sign-off
+     - +0.331 ns
+     - 0
+     - +0.115 ns
+     - 0
+     - 0
+     - 39,788 um2 (routed, 473.6 um2 of spares), 306 decaps
+     - second_base.rst; SIGNOFF PASS, 27 passed
+   * - second base, pass C
+     - ``glazingbar``
+     - b9ba887
+     - sign-off, drc in a run of its own
+     - +0.082 ns (flat -0.278 ns)
+     - 0 (flat -5.63 ns)
+     - +0.052 ns
+     - 0
+     - see second_base.rst
+     - 215,589 um2 (routed, 2,819.6 um2 of spares), 30,117 decaps
+     - second_base.rst; open on the 'tool:' row; flat timing fails at the framer inputs

@@ -4,20 +4,20 @@ glazingbar,bench_l1a_latency_spread_cycles,0
 glazingbar,bench_link_mbps,1282.1
 glazingbar,bench_workload_end_ns,278350
 glazingbar,bench_workload_start_ns,218774
-glazingbar,cell_area_um2,209413
+glazingbar,cell_area_um2,215589
 glazingbar,core_area_um2,3.4027e+06
 glazingbar,die_area_um2,7.20922e+06
 glazingbar,excepted_endpoints,418
 glazingbar,exceptions,28
-glazingbar,hold_slack_ns,0.034364
+glazingbar,hold_slack_ns,0.052098
 glazingbar,max_delays_ns,8.316
 glazingbar,multicycles,2
 glazingbar,period_ns,8.316
-glazingbar,power_mw,96.3466
-glazingbar,setup_slack_ns,0.123411
-glazingbar,synth_cells,6286
-glazingbar,timed_endpoints,6760
-glazingbar,wire_length_um,1.27405e+06
+glazingbar,power_mw,97.3965
+glazingbar,setup_slack_ns,0.081941
+glazingbar,synth_cells,6362
+glazingbar,timed_endpoints,6822
+glazingbar,wire_length_um,1.31604e+06
 glazingbar_eco,bench_l1a_latency_bx,2.95
 glazingbar_eco,bench_l1a_latency_spread_cycles,0
 glazingbar_eco,bench_link_mbps,1282.1
@@ -40,17 +40,17 @@ glazingbar_eco,wire_length_um,1.2938e+06
 link_framer,bench_l1a_latency_bx,2.95
 link_framer,bench_l1a_latency_spread_cycles,0
 link_framer,bench_link_mbps,1282.1
-link_framer,bench_workload_end_ns,277951
-link_framer,bench_workload_start_ns,218375
-link_framer,cell_area_um2,39318
+link_framer,bench_workload_end_ns,278350
+link_framer,bench_workload_start_ns,218774
+link_framer,cell_area_um2,39788
 link_framer,core_area_um2,49159.4
 link_framer,die_area_um2,53696.6
 link_framer,excepted_endpoints,0
 link_framer,exceptions,3
-link_framer,hold_slack_ns,0.12789
+link_framer,hold_slack_ns,0.115473
 link_framer,period_ns,8.316
-link_framer,power_mw,1.0128
-link_framer,setup_slack_ns,0.414479
+link_framer,power_mw,1.0421
+link_framer,setup_slack_ns,0.330702
 link_framer,synth_cells,1430
-link_framer,timed_endpoints,1989
-link_framer,wire_length_um,97924.5
+link_framer,timed_endpoints,1995
+link_framer,wire_length_um,100060
