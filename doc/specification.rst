@@ -831,7 +831,8 @@ Each session reads wires extracted as sign-off extracts them: the technology LEF
 Extraction runs in a session of its own, since it rewrites the wires' encoding and the detailed router then rejects them.
 The flow's estimates at the top take wire capacitance per layer fitted on the extraction of a routed top (``flow/wire_rc.tcl``, ``runs/wire_rc_calibration.rst``): the platform's values read Metal5 at less than half of the extraction, and the long nets along the SRAM column run on Metal4 and Metal5.
 The first slow session corrects the clock tree on the extraction (``flow/eco_clock.tcl``): a lockup latch that gives its clock net a ninth load moves one level down, the driver of a leaf whose sinks see more than 0.18 ns of slew becomes an ``sg13g2_buf_16`` and a distant group of its register sinks gets a buffer of its own, and where the ``core_clk`` skew exceeds 0.5 ns the latest sinks lose a balancing delay cell and the sinks more than 0.5 ns earlier than the latest get one.
-It then turns hold buffers on failing setup paths into plain buffers and sizes on the extraction (``flow/eco_size.tcl``): on each path under 0.1 ns of slack the combinational stage with the largest delay goes one size up, and the driver of each pin over its slew or capacitance limit (SRAM inputs from 0.54 ns, standard-cell outputs of data nets from 85% of their capacitance limit) goes one size up or, where it cannot grow, gets a buffer beside it.
+It then turns hold buffers on failing setup paths into plain buffers and sizes on the extraction (``flow/eco_size.tcl``): on each path under 0.1 ns of slack the combinational stage with the largest delay goes one size up, and the driver of each pin over its slew or capacitance limit (SRAM inputs from 0.54 ns, framer inputs from 0.5 ns, standard-cell outputs of data nets from 85% of their capacitance limit) goes one size up or, where it cannot grow, gets a buffer beside it.
+The framer's views give one constraint a pin, taken without an input slew, while the delay cells behind its inputs slow down with the slew that the top delivers, so the slew at the framer's inputs is held low enough for the views to stay true (second base, pass C: 0.7 to 1 ns of slew there, and flat timing 0.36 ns short of the top's own figure).
 The capacitance margin covers the routes that later sessions redo: in a trial of the sixth pass one inverter's net read 294, 269, 286 and 311 fF at slow over the sessions, against its limit of 300 fF.
 Each cell keeps its extracted wires when it changes size, which ``repair_timing`` does not: it re-estimates the nets it changes from the placement, and in the fourth pass its closing figure of +0.12 ns stood against -0.93 ns in the extraction of its result.
 No repair runs on the placement's estimate on the routed top: in the fifth pass its ``repair_design`` split nets that antenna diodes had taken over eight pins with the smallest buffer, which drove 400 fF once routed.

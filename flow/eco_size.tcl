@@ -133,6 +133,18 @@ proc eco_size_violators {} {
       lappend pins [get_full_name $pin]
     }
   }
+  # The framer's views hold one constraint a pin, taken without an input slew, and the delay cells behind its
+  # inputs slow down with the slew that the top delivers: at 0.7 to 1 ns the flat timing of a trial read 0.72 ns
+  # less than the top's own. Framer inputs count from ECO_DRIVE_FRAMER_SLEW.
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == link_framer"] -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      continue
+    }
+    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    if {$slew > $::env(ECO_DRIVE_FRAMER_SLEW)} {
+      lappend pins [get_full_name $pin]
+    }
+  }
   set scene [sta::cmd_scene]
   foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*"] -filter "direction == output"] {
     set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]

@@ -123,6 +123,7 @@ ECO_SIZE_ROUNDS = 20
 # the buffer that takes the loads of a driver over its electrical limits where the driver cannot grow
 ECO_DRIVE_BUFFER = sg13g2_buf_4
 ECO_DRIVE_MACRO_SLEW = 0.54
+ECO_DRIVE_FRAMER_SLEW = 0.5
 # standard-cell outputs count as over their capacitance limit from this share below it
 ECO_DRIVE_CAP_MARGIN = 0.15
 # SRAM inputs with less hold slack than this on the extraction get a delay cell at the pin

@@ -78,7 +78,9 @@ Flat timing fails at slow by 0.278 ns.
 The worst paths run from ``u_regs.access_address`` and from the core reset synchronizer through chains of ``sg13g2_buf_1`` fanout buffers across the die (up to 1.13 ns a stage) into each framer's ``cfg_addr`` and ``core_rst_n`` pins, and inside the framer through its hold cells at those inputs (``hold814``, 1.08 ns).
 The top's own sign-off, which reads the framer's abstract, gives those paths more than 0.44 ns of slack, and release 1.1's flat timing gave the reset paths +0.79 ns.
 The abstract's constraints at the framer's inputs are single values, taken at the slew of the framer's port budget (an ``sg13g2_buf_4`` driver), while the top's buffers deliver slews of 0.7 to 1 ns there, which slow the framer's input delay cells.
-The fix for the next pass is to hold the slew at the framer's inputs to the range at which its views are made, so that the top's repair sizes those drivers; it was not run in this session.
+On pass C's last extraction at slow, 278 of the framers' 576 inputs (clock pins left out) read more than 0.3 ns of slew, the worst 1.5 ns.
+The slow post-route sessions now also count a framer input from 0.5 ns of slew as over its limit (``ECO_DRIVE_FRAMER_SLEW`` in ``flow/eco_size.tcl``), so that its driver goes a size up or gets a buffer, as the SRAM inputs do from 0.54 ns.
+That change came after pass C and has not been run: the next pass judges it by flat timing, and by the utilization, which stands 0.02 points under its bar.
 
 .. list-table::
    :header-rows: 1
