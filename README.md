@@ -27,6 +27,7 @@ What has landed for it:
 - the review rows of the second base in `doc/design_review.rst`, and the trial passes in `runs/second_base.rst`, `runs/spare_cells.rst` and `runs/decap_cells.rst`.
 
 No layout of the second base has been signed off, and its release run has not been made.
+Its trial pass C (commit b9ba887, `runs/second_base.rst`) gave `link_framer` SIGNOFF PASS, and the top's sign-off passed every check but the 'tool:' row, with drc in a run of its own. Every project script passed on it except flat timing, which read -0.278 ns at slow at the framers' inputs, where the top's slow slews lengthen the framers' input delay cells beyond what the framer's views state. The post-route sessions now hold those slews, and the next pass judges that change.
 The release 1.2 ECO's patches, splice and sign-off configuration have left the main line (see Releases).
 The RTL was frozen at 57fba7c. The changes since then (the closure changes of release 1.1, the L1A mask and the revision field) each have a row in `doc/design_review.rst`.
 
@@ -64,6 +65,7 @@ Figures of the release 1.2 run of 46385ed (`runs/release_1_2.rst`), from the sig
 - The bench's runs take 57 to 70 s against sign-off's 40 s aim (`runs/bench_run_time.rst`).
 - Four mutants of the top and one of `link_framer` survive, none reachable from the pins (`runs/mutant_survivors.rst`). Ring status 2 is unreachable from the pins of a one-slave ring.
 - The command-table entries that neither pass of `queue_parity` writes are checked at one level only.
+- Second base: flat timing -0.278 ns at slow in pass C (`flat_timing` in `signoff/pending`), and the release run not yet made.
 
 ## Test command
 
