@@ -113,7 +113,7 @@ The changes of the third and fourth passes (phase copies, the two-stage read mul
      - The specification's scan table gave 1460 top registers and 92 registers on chains 0 to 3, while the stitched chains of the fourth pass hold 1464 (eight of 92, eight of 91).
      - medium
      - The tables in the specification and the integration notes are taken from the chain list of the fourth pass.
-     - ``make scan-sim`` (lengths from the chain lists, 471 and 472 cycles)
+     - ``make scan-sim`` (lengths from the chain lists, 476 and 477 cycles in the second base)
    * - C-4
      - The reason given for dropping the removal check at the output stage's reset synchronizers described a release near a divided clock edge, which cannot occur, because the dividers are held by the same reset and their first edge comes a core cycle later.
      - low
