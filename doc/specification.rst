@@ -844,7 +844,7 @@ The cell stands at the pin, so that it drives only the pin and the driver keeps 
 The margin above the hold margin of 0.05 ns covers such shifts from the later sessions; a margin of 0.15 ns put 365 cells at the SRAM pins at fast and cost 0.32 ns of setup on one path.
 Two more sessions, at slow and then at fast, read the shift mode and repair hold only, on the chains and on the framers' scan inputs, which are driven straight from the TTC pads and which no functional session sees; a scan input short of the hold margin first gets a delay cell of its own, as the resizer puts no buffer in front of a block pin.
 Only new and resized cells are legalised, the others held in place; a resized cell that the floorplan fixed (a read multiplexer gate in an SRAM channel, an output stage cell) is freed for this, since left in place a wider cell overlaps its neighbour, and each session checks the placement before it routes.
-The decoupling cells are taken out for the legalisation and put back where no cell went, as described under Decoupling cells.
+The decoupling cells are taken out for the legalisation and put back where no cell stands, as described under Decoupling cells.
 Each session reports the distance of every SRAM-pin delay cell from the SRAM pin that it drives (from the cell's centre to the pin, along x plus along y), and ``make check-sram-pin-cells``, part of ``make signoff``, fails on the repaired top when one lies more than 40 um away (``ECO_SRAM_PIN_DISTANCE``).
 A cell that a later session put between an earlier one and the pin counts for both.
 In the release 1.2 run the 90 such cells lay at most 35.1 um from their pins.
@@ -881,7 +881,8 @@ Inside ``link_framer`` there is no keep-out, because the only repair after its d
 On the release 1.2 placement with decaps added, every 100 um square region in which those sessions added cells keeps at least 1.9 times their area free, and every such region that also holds decaps keeps at least 8.3 times.
 
 The post-route sessions of the top take every decap out before they legalise new and resized cells, and the antenna repairs after routing at both levels do the same before they place diodes.
-Afterwards each decap is put back unless a new, moved or resized cell now overlaps its place, and the session reports how many were put back and how many were removed.
+Afterwards each decap is put back unless a cell now overlaps its place, and the session reports how many were put back and how many were removed.
+Every cell counts, because a driver sized up before the decaps came out can reach over its neighbour's site: in a trial of the framer-input drive on pass C two sized buffers overlapped decaps that a check of the moved cells alone had put back.
 The legaliser therefore sees the same free sites as without decaps, and a decap is lost only where a cell was placed.
 
 The capacitance between VDD and VSS of each decap is taken from an AC simulation of the kit's schematic on the kit's typical device models at 1.2 V and 25 C (``flow/decap_capacitance.sp``, ``make decap-capacitance``).

@@ -140,11 +140,45 @@ That change came after pass C and has not been run: the next pass judges it by f
    * - LVS; DRC
      - 25 of 25; clean
      - not run
-     - 25 of 25; see below
+     - 25 of 25; clean (54 minutes, in a run of its own)
 
 .. image:: ../doc/images/second_base_trial.png
 
 The picture is ``make picture PICTURE=doc/images/second_base_trial.png`` on pass C's final DEF: the release's colours, with the 14 spare groups of the top in violet, at the link stages west of each framer pair, beside the register file, the ring slave, the two halves of the schedule's read register, the TTC capture and the decode.
 The decoupling cells are not drawn.
 
-What was not run or not checked: pass A ran no drc, lvs or function checks; pass C's drc ran in a run of its own, whose result follows; the top's full sign-off has not been run in one piece on this base, and ``make signoff`` has not been run from a clean clone.
+Pass C's drc, in a run of its own on the same GDS, found nothing with the 30,117 decoupling cells in the layout:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3266 s
+           note: not counted: 1207 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The decoupling cells therefore broke no M1.b or wire spacing rule, placed before detailed routing and put back after each session where no cell went.
+
+What was not run or not checked: pass A ran no drc, lvs or function checks; the top's full sign-off has not been run in one piece on this base, and ``make signoff`` has not been run from a clean clone.
+
+Trial of the framer-input drive
+-------------------------------
+
+The first slow session was run again on pass C's routed database with the framer inputs counted from 0.5 ns of slew (2576970).
+It drove 141 drivers one size up and put 29 buffers beside drivers that could not grow, against 4 sized cells without it:
+
+.. code-block:: text
+
+   eco drive round 1: 136 drivers of pins over their slew or capacitance limit
+   eco drive round 2: 31 drivers of pins over their slew or capacitance limit
+   eco drive round 3: 3 drivers of pins over their slew or capacitance limit
+   eco drive: 141 drivers one size up, 29 buffers beside their drivers
+
+Its placement check then failed, because two of the sized buffers overlapped decoupling cells that had been put back:
+
+.. code-block:: text
+
+   decap: 30119 put back, 20 removed where cells were placed
+    fanout7303 (sg13g2_buf_4) overlaps decap_21825 (sg13g2_decap_4)
+    place4970 (sg13g2_buf_4) overlaps decap_4839 (sg13g2_decap_4)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The sizing runs before the decaps are taken out, so a sized cell that kept its place was not counted as changed, and a decap beside it came back over its new width.
+The put-back now checks every cell of the row, and the same session then passed its placement check with 22 decaps removed.
