@@ -182,3 +182,5 @@ Its placement check then failed, because two of the sized buffers overlapped dec
 
 The sizing runs before the decaps are taken out, so a sized cell that kept its place was not counted as changed, and a decap beside it came back over its new width.
 The put-back now checks every cell of the row, and the same session then passed its placement check with 22 decaps removed.
+The session's cells came to 214,589 um2 against 214,105 um2 in pass C's own first slow session, 485 um2 (0.014 points of the core) more, which would bring pass C's count without spares to about 60.045% against its bar of 60.05%.
+The later sessions and the flat timing of a whole pass with this drive have not been run.
