@@ -7,7 +7,7 @@ The chip has an 80-pad ring and two levels: the top `glazingbar` and the hardene
 
 ![Routed top of release 1.2](doc/images/glazingbar_eco_routed.png)
 
-Release 1.2 (commit 46385ed): the routed top from `make picture-eco` on the final DEFs of that commit's release run (`runs/release_1_2.rst`). SRAMs are blue, framers green, standard-cell density grey, the `core_clk` trunk black, and the 107 logic cells that the L1A mask ECO added to release 1.1 magenta.
+Release 1.2 (commit 46385ed): the routed top, drawn after the release by `make picture-eco` of commit 61280c5 on the final DEFs of the release 1.2 run (`runs/release_1_2.rst`). SRAMs are blue, framers green, standard-cell density grey, the `core_clk` trunk black, and the 107 logic cells that the L1A mask ECO added to release 1.1 magenta.
 
 ## Status
 
