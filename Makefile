@@ -306,11 +306,24 @@ $(TOP_DIR)/eco_shift_fast.odb: $(TOP_DIR)/eco_shift_fast.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_MODE=shift ECO_CORNER=fast ECO_INPUT=eco_shift_slow \
 	  ECO_OUTPUT=eco_shift_fast ECO_SPEF=$(TOP_DIR)/eco_shift_fast_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
-$(TOP_DIR)/eco_antenna.sig: $(TOP_DIR)/eco_shift_fast.odb flow/eco_antenna.tcl flow/decap_cells.tcl flow/common.tcl flow/wire_rc.tcl FORCE
+# a last slow functional session for the electrical limits alone (no clock step and no setup sizing), on the
+# extraction of every earlier session's routes: in the second base's trial a shift session's scan-input delay cell
+# ran its new wire beside an SRAM bit-mask net, which read 0.498 ns of slew in the slow functional sessions and
+# 0.658 ns at sign-off, against its limit of 0.595 ns
+$(eval $(call extraction,eco_drive,eco_shift_fast,slow))
+
+$(TOP_DIR)/eco_drive.sig: $(TOP_DIR)/eco_shift_fast.odb $(TOP_DIR)/eco_drive_input.spef $(ECO_INPUTS) FORCE
+	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
+
+$(TOP_DIR)/eco_drive.odb: $(TOP_DIR)/eco_drive.sig
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=slow ECO_INPUT=eco_shift_fast ECO_OUTPUT=eco_drive \
+	  ECO_CLOCK_STEPS="" ECO_SIZE_ROUNDS=0 ECO_SPEF=$(TOP_DIR)/eco_drive_input.spef $(OPENROAD) flow/eco_timing.tcl)
+
+$(TOP_DIR)/eco_antenna.sig: $(TOP_DIR)/eco_drive.odb flow/eco_antenna.tcl flow/decap_cells.tcl flow/common.tcl flow/wire_rc.tcl FORCE
 	$(call sign,$@,$^,$(ROUTE_SETTINGS))
 
 $(TOP_DIR)/eco_antenna.odb: $(TOP_DIR)/eco_antenna.sig
-	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_INPUT=eco_shift_fast $(OPENROAD) flow/eco_antenna.tcl)
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_INPUT=eco_drive $(OPENROAD) flow/eco_antenna.tcl)
 
 # capacitance of the decap cells between VDD and VSS at the typical corner, on the kit's device models, for the
 # values in DECAP_CELLS; the kit's ngspice folder holds the start-up file that finds the models

@@ -831,9 +831,10 @@ Each session reads wires extracted as sign-off extracts them: the technology LEF
 Extraction runs in a session of its own, since it rewrites the wires' encoding and the detailed router then rejects them.
 The flow's estimates at the top take wire capacitance per layer fitted on the extraction of a routed top (``flow/wire_rc.tcl``, ``runs/wire_rc_calibration.rst``): the platform's values read Metal5 at less than half of the extraction, and the long nets along the SRAM column run on Metal4 and Metal5.
 The first slow session corrects the clock tree on the extraction (``flow/eco_clock.tcl``): a lockup latch that gives its clock net a ninth load moves one level down, the driver of a leaf whose sinks see more than 0.18 ns of slew becomes an ``sg13g2_buf_16`` and a distant group of its register sinks gets a buffer of its own, and where the ``core_clk`` skew exceeds 0.5 ns the latest sinks lose a balancing delay cell and the sinks more than 0.5 ns earlier than the latest get one.
-It then turns hold buffers on failing setup paths into plain buffers and sizes on the extraction (``flow/eco_size.tcl``): on each path under 0.1 ns of slack the combinational stage with the largest delay goes one size up, and the driver of each pin over its slew or capacitance limit (SRAM inputs from 0.54 ns, framer inputs from 0.5 ns, standard-cell outputs of data nets from 85% of their capacitance limit) goes one size up or, where it cannot grow, gets a buffer beside it.
+It then turns hold buffers on failing setup paths into plain buffers and sizes on the extraction (``flow/eco_size.tcl``): on each path under 0.1 ns of slack the combinational stage with the largest delay goes one size up, and the driver of each pin over its slew or capacitance limit (SRAM inputs from 0.54 ns, framer inputs from 0.5 ns, standard-cell outputs of data nets from 85% of their capacitance limit and from 85% of the library's slew limit of 2.507 ns) goes one size up or, where it cannot grow, gets a buffer beside it.
 The framer's views give one constraint a pin, taken without an input slew, while the delay cells behind its inputs slow down with the slew that the top delivers, so the slew at the framer's inputs is held low enough for the views to stay true (second base, pass C: 0.7 to 1 ns of slew there, and flat timing 0.36 ns short of the top's own figure).
 The capacitance margin covers the routes that later sessions redo: in a trial of the sixth pass one inverter's net read 294, 269, 286 and 311 fF at slow over the sessions, against its limit of 300 fF.
+The slew margin has the same reason, and the flat timing another: in the second base's trial an ``sg13g2_o21ai_1`` on the core reset, which has no larger size, drove 154 fF with 2.355 ns of slew at slow, and the path through it into the ``core_rst_n`` pins of framers 12 and 13 read +0.29 ns in the top's own timing and -0.12 ns flat.
 Each cell keeps its extracted wires when it changes size, which ``repair_timing`` does not: it re-estimates the nets it changes from the placement, and in the fourth pass its closing figure of +0.12 ns stood against -0.93 ns in the extraction of its result.
 No repair runs on the placement's estimate on the routed top: in the fifth pass its ``repair_design`` split nets that antenna diodes had taken over eight pins with the smallest buffer, which drove 400 fF once routed.
 A second slow session reads the extraction of the first one's routes, in which the clock corrections' new nets and the rerouted nets have their wires, and takes the slew step, the skew step and the sizing again: in the fifth pass a leaf of ``g_link[5]`` that had 168 ps of slew at slow before the first session had 227 ps once that session had routed it again, and no later step saw it.
@@ -843,6 +844,7 @@ In every functional session an SRAM input with less than 0.08 ns of hold slack o
 The cell stands at the pin, so that it drives only the pin and the driver keeps its wire and load: in the fifth pass the cells stood at the drivers, two of them drove the long wire to the pin with 1.03 ns of slew at slow, and one took a pin off a shared net whose driver then ran faster and left the net's other SRAM input 0.08 ns short of hold at slow.
 The margin above the hold margin of 0.05 ns covers such shifts from the later sessions; a margin of 0.15 ns put 365 cells at the SRAM pins at fast and cost 0.32 ns of setup on one path.
 Two more sessions, at slow and then at fast, read the shift mode and repair hold only, on the chains and on the framers' scan inputs, which are driven straight from the TTC pads and which no functional session sees; a scan input short of the hold margin first gets a delay cell of its own, as the resizer puts no buffer in front of a block pin.
+A last slow functional session then repeats only the electrical step (no clock step and no setup sizing) on the extraction of all the earlier sessions' routes: in the second base's trial a scan-input delay cell of the shift session ran its new wire beside an SRAM bit-mask net, which coupled 13 fF onto it, and the pin's slew read 0.498 ns in the functional sessions and 0.658 ns at sign-off, against 0.595 ns.
 Only new and resized cells are legalised, the others held in place; a resized cell that the floorplan fixed (a read multiplexer gate in an SRAM channel, an output stage cell) is freed for this, since left in place a wider cell overlaps its neighbour, and each session checks the placement before it routes.
 The decoupling cells are taken out for the legalisation and put back where no cell stands, as described under Decoupling cells.
 Each session reports the distance of every SRAM-pin delay cell from the SRAM pin that it drives (from the cell's centre to the pin, along x plus along y), and ``make check-sram-pin-cells``, part of ``make signoff``, fails on the repaired top when one lies more than 40 um away (``ECO_SRAM_PIN_DISTANCE``).

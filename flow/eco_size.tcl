@@ -117,6 +117,29 @@ proc eco_size_cap_limits {} {
   return $limits
 }
 set eco_size_cap_limits [eco_size_cap_limits]
+# The same margin holds below the library's slew limit, for the same reason. In the second base's trial an
+# sg13g2_o21ai_1 on the core reset, which has no larger size, drove 154 fF at 2.355 ns of slew against 2.507 at
+# slow; the top's timing read +0.29 ns through it into the framers' core_rst_n, and the flat timing -0.12 ns.
+proc eco_size_slew_limit {} {
+  set limit ""
+  foreach lib $::env(LIB_SLOW) {
+    set file [open $lib]
+    while {[gets $file line] >= 0} {
+      if {[regexp {default_max_transition\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        if {$limit eq "" || $value < $limit} {
+          set limit $value
+        }
+        break
+      }
+    }
+    close $file
+  }
+  if {$limit eq ""} {
+    error "no default_max_transition read from $::env(LIB_SLOW)"
+  }
+  return $limit
+}
+set eco_size_slew_limit [eco_size_slew_limit]
 proc eco_size_violators {} {
   utl::redirectStringBegin
   report_check_types -max_slew -max_capacitance -violators
@@ -156,6 +179,10 @@ proc eco_size_violators {} {
     # farads against the Liberty's picofarads
     set cap [expr {[sta::Net_capacitance $net $scene max] * 1e12}]
     if {$cap > (1.0 - $::env(ECO_DRIVE_CAP_MARGIN)) * [dict get $::eco_size_cap_limits $key]} {
+      lappend pins [get_full_name $pin]
+    }
+    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    if {$slew > (1.0 - $::env(ECO_DRIVE_CAP_MARGIN)) * $::eco_size_slew_limit} {
       lappend pins [get_full_name $pin]
     }
   }
