@@ -306,10 +306,11 @@ $(TOP_DIR)/eco_shift_fast.odb: $(TOP_DIR)/eco_shift_fast.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_MODE=shift ECO_CORNER=fast ECO_INPUT=eco_shift_slow \
 	  ECO_OUTPUT=eco_shift_fast ECO_SPEF=$(TOP_DIR)/eco_shift_fast_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
-# a last slow functional session for the electrical limits alone (no clock step and no setup sizing), on the
-# extraction of every earlier session's routes: in the second base's trial a shift session's scan-input delay cell
-# ran its new wire beside an SRAM bit-mask net, which read 0.498 ns of slew in the slow functional sessions and
-# 0.658 ns at sign-off, against its limit of 0.595 ns
+# a last slow functional session for the setup sizing and the electrical limits (no clock step), on the extraction
+# of every earlier session's routes: in the second base's trial a shift session's scan-input delay cell ran its
+# new wire beside an SRAM bit-mask net, which read 0.498 ns of slew in the slow functional sessions and 0.658 ns
+# at sign-off, against its limit of 0.595 ns; the sizing keeps setup where the buffers of the electrical step
+# lengthen a path
 $(eval $(call extraction,eco_drive,eco_shift_fast,slow))
 
 $(TOP_DIR)/eco_drive.sig: $(TOP_DIR)/eco_shift_fast.odb $(TOP_DIR)/eco_drive_input.spef $(ECO_INPUTS) FORCE
@@ -317,7 +318,7 @@ $(TOP_DIR)/eco_drive.sig: $(TOP_DIR)/eco_shift_fast.odb $(TOP_DIR)/eco_drive_inp
 
 $(TOP_DIR)/eco_drive.odb: $(TOP_DIR)/eco_drive.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=slow ECO_INPUT=eco_shift_fast ECO_OUTPUT=eco_drive \
-	  ECO_CLOCK_STEPS="" ECO_SIZE_ROUNDS=0 ECO_SPEF=$(TOP_DIR)/eco_drive_input.spef $(OPENROAD) flow/eco_timing.tcl)
+	  ECO_CLOCK_STEPS="" ECO_SPEF=$(TOP_DIR)/eco_drive_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
 $(TOP_DIR)/eco_antenna.sig: $(TOP_DIR)/eco_drive.odb flow/eco_antenna.tcl flow/decap_cells.tcl flow/common.tcl flow/wire_rc.tcl FORCE
 	$(call sign,$@,$^,$(ROUTE_SETTINGS))

@@ -844,7 +844,8 @@ In every functional session an SRAM input with less than 0.08 ns of hold slack o
 The cell stands at the pin, so that it drives only the pin and the driver keeps its wire and load: in the fifth pass the cells stood at the drivers, two of them drove the long wire to the pin with 1.03 ns of slew at slow, and one took a pin off a shared net whose driver then ran faster and left the net's other SRAM input 0.08 ns short of hold at slow.
 The margin above the hold margin of 0.05 ns covers such shifts from the later sessions; a margin of 0.15 ns put 365 cells at the SRAM pins at fast and cost 0.32 ns of setup on one path.
 Two more sessions, at slow and then at fast, read the shift mode and repair hold only, on the chains and on the framers' scan inputs, which are driven straight from the TTC pads and which no functional session sees; a scan input short of the hold margin first gets a delay cell of its own, as the resizer puts no buffer in front of a block pin.
-A last slow functional session then repeats only the electrical step (no clock step and no setup sizing) on the extraction of all the earlier sessions' routes: in the second base's trial a scan-input delay cell of the shift session ran its new wire beside an SRAM bit-mask net, which coupled 13 fF onto it, and the pin's slew read 0.498 ns in the functional sessions and 0.658 ns at sign-off, against 0.595 ns.
+A last slow functional session then repeats the sizing and the electrical step, without the clock steps, on the extraction of all the earlier sessions' routes: in the second base's trial a scan-input delay cell of the shift session ran its new wire beside an SRAM bit-mask net, which coupled 13 fF onto it, and the pin's slew read 0.498 ns in the functional sessions and 0.658 ns at sign-off, against 0.595 ns.
+The sizing keeps setup where a buffer of the electrical step lengthens a path: in the trial that followed, the second slow session's four new buffers left its own figure at -0.052 ns before their nets were routed.
 Only new and resized cells are legalised, the others held in place; a resized cell that the floorplan fixed (a read multiplexer gate in an SRAM channel, an output stage cell) is freed for this, since left in place a wider cell overlaps its neighbour, and each session checks the placement before it routes.
 The decoupling cells are taken out for the legalisation and put back where no cell stands, as described under Decoupling cells.
 Each session reports the distance of every SRAM-pin delay cell from the SRAM pin that it drives (from the cell's centre to the pin, along x plus along y), and ``make check-sram-pin-cells``, part of ``make signoff``, fails on the repaired top when one lies more than 40 um away (``ECO_SRAM_PIN_DISTANCE``).
