@@ -831,10 +831,11 @@ Each session reads wires extracted as sign-off extracts them: the technology LEF
 Extraction runs in a session of its own, since it rewrites the wires' encoding and the detailed router then rejects them.
 The flow's estimates at the top take wire capacitance per layer fitted on the extraction of a routed top (``flow/wire_rc.tcl``, ``runs/wire_rc_calibration.rst``): the platform's values read Metal5 at less than half of the extraction, and the long nets along the SRAM column run on Metal4 and Metal5.
 The first slow session corrects the clock tree on the extraction (``flow/eco_clock.tcl``): a lockup latch that gives its clock net a ninth load moves one level down, the driver of a leaf whose sinks see more than 0.18 ns of slew becomes an ``sg13g2_buf_16`` and a distant group of its register sinks gets a buffer of its own, and where the ``core_clk`` skew exceeds 0.5 ns the latest sinks lose a balancing delay cell and the sinks more than 0.5 ns earlier than the latest get one.
-It then turns hold buffers on failing setup paths into plain buffers and sizes on the extraction (``flow/eco_size.tcl``): on each path under 0.1 ns of slack the combinational stage with the largest delay goes one size up, and the driver of each pin over its slew or capacitance limit (SRAM inputs from 0.54 ns, framer inputs from 0.5 ns, standard-cell outputs of data nets from 85% of their capacitance limit and from 85% of the library's slew limit of 2.507 ns) goes one size up or, where it cannot grow, gets a buffer beside it.
+It then turns hold buffers on failing setup paths into plain buffers and sizes on the extraction (``flow/eco_size.tcl``): on each path under 0.1 ns of slack the combinational stage with the largest delay goes one size up, and the driver of each pin over its slew or capacitance limit (SRAM inputs from 0.54 ns, framer inputs other than the scan ports from 0.5 ns, standard-cell outputs of data nets from 85% of their capacitance limit and from 85% of the library's slew limit of 2.507 ns) goes one size up or, where it cannot grow, gets a buffer beside it.
 The framer's views give one constraint a pin, taken without an input slew, while the delay cells behind its inputs slow down with the slew that the top delivers, so the slew at the framer's inputs is held low enough for the views to stay true (second base, pass C: 0.7 to 1 ns of slew there, and flat timing 0.36 ns short of the top's own figure).
 The capacitance margin covers the routes that later sessions redo: in a trial of the sixth pass one inverter's net read 294, 269, 286 and 311 fF at slow over the sessions, against its limit of 300 fF.
-The slew margin has the same reason, and the flat timing another: in the second base's trial an ``sg13g2_o21ai_1`` on the core reset, which has no larger size, drove 154 fF with 2.355 ns of slew at slow, and the path through it into the ``core_rst_n`` pins of framers 12 and 13 read +0.29 ns in the top's own timing and -0.12 ns flat.
+A driver that got a buffer is not judged again in the same session, since its net keeps the extracted wire that the buffer beside it now drives; in a trial of the second base the later rounds had put two more buffers in front of each of four such buffers.
+The slew margin has the same reason as the capacitance margin, and the flat timing another: in the second base's trial an ``sg13g2_o21ai_1`` on the core reset, which has no larger size, drove 154 fF with 2.355 ns of slew at slow, and the path through it into the ``core_rst_n`` pins of framers 12 and 13 read +0.29 ns in the top's own timing and -0.12 ns flat.
 Each cell keeps its extracted wires when it changes size, which ``repair_timing`` does not: it re-estimates the nets it changes from the placement, and in the fourth pass its closing figure of +0.12 ns stood against -0.93 ns in the extraction of its result.
 No repair runs on the placement's estimate on the routed top: in the fifth pass its ``repair_design`` split nets that antenna diodes had taken over eight pins with the smallest buffer, which drove 400 fF once routed.
 A second slow session reads the extraction of the first one's routes, in which the clock corrections' new nets and the rerouted nets have their wires, and takes the slew step, the skew step and the sizing again: in the fifth pass a leaf of ``g_link[5]`` that had 168 ps of slew at slow before the first session had 227 ps once that session had routed it again, and no later step saw it.

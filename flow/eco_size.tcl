@@ -159,8 +159,10 @@ proc eco_size_violators {} {
   # The framer's views hold one constraint a pin, taken without an input slew, and the delay cells behind its
   # inputs slow down with the slew that the top delivers: at 0.7 to 1 ns the flat timing of a trial read 0.72 ns
   # less than the top's own. Framer inputs count from ECO_DRIVE_FRAMER_SLEW.
+  # The scan ports are left out: shift runs at a 40 ns period, and the shift sessions put a delay cell for hold
+  # in front of each scan input, which a buffer would only follow (ten such buffers in a trial of the second base).
   foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == link_framer"] -filter "direction == input"] {
-    if {[llength [get_property $pin clocks]] > 0} {
+    if {[llength [get_property $pin clocks]] > 0 || [get_property $pin lib_pin_name] in {scan_in scan_en}} {
       continue
     }
     set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
@@ -191,6 +193,11 @@ proc eco_size_violators {} {
 set eco_drive_sized 0
 set eco_drive_prefix [expr {[dict size $frozen] ? "${output}_drive" : "eco_drive"}]
 set eco_drive_buffered 0
+# A driver that got a buffer keeps its net's extracted wire in this session, though the buffer beside it now
+# takes that wire, so it would read as over its limit in every later round; it is judged again only on the next
+# extraction. In a trial of the second base the later rounds put two more buffers in front of each of four
+# such buffers.
+set eco_drive_done {}
 for {set round 1} {$round <= 3} {incr round} {
   set drivers {}
   foreach name [eco_size_violators] {
@@ -219,7 +226,7 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     # an ECO leaves the start design's own nets at the margins that they were released with
-    if {[untouched $net]} {
+    if {[untouched $net] || [dict exists $eco_drive_done [get_full_name $driver]]} {
       continue
     }
     dict set drivers [get_full_name $driver] 1
@@ -253,6 +260,7 @@ for {set round 1} {$round <= 3} {incr round} {
     insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net [get_full_name $net] -load_pins $loads \
       -location $location -buffer_name ${eco_drive_prefix}_$eco_drive_buffered \
       -net_name ${eco_drive_prefix}_net_$eco_drive_buffered
+    dict set eco_drive_done $name 1
     incr eco_drive_buffered
   }
   puts "eco drive round $round: [dict size $drivers] drivers of pins over their slew or capacitance limit"
