@@ -444,6 +444,12 @@ The chip's timing models hold the TTC, ring, status and reset arcs and the inser
 The link pins carry no arcs, because their clocks are generated inside the chip and a model can relate an arc only to a clock defined at one of its pins.
 At the board the links are timed by the data-to-clock window of the specification.
 
+The timing models carry no on-chip variation: ``write_timing_model`` writes each arc from nominal delays, without the SDC's 5% derates.
+In the second base's framer at slow, the recovery constraint of ``core_rst_n`` into ``g_command[10].command[5]_reg`` is 2.251 ns in the model, while the framer's own timing with the derates gives 2.449 ns (3.097 ns of data inside, 0.326 ns of recovery and 0.973 ns of clock inside); 2.251 ns is exactly those figures without the derates.
+The model also holds one value a pin, taken at an ideal input slew, while the framer's input delay cells slow down with the slew that the top delivers.
+A top timed with the framer's models therefore reads the paths into and out of the framers optimistic by up to about 5% of the framer's internal delay plus the slew's effect: 0.41 ns on that path in the second base's pass D.
+The project's flat timing (``make check-flat-timing``, both netlists with their own parasitics) is what judges those paths; an integration that times the chip from the models should do the same or add that margin.
+
 Open items
 ----------
 

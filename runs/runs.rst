@@ -528,3 +528,36 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - see second_base.rst
      - 215,589 um2 (routed, 2,819.6 um2 of spares), 30,117 decaps
      - second_base.rst; open on the 'tool:' row; flat timing fails at the framer inputs
+   * - second base, pass D (post-route sessions again)
+     - ``glazingbar``
+     - bd92c0f, on pass C's routed database
+     - sign-off's timing and electrical checks, the utilization and flat-timing scripts
+     - +0.086 ns (flat -0.119 ns)
+     - 0 (flat -1.08 ns)
+     - +0.036 ns
+     - 0
+     - not run
+     - 216,262 um2 (routed, 2,819.6 um2 of spares), 30,112 decaps
+     - second_base.rst; electrical failed at an SRAM bit-mask pin (0.658 ns against 0.595), flat timing at the core reset into framers 12 and 13
+   * - second base, pass E (post-route sessions again)
+     - ``glazingbar``
+     - 9add94c, on pass C's routed database
+     - sign-off's timing and electrical checks, the utilization and flat-timing scripts
+     - +0.120 ns (flat +0.120 ns)
+     - 0
+     - +0.049 ns
+     - 0
+     - not run
+     - 216,494 um2 (routed, 2,819.6 um2 of spares)
+     - second_base.rst; utilization 60.06% against 60.05%
+   * - second base, pass F (post-route sessions again)
+     - ``glazingbar``
+     - 09194ff, on pass C's routed database
+     - sign-off's timing, electrical, power and IR checks, and every project script
+     - +0.120 ns (flat +0.120 ns)
+     - 0
+     - +0.051 ns
+     - 0
+     - not run
+     - 215,959 um2 (routed, 2,819.6 um2 of spares), 30,107 decaps
+     - second_base.rst; every script passes, utilization 60.04%

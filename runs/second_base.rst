@@ -184,3 +184,112 @@ The sizing runs before the decaps are taken out, so a sized cell that kept its p
 The put-back now checks every cell of the row, and the same session then passed its placement check with 22 decaps removed.
 The session's cells came to 214,589 um2 against 214,105 um2 in pass C's own first slow session, 485 um2 (0.014 points of the core) more, which would bring pass C's count without spares to about 60.045% against its bar of 60.05%.
 The later sessions and the flat timing of a whole pass with this drive have not been run.
+
+Pass D: the framer-input drive in a whole pass
+----------------------------------------------
+
+Pass D is pass C's build with the post-route sessions run again at bd92c0f, which holds the framer-input drive (2576970) and the decap put-back that checks every cell of the row (124a7e0); every stage up to the global-route repair and the decaps is pass C's.
+The first slow session sized and buffered as in the trial above, the second slow session sized 13 more drivers, and the fast session put 59 delay cells at SRAM pins.
+The decaps came to 30,112 in the final layout.
+The top's sign-off was run for ``parasitics``, ``slack``, ``clocks`` and ``electrical`` only, and the project's utilization, hold-buffer and flat-timing scripts after it:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 37 s
+   PASS  slack        36 of 36 items passed, 37 s
+   FAIL  electrical   17 of 19 items passed, 37 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_schedule.g_bank[4].u_bank.u_sram/A_BM[61] 0.658 ns (at most 0.5952)
+           fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_schedule.g_bank[4].u_bank.u_sram/A_BM[61] 0.658 ns (at most 0.5952)
+   PASS  clocks       19 of 19 items passed, 61 s
+   figures: period_ns=8.316 setup_slack_ns=0.086441 hold_slack_ns=0.035923
+
+   func   slow_1p08V_125C      -0.119     -1.080     0.077     0.000     16904          23
+   func   fast_1p32V_m40C           -          -     0.036     0.000     16904          23
+   shift  slow_1p08V_125C      16.651      0.000     0.182     0.000     14311          23
+   shift  fast_1p32V_m40C           -          -     0.051     0.000     14311          23
+   FAIL: func slow_1p08V_125C setup WNS -0.119 ns
+   chip utilization without spares 60.05%, with spares 60.35%
+   chip (top and 16 framers)        44619     852870   2000     32672   3.83%
+
+The drive did what it was for: the ``cfg_addr`` paths into the framers no longer fail flat, and flat setup rose from -0.278 to -0.119 ns (TNS from -5.63 to -1.08 ns).
+The utilization without spares is 60.049% (2,043,292 um2 over the core), 28 um2 under its bar of 60.05%.
+
+Two misses remained, each with one cause:
+
+* The 52 flat endpoints within 0.05 ns of failing are all recovery checks inside framers 12 and 13 (those of framers 0 and 1 come next, above zero), reached from the core reset synchronizer through ``_7095_``, an ``sg13g2_o21ai_1`` that drives 154 fF with 2.355 ns of slew at slow (1.786 ns of delay), then three ``sg13g2_buf_2`` to ``core_rst_n``.
+  The top's own timing of the same path reads +0.293 ns with the framer's single recovery constraint of 2.251 ns; flat, the framer's input delay cell and its five reset buffers take 3.39 ns.
+  The cell has no larger size, so no sizing round could take it, and its slew lay under the library's limit of 2.507 ns, so the drive did not either.
+  The view's constraint is the framer's own timing without its OCV derates: alone at slow, with the derates, the framer gives 3.097 ns of data from ``core_rst_n`` to the register, 0.326 ns of recovery and 0.973 ns of clock, 2.449 ns in all, and the same figures without the derates give 2.251 ns, the view's value (``write_timing_model`` writes nominal arcs).
+  Most of the rest of the 0.41 ns is the input slew: flat, the delay cell at the input takes 0.87 ns at 0.28 ns of input slew, against 0.69 ns at the ideal slew of the view.
+* The SRAM pin ``A_BM[61]`` of bank 4 read 0.498 ns of slew in the flow's extraction after every functional session, and 0.658 ns at sign-off.
+  Its route is the same in every session's database (134 um, seven vias); sign-off's extraction holds a coupling of 13 fF to ``hold_scan_in_net_slow87462``, the net of a scan-input delay cell that the shift session at slow added and routed beside it, which no later session timed at slow.
+
+The fixes (36cbbe2): standard-cell outputs count from 85% of the library's slew limit, as from 85% of their capacitance limit, and a last slow functional session (``eco_drive``) repeats the sizing and the electrical step, without the clock steps, on the extraction of every earlier session's routes, ahead of the last antenna repair.
+
+Pass E: the slew margin and the last slow session
+-------------------------------------------------
+
+Pass E is the same build with the post-route sessions run again at 9add94c: standard-cell outputs count from 85% of the library's slew limit, and the last slow session (``eco_drive``) sizes and drives once more after the shift sessions.
+A first run of 36cbbe2, whose last session only drove, was stopped in its second slow session, where the new buffers left the session's own figure at -0.052 ns before their nets were routed; 9add94c gives the last session the setup sizing as well.
+The top's sign-off was run for ``parasitics``, ``slack``, ``clocks`` and ``electrical``, then the project's utilization and flat-timing scripts:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 50 s
+   PASS  clocks       19 of 19 items passed, 83 s
+   figures: period_ns=8.316 setup_slack_ns=0.12002 hold_slack_ns=0.048639
+
+   func   slow_1p08V_125C       0.120      0.000     0.077     0.000     16904          23
+   func   fast_1p32V_m40C           -          -     0.049     0.000     16904          23
+   shift  slow_1p08V_125C      16.321      0.000     0.186     0.000     14311          23
+   shift  fast_1p32V_m40C           -          -     0.052     0.000     14311          23
+   PASS
+
+   chip utilization without spares 60.06%, with spares 60.36%
+   FAIL: chip utilization without spares 60.06% outside 50% to 60.05%; chip utilization with spares 60.36% over 60.36%
+
+Flat timing passes, with the same worst setup as the top's own sign-off (+0.120 ns), and the SRAM pin's slew is within its limit.
+The top's cells came to 216,494 um2, 205 um2 over the most that the bar allows (216,289.5 um2 with 10,397 um2 of spares counted apart); pass D had 216,262 um2.
+The last session added 158 um2 (one cell sized for setup, two drivers sized and ten buffers) and the antenna repair after it 68 diodes (370 um2, as in pass D).
+
+Of the 40 drive buffers in the layout, 16 stand at registers that drive framer inputs (scan registers are not sized), 11 at delay cells, 5 at other drivers and 8 in chains: behind four drivers (``_7095_``, ``_6838_``, ``_6872_`` and ``scan_lockup_1_0``) the sessions' later rounds put a second and a third buffer in front of the first.
+A driver that gets a buffer keeps its net's extracted wire within the session, although the buffer beside it now drives that wire, so every later round read it as over its limit again.
+Ten of the delay-cell buffers stand behind the shift session's scan-input delay cells, which the framer-input rule counted since ``scan_in`` is a framer input; shift runs at a 40 ns period and those cells are there for hold.
+
+The fixes (09194ff): a driver that got a buffer is not judged again in its session, and the framer-input rule leaves out ``scan_in`` and ``scan_en``.
+Taken out of pass E, the eight chained buffers and the ten scan-input buffers (``sg13g2_buf_4``, 14.5 um2 each) would be 261 um2, which would leave the count about 56 um2 under the bar.
+
+Pass F: the drive without repeated buffers
+------------------------------------------
+
+Pass F is the same build with the post-route sessions run again at 09194ff.
+The first slow session drove 137 drivers one size up and put 20 buffers beside drivers (pass E: 142 and 26), the second 7 and none (pass E: 9 and 4), and the last session sized one cell for setup, drove 5 drivers one size up and put one buffer beside a driver.
+The antenna repair after it placed 55 diodes in two rounds.
+The decaps came to 30,107 in the final layout: 30,155 before detailed routing, 48 removed by the sessions and antenna repairs where they placed cells.
+The top's sign-off was run for ``parasitics``, ``slack``, ``clocks``, ``electrical``, ``power`` and ``ir``, then ``make checks`` and ``make check-sram-pin-cells`` on it:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 52 s
+   PASS  electrical   19 of 19 items passed, 52 s
+   PASS  slack        36 of 36 items passed, 52 s
+   PASS  clocks       19 of 19 items passed, 81 s
+   PASS  power        5 of 5 items passed, 104 s
+   PASS  ir           2 of 2 items passed, 263 s
+   figures: power_mw=97.403 period_ns=8.316 setup_slack_ns=0.12021 hold_slack_ns=0.051422
+
+   func   slow_1p08V_125C       0.120      0.000     0.077     0.000     16904          23
+   func   fast_1p32V_m40C           -          -     0.051     0.000     16904          23
+   shift  slow_1p08V_125C      16.639      0.000     0.225     0.000     14311          23
+   shift  fast_1p32V_m40C           -          -     0.063     0.000     14311          23
+   core_clk insertion 2.736 ns at u_schedule.schedule_data[54]_reg/CLK (rise)
+   core_clk rise skew 0.406 ns over 7393 sinks, g_link[15].bc_cmd[6]_reg/CLK 2.330 to u_schedule.schedule_data[54]_reg/CLK 2.736
+   spread 0.284 ns (launch fall, pad rise), worst offset 0.289 ns
+   chip (top and 16 framers)        44591     852567   1993     32570   3.82%
+   chip utilization without spares 60.04%, with spares 60.35%
+   44 signal nets above Metal5, 0 faults
+   SRAM-pin delay cells: 52, farthest 34.8 um from its pin, limit 40.0 um
+
+Every script passes, electromigration included.
+The top's cells came to 215,959 um2 (hold buffers 6.49% of them), 330 um2 under the most that the utilization bar allows.
+Pass F was not run through drc, lvs or the function checks; the release run that follows builds the same layout from the RTL and signs it off whole.
