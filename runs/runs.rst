@@ -561,3 +561,25 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - not run
      - 215,959 um2 (routed, 2,819.6 um2 of spares), 30,107 decaps
      - second_base.rst; every script passes, utilization 60.04%
+   * - release 1.3 run, ``link_framer``
+     - ``link_framer``
+     - 09194ff
+     - sign-off (GDS), ``make signoff`` from a clean clone
+     - +0.331 ns at slow
+     - 0
+     - +0.115 ns
+     - 0
+     - 0
+     - 39,788 um2 (routed, 473.6 um2 of spares), 306 decaps
+     - release_1_3.rst; SIGNOFF PASS, 27 passed; mutants 30 of 30 and 19 of 20
+   * - release 1.3 run
+     - ``glazingbar``
+     - 09194ff
+     - sign-off (GDS), ``make signoff`` from a clean clone
+     - +0.120 ns at slow (flat +0.120 ns)
+     - 0
+     - +0.051 ns fast (func), +0.063 ns fast (shift)
+     - 0
+     - 0
+     - 215,959 um2 (routed, 2,819.6 um2 of spares), 30,107 decaps
+     - release_1_3.rst; final DEF equal to pass F's; SIGNOFF OPEN on the 'tool:' row only; every script passes

@@ -292,4 +292,4 @@ The top's sign-off was run for ``parasitics``, ``slack``, ``clocks``, ``electric
 
 Every script passes, electromigration included.
 The top's cells came to 215,959 um2 (hold buffers 6.49% of them), 330 um2 under the most that the utilization bar allows.
-Pass F was not run through drc, lvs or the function checks; the release run that follows builds the same layout from the RTL and signs it off whole.
+Pass F itself was not run through drc, lvs or the function checks. The release 1.3 run of 09194ff built the same layout from the RTL (its final DEF and netlist equal pass F's, by ``cmp``) and signed it off whole (``runs/release_1_3.rst``).

@@ -5,67 +5,53 @@ It captures one 16-bit TTC word per bunch crossing on a forwarded 40.08 MHz cloc
 An orbit schedule of 4,096 bunch slots sits in eight 512x64 SRAM banks, and the registers are reached over a daisy-chained 10 MHz serial ring.
 The chip has an 80-pad ring and two levels: the top `glazingbar` and the hardened `link_framer`, placed 16 times.
 
-![Routed top of release 1.2](doc/images/glazingbar_eco_routed.png)
+![Routed top of release 1.3](doc/images/glazingbar_routed_1_3.png)
 
-Release 1.2 (commit 46385ed): the routed top, drawn after the release by `make picture-eco` of commit 61280c5 on the final DEFs of the release 1.2 run (`runs/release_1_2.rst`). SRAMs are blue, framers green, standard-cell density grey, the `core_clk` trunk black, and the 107 logic cells that the L1A mask ECO added to release 1.1 magenta.
+Release 1.3 (commit 09194ff): the routed top, drawn by `flow/picture.py` of that commit on the final DEF of the release 1.3 run (`runs/release_1_3.rst`). SRAMs are blue, framers green, standard-cell density from cream to red, the `core_clk` trunk black, clock buffers cyan and the 14 spare-cell groups violet.
 
 ## Status
 
-The current release is 1.2, the L1A mask ECO on release 1.1's routed top.
-Its release run, one `make signoff` from a clean clone of 46385ed, ended "sign-off: 0 steps failed".
+The current release is 1.3, the second base: the chip built from the RTL again with the L1A mask in the RTL, the revision field (`ID` reads 0x47B3, bits 3:0 from tie cells that a metal change can reconnect), spare cells in both levels (10,397 um2 over the chip) and decoupling cells placed before detailed routing, so that a later fix can be made in the metal layers alone.
+Its release run, one `make signoff` from a clean clone of 09194ff, ended "sign-off: 0 steps failed" (`runs/release_1_3.rst`).
 `link_framer` gives SIGNOFF PASS.
 The top gives SIGNOFF OPEN, open only on the 'tool:' row `routing:top_layer` (below), so the chip is not signed off. Every other check of the sign-off and every project script passes.
-
-The main line is building the second base, release 1.3: the chip built from the RTL again, ready for metal-only changes.
-What has landed for it:
-
-- the L1A mask of release 1.2 in the RTL, the model, the cases and the documents, with the function of release 1.2;
-- the revision field: `ID` reads 0x47B3, with bits 3:0 from tie cells that a metal change can reconnect (`gb_revision`, placed beside the register file's read multiplexer);
-- spare cells in both levels (`flow/spares.tcl`): 14 groups at the top and three in each framer, 10,397 um2 over the chip, with the spare flops on their region's clock tree and scan chain, and the floorplan check holding each level to its groups;
-- decoupling cells placed before detailed routing, out of the SRAM channels and the bands at the SRAM and framer pins (`flow/decap.tcl`), taken out and put back by the post-route sessions where no cell goes;
-- the utilization bar derived again with the L1A mask and the spares as terms of their own, and the framer's abstract rebuilt with its spares and decaps;
-- the review rows of the second base in `doc/design_review.rst`, and the trial passes in `runs/second_base.rst`, `runs/spare_cells.rst` and `runs/decap_cells.rst`.
-
-No layout of the second base has been signed off, and its release run has not been made.
-Its trial pass C (commit b9ba887, `runs/second_base.rst`) gave `link_framer` SIGNOFF PASS, and the top's sign-off passed every check but the 'tool:' row, with drc in a run of its own. Every project script passed on it except flat timing, which read -0.278 ns at slow at the framers' inputs, where the top's slow slews lengthen the framers' input delay cells beyond what the framer's views state. The post-route sessions now hold those slews, and the next pass judges that change.
-The release 1.2 ECO's patches, splice and sign-off configuration have left the main line (see Releases).
 The RTL was frozen at 57fba7c. The changes since then (the closure changes of release 1.1, the L1A mask and the revision field) each have a row in `doc/design_review.rst`.
 
 ## Targets and results
 
-Figures of the release 1.2 run of 46385ed (`runs/release_1_2.rst`), from the sign-off of the ECO's top and the project's scripts on it.
+Figures of the release 1.3 run of 09194ff (`runs/release_1_3.rst`), from the top's sign-off and the project's scripts on it.
 
-| target | limit | release 1.2 | source |
+| target | limit | release 1.3 | source |
 |---|---|---|---|
 | link throughput, 16 links | 1280 Mb/s | 1282.1 Mb/s, checked against the model | bench `test=workload` |
 | L1A latency, TTC pin to link pin, zero delay | 5 crossings | 2.72 to 3.16 crossings in the bench; 87.8 ns (3.52 crossings) at most with the routed delays at slow in release 1.1 | bench; flat timing of release 1.1 (`doc/integration.rst`) |
 | L1A latency spread over links, L1As and resets | 0 core cycles | 0 | bench and gate-level simulation |
-| `link_framer` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.414 ns, hold +0.128 ns | sign-off |
-| top setup, func (slow / typical / fast) | 0 ns | +0.089 / +0.180 / +0.237 ns | sign-off `slack` |
-| top hold, func | 0 ns | +0.080 / +0.109 / +0.065 ns | same |
-| top hold, shift | 0 ns | +0.201 / +0.129 / +0.060 ns | same |
-| link data within 1.0 ns of its forwarded clock | 1.0 ns | met with 5% OCV at every corner (output setup +0.158 ns, hold +0.080 ns at slow) | same |
-| flat timing across both levels | 0 ns | setup +0.080 ns; hold +0.065 ns (func), +0.060 ns (shift) | `make checks` |
-| `core_clk` insertion delay from the pad | 3.5 ns | 2.772 ns at slow | same |
-| `core_clk` skew, SRAM pins and framer registers included | 0.6 ns | 0.486 / 0.311 / 0.247 ns (slow / typical / fast), 7,333 sinks | same |
-| clock-to-out spread over 16 links | 1.5 ns | 0.226 ns at slow, 0.075 ns at fast | same |
-| hold buffers | under 8% of cell area | 6.79% (top) | same |
-| utilization, both levels and the SRAMs over the core | 50% to 60% | 59.995% | same |
-| static IR drop per rail (top share 2.5%) | 3% | 0.27% (VDD) | sign-off `ir` |
+| `link_framer` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.331 ns, hold +0.115 ns | sign-off |
+| top setup, func (slow / typical / fast) | 0 ns | +0.120 / +0.153 / +0.216 ns | sign-off `slack` |
+| top hold, func | 0 ns | +0.077 / +0.104 / +0.051 ns | same |
+| top hold, shift | 0 ns | +0.225 / +0.122 / +0.063 ns | same |
+| link data within 1.0 ns of its forwarded clock | 1.0 ns | met with 5% OCV at every corner (output setup +0.120 ns, hold +0.077 ns at slow) | same |
+| flat timing across both levels | 0 ns | setup +0.120 ns; hold +0.051 ns (func), +0.063 ns (shift) | `make checks` |
+| `core_clk` insertion delay from the pad | 3.5 ns | 2.736 ns at slow | same |
+| `core_clk` skew, SRAM pins and framer registers included | 0.6 ns | 0.406 / 0.246 / 0.163 ns (slow / typical / fast), 7,393 sinks | same |
+| clock-to-out spread over 16 links | 1.5 ns | 0.284 ns at slow, 0.096 ns at fast | same |
+| hold buffers | under 8% of cell area | 6.49% (top) | same |
+| utilization, both levels and the SRAMs over the core | 50% to 60.05%, and 60.36% with spares | 60.04%, and 60.35% with spares | same |
+| static IR drop per rail (top share 2.5%) | 3% | 0.31% (VDD) | sign-off `ir` |
 | DC electromigration | technology LEF limits | pass | `make checks` |
-| DRC / LVS | no marker / pass | clean / 25 of 25 | sign-off |
-| scan shift through all 16 chains | pass | pass, 473 and 472 cycles | `make scan-sim-eco` at 46385ed |
+| DRC / LVS | no marker / pass | clean (863 rules) / 25 of 25 | sign-off |
+| scan shift through all 16 chains | pass | pass, 477 and 476 cycles | `make scan-sim-final` |
 | no control output unknown after reset | pass | pass, from 2 ns to 56.4 us | four-state reset simulation |
-| power, workload | none | 96.5 mW at typical | sign-off `power` |
-| coverage and mutants | 90%, survivors given better tests | lines 98.8%, branches 99.1%; 28 of 30 and 18 of 20 (top), 30 of 30 and 19 of 20 (framer) | sign-off, `runs/mutant_survivors.rst` |
+| power, workload | none | 97.4 mW at typical | sign-off `power` |
+| coverage and mutants | 90%, survivors given better tests | lines 98.8%, branches 99.1% (top), 100% (framer); 28 of 30 and 18 of 20 (top), 30 of 30 and 19 of 20 (framer) | sign-off, `runs/mutant_survivors.rst` |
 
 ## Open items
 
 - `routing:top_layer` ('tool:' row in `signoff/pending`): sign-off counts the 44 signal ports' pins on their TopMetal2 bond pads as signal routing above Metal5. `make check-top-layer` stands in and passes: each such net joins only its pad cell and bond pad, with no wire or via above Metal5. `signoff run --release` fails on this row alone.
-- The bench's runs take 57 to 70 s against sign-off's 40 s aim (`runs/bench_run_time.rst`).
-- Four mutants of the top and one of `link_framer` survive, none reachable from the pins (`runs/mutant_survivors.rst`). Ring status 2 is unreachable from the pins of a one-slave ring.
+- The framer's timing models carry no OCV and take one value a pin, so a top timed from them reads the paths into the framers optimistic by up to about 0.4 ns; the project's flat timing judges those paths (`doc/integration.rst`, Hand-off views).
+- The bench's runs took 54 s (top) and 57 s (`link_framer`) in the release 1.3 run, against sign-off's 40 s aim (`runs/bench_run_time.rst`).
+- Mutants that survive are listed with their reasons in `runs/mutant_survivors.rst`. Ring status 2 is unreachable from the pins of a one-slave ring.
 - The command-table entries that neither pass of `queue_parity` writes are checked at one level only.
-- Second base: flat timing -0.278 ns at slow in pass C (`flat_timing` in `signoff/pending`), and the release run not yet made.
 
 ## Test command
 
@@ -93,9 +79,10 @@ Sign-off is the installed `signoff` command, which the project configures in `si
 | 1.0 | ef5bb72 | first routed chip; setup missed by 0.965 ns at slow | `runs/release_1_0.rst` |
 | 1.1 | 571945c | closed chip, open only on the 'tool:' row | `runs/release_1_1.rst` |
 | 1.2 | 46385ed | L1A mask (`L1A_MASK` at 0x0015, `ID` 0x47B2) as a functional ECO on release 1.1's routed top | `runs/release_1_2.rst`, `runs/eco_l1a_mask.rst` |
+| 1.3 | 09194ff | second base: the L1A mask in the RTL, `ID` 0x47B3 from tie cells, spare cells in both levels, decoupling cells | `runs/release_1_3.rst`, `runs/second_base.rst` |
 
 A release is rebuilt from its commit: clone it, point `build` at an empty folder, and run `make signoff`.
-For release 1.2 that run builds release 1.1's chip, applies the ECO's patches in `eco/l1a_mask/` to a copy, builds the ECO's layout on the routed top (`flow/eco_l1a_mask.tcl`) and signs off both, in about 3 hours 15 minutes.
+For release 1.2 that run builds release 1.1's chip, applies the ECO's patches in `eco/l1a_mask/` to a copy, builds the ECO's layout on the routed top (`flow/eco_l1a_mask.tcl`) and signs off both, in about 3 hours 15 minutes; for release 1.3 it builds and signs off the second base in about 3 hours.
 
 ## Repository
 
