@@ -582,3 +582,4 @@ signoff:
 include checks/checks.mk
 include flow/finish.mk
 include flow/views.mk
+include eco/eco.mk
