@@ -570,10 +570,16 @@ signoff-$(FRAMER): $(FRAMER_DIR)/final/$(FRAMER).gds
 signoff-$(TOP): $(TOP_DIR)/final/$(TOP).gds $(ABSTRACT_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)
 
-# The framer's sign-off runs beside the top's flow, which needs only the framer's GDS. Each step reports apart.
+# The framer's sign-off runs beside the top's flow, which needs only the framer's GDS. The top's sign-off, whose
+# DRC leaves most cores idle, runs beside the BC0 filter ECO, whose layout starts from the top's final database
+# and whose sign-off follows the framer's on the patched copy. The hand-off views of the ECO's chip and the framer
+# come last. Each step reports apart.
+SIGNOFF_VIEWS = views-$(TOP)_eco views-$(FRAMER)
+
 signoff:
 	@failed=0; \
-	for step in "-k -j 2 signoff-$(FRAMER) $(TOP_DIR)/final/$(TOP).gds" signoff-$(TOP) $(SIGNOFF_SCRIPTS); do \
+	for step in "-k -j 2 signoff-$(FRAMER) $(TOP_DIR)/final/$(TOP).gds" "-k -j 3 signoff-$(TOP) eco-build signoff-eco" \
+	  $(SIGNOFF_SCRIPTS) $(ECO_SCRIPTS) "-k -j 4 $(SIGNOFF_VIEWS)"; do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "sign-off step $$step failed"; }; \
 	done; \
 	echo "sign-off: $$failed steps failed"; \
@@ -583,3 +589,4 @@ include checks/checks.mk
 include flow/finish.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/eco_layout.mk

@@ -130,3 +130,10 @@ ECO_DRIVE_CAP_MARGIN = 0.15
 ECO_SRAM_HOLD_MARGIN = 0.08
 # farthest that a session may place such a delay cell from its SRAM pin, centre to pin, in um
 ECO_SRAM_PIN_DISTANCE = 40
+
+# metal-only ECO of release 1.4: its rerouted nets stay below Metal5, which is held with the grid's layers, and
+# within this margin around their pins
+ECO_TOP_ROUTING_LAYER = Metal4
+ECO_ROUTE_MARGIN = 30
+ECO_ROUTE_ITERATIONS = 6
+ECO_ROUTE_PASSES = 4
