@@ -240,3 +240,65 @@ The request was read against the design in the same way before the base was buil
      - medium
      - The specification derives the bar again with the spare share as its own term, and ``check-utilization`` reports the count with and without spares.
      - ``check-utilization`` in the release run
+
+BC0 filter change
+-----------------
+
+The BC0 realignment filter of release 1.4 (revision 4, ``ID`` 0x47B4) is a metal change on the routed and filled top of release 1.3.
+Its RTL and cases are patches in ``eco/bc0_filter`` on a copy of the release 1.3 sources, and the layout takes the filter's register and gates from the spare cells of release 1.3.
+The change was read against the requirements and the changed specification in the same way, with the patched model, the cases that it writes and the patched RTL run on the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B-1
+     - Offset 100, BC0s 600 and 300 crossings apart. The second mismatch realigns, but a flag that is cleared only by a matching BC0 stays set, so one bad BC0 in the next orbit realigns at once and moves the schedule for an orbit, which is what the filter is there to stop.
+     - high
+     - Every BC0 that loads the offset clears ``realign_pending``, whatever it found, and only a BC0 that is held sets it.
+     - ``+test=bc0`` (one mismatch after a realignment, ``BUNCH`` read on the held count, and a BC0 every four words with the schedule on, so the counter runs through eight bunches and every link's B bits show which BC0 realigned)
+   * - B-2
+     - ``offset_write`` follows the load of ``BC0_OFFSET`` by one cycle. A matching BC0 in that cycle still sees ``aligned`` at 1 and compares the old count with the new offset, so the filter holds it: the counter keeps the old phase while ``aligned`` reads 1, the write clears the flag, and the next BC0 mismatches again, so the new offset takes effect two orbits late.
+     - high
+     - ``offset_write`` takes the BC0 out of the filter, so it counts as not aligned and loads the new offset, as in release 1.3.
+     - ``+test=bc0`` (a write of 1500 timed so that ``offset_write`` and the decode of the matching BC0 meet on the RTL and the netlist, ``BUNCH`` read an orbit later)
+   * - B-3
+     - The same BC0 in the cycle of ``offset_write`` still pulses ``mismatch``, because that pulse compares the counter with the new offset while ``aligned`` is 1. It is counted in ``BC0_MISMATCHES`` and sets ``ERROR`` bit 3 and the error pin, although the specification treats it as a BC0 on a counter that is not aligned. Release 1.3 counts it as well, where its model does not, and none of its runs reaches that cycle.
+     - medium
+     - Open. The RTL patch gates the filter with ``offset_write`` but not the ``mismatch`` pulse, which needs the same term. The specification stands, and ``+test=bc0`` clears the count and the error flag after its timed write so that its later checks stay valid.
+     - ``+test=bc0_offset_write``, written by the patched case generator but kept out of the bench's run list, which already holds the twelve runs that sign-off allows. On the patched RTL it reads ``BC0_MISMATCHES`` 1 and ``ERROR`` 0x0008 where 0 is expected. Once the pulse is gated, ``+test=bc0`` can read the count after its timed write in place of clearing it.
+   * - B-4
+     - A BC0 word with a parity error while the flag is set. A filter that took the BC0 bit of the raw word would realign on a corrupted word, and one that cleared the flag on it would let the next bad BC0 through.
+     - medium
+     - The filter sees only the decoded fields, and a word with a parity error decodes as idle, so its BC0 is not seen and the flag is kept.
+     - ``+test=bc0`` (a BC0 with a parity error between a held mismatch and the next BC0, ``BUNCH``, ``PARITY_ERRORS`` and ``BC0_MISMATCHES`` read)
+   * - B-5
+     - A write of ``BC0_OFFSET``, a core soft reset or ``rst_n`` with the flag set, after which the first mismatch on the new alignment would realign at once if the flag survived. The TTC and ring soft resets must keep it, or a BC0 that really moved is followed two orbits late.
+     - medium
+     - ``offset_write``, the core reset and ``rst_n`` clear the flag, ``offset_write`` ahead of a set in the same cycle, and the TTC and ring soft resets leave it.
+     - ``+test=bc0`` (offset write with the flag set), ``+test=resets`` (each reset with the flag set, BC0 in every word across the end of each reset and after the lock, a held mismatch after each)
+   * - B-6
+     - The released ``workload``, ``queue_parity`` and ``ring_sram`` runs send a BC0 every four to nine words with the schedule on. With the filter every second BC0 is held, the counter runs through twice the slots, and the schedule reads slots that the runs never wrote.
+     - medium
+     - Each of their periodic BC0s after the first is led by a BC0 in the word before, which the filter holds, so the counter repeats the released slots. ``bc0`` keeps single BC0s and writes ten slots.
+     - those runs, with cases written again from the patched model
+   * - B-7
+     - The layout is judged by a ``[frozen]`` table that reads the database, but the finishing step rewrites the fill of the base layers in the GDS, so a finished mask can differ from release 1.3 outside the metal change with no check seeing it.
+     - high
+     - The GDS of the ECO is compared with release 1.3 layer by layer.
+     - ``make check-eco-xor`` (XOR of every layer and purpose against release 1.3)
+   * - B-8
+     - The filter needs a register and a few gates at the bunch register. Taken from a distant spare group, their nets cross the core on the bunch register's select and the flag's input, and a group emptied for this change leaves nothing for the next one there.
+     - medium
+     - The logic takes its spare gates from the nearest spare groups, listed in the release 1.4 run record.
+     - the release 1.4 run record, and the ECO's sign-off (setup and hold, ``[frozen]`` goals of no cell added, removed, resized or moved)
+   * - B-9
+     - Release 1.4 reading ``ID`` 0x47B3 could not be told from release 1.3 over the ring, although its BC0 rule differs.
+     - high
+     - The revision bits are moved between their tie cells to read 0x47B4.
+     - the ``ID`` reads of ``+test=ring``, ``+test=resets``, ``+test=l1a_mask`` and ``+test=bc0`` against the patched model
