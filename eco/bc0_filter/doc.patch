@@ -116,14 +116,12 @@
  Schedule
  ~~~~~~~~
  
-@@ -546,6 +603,12 @@
+@@ -546,6 +603,10 @@
       - those L1As are sent, and the mask applies from the word given under L1A mask
     * - ``L1A_MASK`` bit set on a disabled link, or in a crossing with RESYNC
       - each acts as it would alone. A disabled or masked link sends A = 0, and RESYNC empties the queue of a masked link as of any other. ``DISABLED`` keeps its rule, so a masked link, whose stopped words enter the delay line with A = 0, can read 1 there sooner
-+   * - BC0 in the core cycle in which a write of ``BC0_OFFSET`` takes effect
-+     - the counter counts as not aligned: the BC0 loads the new offset, is not counted and leaves the flag at 0
-+   * - BC0 in the core cycle in which a ``BC0_OFFSET`` write loads the register, one cycle earlier
-+     - the BC0 is judged against the old offset, and the write then leaves the counter not aligned with the flag at 0
++   * - BC0 in word X and a write of ``BC0_OFFSET`` that the core executes in crossing X (crossings and core cycles as under L1A mask)
++     - a write executed in the first or second core cycle of X acts before the BC0, which finds the counter not aligned, so it loads the new offset, is not counted and leaves the flag at 0. A write executed in the third cycle acts after the BC0, which is judged against the old offset, and then leaves the counter not aligned with the flag at 0
 +   * - BC0 while a core soft reset drains or is asserted
 +     - dropped with the word; the first BC0 after the reset loads the offset, which is then 0
     * - soft reset request while the same reset runs
@@ -131,7 +129,7 @@
  
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -402,11 +402,21 @@
+@@ -402,11 +402,22 @@
  ~~~~~~~~~~~~~~~~
  
  Core domain.
@@ -149,12 +147,13 @@
 +``offset_write``, the core reset and ``rst_n`` clear ``realign_pending``, and ``offset_write`` wins over a set in the same cycle.
 +What the host and the links see is given in the interface document under BC0 alignment.
 +
-+The filter's register and gates are spare cells placed in release 1.3, and the revision bits are moved between their tie cells, so revision 4 is a metal change on the base of revision 3, release 1.3 being revision 3 without the filter and release 1.4 revision 4 with it.
++The filter's register and gates are spare cells placed in release 1.3, and the revision bits are moved between their tie cells, so revision 4 is a metal change on the base of revision 3.
++Release 1.3 is revision 3 without the filter, and release 1.4 is revision 4 with it.
 +
  gb_schedule and gb_sram_bank
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
  
-@@ -417,7 +427,7 @@
+@@ -417,7 +428,7 @@
  
  A ring read is issued at the end of phase 1 to a bank other than the one read in phase 0 of that crossing, and its 16-bit quarter is captured at the end of phase 0 of the next crossing through its own path.
  A ring write, with the bit mask of ``SCHED_MASK`` shifted to its quarter, is issued at the end of phase 1 or 2.
