@@ -280,7 +280,7 @@ The change was read against the requirements and the changed specification in th
    * - B-5
      - A write of ``BC0_OFFSET``, a core soft reset or ``rst_n`` with the flag set, after which the first mismatch on the new alignment would realign at once if the flag survived. The TTC and ring soft resets must keep it, or a BC0 that really moved is followed two orbits late.
      - medium
-     - ``offset_write``, the core reset and ``rst_n`` clear the flag, ``offset_write`` ahead of a set in the same cycle, and the TTC and ring soft resets leave it.
+     - ``offset_write``, the core reset and ``rst_n`` clear the flag, ``offset_write`` ahead of a set in the same cycle, and the TTC and ring soft resets leave it. The flag acts only on an aligned counter, and the BC0 that aligns it again loads the flag anew, so the clear by a write or a reset cannot be seen at the pins: the RTL patch with the clear by ``offset_write`` removed passes both runs.
      - ``+test=bc0`` (offset write with the flag set), ``+test=resets`` (each reset with the flag set, BC0 in every word across the end of each reset and after the lock, a held mismatch after each)
    * - B-6
      - The released ``workload``, ``queue_parity`` and ``ring_sram`` runs send a BC0 every four to nine words with the schedule on. With the filter every second BC0 is held, the counter runs through twice the slots, and the schedule reads slots that the runs never wrote.
