@@ -293,15 +293,15 @@
 +        idle_until(s, s.cursor + 4 * gm.XING)
 +
 +
-+def offset_write_timing(s, earliest, late=0):
++def offset_write_timing(s, earliest):
 +    """First ring cycle from earliest whose BC0_OFFSET write meets a BC0 word, and the edge index of that word. The
-+    word's decode is sampled by the edge that samples offset_write, or late cycles before it."""
++    word's decode is sampled by the edge that samples offset_write."""
 +    t0 = s.edges[0][0]
 +    first = max(s.ring_free, ring_cycle_at(earliest))
 +    for cycle in range(first, first + 1000):
 +        sample = gm.ring_edge(cycle + 38)
 +        edge = gm.HALF + ((sample - gm.HALF) // gm.P + 1) * gm.P
-+        target = edge + (OFFSET_WRITE_EDGES - late) * gm.P - DECODE_CROSSINGS * gm.XING
++        target = edge + OFFSET_WRITE_EDGES * gm.P - DECODE_CROSSINGS * gm.XING
 +        index = -((t0 - target + 2 * gm.P) // gm.XING)
 +        clear = SAMPLE_CLEARANCE <= edge - sample <= gm.P - SAMPLE_CLEARANCE
 +        if clear and arrival_time(t0 + index * gm.XING, 0) == target:
@@ -323,7 +323,7 @@
 +    # 1500, so the BC0 of the orbit after it matches.
 +    cycle, timed = offset_write_timing(s, s.cursor + (gm.ORBIT + 700) * gm.XING)
 +    realign = timed - gm.ORBIT
-+    first = words.bc0(realign - 600)
++    words.bc0(realign - 600)
 +    words.reads([STATUS], "aligned", before=realign - 300)
 +    words.bc0(realign - 300)
 +    words.reads([BUNCH], "one mismatch held", before=realign)
