@@ -246,7 +246,7 @@ BC0 filter change
 
 The BC0 realignment filter of release 1.4 (revision 4, ``ID`` 0x47B4) is a metal change on the routed and filled top of release 1.3.
 Its RTL and cases are patches in ``eco/bc0_filter`` on a copy of the release 1.3 sources, and the layout takes the filter's register and gates from the spare cells of release 1.3.
-The change was read against the requirements and the changed specification in the same way, with the patched model, the cases that it writes and the patched RTL run on the bench.
+Each row is a failing case of the change, worked through the changed specification, the patched model and the patched RTL on the bench.
 
 .. list-table::
    :header-rows: 1
