@@ -278,6 +278,9 @@ set select_gate [take aoi "filtered load select"]
 set flag_mux [take mux "flag next state, inverted"]
 set flag_inverter [take inv "flag next state"]
 set flag_gate [take nor "flag next state, cleared by offset_write"]
+set write_inverter [take nand "not offset_write"]
+set count_gate [take nand "not counted mismatch"]
+set count_inverter [take oai "counted mismatch"]
 
 # realign_pending: the spare flop keeps its clock, scan enable and chain, and takes the core reset
 set pending [pin_net $flop Q]
@@ -320,6 +323,23 @@ move_pin [$flag_gate findITerm B] $offset_write
 move_pin [$flag_gate findITerm Y] $flag_next
 move_pin [$flop findITerm D] $flag_next
 
+# a BC0 in the cycle of offset_write is no mismatch: mismatch_reg takes mismatch and not offset_write, from a
+# NAND gate and an OAI gate that serve as inverters
+set write_n [new_net eco_offset_write_n]
+set count_n [new_net eco_mismatch_n]
+set count [new_net eco_mismatch]
+move_pin [$write_inverter findITerm A] $offset_write
+move_pin [$write_inverter findITerm B] $offset_write
+move_pin [$write_inverter findITerm Y] $write_n
+move_pin [$count_gate findITerm A] $mismatch_next
+move_pin [$count_gate findITerm B] $write_n
+move_pin [$count_gate findITerm Y] $count_n
+foreach pin {A1 A2 B1} {
+  move_pin [$count_inverter findITerm $pin] $count_n
+}
+move_pin [$count_inverter findITerm Y] $count
+move_pin [[cell mismatch_reg] findITerm D] $count
+
 # revision 4: each bit's load moves to the tie cell of its new value
 set revision 4
 for {set bit 0} {$bit < 4} {incr bit} {
@@ -339,6 +359,32 @@ for {set bit 0} {$bit < 4} {incr bit} {
   if {[sinks $to] != 1} {
     error "revision bit $bit drives [sinks $to] loads"
   }
+}
+
+# each spare's distance to the farthest cell that it now joins
+puts $report "\nspare cells and the logic they join"
+foreach name $used {
+  set spare [cell $name]
+  lassign [place_um $spare] x y
+  set farthest 0.0
+  set far_cell ""
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK SCE SCD}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $spare} {
+        lassign [place_um [$other getInst]] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance > $farthest} {
+          set farthest $distance
+          set far_cell [[$other getInst] getName]
+        }
+      }
+    }
+  }
+  puts $report [format "  %-18s %-16s %6.1f um to %s" $name [[$spare getMaster] getName] $farthest $far_cell]
 }
 
 # the changed nets lose their wires; flow/eco_route.py routes them again with every other wire held

@@ -140,3 +140,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the filter's and the revision's nets, with room for a few that cover a pin which the change takes
+[[goal]]
+figure = "nets_rerouted"
+max = 30
