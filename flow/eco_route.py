@@ -148,6 +148,11 @@ def copy_wire(source, net):
     encoder.begin(odb.dbWire_create(net))
     junctions = {}
     layer = None
+    # The decoder gives no patch's offsets to Python, so they are read from the wire's codes, where a patch is
+    # code 14 followed by three operands.
+    codes = [source.getOpcode(index) & 0x1F for index in range(source.length())]
+    patches = [tuple(source.getData(index + offset) for offset in range(4))
+               for index, code in enumerate(codes) if code == 14]
     while True:
         opcode = decoder.next()
         if opcode == odb.dbWireDecoder.END_DECODE:
@@ -167,16 +172,16 @@ def copy_wire(source, net):
         elif opcode == odb.dbWireDecoder.TECH_VIA:
             junctions[decoder.getJunctionId()] = encoder.addTechVia(target_tech.findVia(decoder.getTechVia().getName()))
         elif opcode == odb.dbWireDecoder.RECT:
-            # the patch's offsets from the last point, read back from its shape
-            patch = odb.dbShape()
-            source.getShape(decoder.getJunctionId(), patch)
-            junctions[decoder.getJunctionId()] = encoder.addRect(patch.xMin() - x, patch.yMin() - y,
-                                                                 patch.xMax() - x, patch.yMax() - y)
+            junctions[decoder.getJunctionId()] = encoder.addRect(*patches.pop(0))
         elif opcode in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM):
             continue
         else:
             sys.exit(f"{net.getName()}: wire opcode {opcode} is not copied")
     encoder.end()
+
+
+def raw(wire):
+    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
 
 
 edited = odb.dbDatabase.create()
@@ -185,8 +190,7 @@ target = edited.getChip().getBlock()
 routed = sorted(name for name in changed if block.findNet(name) is not None and block.findNet(name).getWire())
 for name in routed:
     copy_wire(block.findNet(name).getWire(), target.findNet(name))
-    if sorted((layer.getName(), box) for layer, box in shapes(block.findNet(name).getWire())) != \
-            sorted((layer.getName(), box) for layer, box in shapes(target.findNet(name).getWire())):
-        sys.exit(f"{name}: the copied wire differs from the routed one")
+    if raw(block.findNet(name).getWire()) != raw(target.findNet(name).getWire()):
+        sys.exit(f"{name}: the copied wire's codes differ from the routed one's")
 print(f"eco route: {len(routed)} nets routed")
 odb.write_db(edited, f"{level_dir}/eco_splice.odb")
