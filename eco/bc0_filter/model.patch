@@ -318,9 +318,10 @@
 +    idle_until(s, after(s.ops[-1], 4))
 +    words = Words(s, 111)
 +
-+    # The second of two mismatching BC0s realigns, so the counter is aligned with no flag and ERROR bit 3 is set
-+    # when a write of 1500 meets the matching BC0 of the next orbit in the cycle of offset_write. That BC0 must load
-+    # 1500, so the BC0 of the orbit after it matches.
++    # The second of two mismatching BC0s realigns, so the counter is aligned with no flag when a write of 1500
++    # meets the matching BC0 of the next orbit in the cycle of offset_write. That BC0 must load 1500 without a count
++    # or ERROR bit 3, so both are cleared ahead of the write and read after it, and the BC0 of the orbit after it
++    # matches.
 +    cycle, timed = offset_write_timing(s, s.cursor + (gm.ORBIT + 700) * gm.XING)
 +    realign = timed - gm.ORBIT
 +    words.bc0(realign - 600)
@@ -329,17 +330,16 @@
 +    words.reads([BUNCH], "one mismatch held", before=realign)
 +    words.bc0(realign)
 +    words.reads([BUNCH, BC0_MISMATCHES, ERROR], "second mismatch realigns", before=realign + 900)
++    s.write(ERROR, 0x3F, at=s.cursor, label="clear error")
++    s.write(BC0_MISMATCHES, 0, label="clear mismatches")
 +    s.send_until(gm.ring_edge(cycle) - 2 * gm.XING, words)
 +    s.write(BC0_OFFSET, 1500, at=gm.ring_edge(cycle), label="offset 1500 in the cycle of a BC0")
 +    words.bc0(timed)
-+    s.send_until(after(s.ops[-1], 2), words)
++    words.reads([BC0_MISMATCHES, ERROR], "bc0 in the cycle of offset_write", before=timed + gm.ORBIT)
 +    base = words.bc0(timed + gm.ORBIT)
 +    words.reads([BUNCH], "bunch on the offset written with the BC0", before=base + 1100)
 +
 +    # one mismatching BC0 is counted and leaves the count, and a BC0 word with a parity error is not a BC0
-+    s.write(ERROR, 0x3F, at=s.cursor, label="clear error")
-+    s.write(BC0_MISMATCHES, 0, label="clear mismatches")
-+    s.send_until(after(s.ops[-1], 2), words)
 +    words.bc0(base + 1100)
 +    words.reads([BUNCH, BC0_MISMATCHES, ERROR, STATUS], "one mismatch", before=base + 2300)
 +    words.bc0(base + 2300, bad_parity=True)
