@@ -53,7 +53,7 @@
  
  Reading ``CONTROL`` gives bit 0 ``SCHED_ENABLE``, bit 1 set while a core soft reset drains or is asserted, bit 2 set while the TTC soft reset is asserted, and bit 3 as 0.
  Writing 1 to bit 1, 2 or 3 starts that reset, and writing 0 there does nothing.
-@@ -497,6 +498,62 @@
+@@ -497,6 +498,64 @@
       -
       - read 0
  
@@ -112,11 +112,13 @@
 +
 +Revision 3 (release 1.3) has no flag and loads ``BC0_OFFSET`` at every BC0, counting each mismatch, so a single bad BC0 moves the schedule for an orbit and the next good BC0 moves it back.
 +Revisions 3 and 4 behave alike wherever no BC0 mismatches on the aligned counter.
++They also differ at a BC0 in a crossing whose first or second core cycle executes a write of ``BC0_OFFSET``.
++Both revisions load the new offset there, but revision 3 also counts the BC0 and sets ``ERROR`` bit 3 when its count differs from the new offset.
 +
  Schedule
  ~~~~~~~~
  
-@@ -546,6 +603,10 @@
+@@ -546,6 +605,10 @@
       - those L1As are sent, and the mask applies from the word given under L1A mask
     * - ``L1A_MASK`` bit set on a disabled link, or in a crossing with RESYNC
       - each acts as it would alone. A disabled or masked link sends A = 0, and RESYNC empties the queue of a masked link as of any other. ``DISABLED`` keeps its rule, so a masked link, whose stopped words enter the delay line with A = 0, can read 1 there sooner
