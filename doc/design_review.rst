@@ -270,8 +270,8 @@ Each row is a failing case of the change, worked through the changed specificati
    * - B-3
      - The same BC0 in the cycle of ``offset_write`` still pulses ``mismatch``, because that pulse compares the counter with the new offset while ``aligned`` is 1. It is counted in ``BC0_MISMATCHES`` and sets ``ERROR`` bit 3 and the error pin, although the specification treats it as a BC0 on a counter that is not aligned. Release 1.3 counts it as well, where its model does not, and none of its runs reaches that cycle.
      - medium
-     - Open. The RTL patch gates the filter with ``offset_write`` but not the ``mismatch`` pulse, which needs the same term. The specification stands, and ``+test=bc0`` clears the count and the error flag after its timed write so that its later checks stay valid.
-     - ``+test=bc0_offset_write``, written by the patched case generator but kept out of the bench's run list, which already holds the twelve runs that sign-off allows. On the patched RTL it reads ``BC0_MISMATCHES`` 1 and ``ERROR`` 0x0008 where 0 is expected. Once the pulse is gated, ``+test=bc0`` can read the count after its timed write in place of clearing it.
+     - The RTL patch gates the ``mismatch`` pulse with ``offset_write`` as it gates the filter, so the BC0 is not counted and does not set ``ERROR`` bit 3. The interface states the difference from revision 3.
+     - ``+test=bc0``, which clears ``BC0_MISMATCHES`` and ``ERROR`` ahead of its timed write and reads both after it. With ``offset_write`` taken out of the ``mismatch`` term alone, it reads 1 and 0x0008 there. ``+test=bc0_offset_write`` holds the same case alone, outside the twelve listed runs.
    * - B-4
      - A BC0 word with a parity error while the flag is set. A filter that took the BC0 bit of the raw word would realign on a corrupted word, and one that cleared the flag on it would let the next bad BC0 through.
      - medium
