@@ -33,6 +33,27 @@ def shapes(wire):
             else:
                 yield shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
 
+    # the path iterator passes over patches, which are placed from the last point on the current layer
+    offsets = patch_offsets(wire)
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    x = y = 0
+    while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, _ = decoder.getPoint_ext()
+        elif opcode == odb.dbWireDecoder.RECT:
+            x1, y1, x2, y2 = offsets.pop(0)
+            yield decoder.getLayer(), (x + x1, y + y1, x + x2, y + y2)
+
+
+# The decoder gives no patch's offsets to Python, so they are read from the wire's codes, where a patch is code
+# 14 followed by three operands.
+def patch_offsets(wire):
+    codes = [wire.getOpcode(index) & 0x1F for index in range(wire.length())]
+    return [tuple(wire.getData(index + offset) for offset in range(4)) for index, code in enumerate(codes) if code == 14]
+
 
 # A pin that had no wire in the base, such as a spare's output or an unused tie cell's, may lie under another
 # net's wire, which the router cannot reach. A pass that ends with violations against held wiring names those
@@ -148,11 +169,7 @@ def copy_wire(source, net):
     encoder.begin(odb.dbWire_create(net))
     junctions = {}
     layer = None
-    # The decoder gives no patch's offsets to Python, so they are read from the wire's codes, where a patch is
-    # code 14 followed by three operands.
-    codes = [source.getOpcode(index) & 0x1F for index in range(source.length())]
-    patches = [tuple(source.getData(index + offset) for offset in range(4))
-               for index, code in enumerate(codes) if code == 14]
+    patches = patch_offsets(source)
     while True:
         opcode = decoder.next()
         if opcode == odb.dbWireDecoder.END_DECODE:
