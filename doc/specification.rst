@@ -1069,3 +1069,65 @@ Signals route on Metal1 to Metal5, but sign-off reports every signal port of the
 ``top_layer.py`` reads the routed top and lists each signal net with a shape on TopMetal1 or TopMetal2, or a via up to one of them, in its wire, its special wires or its port pins.
 Such a net passes only when its instance pins are exactly one pin of an ``sg13g2_IOPad`` cell and one pin of a bond pad, and every one of those shapes lies inside the outline of that pad cell or that bond pad.
 ``make check-top-layer-fails`` shows the check failing on two copies of the routed top, one with a TopMetal2 strap added to a core net and one with the ``core_clk`` port pin moved 500 um off its bond pad.
+
+Finish of a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seal ring and the fill of every layer exist only in the finished layout, so an ECO that changes only wires and vias is finished again from release 1.3's finished layout.
+``flow/eco_finish.py`` (``make finish-eco``) reads release 1.3's stream and finished layout and the ECO's stream, and writes ``build/glazingbar_eco/final/glazingbar.gds``.
+It stops unless both streams hold the same cells with the same content and place them alike.
+Via cells (``VIA_*``) are the only exception, since the ECO's wiring places them.
+The layers whose flat XOR between the two streams is not empty are the changed layers, and each must be Metal1 to Metal4 or Via1 to Via3.
+
+Every other layer keeps release 1.3's finished shapes, seal ring and fill included.
+On a changed layer the top's own shapes and the via placements are taken from the ECO's stream.
+On a changed metal, every fill square that touches the XOR grown by 0.42 um (``MFil_c`` of the kit's rule table) is removed, and an array that holds one is split into single placements.
+The removed squares, grown by the filler space of 0.42 um, and the grown XOR form the area that is filled again.
+That area is filled in the kit's order with the kit's own cells: the large squares, then the small squares, each on the kit's raster from the origin, then the squares of the gap fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fill
+     - Metal1 and Metal2
+     - Metal3 and Metal4
+   * - large square, raster step
+     - 3.5 um, 5.0 um
+     - 4.0 um, 6.0 um
+   * - small square, raster step
+     - 1.0 um, 2.5 um
+     - 1.0 um, 3.0 um
+   * - gap square, pitch
+     - 1.0 um, 1.42 um
+     - 1.0 um, 1.42 um
+
+Every new square keeps 0.42 um from metal of any drawing, pin, nofill or slit purpose and from every other square, and 1.0 um from TRANS.
+The output is written without GDS timestamps, so equal inputs give an equal file.
+The report in ``build/glazingbar_eco/finish/eco_finish.rpt`` lists the changed layers with their XOR area, the via placements changed and the fill squares removed and added on each metal.
+
+``flow/gds_xor.py`` (``make check-eco-xor``) compares the ECO's finished layout with release 1.3's for every layer and purpose that either holds, fill included, and names each by the kit's layer map.
+Its result is that of a flat XOR of the two top cells.
+Placements and top shapes that both layouts hold alike, by cell content and position, cover the same area in both, so the flat XOR is taken only over what is left.
+Texts are compared by string and position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - layers
+     - a difference
+   * - held
+     - Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2, every purpose
+     - fails
+   * - free
+     - Metal1 to Metal4 and Via1 to Via3, every purpose
+     - is listed
+   * - base
+     - every other layer of the layer map
+     - fails
+
+The check prints one line for each layer and purpose that differs, with its XOR area and shape count, and writes the lines to ``build/glazingbar_eco/xor/changed_layers.txt``, which is the list of changed masks for the ECO's record.
+It ends with ``GDS XOR PASS`` or ``GDS XOR FAIL``.
+It exits with 1 on a difference on a base or held layer and with 2 when it cannot run, as on a missing file, a layer number outside the layer map or more than one top cell.
+``make check-eco-xor-fails`` shows it passing on release 1.3 against itself and failing on two copies of release 1.3, one without one Activ fill box and one with a TopMetal1 shape moved by 1 um.
+``make eco-finish-trial`` finishes a trial stream from ``tests/cases/eco_trial_stream.py`` (two Metal2 wires and one Metal3 wire added near (1400, 1320) um, and 3 um cut from a Metal3 wire there) and runs the XOR and density checks on it.
