@@ -10,7 +10,7 @@ ECO_XOR_DIR = $(ECO_TOP_DIR)/xor
 ECO_HELD_LAYERS = Metal5,Via4,TopVia1,TopMetal1,TopVia2,TopMetal2
 GDS_XOR = $(PYTHON_EXE) flow/gds_xor.py --held $(ECO_HELD_LAYERS)
 
-.PHONY: finish-eco density-eco check-eco-xor check-eco-xor-fails eco-finish-trial
+.PHONY: finish-eco finish-eco-fails density-eco check-eco-xor check-eco-xor-fails eco-finish-trial
 
 $(ECO_FINISH_DIR)/finish.sig: $(BASE_STREAMED_GDS) $(BASE_FINISHED_GDS) $(ECO_STREAMED_GDS) flow/eco_finish.py \
 	flow/gds_xor.py FORCE
@@ -22,6 +22,16 @@ $(ECO_FINISHED_GDS): $(ECO_FINISH_DIR)/finish.sig
 	  $(BASE_STREAMED_GDS) $(BASE_FINISHED_GDS) $(ECO_STREAMED_GDS) $@
 
 finish-eco: $(ECO_FINISHED_GDS)
+
+# a stream whose change reaches a held layer is refused
+finish-eco-fails: $(BASE_STREAMED_GDS) $(BASE_FINISHED_GDS) tests/cases/eco_xor_cases.py flow/eco_finish.py flow/gds_xor.py
+	@mkdir -p $(ECO_FINISH_DIR)/cases
+	$(PYTHON_EXE) tests/cases/eco_xor_cases.py $(BASE_STREAMED_GDS) $(ECO_FINISH_DIR)/cases topmetal1_moved
+	! $(PYTHON_EXE) flow/eco_finish.py --held $(ECO_HELD_LAYERS) --report $(ECO_FINISH_DIR)/cases/eco_finish.rpt \
+	  $(BASE_STREAMED_GDS) $(BASE_FINISHED_GDS) $(ECO_FINISH_DIR)/cases/topmetal1_moved.gds \
+	  $(ECO_FINISH_DIR)/cases/topmetal1_moved_finished.gds 2> $(ECO_FINISH_DIR)/cases/eco_finish.log
+	grep -x "ECO finish stopped: TopMetal1.drawing changes, and it is a base or held layer" \
+	  $(ECO_FINISH_DIR)/cases/eco_finish.log
 
 density-eco: $(ECO_FINISHED_GDS) flow/density_check.py
 	$(PYTHON_EXE) flow/density_check.py $< $(ECO_FINISH_DIR)/density
@@ -35,7 +45,8 @@ check-eco-xor: $(BASE_FINISHED_GDS) $(ECO_FINISHED_GDS) flow/gds_xor.py
 # (exit 2) does not count
 check-eco-xor-fails: $(BASE_FINISHED_GDS) tests/cases/eco_xor_cases.py flow/gds_xor.py
 	@mkdir -p $(ECO_XOR_DIR)/cases
-	$(PYTHON_EXE) tests/cases/eco_xor_cases.py $(BASE_FINISHED_GDS) $(ECO_XOR_DIR)/cases
+	$(PYTHON_EXE) tests/cases/eco_xor_cases.py $(BASE_FINISHED_GDS) $(ECO_XOR_DIR)/cases activ_fill_removed
+	$(PYTHON_EXE) tests/cases/eco_xor_cases.py $(BASE_FINISHED_GDS) $(ECO_XOR_DIR)/cases topmetal1_moved
 	$(GDS_XOR) --list $(ECO_XOR_DIR)/cases/base.txt $(BASE_FINISHED_GDS) $(BASE_FINISHED_GDS)
 	$(GDS_XOR) --list $(ECO_XOR_DIR)/cases/activ.txt $(BASE_FINISHED_GDS) $(ECO_XOR_DIR)/cases/activ_fill_removed.gds \
 	  > $(ECO_XOR_DIR)/cases/activ.log; test $$? -eq 1
