@@ -1078,6 +1078,7 @@ The seal ring and the fill of every layer exist only in the finished layout, so 
 It stops unless both streams hold the same cells with the same content and place them alike.
 Via cells (``VIA_*``) are the only exception, since the ECO's wiring places them.
 The layers whose flat XOR between the two streams is not empty are the changed layers, and each must be Metal1 to Metal4 or Via1 to Via3.
+``make finish-eco-fails`` shows the finish refusing a copy of release 1.3's stream with one TopMetal1 shape moved.
 
 Every other layer keeps release 1.3's finished shapes, seal ring and fill included.
 On a changed layer the top's own shapes and the via placements are taken from the ECO's stream.
