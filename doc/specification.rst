@@ -1109,6 +1109,7 @@ The report in ``build/glazingbar_eco/finish/eco_finish.rpt`` lists the changed l
 ``flow/gds_xor.py`` (``make check-eco-xor``) compares the ECO's finished layout with release 1.3's for every layer and purpose that either holds, fill included, and names each by the kit's layer map.
 Its result is that of a flat XOR of the two top cells.
 Placements and top shapes that both layouts hold alike, by cell content and position, cover the same area in both, so the flat XOR is taken only over what is left.
+Where what is left covers more than 1% of the die on a layer, that layer is compared in tiles of 250 um over the whole die with four threads.
 Texts are compared by string and position.
 
 .. list-table::

@@ -99,9 +99,12 @@ def remove_fill(layout, top, number, keep_out):
     fill_cells = {cell.cell_index() for cell in layout.each_cell()
                   if cell.child_cells() == 0 and not cell.shapes(filler).is_empty()
                   and all(cell.shapes(layer).is_empty() for layer in layout.layer_indexes() if layer != filler)}
-    frame = keep_out.bbox()
-    candidates = [child for child in top.each_inst()
-                  if child.cell_index in fill_cells and child.bbox().touches(frame)]
+    candidates = {}
+    for polygon in keep_out.each():
+        for child in top.each_touching_inst(polygon.bbox()):
+            if child.cell_index in fill_cells:
+                candidates.setdefault(f"{child.cell_index} {gds_xor.placed(child)}", child)
+    candidates = [candidates[key] for key in sorted(candidates)]
     elements = db.Region()
     elements.merged_semantics = False
     for child in candidates:

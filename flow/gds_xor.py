@@ -11,6 +11,9 @@ import klayout.db as db
 
 # exit status: 0 no difference on a base or held layer, 1 a difference there, 2 the check could not run
 LAYER_PROPERTIES = f"{os.environ.get('PDK_ROOT', '')}/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"
+# where what is left over covers more than this share of the die, the layer is compared in tiles over the whole
+# die, which is faster than a flat XOR within a large and fragmented area
+LARGE, TILE_UM, THREADS = 0.01, 250, 4
 BACK_END = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2",
             "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"}
 
@@ -110,6 +113,21 @@ def texts(layout, cell, layer):
     return found
 
 
+def tiled_xor(first, second, pair):
+    (layout_a, top_a), (layout_b, top_b) = first, second
+    processor = db.TilingProcessor()
+    processor.dbu = layout_a.dbu
+    processor.tile_size(TILE_UM, TILE_UM)
+    processor.threads = THREADS
+    processor.input("a", layout_a, top_a.cell_index(), layout_a.layer(*pair))
+    processor.input("b", layout_b, top_b.cell_index(), layout_b.layer(*pair))
+    region = db.Region()
+    processor.output("x", region)
+    processor.queue("_output(x, a ^ b)")
+    processor.execute(f"xor {pair[0]}/{pair[1]}")
+    return region.merged()
+
+
 def xor_layers(first, second, pairs):
     """{pair: (xor region, count of texts that differ)}, equal to a flat XOR of the two top cells.
 
@@ -125,7 +143,9 @@ def xor_layers(first, second, pairs):
         candidate = (db.Region(scratch_a.begin_shapes_rec(layer_a)) + db.Region(scratch_b.begin_shapes_rec(layer_b)))
         candidate.merge()
         region = db.Region()
-        if not candidate.is_empty():
+        if candidate.area() > LARGE * top_a.bbox().area():
+            region = tiled_xor(first, second, pair)
+        elif not candidate.is_empty():
             flat_a = db.Region(db.RecursiveShapeIterator(layout_a, top_a, layer_a, candidate, True)) & candidate
             flat_b = db.Region(db.RecursiveShapeIterator(layout_b, top_b, layer_b, candidate, True)) & candidate
             region = (flat_a ^ flat_b).merged()

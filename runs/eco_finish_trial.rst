@@ -72,6 +72,8 @@ The finish replaced the via placement, and the XOR check passed with Metal2, Via
      - 32 to 43 s
    * - ``flow/gds_xor.py``, trial and bad copies
      - 49 to 54 s
+   * - ``flow/gds_xor.py``, release 1.3's stream against its finished layout (18 base and held layers differ)
+     - 100 s
    * - ``flow/eco_finish.py``, trial
      - 60 s
    * - ``make check-eco-xor-fails``
