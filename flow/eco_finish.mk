@@ -59,7 +59,11 @@ check-eco-xor-fails: $(BASE_FINISHED_GDS) tests/cases/eco_xor_cases.py flow/gds_
 # ECO's own stream exists
 ECO_TRIAL_DIR = build/glazingbar_eco_trial
 
-eco-finish-trial: $(BASE_STREAMED_GDS) tests/cases/eco_trial_stream.py
-	@mkdir -p $(ECO_TRIAL_DIR)/final
+eco-finish-trial: $(BASE_STREAMED_GDS) $(BASE_FINISHED_GDS) tests/cases/eco_trial_stream.py flow/eco_finish.py \
+	flow/gds_xor.py flow/density_check.py
+	@mkdir -p $(ECO_TRIAL_DIR)/final $(ECO_TRIAL_DIR)/finish $(ECO_TRIAL_DIR)/xor
 	$(PYTHON_EXE) tests/cases/eco_trial_stream.py $(BASE_STREAMED_GDS) $(ECO_TRIAL_DIR)/final/$(TOP)_streamed.gds
-	$(MAKE) --no-print-directory ECO_TOP_DIR=$(ECO_TRIAL_DIR) finish-eco check-eco-xor density-eco
+	$(PYTHON_EXE) flow/eco_finish.py --held $(ECO_HELD_LAYERS) --report $(ECO_TRIAL_DIR)/finish/eco_finish.rpt \
+	  $(BASE_STREAMED_GDS) $(BASE_FINISHED_GDS) $(ECO_TRIAL_DIR)/final/$(TOP)_streamed.gds $(ECO_TRIAL_DIR)/final/$(TOP).gds
+	$(GDS_XOR) --list $(ECO_TRIAL_DIR)/xor/changed_layers.txt $(BASE_FINISHED_GDS) $(ECO_TRIAL_DIR)/final/$(TOP).gds
+	$(PYTHON_EXE) flow/density_check.py $(ECO_TRIAL_DIR)/final/$(TOP).gds $(ECO_TRIAL_DIR)/finish/density
