@@ -591,3 +591,4 @@ include flow/finish.mk
 include flow/views.mk
 include eco/eco.mk
 include flow/eco_layout.mk
+include flow/eco_finish.mk

@@ -76,7 +76,8 @@ checks-eco:
 	$(MAKE) --no-print-directory checks CHECKS_DIR=build/checks_eco CHECKS_TOP_SIGNOFF=$(ECO_SIGNOFF) \
 	  CHECKS_TOP_ODB=$(ECO_TOP_DIR)/final/$(TOP).odb
 
-ECO_SCRIPTS = scan-sim-eco scan-sim-eco-fails reset-xcheck-eco checks-eco check-eco-xor check-eco-xor-fails
+ECO_SCRIPTS = scan-sim-eco scan-sim-eco-fails reset-xcheck-eco checks-eco check-eco-xor check-eco-xor-fails finish-eco-fails \
+	density-eco
 
 # picture of the ECO's routed top, with the cells that the ECO connects marked
 PICTURE_ECO ?= doc/images/glazingbar_eco_routed.png
