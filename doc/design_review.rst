@@ -302,3 +302,18 @@ Each row is a failing case of the change, worked through the changed specificati
      - high
      - The revision bits are moved between their tie cells to read 0x47B4.
      - the ``ID`` reads of ``+test=ring``, ``+test=resets``, ``+test=l1a_mask`` and ``+test=bc0`` against the patched model
+   * - B-10
+     - The changed nets are routed on the released database in place. In a trial the detailed router took Metal5 for five of them and rerouted three neighbours, one a ``core_clk`` trunk, so a held mask and the released clock wiring would have changed.
+     - high
+     - The changed nets are routed in a scratch copy on Metal2 to Metal4 with every other net's wiring as obstructions, and only their wires are copied back.
+     - the ECO's sign-off, ``frozen`` (``layer/Metal5`` to ``layer/TopMetal2``, ``clock_tree``) and ``make check-eco-xor``
+   * - B-11
+     - The output of a spare gate and an unused revision tie cell had no wire in release 1.3, and other nets' Metal2 wires run over them, so the router cannot reach those pins while every other wire is held.
+     - medium
+     - A routing pass that ends with violations against held wiring routes those nets again in the next pass, if they stay below Metal5 (four nets in the trial).
+     - the routing pass's own violation count, and sign-off's ``routing`` check on the ECO
+   * - B-12
+     - The path iterator of the database passes over wire patches. A copy or an obstruction built from it loses the router's minimum-area patches, which in a trial left 18 minimum-area errors on the changed nets and a Metal2 wire 0.125 um from a held patch.
+     - high
+     - Patches are read from the wire's codes, both for the obstructions and for the copy, and each copied wire is compared code for code with the routed one.
+     - sign-off's ``routing`` check on the ECO, and the copy's own comparison in ``flow/eco_route.py``

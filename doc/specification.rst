@@ -911,6 +911,45 @@ The flow reports counts, area and capacitance from these values.
 
 Decaps are spacer cells (``CORE SPACER``) without logic, so they stay out of the cell area in the utilization and hold buffer checks, as fill cells do.
 
+Metal-only ECO
+--------------
+
+Release 1.4 is made from release 1.3's final top by a change of wires and vias alone, so every cell of release 1.3, fill and decap cells included, keeps its master and place.
+``flow/eco_bc0_filter.tcl`` finds the terms of the change in the released netlist by query: ``bc0``, ``decoded``, ``offset_write``, the next state of ``mismatch_reg`` (which already holds the compare of the following count with the offset) and the NAND of ``bc0`` and ``decoded``.
+The loads of ``bc0`` whose fan-out reaches only the bunch registers' data pins move to the filtered load select.
+The inverter of ``bc0`` that also feeds the orbit counter's clock gate moves to the select, and its orbit load to a spare inverter of ``bc0``.
+
+The cells come from the spare groups on the ungated ``core_clk`` tree, each the free cell of its kind nearest to the bunch logic, which gives all ten to the ``regs`` group (about 60 to 85 um from the bunch logic).
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+   * - ``sg13g2_sdfrbpq_1``
+     - ``realign_pending``, with its clock, scan enable and chain as placed, and ``RESET_B`` moved from its tie cell to the nearest net of the core reset tree with room under the fanout limit
+   * - ``sg13g2_inv_2``
+     - not ``bc0``
+   * - ``sg13g2_nor2_1``
+     - not (``offset_write`` or ``realign_pending``)
+   * - ``sg13g2_a21oi_1``
+     - load select, ``bc0`` and not (mismatch and not ``offset_write`` and not ``realign_pending``)
+   * - ``sg13g2_mux2_1``, ``sg13g2_inv_2``, ``sg13g2_nor2_1``
+     - next ``realign_pending``, not ``offset_write`` and (mismatch, or no BC0 while the flag is set)
+   * - two ``sg13g2_nand2_1`` and ``sg13g2_o21ai_1``
+     - next ``mismatch``, mismatch and not ``offset_write``, with one NAND gate and the OAI gate used as inverters
+
+Each revision bit's load moves to the tie cell of its new value, bits 0 and 1 to their ``sg13g2_tielo`` and bit 2 to its ``sg13g2_tiehi``, so ``ID`` reads 0x47B4.
+
+The changed nets are routed again on Metal2 to Metal4 (``ECO_TOP_ROUTING_LAYER``), so that Metal5, the grid's TopMetal1 and TopMetal2 and their vias stay as released.
+The detailed router rips up and reroutes neighbours of a net that it routes, and it stops on the released guides of nets above the lowered top layer, so ``flow/eco_route.py`` routes in a scratch copy.
+There every other net's wires, patches included, become obstructions within 30 um (``ECO_ROUTE_MARGIN``) of the changed pins, and the net is removed, and every routing layer is blocked outside that window.
+A pin that had no wire in release 1.3 (a spare's output, an unused tie cell's) can lie under another net's wire.
+A pass whose violations lie against held wiring names those nets, and the next pass routes them again with the changed ones, provided that they stay below Metal5.
+The routed wires are copied into the edited database code for code and checked against the scratch copy's.
+Sign-off's ``[frozen]`` table holds ``base_layers``, ports, pins, outline, the clock tree and the layers from Metal5 up, with goals of no cell added, removed, resized or moved and at most 30 rerouted nets.
+The layout is finished again from release 1.3's finished layout, as given under Finish of a metal-only ECO.
+
 RTL freeze
 ----------
 
