@@ -303,7 +303,7 @@ Each row is a failing case of the change, worked through the changed specificati
      - The revision bits are moved between their tie cells to read 0x47B4.
      - the ``ID`` reads of ``+test=ring``, ``+test=resets``, ``+test=l1a_mask`` and ``+test=bc0`` against the patched model
    * - B-10
-     - The changed nets are routed on the released database in place. In a trial the detailed router took Metal5 for five of them and rerouted three neighbours, one a ``core_clk`` trunk, so a held mask and the released clock wiring would have changed.
+     - The changed nets are routed on the released database in place. In a trial the detailed router took Metal5 for eight of them and rerouted three neighbours, one a ``core_clk`` trunk, so a held mask and the released clock wiring would have changed.
      - high
      - The changed nets are routed in a scratch copy on Metal2 to Metal4 with every other net's wiring as obstructions, and only their wires are copied back.
      - the ECO's sign-off, ``frozen`` (``layer/Metal5`` to ``layer/TopMetal2``, ``clock_tree``) and ``make check-eco-xor``
