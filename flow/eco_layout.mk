@@ -79,12 +79,13 @@ checks-eco:
 ECO_SCRIPTS = scan-sim-eco scan-sim-eco-fails reset-xcheck-eco checks-eco check-eco-xor check-eco-xor-fails finish-eco-fails \
 	density-eco
 
-# picture of the ECO's routed top, with the cells that the ECO connects marked
-PICTURE_ECO ?= doc/images/glazingbar_eco_routed.png
+# picture of the window of the ECO's routed top that holds its rerouted nets, over the cells and other wires there
+PICTURE_ECO ?= doc/images/glazingbar_eco_window.png
 
-picture-eco: $(ECO_TOP_DIR)/final/$(TOP).odb $(TOP_DIR)/final/$(TOP).odb
+picture-eco: $(ECO_TOP_DIR)/final/$(TOP).odb
 	@mkdir -p $(dir $(PICTURE_ECO))
-	$(PYTHON_EXE) flow/picture.py $(ECO_TOP_DIR)/final.def $(PICTURE_ECO) $(TOP_DIR)/final.def
+	cat $(ECO_TOP_DIR)/eco_nets.txt $(wildcard $(ECO_TOP_DIR)/eco_released.txt) > $(ECO_TOP_DIR)/picture_nets.txt
+	$(PYTHON_EXE) flow/picture_eco.py $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/picture_nets.txt $(PICTURE_ECO)
 
 # hand-off views of the ECO's chip, as for the release's top, in build/views/glazingbar_eco; make views writes them too
 $(eval $(call level_views,$(TOP),$(FRAMER_LIBS),$(ECO_TOP_DIR)/final/$(TOP).gds,$(ECO_TOP_DIR),$(TOP)_eco))
