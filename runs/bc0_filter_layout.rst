@@ -1,0 +1,85 @@
+BC0 filter, layout trials
+=========================
+
+The layout of release 1.4 was first built on the development build, whose top is release 1.3's (the final DEF of pass F, equal to the release run's).
+Each trial ran ``flow/eco_bc0_filter.tcl`` and then the routing of the changed nets at eight threads, and was judged by the ECO's sign-off groups that need no GDS, run from the patched copy.
+
+Routing in place
+----------------
+
+The first trial routed the changed nets in the edited database itself, with ``global_route -start_incremental`` and ``-end_incremental`` around the edit and ``detailed_route`` after it, as release 1.2 did.
+The router ended with no violation and no antenna error, but it gave eight of the changed nets Metal5 segments, and it rerouted three nets that the change did not touch (``_3716_``, ``u_regs.core_counts[5]`` and the trunk net ``core_clk_trunk_net_3``).
+Metal5 belongs to the grid's layers that the change must leave as released.
+With the signal layers set to Metal2 to Metal4, the detailed router stopped before routing:
+
+.. code-block:: text
+
+   [ERROR DRT-0155] Guide in net _0776_ uses layer Metal5 (10) that is outside the allowed routing range [Metal2 (4), Metal4 (8)] with via access on [Metal1 (2)].
+
+Routing in a scratch copy
+-------------------------
+
+``flow/eco_route.py`` now routes in a scratch copy, where every other net's wires within 30 um of the changed pins are obstructions and the net itself is removed.
+Made special instead of removed, such nets crashed the detailed router as it wrote its pin access points back (signal 11 in ``dbITerm::setAccessPoint``).
+
+The first pass ended with four Metal2 shorts at the outputs of two revision tie cells, ``u_regs.u_revision.g_bit[0].u_low`` and ``g_bit[1].u_low``.
+These outputs had no wire in release 1.3, and other nets' Metal2 wires cross them.
+A pass whose violations lie against held wiring now names those nets, and the next pass routes them again with the changed ones.
+With the ``mismatch`` gate of the final patch the first pass ended with nine violations, and the second pass routed the 26 changed nets and the four named ones (``_3559_``, ``_3716_``, ``event_count[8]`` and ``u_regs.core_counts[5]``, all on Metal2 to Metal4) with none.
+
+.. code-block:: text
+
+   eco route: 26 nets in a window of 283 x 189 um, 12209 nets held, 73985 obstructions
+   eco route: 9 violations, 4 held nets to route again
+   eco route: 30 nets in a window of 283 x 302 um, 12205 nets held, 100221 obstructions
+   eco route: 24 nets routed
+
+Six of the 30 nets are left with their tie cell alone (the unused tie output of revision bits 0, 1 and 2, and three tie nets of the ``regs`` group, all of whose loads the change took) and need no wire.
+
+Two faults were found by sign-off's routing check and fixed in the script.
+The copy into the edited database first lost the router's wire patches, because the wire decoder gives a patch's offsets to Tcl and C++ but not to Python.
+The check read 15 minimum-area errors on Metal2 and 3 on Metal3, each at a via stack of a changed net.
+Patches are now read from the wire's codes, and each copied wire is compared code for code with the routed one.
+The obstructions were then still built from the database's path iterator, which passes over patches, so a new Metal2 wire of ``offset_write`` ended 0.125 um from a patch of the scan-enable net ``net5394``, which the check read as a Metal2 spacing error.
+The held nets' patches are now obstructions too.
+
+Sign-off without the GDS
+------------------------
+
+On the final route, sign-off's logic, timing, routing and antenna groups, from the patched copy:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 20 s
+   PASS  rtl          6 of 6 items passed, 49 s
+   PASS  frozen       12 of 12 items passed, 62 s
+   PASS  slack        36 of 36 items passed, 45 s
+   PASS  electrical   19 of 19 items passed, 44 s
+   figures: synth_cells=6346 wire_length_um=1.3279e+06 period_ns=8.316 setup_slack_ns=0.1202 hold_slack_ns=0.051422
+
+Setup and hold are those of release 1.3 (+0.120 ns and +0.051 ns), so the worst paths lie outside the change.
+``frozen`` counts no cell added, removed, resized or moved and 30 nets rerouted, and finds no change in ports, ``base_layers``, pins, pin order, outline, clock tree or the layers from Metal5 up.
+
+Finish
+------
+
+``make finish-eco`` took 114 s on the ECO's stream.
+
+.. code-block:: text
+
+   changed layer             xor um2   shapes
+   Metal1.drawing              0.049        9
+   Metal2.drawing            122.667      141
+   Via1.drawing                1.066       31
+   Via2.drawing                6.065      168
+   Metal3.drawing            244.407      111
+   Via3.drawing                2.238       62
+   Metal4.drawing            116.915       30
+
+   metal    fill removed  kit large  kit small      gap  refill um2
+   Metal2             50          0          0        3       3.000
+   Metal3            109          0          0       30      30.000
+   Metal4             78          0          0        2       2.000
+
+Metal1 changes only at the via enclosures of new ``Via1`` cuts on cell pins.
+``make check-eco-xor`` passed with Metal1 to Metal4 and Via1 to Via3 changed and every base and held layer equal to release 1.3's, and ``make density-eco`` passed with no marker.
