@@ -57,7 +57,7 @@ Figures of the release 1.3 run of 09194ff (`runs/release_1_3.rst`), from the top
 
     make ci
 
-It runs two lanes side by side within the 15 cores: `signoff run` of `lock,design,bench,mutants,coverage` on `link_framer`, and the same on the top followed by the top placed with the committed framer abstract (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both placed levels, the floorplan and scan check, the pad order table check, the phase-copy check and the scan shift simulation of the placed netlists, each check with its failing cases.
+It runs two lanes side by side within the 15 cores: `signoff run` of `lock,design,bench,mutants,coverage` on `link_framer`, and the same on the top followed by the top placed with the committed framer abstract (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both placed levels, the floorplan and scan check, the pad order table check, the phase-copy check and the scan shift simulation of the placed netlists, each check with its failing cases, and the bench of release 1.4's ECO on its patched copy.
 It prints each lane's steps and the count of passed and failed steps, and fails if any step fails. `.ci/run` calls it on a clean checkout. On a clean clone of 37ad863 with an empty HOME, alone on the machine, it gave "ci: 15 passed, 0 failed" in 912 s (1190 s for bcd4604 held to eight cores beside a DRC run).
 
 ## Sign-off
@@ -65,6 +65,7 @@ It prints each lane's steps and the count of passed and failed steps, and fails 
     make signoff
 
 It builds `link_framer` and the top from the RTL to GDS, runs `signoff run` at each level, then the project's scripts on the routed netlists and sign-off runs: the scan shift simulation, the four-state reset simulation, and the scripts in `checks/` (flat timing across both levels, insertion delay and skew, clock-to-out spread, hold-buffer area, utilization, DC electromigration, signal nets above Metal5).
+Beside the top's sign-off it builds the metal-only ECO of release 1.4 on the top's final database: the patches of `eco/bc0_filter` on a copy of the sources, the splice and routing of `flow/eco_bc0_filter.tcl` and `flow/eco_route.py`, the finish from the top's finished layout (`flow/eco_finish.py`), the ECO's sign-off (`signoff/glazingbar_eco.toml`), the same scripts on the ECO, the GDS XOR against the top, and the hand-off views of the ECO's chip and `link_framer`.
 Every stage is keyed by the content of its inputs, so file dates start nothing. `make update-views` copies a rebuilt framer abstract into `views/`, which the top is placed with, and `make views` writes the hand-off views (`doc/integration.rst`, section Hand-off views).
 
 ## Required tools
