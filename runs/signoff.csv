@@ -23,20 +23,20 @@ glazingbar_eco,bench_l1a_latency_spread_cycles,0
 glazingbar_eco,bench_link_mbps,1282.1
 glazingbar_eco,bench_workload_end_ns,278350
 glazingbar_eco,bench_workload_start_ns,218774
-glazingbar_eco,cell_area_um2,211545
+glazingbar_eco,cell_area_um2,215959
 glazingbar_eco,core_area_um2,3.4027e+06
 glazingbar_eco,die_area_um2,7.20922e+06
 glazingbar_eco,excepted_endpoints,418
 glazingbar_eco,exceptions,28
-glazingbar_eco,hold_slack_ns,0.06007
+glazingbar_eco,hold_slack_ns,0.051422
 glazingbar_eco,max_delays_ns,8.316
 glazingbar_eco,multicycles,2
 glazingbar_eco,period_ns,8.316
-glazingbar_eco,power_mw,96.482
-glazingbar_eco,setup_slack_ns,0.088983
-glazingbar_eco,synth_cells,6327
-glazingbar_eco,timed_endpoints,6808
-glazingbar_eco,wire_length_um,1.2938e+06
+glazingbar_eco,power_mw,97.4578
+glazingbar_eco,setup_slack_ns,0.120201
+glazingbar_eco,synth_cells,6346
+glazingbar_eco,timed_endpoints,6824
+glazingbar_eco,wire_length_um,1.32799e+06
 link_framer,bench_l1a_latency_bx,2.95
 link_framer,bench_l1a_latency_spread_cycles,0
 link_framer,bench_link_mbps,1282.1
