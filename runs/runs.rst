@@ -583,3 +583,14 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - 0
      - 215,959 um2 (routed, 2,819.6 um2 of spares), 30,107 decaps
      - release_1_3.rst; final DEF equal to pass F's; SIGNOFF OPEN on the 'tool:' row only; every script passes
+   * - BC0 filter ECO, development build
+     - ``glazingbar_eco``
+     - 4c7d33d (the layout of 4af4cc9)
+     - sign-off (GDS) of the metal-only ECO on release 1.3's top of pass F
+     - +0.120 ns at slow (flat +0.120 ns)
+     - 0
+     - +0.051 ns fast (func), +0.063 ns fast (shift)
+     - 0
+     - 0
+     - 215,959 um2, no cell added, removed, resized or moved; 30 nets rerouted
+     - bc0_filter_layout.rst; SIGNOFF FAIL on ``record`` only (the ECO's rows held release 1.2's figures, recorded again in 4c7d33d), routing open on its 'tool:' row; every ECO script passes
