@@ -118,5 +118,5 @@ The utilization script counts the ten spare cells that now carry the filter as s
 
 Paths through the filter, from a session of OpenSTA on the ECO's database with the sign-off's SPEF of each corner and the functional SDC:
 
-* setup at slow: ``bunch[7]_reg`` through the load select to ``bunch[7]_reg/D``, +1.639 ns; ``bunch[0]_reg`` to ``mismatch_reg/D``, +2.013 ns, and to the flag's ``D``, +2.688 ns;
+* setup at slow: through the load select, +1.639 ns at ``bunch[7]_reg/D``; ``bunch[0]_reg`` to ``mismatch_reg/D``, +2.013 ns, and to the flag's ``D``, +2.688 ns;
 * hold at fast: ``offset_write_reg`` to the flag's ``D``, +0.207 ns, and to ``mismatch_reg/D``, +0.419 ns.
