@@ -58,7 +58,7 @@ Figures of the release 1.3 run of 09194ff (`runs/release_1_3.rst`), from the top
     make ci
 
 It runs two lanes side by side within the 15 cores: `signoff run` of `lock,design,bench,mutants,coverage` on `link_framer`, and the same on the top followed by the top placed with the committed framer abstract (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both placed levels, the floorplan and scan check, the pad order table check, the phase-copy check and the scan shift simulation of the placed netlists, each check with its failing cases, and the bench of release 1.4's ECO on its patched copy.
-It prints each lane's steps and the count of passed and failed steps, and fails if any step fails. `.ci/run` calls it on a clean checkout. On a clean clone of 37ad863 with an empty HOME, alone on the machine, it gave "ci: 15 passed, 0 failed" in 912 s (1190 s for bcd4604 held to eight cores beside a DRC run).
+It prints each lane's steps and the count of passed and failed steps, and fails if any step fails. `.ci/run` calls it on a clean checkout. On a clean clone of 4c7d33d with an empty HOME, held to seven cores beside a release run, it gave "ci: 16 passed, 0 failed" in 1225 s (912 s for 37ad863 alone on the machine, before the ECO's bench joined).
 
 ## Sign-off
 
