@@ -120,3 +120,19 @@ Paths through the filter, from a session of OpenSTA on the ECO's database with t
 
 * setup at slow: through the load select, +1.639 ns at ``bunch[7]_reg/D``; ``bunch[0]_reg`` to ``mismatch_reg/D``, +2.013 ns, and to the flag's ``D``, +2.688 ns;
 * hold at fast: ``offset_write_reg`` to the flag's ``D``, +0.207 ns, and to ``mismatch_reg/D``, +0.419 ns.
+
+Antennas with the stricter deck
+-------------------------------
+
+The kit's antenna deck passes a gate whose driver only a higher metal joins.
+The stricter copy of it that sign-off's notes give, which counts only diodes, ran on the ECO's finished GDS and on release 1.3's, three threads each, in 48 minutes.
+Both gave the same markers, so the ECO's rerouted nets add none:
+
+.. code-block:: text
+
+   Ant.b_Metal3     12 gates, highest ratio 754, 8 over 220
+   Ant.b_Metal4     26 gates, highest ratio 754, 22 over 220
+   Ant.b_Metal5     26 gates, the same as on Metal4, and so on TopMetal1 and TopMetal2
+
+The gates lie in the core column from x = 1297 to 1577 um, west of the framers, from y = 549 to 2178 um.
+They belong to release 1.3's layout and were not worked through in this change; a metal-only fix for them would need the spare diodes and layer changes near each gate.
