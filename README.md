@@ -47,6 +47,8 @@ Figures of the release 1.3 run of 09194ff (`runs/release_1_3.rst`), from the top
 
 ## Open items
 
+- Release 1.4, the BC0 realignment filter and `ID` 0x47B4 as a metal-only ECO on release 1.3's routed and filled top, is built by `make signoff` and was signed off on the development build (`runs/bc0_filter_layout.rst`, `runs/bc0_filter_function.rst`): every check but `record` passed, which failed on release 1.2's rows in `runs/signoff.csv`, since recorded again. Its release run from a clean clone is still to be made.
+- The stricter antenna deck of sign-off's notes gives 26 gates west of the framers with a cumulative ratio over 200 (22 over 220, up to 754) on release 1.3's finished GDS, and the same on the ECO's; the kit's deck and sign-off's antenna check pass.
 - `routing:top_layer` ('tool:' row in `signoff/pending`): sign-off counts the 44 signal ports' pins on their TopMetal2 bond pads as signal routing above Metal5. `make check-top-layer` stands in and passes: each such net joins only its pad cell and bond pad, with no wire or via above Metal5. `signoff run --release` fails on this row alone.
 - The framer's timing models carry no OCV and take one value a pin, so a top timed from them reads the paths into the framers optimistic by up to about 0.4 ns; the project's flat timing judges those paths (`doc/integration.rst`, Hand-off views).
 - The bench's runs took 54 s (top) and 57 s (`link_framer`) in the release 1.3 run, against sign-off's 40 s aim (`runs/bench_run_time.rst`).
