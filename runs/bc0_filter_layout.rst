@@ -136,3 +136,10 @@ Both gave the same markers, so the ECO's rerouted nets add none:
 
 The gates lie in the core column from x = 1297 to 1577 um, west of the framers, from y = 549 to 2178 um.
 They belong to release 1.3's layout and were not worked through in this change; a metal-only fix for them would need the spare diodes and layer changes near each gate.
+
+The picture
+-----------
+
+``doc/images/glazingbar_eco_window.png`` is ``make picture-eco`` (``flow/picture_eco.py`` of 8dc77e4) on the development build's final DEF of the ECO, which is byte for byte that of the clean run of 85e346b.
+It shows the window of 249 x 258 um at (1343, 1160) um that holds the 30 rerouted nets, drawn 0.4 um wider than they are on Metal1 (blue), Metal2 (red), Metal3 (green) and Metal4 (orange), over the other nets' wires (grey) and the cells, with the spare cells framed in violet.
+The ``regs`` group, whose ten cells carry the filter, lies where the wires gather, at about (1455, 1330) um; the long branches are the nets that run to ``bc0_reg`` at (1566, 1338) um, to the bunch logic at (1383, 1326) um and along the core reset tree.
