@@ -143,3 +143,14 @@ The picture
 ``doc/images/glazingbar_eco_window.png`` is ``make picture-eco`` (``flow/picture_eco.py`` of 8dc77e4) on the development build's final DEF of the ECO, which is byte for byte that of the clean run of 85e346b.
 It shows the window of 249 x 258 um at (1343, 1160) um that holds the 30 rerouted nets, drawn 0.4 um wider than they are on Metal1 (blue), Metal2 (red), Metal3 (green) and Metal4 (orange), over the other nets' wires (grey) and the cells, with the spare cells framed in violet.
 The ``regs`` group, whose ten cells carry the filter, lies where the wires gather, at about (1455, 1330) um; the long branches are the nets that run to ``bc0_reg`` at (1566, 1338) um, to the bunch logic at (1383, 1326) um and along the core reset tree.
+
+Clean run of 85e346b
+--------------------
+
+One ``make signoff`` ran from a clean clone of 85e346b, with an empty ``HOME`` and an empty build folder, from 02:07 UTC, held to eight cores (7 to 14) beside the development build's sign-off, its checks and a run of the test command.
+It started before the ECO's rows in ``runs/signoff.csv`` were recorded again (4c7d33d), so it is a rehearsal of the release run and not release 1.4.
+
+* ``link_framer``: SIGNOFF PASS, 27 passed, and again on the patched copy.
+* The top of release 1.3, rebuilt: its final DEF is byte for byte that of the development build, and its sign-off gave the release's verdict, ``SIGNOFF OPEN glazingbar (not signed off): 30 passed; open: routing``, with drc clean in 5,375 s and record 21 of 21.
+* The ECO: its final DEF and finished GDS are byte for byte those of the development build. Its sign-off passed every check but ``record``, as on the development build: ``SIGNOFF FAIL glazingbar_eco (not signed off): 30 passed; failed: record; open: routing``, with ``frozen`` 12 of 12, ``equiv`` and ``rtl``, gatesim 24 of 24, LVS 25 of 25 in 1,964 s, DRC clean in 4,330 s and mutants passed.
+* ``make signoff`` counted that step as failed and went on to the project's scripts.
