@@ -154,3 +154,29 @@ It started before the ECO's rows in ``runs/signoff.csv`` were recorded again (4c
 * The top of release 1.3, rebuilt: its final DEF is byte for byte that of the development build, and its sign-off gave the release's verdict, ``SIGNOFF OPEN glazingbar (not signed off): 30 passed; open: routing``, with drc clean in 5,375 s and record 21 of 21.
 * The ECO: its final DEF and finished GDS are byte for byte those of the development build. Its sign-off passed every check but ``record``, as on the development build: ``SIGNOFF FAIL glazingbar_eco (not signed off): 30 passed; failed: record; open: routing``, with ``frozen`` 12 of 12, ``equiv`` and ``rtl``, gatesim 24 of 24, LVS 25 of 25 in 1,964 s, DRC clean in 4,330 s and mutants passed.
 * ``make signoff`` counted that step as failed and went on to the project's scripts.
+
+The project's scripts then passed on both tops, and the views were written; the run ended at 06:29 with "sign-off: 1 steps failed", the ECO's sign-off step.
+
+.. code-block:: text
+
+   SCAN SIM PASS: 16 chains, lengths 476 to 477, 1447 shift cycles, no domain reset moved
+   SCAN SIM FAIL: 16 chains, lengths 476 to 477, 1447 shift cycles, 1 chains differ, 0 domain reset changes during shift
+   RESET XCHECK PASS: every output pin known from 2 ns to 56353 ns, 11283 samples
+   func   slow_1p08V_125C       0.120      0.000     0.077     0.000     16906          23
+   func   fast_1p32V_m40C           -          -     0.051     0.000     16906          23
+   shift  fast_1p32V_m40C           -          -     0.063     0.000     14311          23
+     core_clk insertion 2.741 ns at u_schedule.schedule_data[54]_reg/CLK (rise)
+     spread 0.284 ns (launch fall, pad rise), worst offset 0.289 ns
+   glazingbar                       13071     215959    857     14020   6.49%
+   chip utilization without spares 60.04%, with spares 60.35%
+   GDS XOR PASS: 10 layers differ, all outside the base and held layers (Metal1, Metal2, Metal3, Metal4, Via1, Via2, Via3)
+   GDS XOR FAIL: 1 base or held layers differ: Activ.filler
+   GDS XOR FAIL: 1 base or held layers differ: TopMetal1.drawing
+   ECO finish stopped: TopMetal1.drawing changes, and it is a base or held layer
+   density: PASS
+   sign-off: 1 steps failed
+
+The lines are the ECO's (the top's scripts gave release 1.3's figures again).
+The ``SCAN SIM FAIL``, ``GDS XOR FAIL`` and ``ECO finish stopped`` lines are the failing cases, which the targets expect.
+The ECO's density after the finish: Metal2 42.88%, Metal3 50.71% and Metal4 54.42%, within 35% to 60%.
+``views-glazingbar_eco`` and ``views-link_framer`` wrote the GDS, LEF, netlists with and without supplies, SPEF and Liberty for each corner, and SDC for each mode of the ECO's chip and of the framer.
