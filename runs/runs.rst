@@ -594,3 +594,14 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - 0
      - 215,959 um2, no cell added, removed, resized or moved; 30 nets rerouted
      - bc0_filter_layout.rst; SIGNOFF FAIL on ``record`` only (the ECO's rows held release 1.2's figures, recorded again in 4c7d33d), routing open on its 'tool:' row; every ECO script passes
+   * - rehearsal of the release 1.4 run
+     - ``glazingbar_eco``
+     - 85e346b
+     - sign-off (GDS), ``make signoff`` from a clean clone
+     - +0.120 ns at slow (flat +0.120 ns)
+     - 0
+     - +0.051 ns fast (func), +0.063 ns fast (shift)
+     - 0
+     - 0
+     - 215,959 um2, no cell added, removed, resized or moved; 30 nets rerouted
+     - bc0_filter_layout.rst; layout byte for byte the development build's; SIGNOFF FAIL on ``record`` only (rows recorded again in 4c7d33d, after the run started); every script passes; "sign-off: 1 steps failed"
