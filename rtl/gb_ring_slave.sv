@@ -44,9 +44,12 @@ module gb_ring_slave (
     .q(acknowledge_seen)
   );
 
-  // frame position, the index of the bit on ring_in
+  // frame position, the index of the bit on ring_in; it follows the line through the ring soft reset, so that a
+  // bit inside a frame is never taken for a start bit
   logic in_frame;
   logic [5:0] position;
+  // set by a start bit seen out of reset, so a frame that started while the domain was in reset is dropped whole
+  logic serving;
   logic hop_bit;
   logic field_bit;
   logic parity_bit;
@@ -106,10 +109,28 @@ module gb_ring_slave (
     end
   end
 
-  always_ff @(posedge ring_clock or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clock or negedge ring_hard_rst_n) begin
+    if (!ring_hard_rst_n) begin
       in_frame <= 1'b0;
       position <= '0;
+    end else begin
+      if (!in_frame) begin
+        if (ring_in) begin
+          in_frame <= 1'b1;
+          position <= 6'd1;
+        end
+      end else begin
+        position <= position + 6'd1;
+        if (last_bit) begin
+          in_frame <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge ring_clock or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      serving <= 1'b0;
       borrow <= 1'b0;
       parity_flip <= 1'b0;
       request_parity <= 1'b0;
@@ -120,23 +141,15 @@ module gb_ring_slave (
       response_shift <= '0;
       ring_out <= 1'b0;
     end else begin
-      ring_out <= out_bit;
+      ring_out <= out_bit & (serving | ~in_frame);
 
-      if (!in_frame) begin
-        if (ring_in) begin
-          in_frame <= 1'b1;
-          position <= 6'd1;
-          borrow <= 1'b1;
-          parity_flip <= 1'b0;
-          request_parity <= 1'b0;
-          parity_checked <= 1'b0;
-          raised <= 1'b0;
-        end
-      end else begin
-        position <= position + 6'd1;
-        if (last_bit) begin
-          in_frame <= 1'b0;
-        end
+      if (!in_frame && ring_in) begin
+        serving <= 1'b1;
+        borrow <= 1'b1;
+        parity_flip <= 1'b0;
+        request_parity <= 1'b0;
+        parity_checked <= 1'b0;
+        raised <= 1'b0;
       end
 
       if (hop_bit) begin
