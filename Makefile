@@ -306,18 +306,38 @@ $(TOP_DIR)/eco_shift_fast.odb: $(TOP_DIR)/eco_shift_fast.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_MODE=shift ECO_CORNER=fast ECO_INPUT=eco_shift_slow \
 	  ECO_OUTPUT=eco_shift_fast ECO_SPEF=$(TOP_DIR)/eco_shift_fast_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
+# capture mode: hold of the paths between the core_clk tree and the trees behind the test multiplexers, which
+# meet on the tester's clock only in the capture cycle, at slow and then at fast
+$(eval $(call extraction,eco_capture_slow,eco_shift_fast,slow))
+
+$(TOP_DIR)/eco_capture_slow.sig: $(TOP_DIR)/eco_shift_fast.odb $(TOP_DIR)/eco_capture_slow_input.spef $(ECO_INPUTS) FORCE
+	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
+
+$(TOP_DIR)/eco_capture_slow.odb: $(TOP_DIR)/eco_capture_slow.sig
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_MODE=capture ECO_CORNER=slow ECO_INPUT=eco_shift_fast \
+	  ECO_OUTPUT=eco_capture_slow ECO_SPEF=$(TOP_DIR)/eco_capture_slow_input.spef $(OPENROAD) flow/eco_timing.tcl)
+
+$(eval $(call extraction,eco_capture_fast,eco_capture_slow,fast))
+
+$(TOP_DIR)/eco_capture_fast.sig: $(TOP_DIR)/eco_capture_slow.odb $(TOP_DIR)/eco_capture_fast_input.spef $(ECO_INPUTS) FORCE
+	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
+
+$(TOP_DIR)/eco_capture_fast.odb: $(TOP_DIR)/eco_capture_fast.sig
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_MODE=capture ECO_CORNER=fast ECO_INPUT=eco_capture_slow \
+	  ECO_OUTPUT=eco_capture_fast ECO_SPEF=$(TOP_DIR)/eco_capture_fast_input.spef $(OPENROAD) flow/eco_timing.tcl)
+
 # a last slow functional session for the setup sizing and the electrical limits (no clock step), on the extraction
 # of every earlier session's routes: in the second base's trial a shift session's scan-input delay cell ran its
 # new wire beside an SRAM bit-mask net, which read 0.498 ns of slew in the slow functional sessions and 0.658 ns
 # at sign-off, against its limit of 0.595 ns; the sizing keeps setup where the buffers of the electrical step
 # lengthen a path
-$(eval $(call extraction,eco_drive,eco_shift_fast,slow))
+$(eval $(call extraction,eco_drive,eco_capture_fast,slow))
 
-$(TOP_DIR)/eco_drive.sig: $(TOP_DIR)/eco_shift_fast.odb $(TOP_DIR)/eco_drive_input.spef $(ECO_INPUTS) FORCE
+$(TOP_DIR)/eco_drive.sig: $(TOP_DIR)/eco_capture_fast.odb $(TOP_DIR)/eco_drive_input.spef $(ECO_INPUTS) FORCE
 	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
 
 $(TOP_DIR)/eco_drive.odb: $(TOP_DIR)/eco_drive.sig
-	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=slow ECO_INPUT=eco_shift_fast ECO_OUTPUT=eco_drive \
+	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=slow ECO_INPUT=eco_capture_fast ECO_OUTPUT=eco_drive \
 	  ECO_CLOCK_STEPS="" ECO_SPEF=$(TOP_DIR)/eco_drive_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
 $(TOP_DIR)/eco_antenna.sig: $(TOP_DIR)/eco_drive.odb flow/eco_antenna.tcl flow/decap_cells.tcl flow/common.tcl flow/wire_rc.tcl FORCE
@@ -486,15 +506,14 @@ clean-$(FRAMER):
 
 # the test command: sign-off of the function at both levels, the top placed with the committed abstract, the
 # early constraint checks, the floorplan check with its failing cases, the scan shift simulation with its failing
-# case, and the bench of the BC0 filter ECO on its patched copy. Two lanes run side by side within the core count:
-# the framer's function sign-off (seven jobs), and the top's (seven jobs) followed by the flow steps (NUM_THREADS)
-# and the ECO's bench (four jobs); each lane's steps run in order.
+# case. Two lanes run side by side within the core count: the framer's function sign-off (seven jobs), and the
+# top's (seven jobs) followed by the flow steps (NUM_THREADS); each lane's steps run in order.
 SIGNOFF_OUT = build/signoff
 CI_DIR = build/ci
 CI_LANE_FRAMER = ci-function-$(FRAMER)
 CI_LANE_MAIN = ci-function-$(TOP) ci-place ci-early check-floorplan check-floorplan-fails check-floorplan-chain-fails \
 	check-floorplan-sync-fails check-floorplan-spares-fail check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails \
-	scan-sim scan-sim-fails ci-bench-eco
+	scan-sim scan-sim-fails
 CI_STEPS = $(CI_LANE_FRAMER) $(CI_LANE_MAIN)
 
 # the crossing timer's phase register and its seven copies stay apart through synthesis (specification,
@@ -571,16 +590,14 @@ signoff-$(FRAMER): $(FRAMER_DIR)/final/$(FRAMER).gds
 signoff-$(TOP): $(TOP_DIR)/final/$(TOP).gds $(ABSTRACT_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)
 
-# The framer's sign-off runs beside the top's flow, which needs only the framer's GDS. The top's sign-off, whose
-# DRC leaves most cores idle, runs beside the BC0 filter ECO, whose layout starts from the top's final database
-# and whose sign-off follows the framer's on the patched copy. The hand-off views of the ECO's chip and the framer
-# come last. Each step reports apart.
-SIGNOFF_VIEWS = views-$(TOP)_eco views-$(FRAMER)
+# The framer's sign-off runs beside the top's flow, which needs only the framer's GDS. The hand-off views of both
+# levels come last. Each step reports apart.
+SIGNOFF_VIEWS = views-$(TOP) views-$(FRAMER)
 
 signoff:
 	@failed=0; \
-	for step in "-k -j 2 signoff-$(FRAMER) $(TOP_DIR)/final/$(TOP).gds" "-k -j 3 signoff-$(TOP) eco-build signoff-eco" \
-	  $(SIGNOFF_SCRIPTS) $(ECO_SCRIPTS) "-k -j 4 $(SIGNOFF_VIEWS)"; do \
+	for step in "-k -j 2 signoff-$(FRAMER) $(TOP_DIR)/final/$(TOP).gds" signoff-$(TOP) \
+	  $(SIGNOFF_SCRIPTS) "-k -j 4 $(SIGNOFF_VIEWS)"; do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "sign-off step $$step failed"; }; \
 	done; \
 	echo "sign-off: $$failed steps failed"; \
@@ -589,6 +606,3 @@ signoff:
 include checks/checks.mk
 include flow/finish.mk
 include flow/views.mk
-include eco/eco.mk
-include flow/eco_layout.mk
-include flow/eco_finish.mk

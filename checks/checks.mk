@@ -24,7 +24,8 @@ checks:
 LIBERTY_slow_1p08V_125C = $(LIB_SLOW) $(LIB_PADS_SLOW) $(LIB_SRAM_SLOW)
 LIBERTY_typ_1p20V_25C = $(LIB_TYP) $(LIB_PADS_TYP) $(LIB_SRAM_TYP)
 LIBERTY_fast_1p32V_m40C = $(LIB_FAST) $(LIB_PADS_FAST) $(LIB_SRAM_FAST)
-TIMING_SESSIONS = func_slow_1p08V_125C func_fast_1p32V_m40C shift_slow_1p08V_125C shift_fast_1p32V_m40C
+TIMING_SESSIONS = func_slow_1p08V_125C func_fast_1p32V_m40C shift_slow_1p08V_125C shift_fast_1p32V_m40C \
+	capture_slow_1p08V_125C capture_fast_1p32V_m40C
 CLOCK_SESSIONS = func_slow_1p08V_125C func_typ_1p20V_25C func_fast_1p32V_m40C
 LINK_SESSIONS = func_slow_1p08V_125C func_fast_1p32V_m40C
 session_result = $(foreach session,$(1),$(CHECKS_DIR)/sta/$(session).txt)
@@ -75,7 +76,8 @@ checks-fail:
 	  --mode func --corner slow_1p08V_125C --liberty $(LIBERTY_slow_1p08V_125C) --sdc constraints/$(TOP).sdc \
 	  --result $(FAIL_DIR)/sta/func_slow_1p08V_125C.txt
 	! python3 checks/flat_timing.py --report $(FAIL_DIR)/flat_timing.rpt $(CHECK_CASES)/sta_unfinished.txt \
-	  $(CHECK_CASES)/sta_func_fast.txt $(CHECK_CASES)/sta_shift_slow.txt $(CHECK_CASES)/sta_shift_fast.txt
+	  $(CHECK_CASES)/sta_func_fast.txt $(CHECK_CASES)/sta_shift_slow.txt $(CHECK_CASES)/sta_shift_fast.txt \
+	  $(CHECK_CASES)/sta_capture_slow.txt $(CHECK_CASES)/sta_capture_fast.txt
 	! python3 checks/clock_tree.py --report $(FAIL_DIR)/clock_tree.rpt $(CHECK_CASES)/sta_func_slow_no_sram.txt \
 	  $(CHECK_CASES)/sta_func_typ.txt $(CHECK_CASES)/sta_func_fast.txt
 	! python3 checks/link_skew.py --report $(FAIL_DIR)/link_skew.rpt $(CHECK_CASES)/sta_func_slow_link_missing.txt \

@@ -70,10 +70,10 @@ foreach line [split $annotation "\n"] {
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 
-# The top's constraints disable the scan data checks of its own scan flops in functional mode, and name no
-# cell inside a framer. The framers' scan flops get the same, or each TTC pad would be timed into the first
-# register of its framer's chain.
-if {$mode eq "func"} {
+# The top's constraints disable the scan data checks of its own scan flops in the functional and capture modes,
+# and name no cell inside a framer. The framers' scan flops get the same, or each TTC pad would be timed into the
+# first register of its framer's chain.
+if {$mode in {func capture}} {
   set_disable_timing -from CLK -to SCD [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"]
 }
 
@@ -177,7 +177,7 @@ foreach pin $srams {
   puts $result "sink sram [get_full_name $pin] [latency $pin core_clk]"
 }
 
-# in shift the link registers run on core_clk and are counted above
+# in shift and capture the link registers run on core_clk and are counted above
 if {$mode eq "func"} {
   foreach group {0 1} {
     set clock link_div_clk$group

@@ -12,7 +12,7 @@ report.start(arguments.report)
 
 SLOW = "slow_1p08V_125C"
 FAST = "fast_1p32V_m40C"
-wanted = [(mode, corner) for mode in ("func", "shift") for corner in (SLOW, FAST)]
+wanted = [(mode, corner) for mode in ("func", "shift", "capture") for corner in (SLOW, FAST)]
 try:
     sessions = sta_result.read_all(arguments.sessions, wanted)
 except sta_result.ResultError as error:
@@ -21,7 +21,7 @@ except sta_result.ResultError as error:
 lines = ["Flat timing of glazingbar with the 16 link_framer netlists and their parasitics",
          "limits (specification): setup at slow with OCV, hold at slow and fast, slack at least 0 ns",
          "",
-         f"{'mode':6} {'corner':16} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} {'hold TNS':>9} "
+         f"{'mode':7} {'corner':16} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} {'hold TNS':>9} "
          f"{'endpoints':>9} {'unannotated':>11}"]
 failures = []
 for mode, corner in wanted:
@@ -29,7 +29,7 @@ for mode, corner in wanted:
     setup = corner == SLOW
     setup_wns = f"{timing['setup_wns']:.3f}" if setup else "-"
     setup_tns = f"{timing['setup_tns']:.3f}" if setup else "-"
-    lines.append(f"{mode:6} {corner:16} {setup_wns:>10} {setup_tns:>10} {timing['hold_wns']:9.3f} "
+    lines.append(f"{mode:7} {corner:16} {setup_wns:>10} {setup_tns:>10} {timing['hold_wns']:9.3f} "
                  f"{timing['hold_tns']:9.3f} {timing['setup_endpoints']:9d} {timing['unannotated']:11d}")
     if timing["setup_endpoints"] == 0 or timing["hold_endpoints"] == 0:
         failures.append(f"{mode} {corner} has no constrained endpoint")

@@ -1,13 +1,17 @@
-# modes func and shift for sign-off (SIGNOFF_MODE); the flow reads the functional constraints with scan_en free
+# modes func, shift and capture for sign-off (SIGNOFF_MODE); the flow reads the functional constraints with
+# scan_en free
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
 set shift [expr {$mode eq "shift"}]
-set core_period [expr {$shift ? 40.0 : 8.316}]
+set capture [expr {$mode eq "capture"}]
+set test [expr {$shift || $capture}]
+set core_period [expr {$test ? 40.0 : 8.316}]
 
 # core_clk
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
-# ttc_clk, ring_clk and the link clocks exist in func only; in shift the test multiplexers select core_clk
-if {!$shift} {
+# ttc_clk, ring_clk and the link clocks exist in func only; in shift and capture the test multiplexers select
+# core_clk
+if {!$test} {
   create_clock -name ttc_clk -period 24.95 [get_ports ttc_clk]
   create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
 
@@ -35,7 +39,7 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # clock pin is compared with its data pins through the same registers and pads
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
-} elseif {!$shift} {
+} elseif {!$test} {
   set_propagated_clock [get_clocks {link_div_clk* link_fwd_clk*}]
 }
 
@@ -49,6 +53,21 @@ if {$shift} {
   set_case_analysis 1 [get_ports rst_n]
   # shift: scan_en is 1, so no scan flop captures its D; the kit's scan flop checks D without a condition on SCE
   set_disable_timing -from CLK -to D [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"]
+} elseif {$capture} {
+  # capture: every domain runs on core_clk through the test multiplexers, as in shift
+  set_case_analysis 1 [get_ports test_mode]
+  # capture: the chains hold, and each scan flop takes its D
+  set_case_analysis 0 [get_ports scan_en]
+  # capture: the patterns hold rst_n released, as in shift, and test_mode blocks the soft resets, so no reset
+  # moves in the capture cycle
+  set_case_analysis 1 [get_ports rst_n]
+  # capture: scan_en is 0, so no scan flop captures its SCD; the kit's scan flop checks SCD without a condition
+  # on SCE
+  set_disable_timing -from CLK -to SCD [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"]
+  # capture: for the same reason no framer takes its scan_in, which its view checks without a condition
+  if {[llength [get_lib_cells -quiet */link_framer]]} {
+    set_disable_timing -from core_clk -to scan_in [get_cells g_link*.u_framer]
+  }
 } else {
   # func: the clock multiplexers pass the functional clocks
   set_case_analysis 0 [get_ports test_mode]
@@ -100,18 +119,20 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-# scan interface: the tester's 10 ns of the 40 ns shift period
-if {$shift} {
+# scan interface: the tester's 10 ns of the 40 ns period
+if {$test} {
   set_input_delay -clock core_clk -max 10.0 [all_inputs -no_clocks]
   set_input_delay -clock core_clk -min 0.0 [all_inputs -no_clocks]
   set_output_delay -clock core_clk -max 10.0 [all_outputs]
   set_output_delay -clock core_clk -min 0.0 [all_outputs]
+}
+if {$shift} {
   # The forwarded clock pads carry no chain and are not strobed in shift. Their registers toggle on the
   # falling edge, half a period before the tester's strobe.
   set_false_path -to [get_ports link_clk*]
 }
 
-if {!$shift} {
+if {!$test} {
   # TTC interface, timed at the pins
   set_input_delay -clock ttc_clk -max 10.0 [get_ports ttc_data*]
   set_input_delay -clock ttc_clk -min 2.0 [get_ports ttc_data*]
@@ -170,7 +191,7 @@ set_max_capacitance 0.064 [get_pins u_schedule.g_bank*.u_bank.u_sram/A_DOUT*]
 
 # crossings between core_clk and the asynchronous ttc_clk and ring_clk: every path enters a synchronizer or is
 # qualified by one, so it is bounded to one core cycle
-if {!$shift} {
+if {!$test} {
   # TTC entries and write pointer into core_clk
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks ttc_clk] -to [get_clocks core_clk]
   # asynchronous, no hold relation

@@ -36,6 +36,10 @@ sdc = ["constraints/glazingbar.sdc"]
 name = "shift"
 sdc = ["constraints/glazingbar.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/glazingbar.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

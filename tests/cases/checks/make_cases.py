@@ -31,6 +31,8 @@ cases = {
     "sta_func_fast.txt": session("func", "fast"),
     "sta_shift_slow.txt": session("shift", "slow"),
     "sta_shift_fast.txt": session("shift", "fast"),
+    "sta_capture_slow.txt": session("capture", "slow"),
+    "sta_capture_fast.txt": session("capture", "fast"),
     "sta_func_slow.txt": session("func", "slow"),
     # bad inputs: a session that stopped early, no SRAM clock pin, a link without arrivals
     "sta_unfinished.txt": session("func", "slow", end=False),
