@@ -168,6 +168,7 @@ After power-up and after every ``rst_n`` the chip is brought up in these steps, 
    This is done once per board, and the same value is written after every ``rst_n``.
 #. Lock by writing ``LOCK`` with ``COPY`` and bit 1 set.
    ``LOCK`` bit 1 reads 1 once the crossing timer has locked, and ``LOCK`` ignores writes from then until ``rst_n``.
+   The timer locks at the first arrival of the selected copy from the second core cycle after the core executes the write, and the first word delivered is the second word after the one of that arrival.
    No TTC word reaches the links before the lock.
 #. Write ``BC0_OFFSET`` and wait for ``STATUS`` bit 2 (BC0 aligned) after the first BC0.
 #. Load the link configuration, which is ``COMMAND`` entries 1 to 15, ``LINK_CONTROL`` and ``DELAY`` of each link.
@@ -186,7 +187,7 @@ Test mode
 ---------
 
 With ``test_mode`` at 1 every clock domain runs on ``core_clk``, every domain reset follows ``rst_n``, and the soft resets are off.
-``rst_n`` is held at 1 during shift.
+``rst_n`` is held at 1 during shift and capture.
 With ``scan_en`` at 1 the 16 chains shift together at up to 25 MHz, chain n from ``ttc_data[n]`` to ``link_data[n]``.
 Chain n runs through ``link_framer`` n and then through a sixteenth of the top's registers.
 Its shift length is one cycle less than its register count, because the falling-edge register at the head of the top's segment and the register behind it load in the same cycle, and its lockup latches add no cycle.

@@ -93,7 +93,7 @@ Pin timing
      - clock-to-out spread within 1.5 ns
    * - every output
      - 10 pF board load
-   * - scan inputs and outputs in shift at 25 MHz
+   * - scan inputs and outputs in shift and in the capture cycle at 25 MHz
      - 10 ns of the 40 ns period
 
 TTC word
@@ -195,6 +195,10 @@ In crossing X the framer first decides the symbol of X and only then adds the co
 A frame starts in crossing X when no frame is in progress in X, the queue held a command at the start of X, X carries no RESYNC and the link is enabled.
 A command of crossing X therefore starts its frame in crossing X+1 at the earliest, and a link sends at most one command every 16 crossings.
 
+Crossings and core cycles are counted here and below as under L1A mask.
+A ``COMMAND`` write that the core executes in the first or second core cycle of crossing X applies to the commands of word X, and one executed in the third cycle applies from word X+1.
+Commands already in the queue keep their value.
+
 A TTC word with RESYNC empties the queue of every link in its crossing, and the commands of that word are not queued.
 A frame in progress is sent through its stop bit, because a frame cut short would be decoded by the front end as another valid command.
 A link is idle at the latest 15 crossings after the crossing of the RESYNC.
@@ -210,9 +214,12 @@ Link enable
 ~~~~~~~~~~~
 
 A link is enabled after reset.
-Clearing its enable bit starts a disable: from the next crossing the link takes no new command, empties its queue and sends A = 0, the frame in progress is sent through its stop bit, and after that B = 1.
+Clearing its enable bit starts a disable: the link takes no new command, empties its queue and sends A = 0, the frame in progress is sent through its stop bit, and after that B = 1.
 Once every entry of the delay line holds an idle symbol, ``DISABLED`` reads 1, at most 15 + ``COARSE_DEPTH`` crossings after the disable.
-Setting the enable bit again takes effect from the next crossing and clears ``DISABLED``.
+Setting the enable bit again clears ``DISABLED``.
+
+The enable bit acts from word X when the core executes the write in the first core cycle of crossing X, and from word X+1 when it executes it in the second or third.
+The calibration enable acts from word X when the write is executed in the first or second core cycle, and from word X+1 when in the third.
 
 L1A mask
 ~~~~~~~~
@@ -321,6 +328,9 @@ Unused bits read 0 and ignore writes.
 A counter saturates at its largest value, and any write to it clears it.
 "Hard" registers are cleared only by ``rst_n``, and "core" registers also by a core soft reset.
 An access to a core register while the core is draining or in reset returns status 2 and has no effect.
+A write to a read-only register or to link registers 18 to 31 is ignored and returns status 0, and every write returns read data 0.
+An event in the core cycle of a write that clears a counter or a write-1-to-clear bit is kept, so the counter then reads 1 and the bit stays set.
+Whether an event of the word of the write's crossing is counted before or after the clear is not defined.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +404,7 @@ An access to a core register while the core is draining or in reset returns stat
      - ``BC0_OFFSET``
      - rw
      - core
-     - bits 11:0, bunch number given to a word with BC0 (0 to 3563; larger values are not written)
+     - bits 11:0, bunch number given to a word with BC0, 0 to 3563; a write of a larger value is ignored and the alignment stays as it is
    * - 0x000D
      - ``BC0_MISMATCHES``
      - r, counter
@@ -465,6 +475,7 @@ Writing 1 to bit 1, 2 or 3 starts that reset, and writing 0 there does nothing.
 Reading ``LOCK`` gives ``COPY`` and, in bit 1, whether the timer has locked.
 ``LOCK`` ignores writes once the timer has locked, until ``rst_n``.
 In ``ARRIVAL`` a phase of 3 means that the copy did not arrive in the last crossing.
+When a copy arrives twice in one crossing of the timer (``ttc_clk`` jittering across the edge that the copy samples), that crossing takes the phase of the first arrival, in ``ARRIVAL`` and in the latency monitor.
 
 Link registers
 ~~~~~~~~~~~~~~
@@ -509,6 +520,7 @@ Code 0 sends nothing, and codes 1 to 15 send the link's command table entry.
 A write changes only the bits that are 1 in ``SCHED_MASK``.
 The schedule contents are undefined after power-up and after ``rst_n``, and are kept through a core soft reset.
 Until ``SCHED_ENABLE`` is set, and after every core reset until a BC0 has aligned the bunch counter, no slot is read and every code is 0.
+A write of ``SCHED_ENABLE`` that the core executes in the first or second core cycle of crossing X changes the codes from word X+2, and one executed in the third cycle from word X+3.
 
 Where requests meet
 -------------------
@@ -525,7 +537,7 @@ Where requests meet
    * - full queue
      - the newest command is dropped, ``OVERFLOW_COUNT`` increments, ``OVERFLOW`` and ``ERROR`` bit 4 are set
    * - ring access to a schedule slot while the schedule runs
-     - served in the next free cycle (reads in the crossing's second cycle to another bank than its schedule read, writes in its second or third cycle); the wait is at most one crossing and the schedule read is never delayed
+     - served in the next free cycle (reads in the crossing's second cycle to another bank than its schedule read, writes in its second or third cycle); the wait is at most one crossing, or two after a BC0 realignment, and the schedule read is never delayed
    * - ring read and ring write of the same slot
      - ring accesses are served one at a time in frame order
    * - ring write of a slot that the schedule reads in the same crossing
@@ -534,6 +546,8 @@ Where requests meet
      - status 2, no effect; a single slave's own core soft reset ends within 2.2 us, before the next frame can reach it, so status 2 is seen only where the core reset outlasts a frame
    * - ring access while the ring's own domain is in reset
      - the frame is not forwarded and gets no answer
+   * - frame after the frame that started a ring soft reset
+     - served when it starts after 7 or more idle bits; one that starts after 3 to 6 idle bits meets the reset and is dropped whole, with ``ring_out`` at 0 for all of its bits and no access made
    * - ``DELAY`` write while the link is not disabled
      - ignored (status 0)
    * - ``LOCK`` write after lock
@@ -573,8 +587,8 @@ Resets
      - the TTC write side: buffer entries and write pointer
    * - ring soft reset
      - ``CONTROL`` bit 3
-     - 4 ``ring_clk`` cycles, after the frame that requested it has been sent
-     - the ring's serial side
+     - 4 ``ring_clk`` cycles asserted, self-timed, after the frame that requested it has been sent
+     - the ring's serial side, but not its frame position
 
 ``rst_n`` may be released at any time after its minimum length.
 Each domain leaves reset two cycles of its own clock after ``rst_n`` rises.
@@ -583,23 +597,30 @@ The host chooses ``COPY`` once per board, from ``RISE_CHANGES``, ``FALL_CHANGES`
 It selects a copy whose change count stays 0.
 
 A core soft reset first drains: TTC words are dropped, every framer gets an internal RESYNC, and after 82 crossings every frame and delay line has emptied.
+For a write that the core executes in the first core cycle of crossing X, words X+1 to X+89 are dropped, and for one executed in the second or third cycle words X+1 to X+90.
+The next word is delivered.
 The SRAM enables are then switched off, the core domain is reset for 16 core cycles, and the enables return once the reset has been released.
 The crossing timer, the dividers, the output stage, the latency records, ``SCHED_ENABLE`` and the schedule contents are kept.
 After the reset the reader finds its read pointer again at the recorded distance, so the latency is the same as before, and the schedule stays off until the next BC0.
 The link configuration, ``BC0_OFFSET`` and ``L1A_MASK`` return to their reset values, so every link sends L1As again until the host writes the mask again.
 
 A TTC soft reset stops the write side, and the reader delivers idle words without a count while the TTC reset, seen in the core, is asserted and for two cycles after.
+This turns 7 or 8 consecutive words into idle words, by the ``ttc_clk`` phase and the selected copy, from word X+1 when the core executes the write in the first or second core cycle of crossing X, and from word X+2 when it executes it in the third.
 It then finds its read pointer again.
 The latency is the same as before if ``ttc_clk`` has kept its phase.
 Because the selected copy does not arrive while the write side is in reset, those crossings count in ``LATENCY_ERRORS``, set ``ERROR`` bit 2 and take ready low until the copy arrives in its phase again.
 The host clears ``ERROR`` after a TTC soft reset of its own.
 
 A ring soft reset is sent only by a write addressed to this slave, takes effect after that frame has been sent, and does not touch the core.
+The ring domain stays in reset until the seventh idle bit after that frame has been sampled, so a frame that starts after 7 or more idle bits is served.
+A frame that starts after 3 to 6 idle bits is dropped whole: the slave keeps its frame position through the reset, forwards none of the frame's bits (``ring_out`` stays 0) and makes no access.
 
 While a domain is in reset no port that it serves accepts a transfer: TTC words are not written into the buffer, the core drops TTC words and ring accesses to core registers, and the ring slave neither forwards nor answers frames.
 The links send idle symbols whenever the core is in a soft reset.
 While ``rst_n`` is low the output stage is itself in reset, so no symbol is sent and every ``link_data`` and ``link_clk`` pin is held at 0.
 The link clocks start, with idle symbols, at the ninth rising edge of ``core_clk`` after ``rst_n`` rises, two link clock periods after the core's hard reset, because the output stage's reset is released on its own divided clock.
+``link_data`` already shows the idle B bit (1) from 1.5 core cycles before the first rising edge of ``link_clk``, while ``link_clk`` is still 0.
+The pin timing requirement of every transition within 1.0 ns of the link clock edge holds from that edge on.
 
 Status pins
 -----------
@@ -614,4 +635,5 @@ Test mode
 
 With ``test_mode`` at 1 every clock domain runs on ``core_clk``, every domain reset follows ``rst_n`` directly and the soft resets are off.
 ``scan_en`` at 1 shifts the 16 scan chains, chain n from ``ttc_data[n]`` to ``link_data[n]``, at up to 25 MHz.
+The capture cycle of a scan pattern, with ``scan_en`` at 0, runs on ``core_clk`` at the same 40 ns period, and ``rst_n`` is held at 1 through shift and capture.
 The schedule SRAMs are not written while ``scan_en`` is 1.

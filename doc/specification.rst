@@ -98,7 +98,7 @@ Clocks
 ``ttc_clk`` shares its source with ``core_clk`` but has an unknown phase, so it is treated as asynchronous.
 Each forwarded clock pad is the xor of a rising and a falling register, and the timer cannot tell through the xor which register makes which edge.
 Each port therefore carries two generated clocks, one traced from each register, and each data half is compared with the edge that its own register pair makes.
-In test mode the four clock multiplexers select ``core_clk``, which is then the only clock (40 ns in shift).
+In test mode the four clock multiplexers select ``core_clk``, which is then the only clock (40 ns in shift and in the capture cycle).
 
 The ``core_clk`` tree starts at a root buffer inside the core corner next to the SW pad and runs a trunk of ``sg13g2_buf_16`` buffers, one every 700 um, to the core centre.
 The trunk goes north in the strip west of the SRAM column to the first SRAM channel, east along that channel, and north beside the column and the read band to the centre row, because the SRAMs block the lower metals and a trunk across them is routed far around.
@@ -433,11 +433,13 @@ The addressed slave raises ``request`` at the edge that samples bit 37 when the 
 ``gb_register_file`` (``core_clk``) sees ``request`` through ``gb_sync``, executes the access, and raises ``acknowledge`` with ``response_data`` and ``response_status`` held.
 The ring side samples them when its synchronized ``acknowledge`` is high at the edge of bit 41 and drops ``request``, after which the core side drops ``acknowledge``.
 This four-phase handshake survives a reset of either side, because each side only waits for the other's level to fall.
+The frame position (``in_frame`` and ``position``) is on the hard ring reset, so it follows the line through a ring soft reset, and ``serving`` is set by a start bit seen out of reset.
+A frame that started while the soft reset held the domain is therefore neither forwarded (``ring_out`` is 0) nor executed.
 
 The gap is four ``ring_clk`` cycles.
 ``request`` is set at the edge of bit 37, the synchronizer takes ``acknowledge`` at the edges of bits 39 and 40, and the response loads at the edge of bit 41 for bit 42 to leave at the next edge.
 The core must therefore answer within about 200 ns less the setup time of the first stage.
-It needs at most 3 cycles to see the request, 2 to load and decode the access, 7 to reach a ring read's cycle, 2 for the read and 1 to raise ``acknowledge``, which is 15 cycles or 125 ns, and one cycle more after a BC0 realignment, so about 70 ns remain.
+It needs at most 3 cycles to see the request, 2 to load and decode the access, 7 to reach a ring read's cycle, 2 for the read and 1 to raise ``acknowledge``, which is 15 cycles or 125 ns, and one crossing (three cycles) more after a BC0 realignment, so about 50 ns remain.
 A BC0 realignment can make two crossings in a row read the same bank, and a ring read then waits one crossing more.
 A TTC stream that realigns to the same bank in every crossing would hold a ring read of that bank past the gap, and the frame would return status 3.
 A slave whose ``acknowledge`` has not come by bit 41 returns status 3.
@@ -530,7 +532,7 @@ After a core soft reset the schedule stays off until a BC0 has aligned the bunch
 Ring accesses are executed by the hard core domain, which answers with status 2 for a core register while the core drains or is in reset, so a ring access never meets a register in reset.
 
 In test mode every domain reset follows ``rst_n`` directly after its synchronizer and the soft reset sources are off, so a shifted pattern never resets a chain.
-The shift mode holds ``rst_n`` inactive by case analysis.
+The shift and capture modes hold ``rst_n`` inactive by case analysis.
 
 Test
 ----
@@ -538,6 +540,9 @@ Test
 Full scan with 16 chains.
 Chain n enters on ``ttc_data[n]`` and leaves on ``link_data[n]`` when ``test_mode`` is high, and runs through framer n and then a sixteenth of the top's registers.
 ``scan_en`` selects shift, at 25 MHz on ``core_clk``.
+The capture cycle of a pattern, with ``scan_en`` low, runs at the same period.
+In it the TTC and ring domains run on the trees behind their test multiplexers and the rest on the ``core_clk`` tree, so the functional paths between these trees, which the functional mode times as asynchronous crossings, have a hold check on the one test clock there, as do the TTC and ring pins.
+The capture mode of the constraints times this cycle.
 Falling-edge registers sit at segment starts or behind lockup latches, and no chain ends on the first stage of a synchronizer.
 Clock gates take ``scan_en`` as their test enable.
 
@@ -845,6 +850,7 @@ In every functional session an SRAM input with less than 0.08 ns of hold slack o
 The cell stands at the pin, so that it drives only the pin and the driver keeps its wire and load: in the fifth pass the cells stood at the drivers, two of them drove the long wire to the pin with 1.03 ns of slew at slow, and one took a pin off a shared net whose driver then ran faster and left the net's other SRAM input 0.08 ns short of hold at slow.
 The margin above the hold margin of 0.05 ns covers such shifts from the later sessions; a margin of 0.15 ns put 365 cells at the SRAM pins at fast and cost 0.32 ns of setup on one path.
 Two more sessions, at slow and then at fast, read the shift mode and repair hold only, on the chains and on the framers' scan inputs, which are driven straight from the TTC pads and which no functional session sees; a scan input short of the hold margin first gets a delay cell of its own, as the resizer puts no buffer in front of a block pin.
+Two sessions after them, at slow and then at fast, read the capture mode and repair hold only, on the paths between the trees and at the pins that the capture cycle times.
 A last slow functional session then repeats the sizing and the electrical step, without the clock steps, on the extraction of all the earlier sessions' routes: in the second base's trial a scan-input delay cell of the shift session ran its new wire beside an SRAM bit-mask net, which coupled 13 fF onto it, and the pin's slew read 0.498 ns in the functional sessions and 0.658 ns at sign-off, against 0.595 ns.
 The sizing keeps setup where a buffer of the electrical step lengthens a path: in the trial that followed, the second slow session's four new buffers left its own figure at -0.052 ns before their nets were routed.
 Only new and resized cells are legalised, the others held in place; a resized cell that the floorplan fixed (a read multiplexer gate in an SRAM channel, an output stage cell) is freed for this, since left in place a wider cell overlaps its neighbour, and each session checks the placement before it routes.
@@ -914,6 +920,7 @@ Decaps are spacer cells (``CORE SPACER``) without logic, so they stay out of the
 Metal-only ECO
 --------------
 
+The scripts of this section are kept in the tree but are not part of ``make signoff`` or ``make ci``, since they act on release 1.3's final top, which the current sources no longer build; the README names the commit at which they run.
 Release 1.4 is made from release 1.3's final top by a change of wires and vias alone, so every cell of release 1.3, fill and decap cells included, keeps its master and place.
 ``flow/eco_bc0_filter.tcl`` finds the terms of the change in the released netlist by query: ``bc0``, ``decoded``, ``offset_write``, the next state of ``mismatch_reg`` (which already holds the compare of the following count with the offset) and the NAND of ``bc0`` and ``decoded``.
 The loads of ``bc0`` whose fan-out reaches only the bunch registers' data pins move to the filtered load select.
@@ -981,6 +988,8 @@ The ones that relax a path between registers of one clock, or of a clock and its
      - ``scan_en`` is held at 1 in shift mode, so no register takes its data pin, which the kit's view also checks without a condition on the scan enable. The functional paths are timed in functional mode.
    * - shift mode, false path to ``link_clk[1:0]``
      - No chain ends on a forwarded clock pad, and the tester strobes only the 16 ``link_data`` pads in shift. The clock registers behind the two pads toggle on the falling edge and are shifted like any other register, which the chains' own paths time.
+   * - capture mode, the scan data pin of every scan register and the ``scan_in`` pin of every framer view disabled
+     - ``scan_en`` is held at 0 in the capture cycle, as in functional mode, so no register takes its scan data pin and no framer its ``scan_in``. Shift mode times the chains.
    * - ``ttc_clk``, ``ring_clk`` and ``core_clk`` to each other, set_max_delay of one core period with the hold check removed
      - Each such path ends at a synchronizer's first stage or at data that a synchronized pointer or handshake qualifies. The TTC buffer entries are read at least two core cycles after they are written and are held for eight ``ttc_clk`` cycles, and the ring request and response fields are held while the four-phase handshake is open.
    * - removal check dropped at the ``RESET_B`` pins of the output stage's reset synchronizers (``g_link_reset[k].u_sync``)
@@ -1004,7 +1013,7 @@ Each writes its report to ``build/checks/`` and fails on a miss, and also on a m
      - limit
    * - ``check-flat-timing``
      - ``flat_timing.py``
-     - setup WNS and TNS at the slow corner, hold WNS at the slow and fast corners, in func and shift, flat
+     - setup WNS and TNS at the slow corner, hold WNS at the slow and fast corners, in func, shift and capture, flat
      - slack of 0 ns or more
    * - ``check-clock-tree``
      - ``clock_tree.py``
@@ -1034,7 +1043,7 @@ Each writes its report to ``build/checks/`` and fails on a miss, and also on a m
 Flat timing
 ~~~~~~~~~~~
 
-``flat_sta.py`` runs one sta session for each mode and corner (func at the slow, typical and fast corners, shift at the slow and fast corners).
+``flat_sta.py`` runs one sta session for each mode and corner (func at the slow, typical and fast corners, shift and capture at the slow and fast corners).
 The session reads the kit, SRAM and IO Liberty files of the corner, the top's final netlist and the framer's final netlist, so that each ``g_link[n].u_framer`` is the framer's own logic instead of its abstract.
 The top's SPEF is read, and the framer's SPEF is read once for each of the 16 instances.
 The top SDC is read with ``SIGNOFF_MODE`` set to the mode and the clock tree marked as built, so every clock is propagated.
