@@ -125,10 +125,8 @@ if {$test} {
   set_input_delay -clock core_clk -min 0.0 [all_inputs -no_clocks]
   set_output_delay -clock core_clk -max 10.0 [all_outputs]
   set_output_delay -clock core_clk -min 0.0 [all_outputs]
-}
-if {$shift} {
-  # The forwarded clock pads carry no chain and are not strobed in shift. Their registers toggle on the
-  # falling edge, half a period before the tester's strobe.
+  # The forwarded clock pads carry no chain and are not strobed in shift or capture. Their registers toggle on
+  # the falling edge, half a period before the tester's strobe.
   set_false_path -to [get_ports link_clk*]
 }
 

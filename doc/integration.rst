@@ -192,7 +192,7 @@ With ``scan_en`` at 1 the 16 chains shift together at up to 25 MHz, chain n from
 Chain n runs through ``link_framer`` n and then through a sixteenth of the top's registers.
 Its shift length is one cycle less than its register count, because the falling-edge register at the head of the top's segment and the register behind it load in the same cycle, and its lockup latches add no cycle.
 The SRAMs are outside the chains, with their BIST inputs tied off, and they are not written while ``scan_en`` is 1.
-The tester strobes the 16 ``link_data`` pads 10 ns before each rising edge of ``core_clk``. The two ``link_clk`` pads toggle during shift, carry no chain and are not strobed.
+The tester strobes the 16 ``link_data`` pads 10 ns before each rising edge of ``core_clk``. The two ``link_clk`` pads toggle during shift and capture, carry no chain and are not strobed.
 
 The lengths below are from the chain lists of the second base, in which each framer holds its three spare flops and the top's segments hold the 16 L1A mask registers and the 14 spare flops of the top.
 The scan shift simulation on the routed netlists is part of ``make signoff``.

@@ -986,8 +986,8 @@ The ones that relax a path between registers of one clock, or of a clock and its
      - The pin feeds only the scan data pin of the framer's first register, which takes it only while ``scan_en`` is high. The framer's view checks the pin without a condition on ``scan_en``, and the pin is driven from its TTC pad, whose input delay alone exceeds the one-cycle bound of the TTC crossing. Flat timing, with the framer's own registers, has no such path, because it disables their scan data checks in functional mode as the constraints do for the top's registers.
    * - shift mode, the data pin of every scan register disabled
      - ``scan_en`` is held at 1 in shift mode, so no register takes its data pin, which the kit's view also checks without a condition on the scan enable. The functional paths are timed in functional mode.
-   * - shift mode, false path to ``link_clk[1:0]``
-     - No chain ends on a forwarded clock pad, and the tester strobes only the 16 ``link_data`` pads in shift. The clock registers behind the two pads toggle on the falling edge and are shifted like any other register, which the chains' own paths time.
+   * - shift and capture modes, false path to ``link_clk[1:0]``
+     - No chain ends on a forwarded clock pad, and the tester strobes only the 16 ``link_data`` pads in shift and capture. The clock registers behind the two pads toggle on the falling edge and are shifted like any other register, which the chains' own paths time.
    * - capture mode, the scan data pin of every scan register and the ``scan_in`` pin of every framer view disabled
      - ``scan_en`` is held at 0 in the capture cycle, as in functional mode, so no register takes its scan data pin and no framer its ``scan_in``. Shift mode times the chains.
    * - ``ttc_clk``, ``ring_clk`` and ``core_clk`` to each other, set_max_delay of one core period with the hold check removed
