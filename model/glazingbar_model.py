@@ -780,6 +780,9 @@ COUNTER_LINK_REGISTERS = {OVERFLOW_COUNT}
 FRAME_CYCLES = 64
 MAX_WORLDS = 3000
 
+# frame starts after a ring soft reset request (3 to 6 idle bits) that the ring domain meets in reset
+RING_RESET_DROPS = range(FRAME_CYCLES, FRAME_CYCLES + 4)
+
 
 class RingOp:
     def __init__(self, cycle, address, data, write, hop, bad_parity, label):
@@ -799,7 +802,15 @@ class RingOp:
         self.effect = self.addressed and (write or bad_parity)
         self.ring_reset = self.executes and write and address == CONTROL and data & 8
         self.check = True
+        self.dropped = False
         self.observations = []
+
+    def drop(self):
+        self.dropped = True
+        self.addressed = False
+        self.executes = False
+        self.effect = False
+        self.ring_reset = False
 
     def observe(self, status, lo, hi, mask):
         self.observations.append((status, lo, hi, mask))
@@ -849,6 +860,7 @@ class Scenario:
         self.window = None
         self.end = None
         self.test_mode_tail = False
+        self.quiet = []
         self.notes = []
 
     # ttc_clk and ttc_data
@@ -876,6 +888,8 @@ class Scenario:
         if at is not None:
             cycle = max(cycle, ring_cycle_at(at))
         op = RingOp(cycle, address, data, write, hop, bad_parity, label or "%s@%d" % (hex(address), cycle))
+        if any(other.ring_reset and cycle - other.cycle in RING_RESET_DROPS for other in self.ops):
+            op.drop()
         self.ops.append(op)
         self.ring_free = cycle + FRAME_CYCLES
         return op
@@ -1147,7 +1161,7 @@ def merge_status(entries, holes):
     return [m for m in merged if m[2]]
 
 
-ACTION_RING, ACTION_RESET, ACTION_WINDOW, ACTION_STATUS, ACTION_END, ACTION_TEST_MODE = range(1, 7)
+ACTION_RING, ACTION_RESET, ACTION_WINDOW, ACTION_STATUS, ACTION_END, ACTION_TEST_MODE, ACTION_QUIET = range(1, 8)
 
 
 def write_cases(scenario, result, folder, generator):
@@ -1193,14 +1207,16 @@ def write_cases(scenario, result, folder, generator):
     for t_assert, length in sorted(scenario.resets):
         actions.append((t_assert, [ACTION_RESET << 56 | t_assert, length, 0, 0]))
     for number, op in enumerate(scenario.ops):
-        status_mask, data_mask, lo, hi = op.expectation() if op.check else (0, 0, 0, 0)
-        word1 = (op.hop | op.write << 4 | op.bad_parity << 5 | (not op.check) << 6
+        status_mask, data_mask, lo, hi = op.expectation() if op.check and not op.dropped else (0, 0, 0, 0)
+        word1 = (op.hop | op.write << 4 | op.bad_parity << 5 | (not op.check) << 6 | op.dropped << 7
                  | op.address << 16 | op.data << 32)
         word2 = (op.hop - 1) % 16 | status_mask << 4 | data_mask << 16 | lo << 32 | hi << 48
         actions.append((op.t_start, [ACTION_RING << 56 | op.cycle, word1, word2, number]))
     if scenario.window:
         t0, t1 = scenario.window
         actions.append((t0, [ACTION_WINDOW << 56 | t0, t1, 0, 0]))
+    for t0, t1 in scenario.quiet:
+        actions.append((t0, [ACTION_QUIET << 56 | t0, t1, 0, 0]))
     for t0, t1, mask, value in merge_status(result.status, result.holes):
         actions.append((t0, [ACTION_STATUS << 56 | t0, t1, mask | value << 2, 0]))
     actions.append((scenario.end, [ACTION_END << 56 | scenario.end, 0, 0, 0]))
