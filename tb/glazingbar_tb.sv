@@ -22,6 +22,7 @@ module glazingbar_tb;
   localparam int ACTION_STATUS = 4;
   localparam int ACTION_END = 5;
   localparam int ACTION_TEST_MODE = 6;
+  localparam int ACTION_QUIET = 7;
 
   logic core_clk = 1'b0;
   logic ttc_clk = 1'b0;
@@ -69,6 +70,8 @@ module glazingbar_tb;
   longint slots_checked = 0;
   longint bits_checked = 0;
   int ring_checked = 0;
+  int ring_dropped = 0;
+  longint quiet_checked = 0;
   longint status_checked = 0;
   bit test_mode_tail = 1'b0;
   bit link_done = 1'b0;
@@ -204,6 +207,7 @@ module glazingbar_tb;
         join_none
         ACTION_RING: begin
           ring_queue.push_back({w0, w1, w2, w3});
+          mark_frame(longint'(w0[47:0]), w1[6], w1[7]);
         end
         ACTION_WINDOW: begin
           window_start = longint'(w0[47:0]);
@@ -212,6 +216,10 @@ module glazingbar_tb;
         ACTION_STATUS: status_queue.push_back({w0, w1, w2});
         ACTION_END: end_time = longint'(w0[47:0]);
         ACTION_TEST_MODE: test_mode_tail = 1'b1;
+        ACTION_QUIET: begin
+          quiet_start.push_back(longint'(w0[47:0]));
+          quiet_end.push_back(longint'(w1));
+        end
         default: fail($sformatf("unknown action %h", w0));
       endcase
     end
@@ -269,7 +277,7 @@ module glazingbar_tb;
     logic [63:0] seen;
     longint cycle;
     logic [3:0] hop;
-    logic write, bad, unchecked;
+    logic write, bad, unchecked, dropped;
     logic [14:0] address;
     logic [15:0] data, data_mask, low, high, read_data;
     logic [3:0] expect_hop, status_mask;
@@ -280,6 +288,7 @@ module glazingbar_tb;
     write = w1[4];
     bad = w1[5];
     unchecked = w1[6];
+    dropped = w1[7];
     address = w1[30:16];
     data = w1[47:32];
     expect_hop = w2[3:0];
@@ -319,6 +328,13 @@ module glazingbar_tb;
 
     if (unchecked) return;
     ring_checked++;
+    if (dropped) begin
+      ring_dropped++;
+      if (seen !== '0)
+        fail($sformatf("ring op %0d (address %h): frame sent into the ring soft reset came out, ring_out %b", w3,
+                       address, seen));
+      return;
+    end
     if (seen[0] !== 1'b1) begin
       fail($sformatf("ring op %0d (address %h): no frame returned, ring_out %b", w3, address, seen));
       return;
@@ -349,6 +365,34 @@ module glazingbar_tb;
       fail($sformatf("ring op %0d (%s %h): data %h, expected %h..%h under mask %h", w3,
                      write ? "write" : "read", address, read_data, low, high, data_mask));
   endtask
+
+  // idle ring line
+  // the slave sends a frame from the edge after the one that samples its start bit, so ring_out may be 1 only at
+  // the samples of bits 0 to 60 of a frame that comes back, or anywhere in an unchecked one
+  bit ring_busy [longint];
+  longint quiet_start [$];
+  longint quiet_end [$];
+
+  function automatic void mark_frame(longint cycle, bit unchecked, bit dropped);
+    if (dropped) return;
+    for (longint k = cycle + 1; k <= cycle + (unchecked ? 63 : 61); k++)
+      ring_busy[k] = 1'b1;
+  endfunction
+
+  // sampled after a delay, because Verilator skipped an @(negedge ring_clk) here while the status checker's
+  // delays ended on the same edges
+  initial begin
+    #(RING_START + RING_SAMPLE);
+    forever begin
+      foreach (quiet_start[i])
+        if ($time >= quiet_start[i] && $time < quiet_end[i] && !ring_busy.exists(ring_cycle)) begin
+          quiet_checked++;
+          if (ring_out !== 1'b0)
+            fail($sformatf("ring_out %b at ring_clk cycle %0d, outside every frame", ring_out, ring_cycle));
+        end
+      #(RING_PERIOD);
+    end
+  end
 
   // status pins
   logic [191:0] status_queue [$];
@@ -584,6 +628,8 @@ module glazingbar_tb;
     longint spread = 0;
     $display("bench: %0d slots and %0d link bits checked, %0d ring frames, %0d status samples",
              slots_checked, bits_checked, ring_checked, status_checked);
+    if (quiet_start.size() > 0)
+      $display("bench: %0d ring frames dropped, %0d idle ring samples", ring_dropped, quiet_checked);
     if (slots_checked == 0)
       fail("no link slot was checked");
     if (window_start >= 0) begin
