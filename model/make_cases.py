@@ -240,9 +240,19 @@ def case_ring():
     s.read(LOCK, label="lock read")
     s.write(LOCK, 1, label="lock write after lock")
     s.read(LOCK, label="lock unchanged")
+
+    # frames 3 to 8 idle bits after a ring soft reset; those that start in the reset are dropped whole
+    for address, gaps in ((ID, range(3, 9)), (0x7FFF, range(3, 7))):
+        for idle in gaps:
+            ring = s.write(CONTROL, 8, label="ring soft reset before %d idle bits" % idle)
+            s.ring_free = ring.cycle + gm.FRAME_CYCLES - 3 + idle
+            s.read(address, label="read %x after %d idle bits" % (address, idle))
+    s.read(ID, label="id after a dropped frame")
+
     traffic = Traffic(31, l1a=0.3, command=0.02, bc0_period=0)
     s.send_until(after(s.ops[-1], 10), traffic)
     s.finish(s.cursor)
+    s.quiet.append((s.ops[0].t_start, s.end))
     return s
 
 
