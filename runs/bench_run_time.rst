@@ -318,3 +318,34 @@ Two more bench steps were measured and not kept.
 Moving the falling edge of ``ttc_clk`` to the nearest ``core_clk`` edge would save another 6.5% in ``lock``, but it makes that edge synchronous to ``core_clk`` and changes the duty cycle by up to 8%.
 Moving the ring host's drive to the nearest ``core_clk`` edge would save 1.5% in ``lock`` and ``ring``, but it moves the drive against the resets that cut a frame.
 The gate-level runs and the coverage build were not run for this change.
+
+Ring soft reset window
+----------------------
+
+``ring`` now sends a ring soft reset before each of ten reads, of ``ID`` after 3 to 8 idle bits and of 0x7FFF after 3 to 6, and ends with a read of ``ID``.
+The frames after 3 to 6 idle bits must leave ``ring_out`` at 0, and ``ring_out`` is checked at every ``ring_clk`` cycle of the run that no returned frame covers.
+That adds 21 frames and takes the run from 245 us to 382 us of chip time, and the twelve runs to 6717 us.
+The idle line check takes its samples at the falling edge of ``ring_clk``, which is already a time step.
+
+``signoff run --only bench -j 4``, held to four cores, before and after the change on one machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - ``ring`` simulated
+     - ``ring`` time
+     - all runs
+     - bench check
+   * - before
+     - 245 us
+     - 1.2 s
+     - 36.1 s
+     - 26 s
+   * - after
+     - 382 us
+     - 1.6 s
+     - 27.5 s
+     - 20 s
+
+The two sets of runs were made at different loads, so their totals scatter more than the change, which adds about 0.6 s at the usual speed of 230 us of chip time per second.
