@@ -317,3 +317,45 @@ Each row is a failing case of the change, worked through the changed specificati
      - high
      - Patches are read from the wire's codes, both for the obstructions and for the copy, and each copied wire is compared code for code with the routed one.
      - sign-off's ``routing`` check on the ECO, and the copy's own comparison in ``flow/eco_route.py``
+
+Ring soft reset and capture cycle
+---------------------------------
+
+Two defects of release 1.3 need the layout again, so they are mended in one new layout from the RTL.
+The ring slave lost its frame position in its own soft reset, and the capture cycle of a scan pattern was timed in no mode.
+Each row is a failing case worked through the interface, the RTL and the placed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - A write of ``CONTROL`` bit 3 to a one-slave ring, then a read of ``ID`` after 3 idle bits. The soft reset cleared ``in_frame`` and ``position``, so the slave looked for a start bit wherever the line stood when the reset ended and took the read's request parity bit for one. It forwarded a frame of its own making with its hop field decremented from 0 to 15, sent that frame's response bits over the idle line, and left the host's read unanswered. The same held after 4 to 6 idle bits and for a read of 0x7FFF.
+     - high
+     - The frame position is on the hard ring reset, and ``serving`` is set only by a start bit seen out of reset, so a frame that starts while the domain is in reset is dropped whole (``ring_out`` 0, no request) and the next start bit is found where it is.
+     - ``+test=ring`` (a ring soft reset before each read of ``ID`` after 3, 4, 5, 6, 7 and 8 idle bits and of 0x7FFF after 3 to 6, the first four of each dropped and the others answered with 0x47B3, and ``ring_out`` at 0 outside the host's answered frames over the whole run); with the ring slave of release 1.3 the run fails with 131 errors
+   * - C-2
+     - The interface gave the ring soft reset 4 ``ring_clk`` cycles, but the domain stays in reset from the edge after the requesting frame's last bit through the seventh idle bit, since the 4-cycle source is released through the two stages of the ring reset synchronizer. A host that sends its next frame at the 3-bit minimum gap could not tell from the documents whether it is served.
+     - medium
+     - The interface states that the source is asserted for 4 cycles and that a frame is served from 7 idle bits after the requesting frame, and dropped whole before.
+     - ``+test=ring`` (reads after 6 and 7 idle bits, the first dropped and the second answered)
+   * - C-3
+     - In the capture cycle (``test_mode`` 1, ``scan_en`` 0) the TTC and ring registers run on the trees behind their test multiplexers and every other register on the ``core_clk`` tree, all from the tester's ``core_clk``. The functional mode removes the hold check between these domains and the shift mode disables the data pins, so no mode timed them. At the placed and clock-built top the capture mode read -1.56 ns of hold at slow from each ``ttc_data`` pad into the TTC buffer entries (the TTC tree's 3.2 ns of insertion against the tester's 0 ns hold budget), -0.32 ns at fast from ``ring_in`` into the ring slave, and down to -0.10 ns on the write pointer and ring request paths into ``core_clk`` registers, so stuck-at patterns could fail on good dies.
+     - high
+     - The constraints gain the mode ``capture`` (40 ns, ``rst_n`` held released, the scan data pins disabled), which the top's sign-off and the flat timing run at slow and fast, and two post-route repair sessions read it at slow and then at fast.
+     - sign-off's ``timing`` in mode ``capture``; ``make check-flat-timing`` (capture at slow and fast)
+   * - C-4
+     - In the same capture mode each ``link_clk`` pad read 0.34 ns short of the tester's 10 ns output budget at slow, since its registers toggle on the falling edge of the test clock and the pad drives the 10 pF board load.
+     - low
+     - The forwarded clock pads carry no chain and are not strobed in shift or capture, as the integration notes tell the tester, and the constraints make them false paths in both test modes.
+     - the constraint's reason and the specification's table of timing exceptions
+   * - C-5
+     - A pattern that pulsed ``rst_n`` in the capture cycle would reset every register straight through the reset synchronizers' test bypass, on removal paths that no mode times against the test clock.
+     - low
+     - The interface requires ``rst_n`` at 1 through shift and capture, and the capture mode holds it there by case analysis, as the shift mode does. Faults on the reset network are therefore not covered by capture patterns.
+     - not covered by a run; the interface's test mode section states the rule
