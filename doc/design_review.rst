@@ -359,3 +359,8 @@ Each row is a failing case worked through the interface, the RTL and the placed 
      - low
      - The interface requires ``rst_n`` at 1 through shift and capture, and the capture mode holds it there by case analysis, as the shift mode does. Faults on the reset network are therefore not covered by capture patterns.
      - not covered by a run; the interface's test mode section states the rule
+   * - C-6
+     - The new layout is a new mask set with another ring slave. Reading ``ID`` 0x47B3, it could not be told from release 1.3 over the ring, and reading 0x47B4 it could not be told from the metal change that the specification plans on release 1.3 (Metal-only ECO).
+     - medium
+     - The revision is 5 (``ID`` 0x47B5), from the tie cells of ``u_regs.u_revision``.
+     - the ``ID`` reads of ``+test=ring``, ``+test=resets`` and ``+test=l1a_mask`` against the model

@@ -162,7 +162,7 @@ After power-up and after every ``rst_n`` the chip is brought up in these steps, 
    The link clocks start, with idle symbols (A = 0, B = 1), at the ninth rising edge of ``core_clk`` after ``rst_n`` rises.
 #. Read ``ID`` to check the ring and the part.
    Bits 15:4 read 0x47B on every Glazingbar-TTC, and bits 3:0 give the revision, which changes with every mask set and every metal change.
-   This base reads 0x47B3. Release 1.1 read 0x47B1 and release 1.2, new metal on release 1.1's base, reads 0x47B2.
+   This mask set reads 0x47B5. Release 1.1 read 0x47B1, release 1.2, new metal on release 1.1's base, read 0x47B2, and release 1.3 read 0x47B3.
 #. Choose the synchronizer copy.
    Read ``RISE_CHANGES``, ``FALL_CHANGES`` and ``ARRIVAL`` over at least 1 ms and take the copy whose change count stays 0 (``COPY`` 0 for the rising copy, 1 for the falling copy).
    This is done once per board, and the same value is written after every ``rst_n``.

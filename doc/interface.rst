@@ -344,7 +344,7 @@ Whether an event of the word of the write's crossing is counted before or after 
      - ``ID``
      - r
      - hard
-     - 0x47B3: bits 15:4 the part number (0x47B), bits 3:0 the revision (3)
+     - 0x47B5: bits 15:4 the part number (0x47B), bits 3:0 the revision (5)
    * - 0x0001
      - ``CONTROL``
      - rw
@@ -467,8 +467,8 @@ Whether an event of the word of the write's crossing is counted before or after 
      - status 3
 
 ``ID`` holds the part number 0x47B in bits 15:4 and the revision in bits 3:0.
-The revision is 3 for this mask set, and a later metal change sets another value.
-Release 1.1 read 1 and release 1.2 reads 2.
+The revision is 5 for this mask set, and a later metal change sets another value.
+Release 1.1 read 1, release 1.2 read 2 and release 1.3 read 3, and 4 is kept for the metal change of release 1.3 that the specification describes under Metal-only ECO.
 
 Reading ``CONTROL`` gives bit 0 ``SCHED_ENABLE``, bit 1 set while a core soft reset drains or is asserted, bit 2 set while the TTC soft reset is asserted, and bit 3 as 0.
 Writing 1 to bit 1, 2 or 3 starts that reset, and writing 0 there does nothing.

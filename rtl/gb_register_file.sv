@@ -68,7 +68,7 @@ module gb_register_file (
 );
 
   localparam logic [11:0] PART_NUMBER = 12'h47B;
-  localparam logic [3:0] REVISION = 4'd3;
+  localparam logic [3:0] REVISION = 4'd5;
   localparam logic [11:0] LAST_BUNCH = 12'd3563;
 
   // the read distance is fixed by the buffer, and is recorded with the phases
