@@ -311,19 +311,21 @@ $(TOP_DIR)/eco_shift_fast.odb: $(TOP_DIR)/eco_shift_fast.sig
 $(eval $(call extraction,eco_capture_slow,eco_shift_fast,slow))
 
 $(TOP_DIR)/eco_capture_slow.sig: $(TOP_DIR)/eco_shift_fast.odb $(TOP_DIR)/eco_capture_slow_input.spef $(ECO_INPUTS) FORCE
-	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
+	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS) ECO_CAPTURE_HOLD_MARGIN)
 
 $(TOP_DIR)/eco_capture_slow.odb: $(TOP_DIR)/eco_capture_slow.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_MODE=capture ECO_CORNER=slow ECO_INPUT=eco_shift_fast \
+	  HOLD_MARGIN=$(ECO_CAPTURE_HOLD_MARGIN) \
 	  ECO_OUTPUT=eco_capture_slow ECO_SPEF=$(TOP_DIR)/eco_capture_slow_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
 $(eval $(call extraction,eco_capture_fast,eco_capture_slow,fast))
 
 $(TOP_DIR)/eco_capture_fast.sig: $(TOP_DIR)/eco_capture_slow.odb $(TOP_DIR)/eco_capture_fast_input.spef $(ECO_INPUTS) FORCE
-	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
+	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS) ECO_CAPTURE_HOLD_MARGIN)
 
 $(TOP_DIR)/eco_capture_fast.odb: $(TOP_DIR)/eco_capture_fast.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_MODE=capture ECO_CORNER=fast ECO_INPUT=eco_capture_slow \
+	  HOLD_MARGIN=$(ECO_CAPTURE_HOLD_MARGIN) \
 	  ECO_OUTPUT=eco_capture_fast ECO_SPEF=$(TOP_DIR)/eco_capture_fast_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
 # a last slow functional session for the setup sizing and the electrical limits (no clock step), on the extraction

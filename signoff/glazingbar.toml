@@ -93,6 +93,13 @@ to = ["g_link[*].u_framer.scan_in"]
 reason = "each TTC pad also heads its scan chain at the framer's scan_in, which the framer reads only while scan_en is high; functional mode holds scan_en low, and in shift mode every register runs on core_clk"
 
 [[crossing]]
+scheme = "other"
+from = ["ttc_data"]
+to = ["u_capture.g_entry[*].data[*]_reg"]
+modes = ["capture"]
+reason = "in the capture cycle of a scan pattern the TTC buffer entries run on the tester's core_clk through the TTC test multiplexer, and the tester drives ttc_data within its 10 ns of the 40 ns period, so the pins are synchronous there and the capture mode times them for setup and hold"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_reset_ctrl.u_ttc_sync.second_stage_reg", "u_reset_ctrl.ttc_soft_reset_reg"]
 modes = ["func"]
