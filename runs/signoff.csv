@@ -7,8 +7,8 @@ glazingbar,bench_workload_start_ns,218774
 glazingbar,cell_area_um2,215589
 glazingbar,core_area_um2,3.4027e+06
 glazingbar,die_area_um2,7.20922e+06
-glazingbar,excepted_endpoints,418
-glazingbar,exceptions,28
+glazingbar,excepted_endpoints,584
+glazingbar,exceptions,33
 glazingbar,hold_slack_ns,0.052098
 glazingbar,max_delays_ns,8.316
 glazingbar,multicycles,2
@@ -16,7 +16,7 @@ glazingbar,period_ns,8.316
 glazingbar,power_mw,97.3965
 glazingbar,setup_slack_ns,0.081941
 glazingbar,synth_cells,6362
-glazingbar,timed_endpoints,6822
+glazingbar,timed_endpoints,10032
 glazingbar,wire_length_um,1.31604e+06
 glazingbar_eco,bench_l1a_latency_bx,2.95
 glazingbar_eco,bench_l1a_latency_spread_cycles,0
