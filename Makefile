@@ -25,7 +25,7 @@ CTS_SETTINGS = CTS_BALANCE_TARGET CTS_BALANCE_LIMIT CTS_BALANCE_STEP CTS_TRUNK_S
 ROUTE_SETTINGS = ANTENNA_CELL GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FILL_CELLS DECAP_CELLS DECAP_SHARE \
 	DECAP_SRAM_BAND DECAP_FRAMER_BAND
 ECO_SETTINGS = ECO_CLOCK_SLEW ECO_CLOCK_GROUP ECO_CLOCK_LATE ECO_CLOCK_SKEW ECO_SIZE_MARGIN ECO_SIZE_ROUNDS ECO_DRIVE_BUFFER ECO_DRIVE_MACRO_SLEW ECO_DRIVE_FRAMER_SLEW ECO_DRIVE_CAP_MARGIN \
-	ECO_SRAM_HOLD_MARGIN ECO_SRAM_PIN_DISTANCE
+	ECO_SRAM_HOLD_MARGIN ECO_SRAM_PIN_DISTANCE ECO_CAPTURE_HOLD_MARGIN
 
 export FLOW_HOME NUM_THREADS FRAMER_VIEWS
 export $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
@@ -311,21 +311,19 @@ $(TOP_DIR)/eco_shift_fast.odb: $(TOP_DIR)/eco_shift_fast.sig
 $(eval $(call extraction,eco_capture_slow,eco_shift_fast,slow))
 
 $(TOP_DIR)/eco_capture_slow.sig: $(TOP_DIR)/eco_shift_fast.odb $(TOP_DIR)/eco_capture_slow_input.spef $(ECO_INPUTS) FORCE
-	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS) ECO_CAPTURE_HOLD_MARGIN)
+	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
 
 $(TOP_DIR)/eco_capture_slow.odb: $(TOP_DIR)/eco_capture_slow.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_MODE=capture ECO_CORNER=slow ECO_INPUT=eco_shift_fast \
-	  HOLD_MARGIN=$(ECO_CAPTURE_HOLD_MARGIN) \
 	  ECO_OUTPUT=eco_capture_slow ECO_SPEF=$(TOP_DIR)/eco_capture_slow_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
 $(eval $(call extraction,eco_capture_fast,eco_capture_slow,fast))
 
 $(TOP_DIR)/eco_capture_fast.sig: $(TOP_DIR)/eco_capture_slow.odb $(TOP_DIR)/eco_capture_fast_input.spef $(ECO_INPUTS) FORCE
-	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS) ECO_CAPTURE_HOLD_MARGIN)
+	$(call sign,$@,$^,$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS))
 
 $(TOP_DIR)/eco_capture_fast.odb: $(TOP_DIR)/eco_capture_fast.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_MODE=capture ECO_CORNER=fast ECO_INPUT=eco_capture_slow \
-	  HOLD_MARGIN=$(ECO_CAPTURE_HOLD_MARGIN) \
 	  ECO_OUTPUT=eco_capture_fast ECO_SPEF=$(TOP_DIR)/eco_capture_fast_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
 # a last slow functional session for the setup sizing and the electrical limits (no clock step), on the extraction

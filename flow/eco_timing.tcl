@@ -107,6 +107,41 @@ if {$mode eq "shift"} {
   }
   puts "eco: $delayed_scan framer scan inputs short of the hold margin delayed"
 }
+# The capture sessions' repair left the TTC pins' paths into the buffer entries short: in the first build of the
+# third base the fast session read +0.05 ns on its own estimate where sign-off read -0.07 ns. The entries of each
+# TTC bit short of ECO_CAPTURE_HOLD_MARGIN first get a delay cell of their own, at their driver; these paths have
+# nanoseconds of setup to spare in both modes, while a wider margin for the whole repair put 344 more delay cells
+# on the core's own paths.
+if {$mode eq "capture"} {
+  set delayed_ttc 0
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set groups {}
+    foreach pin [get_pins [format {u_capture.g_entry[*].data[%d]_reg/D} $bit]] {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    if {[dict size $groups] == 0} {
+      error "no TTC buffer entry of bit $bit"
+    }
+    dict for {net pins} $groups {
+      set path [lindex [find_timing_paths -path_delay min -to $pins] 0]
+      if {$path eq "" || [get_property $path slack] >= $::env(ECO_CAPTURE_HOLD_MARGIN)} {
+        continue
+      }
+      set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set location [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] \
+        [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
+      set loads {}
+      foreach pin $pins {
+        lappend loads [get_full_name $pin]
+      }
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $loads -location $location \
+        -buffer_name hold_ttc_$corner$delayed_ttc -net_name hold_ttc_net_$corner$delayed_ttc
+      incr delayed_ttc
+    }
+  }
+  puts "eco: $delayed_ttc groups of TTC buffer entries short of the capture hold margin delayed"
+}
 # SRAM inputs short of ECO_SRAM_HOLD_MARGIN on the extraction get a delay cell each, placed at the pin, as the
 # resizer's hold repair reads the nets it changes from its own estimate and in the fifth pass left three data
 # inputs of bank 1 at -0.03 ns at fast, which it read as met. The margin is wider than the hold margin, since

@@ -130,10 +130,7 @@ ECO_DRIVE_CAP_MARGIN = 0.15
 ECO_SRAM_HOLD_MARGIN = 0.08
 # farthest that a session may place such a delay cell from its SRAM pin, centre to pin, in um
 ECO_SRAM_PIN_DISTANCE = 40
-# hold margin of the capture sessions, wider than the functional one: in the first trial the fast session's
-# estimate of its own new nets read 0.08 ns better than their extraction, and the sessions after it took 0.05 ns
-# more, which left 16 TTC buffer entries at -0.07 ns at sign-off; the paths that they delay have nanoseconds of
-# setup to spare
+# TTC buffer entries with less capture hold slack than this on the extraction get a delay cell
 ECO_CAPTURE_HOLD_MARGIN = 0.2
 
 # metal-only ECO of release 1.4: its rerouted nets stay below Metal5, which is held with the grid's layers, and
