@@ -358,13 +358,14 @@ decap-map: $(TOP_DIR)/route.odb $(FRAMER_DIR)/route.odb
 	$(OPENROAD_PYTHON) flow/decap_map.py $(FRAMER_DIR)/route.odb --region 20
 
 # every SRAM-pin delay cell of the routed top within ECO_SRAM_PIN_DISTANCE of its pin, and the check's failing case,
-# the same top with one such cell moved 100 um off its pin
+# the same top with one cell that stands within the limit moved 100 um further off its pin, which it must name
 check-sram-pin-cells: $(TOP_DIR)/eco_antenna.odb
 	SRAM_PIN_CELLS_INPUT=$< $(OPENROAD) flow/sram_pin_cells.tcl
 
 check-sram-pin-cells-fails: $(TOP_DIR)/eco_antenna.odb
 	! SRAM_PIN_CELLS_MOVED=$< $(OPENROAD) tests/cases/sram_pin_cell_moved.tcl > $(TOP_DIR)/sram_pin_cell_moved.log 2>&1
-	grep -A1 '^FAIL SRAM-pin delay cells beyond the limit: 1$$' $(TOP_DIR)/sram_pin_cell_moved.log
+	moved=$$(sed -n 's/^moved //p' $(TOP_DIR)/sram_pin_cell_moved.log); test -n "$$moved" && \
+	  grep "^  $$moved at [0-9.]* um from" $(TOP_DIR)/sram_pin_cell_moved.log
 
 $(eval $(call backend,$(FRAMER),$(FRAMER_DIR),,,,eco))
 $(eval $(call backend,$(TOP),$(TOP_DIR),$(FRAMER_LIBS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/link_clock_skew.tcl flow/framer_antennas.tcl flow/route_repair.tcl,$(FRAMER_GDS),_streamed,eco_antenna))
