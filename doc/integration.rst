@@ -429,7 +429,7 @@ The views are not committed.
      - ``LEVEL_CORNER.spef``
      - ``extract_parasitics`` with the kit's ``IHP_rcx_patterns.rules`` and the via resistances of the technology LEF, one session a corner
    * - constraints
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, and ``glazingbar_capture.sdc`` for the top
      - ``write_sdc`` of the level's constraints in that mode, with propagated clocks and the slow corner's parasitics
    * - abstract
      - ``glazingbar.lef``, ``link_framer.lef``

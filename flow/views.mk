@@ -1,6 +1,8 @@
 # hand-off views of both levels from their routed databases, each view and corner in a session of its own
 VIEWS_DIR = build/views
-MODES = func shift
+# the constraints' modes of each level
+MODES_$(TOP) = func shift capture
+MODES_$(FRAMER) = func shift
 VIEW_SCRIPTS = flow/views.tcl flow/extract.tcl flow/common.tcl
 
 .PHONY: views views-$(TOP) views-$(FRAMER)
@@ -52,7 +54,7 @@ $(VIEWS_DIR)/$(5)/$(1)_%.sdc: $(KEYS_DIR)/$(5)/sdc_%.sig
 .PRECIOUS: $(KEYS_DIR)/$(5)/spef_%.sig $(KEYS_DIR)/$(5)/sdc_%.sig
 
 views-$(5): $(addprefix $(VIEWS_DIR)/$(5)/,$(1).gds $(1).v $(1)_power.v $(1).lef \
-	$(foreach corner,$(CORNERS),$(1)_$(corner).spef $(1)_$(corner).lib) $(foreach mode,$(MODES),$(1)_$(mode).sdc))
+	$(foreach corner,$(CORNERS),$(1)_$(corner).spef $(1)_$(corner).lib) $(foreach mode,$(MODES_$(1)),$(1)_$(mode).sdc))
 endef
 
 $(eval $(call level_views,$(TOP),$(FRAMER_LIBS),$(FINISHED_GDS),$(TOP_DIR),$(TOP)))
