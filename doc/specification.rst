@@ -851,6 +851,7 @@ The cell stands at the pin, so that it drives only the pin and the driver keeps 
 The margin above the hold margin of 0.05 ns covers such shifts from the later sessions; a margin of 0.15 ns put 365 cells at the SRAM pins at fast and cost 0.32 ns of setup on one path.
 Two more sessions, at slow and then at fast, read the shift mode and repair hold only, on the chains and on the framers' scan inputs, which are driven straight from the TTC pads and which no functional session sees; a scan input short of the hold margin first gets a delay cell of its own, as the resizer puts no buffer in front of a block pin.
 Two sessions after them, at slow and then at fast, read the capture mode and repair hold only, on the paths between the trees and at the pins that the capture cycle times.
+In each, the entries of a TTC bit with less than 0.2 ns of capture hold slack first get a delay cell at their driver, since in the first build of the third base the fast session's estimate of its own new nets read +0.05 ns where sign-off read -0.07 ns, while a 0.2 ns margin for the whole mode put 344 more delay cells on the core's own paths.
 A last slow functional session then repeats the sizing and the electrical step, without the clock steps, on the extraction of all the earlier sessions' routes: in the second base's trial a scan-input delay cell of the shift session ran its new wire beside an SRAM bit-mask net, which coupled 13 fF onto it, and the pin's slew read 0.498 ns in the functional sessions and 0.658 ns at sign-off, against 0.595 ns.
 The sizing keeps setup where a buffer of the electrical step lengthens a path: in the trial that followed, the second slow session's four new buffers left its own figure at -0.052 ns before their nets were routed.
 Only new and resized cells are legalised, the others held in place; a resized cell that the floorplan fixed (a read multiplexer gate in an SRAM channel, an output stage cell) is freed for this, since left in place a wider cell overlaps its neighbour, and each session checks the placement before it routes.

@@ -605,3 +605,47 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - 0
      - 215,959 um2, no cell added, removed, resized or moved; 30 nets rerouted
      - bc0_filter_layout.rst; layout byte for byte the development build's; SIGNOFF FAIL on ``record`` only (rows recorded again in 4c7d33d, after the run started); every script passes; "sign-off: 1 steps failed"
+   * - third base, first build
+     - ``glazingbar``
+     - 5fa032f (record rows of 8e13a2a not yet in)
+     - sign-off (GDS), ``make signoff`` in the development checkout
+     - +0.116 ns at slow
+     - 0
+     - -0.073 ns fast (capture), 16 endpoints
+     - 0
+     - 0
+     - 217,840 um2
+     - third_base.rst; SIGNOFF FAIL on crossings (capture entry missing), slack (capture hold at fast) and record; ``link_framer`` SIGNOFF PASS; utilization 60.10%
+   * - third base, second build
+     - ``glazingbar``
+     - 5f67d9e (record rows of 8e13a2a)
+     - sign-off (GDS), ``make signoff`` from the first build's shift sessions
+     - +0.049 ns at slow (flat +0.049 ns)
+     - 0
+     - +0.035 ns fast (capture), +0.042 ns fast (shift), +0.083 ns slow (func)
+     - 0
+     - 0
+     - 223,741 um2
+     - third_base.rst; SIGNOFF FAIL on record (cell area and wire length); hold buffers 9.38%, utilization 60.27%, 11 SRAM-pin delay cells beyond 40 um
+   * - third base, third build, ``link_framer``
+     - ``link_framer``
+     - 3788895
+     - sign-off (GDS), ``make signoff`` in a development checkout
+     - +0.331 ns at slow
+     - 0
+     - +0.115 ns
+     - 0
+     - 0
+     - 39,788 um2
+     - third_base.rst; SIGNOFF PASS, 28 passed
+   * - third base, third build
+     - ``glazingbar``
+     - 3788895
+     - sign-off (GDS), ``make signoff`` from the second build's folder, every post-route session again
+     - +0.116 ns at slow (flat +0.116 ns)
+     - 0
+     - +0.056 ns fast (func and capture), +0.059 ns fast (shift)
+     - 0
+     - 0
+     - 218,153 um2
+     - third_base.rst; SIGNOFF OPEN on the 'tool:' row only; utilization 60.10% and 11 SRAM-pin delay cells beyond 40 um missed, the other scripts pass

@@ -5,69 +5,80 @@ It captures one 16-bit TTC word per bunch crossing on a forwarded 40.08 MHz cloc
 An orbit schedule of 4,096 bunch slots sits in eight 512x64 SRAM banks, and the registers are reached over a daisy-chained 10 MHz serial ring.
 The chip has an 80-pad ring and two levels: the top `glazingbar` and the hardened `link_framer`, placed 16 times.
 
-![Routed top of release 1.3](doc/images/glazingbar_routed_1_3.png)
+![Routed top of the third base](doc/images/glazingbar_third_base.png)
 
-Release 1.3 (commit 09194ff): the routed top, drawn by `flow/picture.py` of that commit on the final DEF of the release 1.3 run (`runs/release_1_3.rst`). SRAMs are blue, framers green, standard-cell density from cream to red, the `core_clk` trunk black, clock buffers cyan and the 14 spare-cell groups violet.
+The third base's development build (the third build of `runs/third_base.rst`, `make signoff` at 3788895): the routed top, drawn by `flow/picture.py` on that build's final DEF. SRAMs are blue, framers green, standard-cell density from cream to red, the `core_clk` trunk black, clock buffers cyan and the 14 spare-cell groups violet.
 
 ## Status
 
-The current release is 1.3, the second base: the chip built from the RTL again with the L1A mask in the RTL, the revision field (`ID` reads 0x47B3, bits 3:0 from tie cells that a metal change can reconnect), spare cells in both levels (10,397 um2 over the chip) and decoupling cells placed before detailed routing, so that a later fix can be made in the metal layers alone.
-Its release run, one `make signoff` from a clean clone of 09194ff, ended "sign-off: 0 steps failed" (`runs/release_1_3.rst`).
-`link_framer` gives SIGNOFF PASS.
-The top gives SIGNOFF OPEN, open only on the 'tool:' row `routing:top_layer` (below), so the chip is not signed off. Every other check of the sign-off and every project script passes.
-The RTL was frozen at 57fba7c. The changes since then (the closure changes of release 1.1, the L1A mask and the revision field) each have a row in `doc/design_review.rst`.
+The current release is 1.3 (09194ff, `ID` 0x47B3, `runs/release_1_3.rst`).
+Its ring slave cuts a frame sent 3 to 6 idle bits after a ring soft reset, and its capture cycle of a scan pattern is timed in no mode.
+
+The third base mends both in a new layout from the RTL, with revision 5 (`ID` 0x47B5): the ring slave keeps its frame position through its own soft reset and drops a frame that starts in it, and the constraints, the top's sign-off, the flat timing script and two post-route repair sessions time and repair the mode `capture`.
+Its development build (`runs/third_base.rst`) gave:
+- `link_framer`: SIGNOFF PASS;
+- the top: SIGNOFF OPEN, 31 passed, open only on the 'tool:' row `routing:top_layer`, with setup and hold met in func, shift and capture at every corner;
+- the project's scripts: all pass but two, the utilization (60.10% against 60.05%, 60.41% with spares against 60.36%) and the distance of the SRAM-pin delay cells (11 of 152 beyond 40 um), both in `signoff/pending`.
+
+So the chip is not signed off, and the third base is not a release: no `make signoff` from a clean clone of it has been made.
+The RTL was frozen at 57fba7c. The changes since then each have a row in `doc/design_review.rst`.
 
 ## Targets and results
 
-Figures of the release 1.3 run of 09194ff (`runs/release_1_3.rst`), from the top's sign-off and the project's scripts on it.
+Figures of the third base's development build (`runs/third_base.rst`), from the top's sign-off and the project's scripts on it, beside release 1.3's release run.
 
-| target | limit | release 1.3 | source |
-|---|---|---|---|
-| link throughput, 16 links | 1280 Mb/s | 1282.1 Mb/s, checked against the model | bench `test=workload` |
-| L1A latency, TTC pin to link pin, zero delay | 5 crossings | 2.72 to 3.16 crossings in the bench; 87.8 ns (3.52 crossings) at most with the routed delays at slow in release 1.1 | bench; flat timing of release 1.1 (`doc/integration.rst`) |
-| L1A latency spread over links, L1As and resets | 0 core cycles | 0 | bench and gate-level simulation |
-| `link_framer` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.331 ns, hold +0.115 ns | sign-off |
-| top setup, func (slow / typical / fast) | 0 ns | +0.120 / +0.153 / +0.216 ns | sign-off `slack` |
-| top hold, func | 0 ns | +0.077 / +0.104 / +0.051 ns | same |
-| top hold, shift | 0 ns | +0.225 / +0.122 / +0.063 ns | same |
-| link data within 1.0 ns of its forwarded clock | 1.0 ns | met with 5% OCV at every corner (output setup +0.120 ns, hold +0.077 ns at slow) | same |
-| flat timing across both levels | 0 ns | setup +0.120 ns; hold +0.051 ns (func), +0.063 ns (shift) | `make checks` |
-| `core_clk` insertion delay from the pad | 3.5 ns | 2.736 ns at slow | same |
-| `core_clk` skew, SRAM pins and framer registers included | 0.6 ns | 0.406 / 0.246 / 0.163 ns (slow / typical / fast), 7,393 sinks | same |
-| clock-to-out spread over 16 links | 1.5 ns | 0.284 ns at slow, 0.096 ns at fast | same |
-| hold buffers | under 8% of cell area | 6.49% (top) | same |
-| utilization, both levels and the SRAMs over the core | 50% to 60.05%, and 60.36% with spares | 60.04%, and 60.35% with spares | same |
-| static IR drop per rail (top share 2.5%) | 3% | 0.31% (VDD) | sign-off `ir` |
-| DC electromigration | technology LEF limits | pass | `make checks` |
-| DRC / LVS | no marker / pass | clean (863 rules) / 25 of 25 | sign-off |
-| scan shift through all 16 chains | pass | pass, 477 and 476 cycles | `make scan-sim-final` |
-| no control output unknown after reset | pass | pass, from 2 ns to 56.4 us | four-state reset simulation |
-| power, workload | none | 97.4 mW at typical | sign-off `power` |
-| coverage and mutants | 90%, survivors given better tests | lines 98.8%, branches 99.1% (top), 100% (framer); 28 of 30 and 18 of 20 (top), 30 of 30 and 19 of 20 (framer) | sign-off, `runs/mutant_survivors.rst` |
+| target | limit | third base | release 1.3 | source |
+|---|---|---|---|---|
+| link throughput, 16 links | 1280 Mb/s | 1282.1 Mb/s | 1282.1 Mb/s | bench `test=workload` |
+| L1A latency, TTC pin to link pin, zero delay | 5 crossings | 2.72 to 3.16 crossings | the same | bench |
+| L1A latency spread over links, L1As and resets | 0 core cycles | 0 | 0 | bench and gate-level simulation |
+| `link_framer` sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.331 ns, hold +0.115 ns | the same | sign-off |
+| top setup, func (slow / typical / fast) | 0 ns | +0.116 / +0.151 / +0.216 ns | +0.120 / +0.153 / +0.216 ns | sign-off `slack` |
+| top hold, func | 0 ns | +0.085 / +0.087 / +0.056 ns | +0.077 / +0.104 / +0.051 ns | same |
+| top hold, shift | 0 ns | +0.190 / +0.106 / +0.059 ns | +0.225 / +0.122 / +0.063 ns | same |
+| top hold, capture | 0 ns | +0.120 / +0.087 / +0.056 ns | not timed | same |
+| link data within 1.0 ns of its forwarded clock | 1.0 ns | met with 5% OCV at every corner | met | same |
+| flat timing across both levels | 0 ns | setup +0.116 ns; hold +0.056 ns (func), +0.059 ns (shift), +0.056 ns (capture) | setup +0.120 ns; hold +0.051 ns (func), +0.063 ns (shift) | `make checks` |
+| `core_clk` insertion delay from the pad | 3.5 ns | 2.660 ns at slow | 2.736 ns | same |
+| `core_clk` skew, SRAM pins and framer registers included | 0.6 ns | 0.490 / 0.316 / 0.225 ns (slow / typical / fast) | 0.406 / 0.246 / 0.163 ns | same |
+| clock-to-out spread over 16 links | 1.5 ns | 0.337 ns at slow, 0.113 ns at fast | 0.284 / 0.096 ns | same |
+| hold buffers | under 8% of cell area | 7.23% (top) | 6.49% | same |
+| utilization, both levels and the SRAMs over the core | 50% to 60.05%, and 60.36% with spares | **60.10%, and 60.41% with spares (missed)** | 60.04%, 60.35% | same |
+| static IR drop per rail (top share 2.5%) | 3% | 0.36% (VDD) | 0.31% | sign-off `ir` |
+| DC electromigration | technology LEF limits | pass | pass | `make checks` |
+| DRC / LVS | no marker / pass | clean / 25 of 25 | the same | sign-off |
+| scan shift through all 16 chains | pass | pass, 477 and 476 cycles | the same | `make scan-sim-final` |
+| no control output unknown after reset | pass | pass, from 2 ns to 56.4 us | the same | four-state reset simulation |
+| power, workload | none | 97.5 mW at typical | 97.4 mW | sign-off `power` |
+| coverage and mutants | 90%, survivors given better tests | lines 98.9%, branches 99.1% (top), 100% (framer); 28 of 30 and 18 of 20 (top), 30 of 30 and 19 of 20 (framer) | the same, lines 98.8% | sign-off, `runs/mutant_survivors.rst` |
 
 ## Open items
 
-- Release 1.4, the BC0 realignment filter and `ID` 0x47B4 as a metal-only ECO on release 1.3's routed and filled top, is built by `make signoff` and was signed off on the development build (`runs/bc0_filter_layout.rst`, `runs/bc0_filter_function.rst`): every check but `record` passed, which failed on release 1.2's rows in `runs/signoff.csv`, since recorded again. Its release run from a clean clone is still to be made.
-- The stricter antenna deck of sign-off's notes gives 26 gates west of the framers with a cumulative ratio over 200 (22 over 220, up to 754) on release 1.3's finished GDS, and the same on the ECO's; the kit's deck and sign-off's antenna check pass.
-- `routing:top_layer` ('tool:' row in `signoff/pending`): sign-off counts the 44 signal ports' pins on their TopMetal2 bond pads as signal routing above Metal5. `make check-top-layer` stands in and passes: each such net joins only its pad cell and bond pad, with no wire or via above Metal5. `signoff run --release` fails on this row alone.
-- The framer's timing models carry no OCV and take one value a pin, so a top timed from them reads the paths into the framers optimistic by up to about 0.4 ns; the project's flat timing judges those paths (`doc/integration.rst`, Hand-off views).
-- The bench's runs took 54 s (top) and 57 s (`link_framer`) in the release 1.3 run, against sign-off's 40 s aim (`runs/bench_run_time.rst`).
-- Mutants that survive are listed with their reasons in `runs/mutant_survivors.rst`. Ring status 2 is unreachable from the pins of a one-slave ring.
-- The command-table entries that neither pass of `queue_parity` writes are checked at one level only.
+- **Utilization** (`signoff/pending`, `utilization`): the third base counts 60.10% without spares and 60.41% with them. The fast functional session put 152 delay cells at SRAM inputs (52 in release 1.3) and the capture sessions add hold cells. Not worked through.
+- **SRAM-pin delay cells** (`signoff/pending`, `sram_pin_cells`): 11 of them stand 40.4 to 99.4 um from their pins, against the flow's 40 um, at banks 1, 4 and 0. Sign-off's electrical and timing checks pass on these pins.
+- **Release run:** no `make signoff` from a clean clone of the third base has been made.
+- **BC0 filter ECO:** the metal-only change of the BC0 filter on release 1.3's top (`ID` 0x47B4) is deferred. Its files stay in the tree, outside `make signoff` and `make ci`, and run at commit 963d34a (`runs/bc0_filter_layout.rst`).
+- **Capture coverage:** capture patterns hold `rst_n` at 1, so the reset network's faults are not covered by them (design review row C-5).
+- **Stricter antenna deck:** on release 1.3's finished GDS it gave 26 gates west of the framers with a cumulative ratio over 200 (22 over 220, up to 754). It was not run on the third base. The kit's deck and sign-off's antenna check pass.
+- **`routing:top_layer`** ('tool:' row in `signoff/pending`): sign-off counts the 44 signal ports' pins on their TopMetal2 bond pads as signal routing above Metal5. `make check-top-layer` stands in and passes: each such net joins only its pad cell and bond pad, with no wire or via above Metal5. `signoff run --release` fails on this row alone.
+- **Framer timing models:** they carry no OCV and take one value a pin, so a top timed from them reads the paths into the framers optimistic by up to about 0.4 ns. The project's flat timing judges those paths (`doc/integration.rst`, Hand-off views).
+- **Bench run time:** the runs took 54 s (top) and 57 s (`link_framer`) in the release 1.3 run, against sign-off's 40 s aim (`runs/bench_run_time.rst`). In the third build sign-off noted no run time over the aim at either level, on a machine less loaded.
+- **Mutants:** survivors are listed with their reasons in `runs/mutant_survivors.rst`. Ring status 2 is unreachable from the pins of a one-slave ring.
+- **Command tables:** the entries that neither pass of `queue_parity` writes are checked at one level only.
 
 ## Test command
 
     make ci
 
-It runs two lanes side by side within the 15 cores: `signoff run` of `lock,design,bench,mutants,coverage` on `link_framer`, and the same on the top followed by the top placed with the committed framer abstract (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both placed levels, the floorplan and scan check, the pad order table check, the phase-copy check and the scan shift simulation of the placed netlists, each check with its failing cases, and the bench of release 1.4's ECO on its patched copy.
-It prints each lane's steps and the count of passed and failed steps, and fails if any step fails. `.ci/run` calls it on a clean checkout. On a clean clone of 4c7d33d with an empty HOME, held to seven cores beside a release run, it gave "ci: 16 passed, 0 failed" in 1225 s (912 s for 37ad863 alone on the machine, before the ECO's bench joined).
+It runs two lanes side by side within the 15 cores: `signoff run` of `lock,design,bench,mutants,coverage` on `link_framer`, and the same on the top followed by the top placed with the committed framer abstract (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both placed levels, the floorplan and scan check, the pad order table check, the phase-copy check and the scan shift simulation of the placed netlists, each check with its failing cases.
+It prints each lane's steps and the count of passed and failed steps, and fails if any step fails. `.ci/run` calls it on a clean checkout. On a clean clone of 6ccd80e with an empty HOME, held to seven cores beside a layout run, it gave "ci: 15 passed, 0 failed" in 636 s.
 
 ## Sign-off
 
     make signoff
 
-It builds `link_framer` and the top from the RTL to GDS, runs `signoff run` at each level, then the project's scripts on the routed netlists and sign-off runs: the scan shift simulation, the four-state reset simulation, and the scripts in `checks/` (flat timing across both levels, insertion delay and skew, clock-to-out spread, hold-buffer area, utilization, DC electromigration, signal nets above Metal5).
-Beside the top's sign-off it builds the metal-only ECO of release 1.4 on the top's final database: the patches of `eco/bc0_filter` on a copy of the sources, the splice and routing of `flow/eco_bc0_filter.tcl` and `flow/eco_route.py`, the finish from the top's finished layout (`flow/eco_finish.py`), the ECO's sign-off (`signoff/glazingbar_eco.toml`), the same scripts on the ECO, the GDS XOR against the top, and the hand-off views of the ECO's chip and `link_framer`.
+It builds `link_framer` and the top from the RTL to GDS, runs `signoff run` at each level (the top in the modes func, shift and capture), then the project's scripts on the routed netlists and sign-off runs: the scan shift simulation, the four-state reset simulation, and the scripts in `checks/` (flat timing across both levels in all three modes, insertion delay and skew, clock-to-out spread, hold-buffer area, utilization, DC electromigration, signal nets above Metal5), and last the hand-off views of the chip and `link_framer`.
+The metal-only ECO of the BC0 filter on release 1.3's top (`eco/`, `flow/eco_bc0_filter.tcl`, `flow/eco_route.py`, `flow/eco_finish.py`, their `.mk` files and `signoff/glazingbar_eco.toml`) stays in the tree but is outside `make signoff` and `make ci`, since it acts on release 1.3's database; it runs at commit 963d34a (`runs/bc0_filter_layout.rst`).
 Every stage is keyed by the content of its inputs, so file dates start nothing. `make update-views` copies a rebuilt framer abstract into `views/`, which the top is placed with, and `make views` writes the hand-off views (`doc/integration.rst`, section Hand-off views).
 
 ## Required tools
@@ -95,8 +106,9 @@ For release 1.2 that run builds release 1.1's chip, applies the ECO's patches in
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model and the generator of the test cases |
 | `tb/`, `tests/cases/` | testbench, the reset check's bench, generated cases, and the failing cases of the checks |
-| `constraints/` | SDC of each level, both modes |
-| `flow/` | synthesis, floorplan, pads, macros, scan, power grid, placement, clock tree, routing, repair, layout finishing, simulations |
+| `constraints/` | SDC of each level: func and shift, and capture at the top |
+| `flow/` | synthesis, floorplan, pads, macros, scan, power grid, placement, clock tree, routing, repair, layout finishing, simulations; the BC0 filter ECO's scripts (`eco_*`), outside the build |
+| `eco/` | the BC0 filter ECO's patches on release 1.3, outside the build (they run at 963d34a) |
 | `checks/` | the project's own sign-off scripts |
 | `views/` | committed `link_framer` abstract (LEF and Liberty per corner), from `make update-views` |
 | `signoff/` | sign-off configuration; `*.limits.toml` are the specification's limits; `pending` lists the open misses |
