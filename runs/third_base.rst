@@ -1,5 +1,5 @@
 Third base: the ring soft reset and the capture cycle
-====================================================
+=====================================================
 
 Two defects of release 1.3 needed the layout again, so the chip was built anew from the RTL (revision 5, ``ID`` 0x47B5).
 
