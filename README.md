@@ -71,7 +71,7 @@ Figures of the third base's development build (`runs/third_base.rst`), from the 
     make ci
 
 It runs two lanes side by side within the 15 cores: `signoff run` of `lock,design,bench,mutants,coverage` on `link_framer`, and the same on the top followed by the top placed with the committed framer abstract (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both placed levels, the floorplan and scan check, the pad order table check, the phase-copy check and the scan shift simulation of the placed netlists, each check with its failing cases.
-It prints each lane's steps and the count of passed and failed steps, and fails if any step fails. `.ci/run` calls it on a clean checkout. On a clean clone of 6ccd80e with an empty HOME, held to seven cores beside a layout run, it gave "ci: 15 passed, 0 failed" in 636 s.
+It prints each lane's steps and the count of passed and failed steps, and fails if any step fails. `.ci/run` calls it on a clean checkout. On a clean clone of 56d1145 with an empty HOME and the machine to itself, it gave "ci: 15 passed, 0 failed" in 536 s (636 s for 6ccd80e, held to seven cores beside a layout run).
 
 ## Sign-off
 
