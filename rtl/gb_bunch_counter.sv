@@ -47,9 +47,10 @@ module gb_bunch_counter (
       bc0_seen <= 1'b0;
       mismatch <= 1'b0;
     end else begin
-      mismatch <= decoded & bc0 & aligned & (bunch_following != bc0_offset);
+      // offset_write follows the register load by one cycle, so a bc0 in that cycle has used the new offset and
+      // finds the counter no longer aligned
+      mismatch <= decoded & bc0 & aligned & ~offset_write & (bunch_following != bc0_offset);
 
-      // offset_write follows the register load by one cycle, so a bc0 in that cycle has used the new offset
       if (decoded && bc0) begin
         aligned <= 1'b1;
       end else if (offset_write) begin

@@ -46,6 +46,7 @@ module gb_register_file (
   output logic             sched_enable,
   input  logic             sched_running,
   output logic             sched_start,
+  output logic             sched_cancel,
   output logic             sched_write,
   output logic [13:0]      sched_index,
   output logic [15:0]      sched_wdata,
@@ -332,6 +333,7 @@ module gb_register_file (
   assign cfg_addr = access_address[4:0];
   assign cfg_wdata = access_data[7:0];
   assign sched_write = access_write;
+  assign sched_cancel = (step == STEP_SCHEDULE) & ~request_seen;
   assign sched_index = access_address[13:0];
   assign sched_wdata = access_data;
 
@@ -394,8 +396,11 @@ module gb_register_file (
             step <= STEP_RESPOND;
           end
         end
+        // a read held past the gap has had its frame answered with status 3 once the request falls: drop it unanswered
         STEP_SCHEDULE: begin
-          if (sched_done) begin
+          if (!request_seen) begin
+            step <= STEP_IDLE;
+          end else if (sched_done) begin
             response_data <= access_write ? 16'd0 : sched_rdata;
             response_status <= STATUS_DONE;
             acknowledge <= 1'b1;

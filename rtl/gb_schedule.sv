@@ -9,6 +9,7 @@ module gb_schedule (
   input  logic        core_drain,
   input  logic [11:0] bunch,
   input  logic        ring_start,
+  input  logic        ring_cancel,
   input  logic        ring_write,
   input  logic [13:0] ring_index,
   input  logic [15:0] ring_wdata,
@@ -70,7 +71,7 @@ module gb_schedule (
   assign ring_quarter = ring_index[1:0];
   assign ring_bank = ring_index[4:2];
   assign ring_row = ring_index[13:5];
-  assign ring_wanted = (ring_start | ring_pending) & ~ring_writing & ~ring_reading;
+  assign ring_wanted = (ring_start | ring_pending) & ~ring_writing & ~ring_reading & ~ring_cancel;
 
   // reads only go out at the end of phase 1 and never to the bank that the schedule reads at the end of phase 0
   assign ring_read_setup = ring_wanted & ~ring_write & phase0 & ~(schedule_issue & (schedule_bank == ring_bank));

@@ -329,6 +329,7 @@ module glazingbar (
   logic sched_enable;
   logic sched_running;
   logic sched_start;
+  logic sched_cancel;
   logic sched_write;
   logic [13:0] sched_index;
   logic [15:0] sched_wdata;
@@ -348,6 +349,7 @@ module glazingbar (
     .core_drain(core_drain),
     .bunch(bunch),
     .ring_start(sched_start),
+    .ring_cancel(sched_cancel),
     .ring_write(sched_write),
     .ring_index(sched_index),
     .ring_wdata(sched_wdata),
@@ -421,6 +423,7 @@ module glazingbar (
     .sched_enable(sched_enable),
     .sched_running(sched_running),
     .sched_start(sched_start),
+    .sched_cancel(sched_cancel),
     .sched_write(sched_write),
     .sched_index(sched_index),
     .sched_wdata(sched_wdata),
