@@ -129,6 +129,11 @@ An idle crossing is sent as 0x8000.
 A word with even parity is replaced by an idle word, counted in ``PARITY_ERRORS`` and flagged in ``ERROR``.
 The bunch counter still advances for it.
 
+Each word gives the bunch counter the previous bunch number plus 1, modulo 3564, and a word with BC0 gives it ``BC0_OFFSET`` and aligns it.
+A write of ``BC0_OFFSET`` ends the alignment.
+A write that the core executes in the first or second core cycle of crossing X (crossings and core cycles as under L1A mask) acts before word X, so a BC0 in word X finds the counter not aligned, loads the new offset and is not counted.
+One executed in the third cycle acts after word X, so a BC0 in word X is compared with the old offset and loads it, and the counter is not aligned from word X+1 until the next BC0.
+
 Links
 -----
 
@@ -537,7 +542,7 @@ Where requests meet
    * - full queue
      - the newest command is dropped, ``OVERFLOW_COUNT`` increments, ``OVERFLOW`` and ``ERROR`` bit 4 are set
    * - ring access to a schedule slot while the schedule runs
-     - served in the next free cycle (reads in the crossing's second cycle to another bank than its schedule read, writes in its second or third cycle); the wait is at most one crossing, or two after a BC0 realignment, and the schedule read is never delayed
+     - served in the next free cycle (reads in the crossing's second cycle to another bank than its schedule read, writes in its second or third cycle); the wait is at most one crossing, or two after a BC0 realignment, and the schedule read is never delayed. A TTC stream that realigns the counter to the same bank in every crossing holds a read of that bank past the gap, and its frame returns status 3. The held read is then dropped, so every later frame is served and answers its own access
    * - ring read and ring write of the same slot
      - ring accesses are served one at a time in frame order
    * - ring write of a slot that the schedule reads in the same crossing
@@ -616,6 +621,7 @@ The ring domain stays in reset until the seventh idle bit after that frame has b
 A frame that starts after 3 to 6 idle bits is dropped whole: the slave keeps its frame position through the reset, forwards none of the frame's bits (``ring_out`` stays 0) and makes no access.
 
 While a domain is in reset no port that it serves accepts a transfer: TTC words are not written into the buffer, the core drops TTC words and ring accesses to core registers, and the ring slave neither forwards nor answers frames.
+``rst_n`` ends the ring frame in progress: the host sends no more of it and holds ``ring_in`` at 0 from the fall of ``rst_n`` until the ring domain has left reset, two ``ring_clk`` cycles after ``rst_n`` rises.
 The links send idle symbols whenever the core is in a soft reset.
 While ``rst_n`` is low the output stage is itself in reset, so no symbol is sent and every ``link_data`` and ``link_clk`` pin is held at 0.
 The link clocks start, with idle symbols, at the ninth rising edge of ``core_clk`` after ``rst_n`` rises, two link clock periods after the core's hard reset, because the output stage's reset is released on its own divided clock.

@@ -129,13 +129,14 @@ A sink counts with the clock delay inside its cell, taken from the slow views:
      - 1.069 ns
    * - SRAM pin ``A_CLK``
      - no clock tree path. Setup, hold and the 6.42 ns clock-to-output are given at the pin
-     - 0
+     - 0.25 ns, a lead on the target
    * - register ``CLK``
      - none
      - 0
 
 Latencies for balancing are measured from the ``u_pad_core_clk/pad`` pin on nominal delays and placement parasitics, as the clock tree check measures them.
 The target is the latest rising sink, not a fixed value.
+The SRAM clock pins are balanced 0.25 ns ahead of it, because the SRAM's input hold time (0.31 to 0.38 ns at fast) would otherwise need a delay cell at most of the inputs that the bank's gated registers drive, and the read path gains the same time.
 A buffer whose sinks are all early gets ``sg13g2_dlygate4sd1_1`` cells (about 0.2 ns each) or ``sg13g2_buf_1`` in front of it.
 A buffer that also drives further buffers, a clock gate or a lockup latch delays only its rising sinks, through a delay cell and an ``sg13g2_buf_8``, so a delay never reaches the leaves below it twice.
 
@@ -405,6 +406,7 @@ Core domain.
 At ``decoded`` the bunch register takes the previous value plus 1, modulo 3564, or the offset when the word has BC0.
 When a BC0 finds the aligned counter at another value than the offset, ``mismatch`` pulses.
 ``aligned`` is set by a BC0 and cleared by reset and by a write of ``BC0_OFFSET``, and ``bc0_seen`` is set by a BC0 and cleared only by reset.
+The write clears ``aligned`` with ``offset_write``, one cycle after the offset register loads, and a BC0 decoded in that cycle takes the new offset and is not compared, so the write and the BC0 always meet in one order or the other.
 The 32-bit orbit counter advances at every BC0, and OCR sets it to 0 instead.
 
 gb_schedule and gb_sram_bank
@@ -443,6 +445,8 @@ It needs at most 3 cycles to see the request, 2 to load and decode the access, 7
 A BC0 realignment can make two crossings in a row read the same bank, and a ring read then waits one crossing more.
 A TTC stream that realigns to the same bank in every crossing would hold a ring read of that bank past the gap, and the frame would return status 3.
 A slave whose ``acknowledge`` has not come by bit 41 returns status 3.
+The register file leaves ``STEP_SCHEDULE`` without an answer when it sees ``request`` fall, and ``sched_cancel`` drops the read still pending in ``gb_schedule``, so a late ``acknowledge`` cannot answer the next frame, whose bit 37 comes at least 5.9 us after bit 41.
+A read made in the cycles before the core sees the fall has no effect, and its late ``acknowledge`` falls as soon as the core sees ``request`` low.
 The ring slave also sends ``ring_reset_start`` after a frame that wrote 1 to ``CONTROL`` bit 3, keeps the ring parity error flag that ``ERROR`` bit 5 shows (cleared by its own write of 1 there), and synchronizes ready and the error summary for the status pins.
 
 ``ID`` is read from the part number and the four revision bits of ``u_regs.u_revision``.

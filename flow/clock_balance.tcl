@@ -39,6 +39,12 @@ proc leaf_groups {} {
     }
     # falling-edge registers see the falling core_clk edge, half a period later, and are left out
     set latency [sink_latency $pin [expr {$ref eq "link_framer" ? $offset : 0.0}]]
+    # An SRAM clock pin is balanced CTS_SRAM_LEAD ahead of the target. Brought up to it, bank 4 took its clock
+    # 0.2 ns after the bank's input registers at fast, and with the SRAM's 0.31 to 0.38 ns hold time there, 134
+    # inputs were still short of their margin after the slow sessions' hold cells.
+    if {$ref eq $::env(SRAM)} {
+      set latency [expr {$latency + $::env(CTS_SRAM_LEAD)}]
+    }
     if {$latency eq "" || $latency > $::env(CTS_BALANCE_LIMIT)} {
       continue
     }
