@@ -23,7 +23,8 @@ IDLE_SYMBOL = (0, 1)
 DRAIN_CROSSINGS = 82
 CORE_RESET_CROSSINGS = 6
 TTC_RESET_CYCLES = 12
-MASK_EXECUTE_CYCLES = (3, 5)
+EXECUTE_CYCLES = (3, 5)
+BANK_HISTORY = 16
 
 # register map
 ID, CONTROL, STATUS, ERROR, LOCK, ARRIVAL = 0x0, 0x1, 0x2, 0x3, 0x4, 0x5
@@ -290,6 +291,7 @@ class Chip:
         self.sched_mask = 0xFFFF
         self.l1a_mask = 0
         self.pending_read = None
+        self.schedule_banks = ()
         self.codes = {}
         self.reader_aligned = 0
         self.read_pointer = 0
@@ -312,7 +314,8 @@ class Chip:
                 gaps, tuple(self.jumps), self.ignore_until, self.ttc_busy_until,
                 self.core_sequence, self.sequence_end, self.last_phases,
                 self.bc0_offset, self.bunch, self.aligned, self.bc0_seen, self.orbit, self.event,
-                self.sched_mask, self.l1a_mask, self.pending_read, tuple(sorted(self.codes.items())),
+                self.sched_mask, self.l1a_mask, self.pending_read, self.schedule_banks,
+                tuple(sorted(self.codes.items())),
                 self.reader_aligned, rp_edge,
                 tuple(sorted((s, tuple(v)) for s, v in self.sram.items())),
                 tuple(f.key() for f in self.framers))
@@ -512,6 +515,16 @@ class Chip:
             raise ScenarioError("ring read of slot %d quarter %d, never written" % (slot, quarter))
         return exact(value)
 
+    def slot_read_held(self, address, sure, possible):
+        """Whether the schedule holds a ring read of this slot past its frame's gap: a set of False and True."""
+        bank = (address - SCHED_BASE) // 4 % 8
+        blocked = {m for m, b in self.schedule_banks if b == bank}
+        if any(m not in blocked for m in sure):
+            return {False}
+        if all(m in blocked for m in possible):
+            return {True}
+        return {False, True}
+
     def read_status(self, m):
         t = self.grid(m)
         fields = [self.ready_span(m), (int(self.locked(m)),) * 2, (self.aligned,) * 2,
@@ -703,6 +716,10 @@ class Chip:
             self.pending_read = None
         if self.locked(m) and self.sched_enable and old_seen and old_bunch is not None:
             self.pending_read = (m + 2, (old_bunch + LOOKAHEAD) % ORBIT)
+        banks = tuple(b for b in self.schedule_banks if b[0] > m - BANK_HISTORY)
+        if self.pending_read is not None:
+            banks += ((m + 1, self.pending_read[1] % 8),)
+        self.schedule_banks = banks
         codes = self.codes.pop(m, 0)
         for stale in [k for k in self.codes if k < m]:
             del self.codes[stale]
@@ -804,6 +821,7 @@ class RingOp:
         self.check = True
         self.dropped = False
         self.observations = []
+        self.held = set()
 
     def drop(self):
         self.dropped = True
@@ -822,13 +840,20 @@ class RingOp:
         if not self.observations:
             raise ScenarioError("ring op %s was never executed in the model" % self.label)
         statuses = {o[0] for o in self.observations}
+
+        # a slot read that the schedule holds past the gap is answered with status 3 and no data
+        if True in self.held and STATUS_DONE in statuses:
+            if False not in self.held:
+                statuses.discard(STATUS_DONE)
+            statuses.add(STATUS_UNMAPPED)
+
         status_mask = sum(1 << s for s in statuses)
         if statuses != {STATUS_DONE}:
             if len(statuses) > 1:
                 return (status_mask, 0, 0, 0)
             return (status_mask, 0xFFFF, 0, 0)
         if self.write:
-            return (status_mask, 0, 0, 0)
+            return (status_mask, 0xFFFF, 0, 0)
         mask = 0xFFFF
         for o in self.observations:
             mask &= o[3]
@@ -969,16 +994,26 @@ def run(scenario, horizon=4000):
 
 def execute_cycles(anchor, t_sample):
     """Crossing and phase of each core cycle that can execute a write whose bit 37 is sampled at t_sample."""
-    earliest, latest = MASK_EXECUTE_CYCLES
+    earliest, latest = EXECUTE_CYCLES
     first = -((HALF - t_sample - earliest * P) // P)
     last = (t_sample + latest * P - HALF) // P
     return [divmod((HALF + (k - 1) * P - anchor) // P, 3) for k in range(first, last + 1)]
 
 
-def mask_words(anchor, t_sample):
-    """First and last word from which an L1A_MASK write can apply."""
+def write_words(anchor, t_sample):
+    """First and last word from which a write of L1A_MASK or BC0_OFFSET can apply."""
     words = [crossing + int(phase == 2) for crossing, phase in execute_cycles(anchor, t_sample)]
     return min(words), max(words)
+
+
+def slot_read_crossings(anchor, op):
+    """Crossings whose phase 0 can set up a ring read of a slot with its acknowledge in time for bit 41: surely, and
+    possibly. The acknowledge rises two cycles into the crossing after the setup."""
+    crossings = [crossing for crossing, _ in execute_cycles(anchor, op.t_first)]
+    t_acknowledge = ring_edge(op.cycle + 40)
+    last_sure = (t_acknowledge - 3 * P - anchor) // XING - 1
+    last_possible = (t_acknowledge - P - anchor) // XING - 1
+    return range(max(crossings) + 1, last_sure + 1), range(min(crossings) + 1, last_possible + 1)
 
 
 def apply_op(chip, op, m):
@@ -1021,8 +1056,8 @@ def simulate_segment(scenario, segment, result, horizon):
             continue
         c1 = max(m_first, segment.crossing_at(op.t_first - 6 * P))
         c2 = min(m_last, segment.crossing_at(op.t_last + 6 * P) + 1)
-        if op.executes and op.write and op.address == L1A_MASK:
-            c1, c2 = mask_words(segment.anchor, op.t_first)
+        if op.executes and op.write and op.address in (L1A_MASK, BC0_OFFSET):
+            c1, c2 = write_words(segment.anchor, op.t_first)
         windows[op] = (c1, c2, (c1 + c2) // 2)
         if op.effect:
             effect_at.setdefault((c1 + c2) // 2, []).append(op)
@@ -1033,6 +1068,12 @@ def simulate_segment(scenario, segment, result, horizon):
     for op in live:
         if op.effect:
             forks.setdefault(windows[op][0], []).append(op)
+    held_at = {}
+    for op in live:
+        if op.executes and not op.write and op.address >= SCHED_BASE:
+            sure, possible = slot_read_crossings(segment.anchor, op)
+            decided = min(m_last, possible.stop - 1)
+            held_at.setdefault(decided, []).append((op, sure, possible))
 
     nominal = Chip(segment)
     worlds = []
@@ -1056,6 +1097,8 @@ def simulate_segment(scenario, segment, result, horizon):
 
         for op in read_at.get(m, []):
             op.observe(*nominal.read(op.address, m))
+        for op, sure, possible in held_at.get(m, []):
+            op.held |= nominal.slot_read_held(op.address, sure, possible)
         for op in effect_at.get(m, []):
             apply_op(nominal, op, m)
         record = nominal.step(m)
@@ -1068,6 +1111,8 @@ def simulate_segment(scenario, segment, result, horizon):
             chip, pending, settle, since = world
             for other in read_at.get(m, []):
                 other.observe(*chip.read(other.address, m))
+            for other, sure, possible in held_at.get(m, []):
+                other.held |= chip.slot_read_held(other.address, sure, possible)
             for other in effect_at.get(m, []):
                 if other not in pending:
                     apply_op(chip, other, m)

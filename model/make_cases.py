@@ -54,6 +54,17 @@ def after(op, crossings=0):
     return op.t_end + crossings * gm.XING
 
 
+def phase_cycle(s, cycle, phases):
+    """First ring cycle from cycle on whose frame the core can execute only in core cycles of the given crossing
+    phases, and the crossing of the first of them. Crossing k reads the word of ttc_clk edge k."""
+    grid = arrival_time(s.edges[0][0], 0)
+    while True:
+        cycles = gm.execute_cycles(grid, gm.ring_edge(cycle + 38))
+        if tuple(phase for _, phase in cycles) == phases:
+            return cycle, cycles[0][0]
+        cycle += 1
+
+
 class Traffic:
     """Random TTC words in step with a BC0 period."""
 
@@ -458,6 +469,28 @@ def case_bc0():
     s.read(CONTROL, at=s.cursor, label="enable kept")
     s.read(BC0_OFFSET, label="offset reset")
     s.send_until(after(s.ops[-1], 8), traffic2)
+
+    # BC0_OFFSET written in the crossing of a BC0 that matches the old offset, in each of its three core cycles.
+    # Only a BC0 one orbit after the aligning one matches, so every round waits an orbit.
+    s.write(CONTROL, 0, label="schedule disable before the offset rounds")
+    s.send_until(after(s.ops[-1], 2), traffic2)
+    origin = s.edges[0][0]
+    for phases, old, new in (((0, 1), 1234, 321), ((1, 2), 600, 1800), ((2, 0), 2000, 300)):
+        s.write(BC0_OFFSET, old, at=s.cursor, label="offset %d" % old)
+        idle_until(s, after(s.ops[-1], 1))
+        earliest = ring_cycle_at(origin + (len(s.edges) + gm.ORBIT + 2) * gm.XING) - 38
+        cycle, crossing = phase_cycle(s, earliest, phases)
+        idle_until(s, origin + (crossing - gm.ORBIT) * gm.XING)
+        s.send(make_word(bc0=1))
+        s.write(ERROR, 0x3F, at=s.cursor, label="clear errors before offset %d" % new)
+        s.write(BC0_MISMATCHES, 0, label="clear mismatches before offset %d" % new)
+        idle_until(s, origin + crossing * gm.XING)
+        s.send(make_word(bc0=1))
+        s.write(BC0_OFFSET, new, at=gm.ring_edge(cycle), label="offset %d in phases %d and %d" % ((new,) + phases))
+        for address in (BUNCH, STATUS, BC0_MISMATCHES, ERROR):
+            s.read(address, label="after offset %d %x" % (new, address))
+        idle_until(s, after(s.ops[-1]))
+    idle_until(s, after(s.ops[-1], 8))
     s.finish(s.cursor)
     return s
 
@@ -717,6 +750,28 @@ def case_ring_sram():
             s.read(slot_address(slot, quarter), label="read slot %d phase %d" % (slot, cycle_phase))
         s.send_until(after(s.ops[-1]) - 30 * gm.RING, traffic)
 
+    # A read of a slot whose bank a BC0 in every word holds past the gap, then a write of SCHED_MASK. Each round
+    # moves the last BC0 over the words around bit 37 of the write's frame, reads the mask and restores it.
+    held_offset = 2220
+    held_slot = held_offset + gm.LOOKAHEAD + 8
+    load_schedule(s, held_offset + gm.LOOKAHEAD, 2, rng, density=1 / 30)
+    s.write(slot_address(held_slot, 1), 0xA5C3, label="slot %d q1" % held_slot)
+    s.send_until(after(s.ops[-1]), traffic)
+    gaps = set()
+    every_word = lambda i: make_word(bc0=int(i not in gaps), l1a=l1a_pattern(i) & 1)
+    s.send_until(s.cursor + 10 * gm.XING, every_word)
+    s.write(BC0_OFFSET, held_offset, at=s.cursor, label="offset %d" % held_offset)
+    for shift in range(-8, 4):
+        s.read(slot_address(held_slot, 1), label="held read, last bc0 %+d" % shift)
+        write = s.write(SCHED_MASK, 0x3333, label="mask write, last bc0 %+d" % shift)
+        gaps.add(len(s.edges) + (write.t_first - s.cursor) // gm.XING + shift + 1)
+        s.read(SCHED_MASK, label="mask read, last bc0 %+d" % shift)
+        s.write(SCHED_MASK, 0xFFFF, label="mask restored, last bc0 %+d" % shift)
+        s.send_until(after(s.ops[-1]) - 30 * gm.RING, every_word)
+    s.write(BC0_OFFSET, offset, at=s.cursor, label="offset %d again" % offset)
+    s.send_until(after(s.ops[-1], 1), every_word)
+    s.send_until(after(s.ops[-1], 10), traffic)
+
     # one write that changes the codes of link 13 while it runs, read back
     slot = slots[2]
     new = (codes[slot] >> 48 & 0xFFFF) ^ 0x0500
@@ -753,9 +808,7 @@ def mask_write(s, value, phases=None, label=None):
     """A write of L1A_MASK, held back until the core cycles that can execute it have the given crossing phases."""
     cycle = max(s.ring_free, ring_cycle_at(s.cursor))
     if phases is not None:
-        grid = arrival_time(s.edges[0][0], 0)
-        while tuple(phase for _, phase in gm.execute_cycles(grid, gm.ring_edge(cycle + 38))) != phases:
-            cycle += 1
+        cycle, _ = phase_cycle(s, cycle, phases)
     return s.write(L1A_MASK, value, at=gm.ring_edge(cycle), label=label or "mask %04x" % value)
 
 
