@@ -364,3 +364,38 @@ Each row is a failing case worked through the interface, the RTL and the placed 
      - medium
      - The revision is 5 (``ID`` 0x47B5), from the tie cells of ``u_regs.u_revision``.
      - the ``ID`` reads of ``+test=ring``, ``+test=resets`` and ``+test=l1a_mask`` against the model
+
+Held schedule read and ``BC0_OFFSET`` write
+-------------------------------------------
+
+Two defects of the third base, both in the RTL, are mended in one new layout, together with the clock balance of the SRAM clock pins that its utilization needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - A BC0 in every TTC word loads the same offset, so the schedule reads one bank in every crossing and a ring read of that bank is held past the gap, and its frame returns status 3. The register file stayed in ``STEP_SCHEDULE`` until the read was made and then raised ``acknowledge``. The next frame, sent 3 idle bits later, raised ``request`` because ``acknowledge`` was still low at its bit 37, took the late answer at its bit 41 (status 0 with the held read's data), and its own write of ``SCHED_MASK`` was never made.
+     - high
+     - The register file leaves ``STEP_SCHEDULE`` without an answer when it sees ``request`` fall, and ``sched_cancel`` drops the pending read in ``gb_schedule``, so every later frame is served. The interface states the status 3 and the service of later frames.
+     - ``+test=ring_sram`` (a read of slot 2231 quarter 1 held by a BC0 in every word, then a write of ``SCHED_MASK`` 3 idle bits later, in 12 rounds with the last BC0 from 8 words before to 3 words after the word captured last before bit 37 of the write's frame, and ``SCHED_MASK`` read back after each). With the register file and schedule of the third base the run fails with 16 errors, in the 8 rounds from 4 words before bit 37 on
+   * - D-2
+     - A ``BC0_OFFSET`` write executed in the second core cycle of crossing X pulses ``offset_write`` in the cycle that decodes word X. A BC0 in word X loaded the new offset but was compared with it on a counter still aligned, so it was counted in ``BC0_MISMATCHES`` and set ``ERROR`` bit 3, an order that neither the write nor the BC0 acting first gives. Row B-3 found the same pulse, but its fix went only into the BC0 filter patch on release 1.3.
+     - medium
+     - ``offset_write`` takes the BC0 out of the ``mismatch`` term, so a write in the first or second core cycle acts before word X and one in the third after it, as the interface now states.
+     - ``+test=bc0`` (a ``BC0_OFFSET`` write timed for the first, second and third core cycle of the crossing of a BC0 that matches the old offset, then ``BUNCH``, ``STATUS``, ``BC0_MISMATCHES``, ``ERROR`` and the error pin checked). With the bunch counter of the third base the run fails with 66 errors, all in the second-cycle round. The bench times a write only to the 3 to 5 core cycles after bit 37 that the interface gives, so that round accepts either order and checks ``BUNCH`` by range
+   * - D-3
+     - The SRAM clock pins were balanced up to the latest sink, about 0.2 ns after the bank's gated input registers at fast, against the SRAM's input hold time of 0.31 to 0.38 ns. The third base's fast functional session then delayed 134 SRAM inputs short of its 0.08 ns margin, which put the chip's utilization at 60.10% against 60.05% and 11 of those cells more than 40 um from their pins.
+     - medium
+     - The clock balance counts each SRAM clock pin 0.25 ns late, so it is placed that far ahead of the target, and the read path gains the same time.
+     - the new layout's sign-off, ``make check-clock-tree``, ``make check-utilization`` and ``make check-sram-pin-cells``
+   * - D-4
+     - ``rst_n`` falls in the middle of a ring frame and the host sends the rest of it after ``rst_n`` rises. The slave takes a later 1 of that frame for a start bit (for a read of ``ID``, the request parity bit) and forwards a frame of its own making with hop count 15. It cannot tell the rest of a cut frame from a frame that starts in its first cycle out of reset, which it must serve.
+     - low
+     - The interface requires the host to end the frame at the fall of ``rst_n`` and hold ``ring_in`` at 0 until the ring domain has left reset, two ``ring_clk`` cycles after ``rst_n`` rises.
+     - not covered by a run; the interface's Resets section states the rule
