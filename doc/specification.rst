@@ -129,14 +129,15 @@ A sink counts with the clock delay inside its cell, taken from the slow views:
      - 1.069 ns
    * - SRAM pin ``A_CLK``
      - no clock tree path. Setup, hold and the 6.42 ns clock-to-output are given at the pin
-     - 0.25 ns, a lead on the target
+     - 0.1 ns, a lead on the target
    * - register ``CLK``
      - none
      - 0
 
 Latencies for balancing are measured from the ``u_pad_core_clk/pad`` pin on nominal delays and placement parasitics, as the clock tree check measures them.
 The target is the latest rising sink, not a fixed value.
-The SRAM clock pins are balanced 0.25 ns ahead of it, because the SRAM's input hold time (0.31 to 0.38 ns at fast) would otherwise need a delay cell at most of the inputs that the bank's gated registers drive, and the read path gains the same time.
+The SRAM clock pins are balanced 0.1 ns ahead of it, because the SRAM's input hold time (0.31 to 0.40 ns at fast) would otherwise need a delay cell at many of the inputs that the bank's gated registers drive, and the read path gains the same time.
+The lead stays inside the 0.5 ns window of the post-route skew step, since the routed SRAM clock pins come out up to 0.25 ns further ahead of the latest sink than on placement wires.
 A buffer whose sinks are all early gets ``sg13g2_dlygate4sd1_1`` cells (about 0.2 ns each) or ``sg13g2_buf_1`` in front of it.
 A buffer that also drives further buffers, a clock gate or a lockup latch delays only its rising sinks, through a delay cell and an ``sg13g2_buf_8``, so a delay never reaches the leaves below it twice.
 

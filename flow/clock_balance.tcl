@@ -41,7 +41,9 @@ proc leaf_groups {} {
     set latency [sink_latency $pin [expr {$ref eq "link_framer" ? $offset : 0.0}]]
     # An SRAM clock pin is balanced CTS_SRAM_LEAD ahead of the target. Brought up to it, bank 4 took its clock
     # 0.2 ns after the bank's input registers at fast, and with the SRAM's 0.31 to 0.38 ns hold time there, 134
-    # inputs were still short of their margin after the slow sessions' hold cells.
+    # inputs were still short of their margin after the slow sessions' hold cells. A lead of 0.25 ns put banks 6
+    # and 7 more than 0.5 ns ahead of the latest sink on the routed wires, where the post-route skew step
+    # delayed them again by more than the lead.
     if {$ref eq $::env(SRAM)} {
       set latency [expr {$latency + $::env(CTS_SRAM_LEAD)}]
     }

@@ -96,7 +96,7 @@ CTS_BALANCE_LIMIT = 5.0
 # delay of one sg13g2_dlygate4sd1_1 behind a leaf wire at the slow corner
 CTS_BALANCE_STEP = 0.2
 # SRAM clock pins are balanced this far ahead of the latest sink, at slow, for the SRAMs' input hold time
-CTS_SRAM_LEAD = 0.25
+CTS_SRAM_LEAD = 0.1
 
 # routing
 GRT_ADJUST_METAL2 = 0.2
