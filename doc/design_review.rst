@@ -393,7 +393,7 @@ Two defects of the third base, both in the RTL, are mended in one new layout, to
      - The SRAM clock pins were balanced up to the latest sink, about 0.2 ns after the bank's gated input registers at fast, against the SRAM's input hold time of 0.31 to 0.38 ns. The third base's fast functional session then delayed 134 SRAM inputs short of its 0.08 ns margin, which put the chip's utilization at 60.10% against 60.05% and 11 of those cells more than 40 um from their pins.
      - medium
      - The clock balance counts each SRAM clock pin 0.1 ns late, so it is placed that far ahead of the target, and the read path gains the same time. A lead of 0.25 ns put banks 6 and 7 more than 0.5 ns ahead of the latest sink on the routed wires, where the post-route skew step delayed them again.
-     - the new layout's sign-off, ``make check-clock-tree``, ``make check-utilization`` and ``make check-sram-pin-cells``
+     - the fourth base's clean run: no SRAM input delayed in the slow sessions and 67 in the fast one, against 18 and 134, and skew 0.500 ns at slow (``make check-clock-tree``). ``make check-utilization`` still fails at 60.06%, and ``make check-sram-pin-cells`` at 11 cells beyond 40 um (``signoff/pending``)
    * - D-4
      - ``rst_n`` falls in the middle of a ring frame and the host sends the rest of it after ``rst_n`` rises. The slave takes a later 1 of that frame for a start bit (for a read of ``ID``, the request parity bit) and forwards a frame of its own making with hop count 15. It cannot tell the rest of a cut frame from a frame that starts in its first cycle out of reset, which it must serve.
      - low

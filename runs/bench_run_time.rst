@@ -349,3 +349,23 @@ The idle line check takes its samples at the falling edge of ``ring_clk``, which
      - 20 s
 
 The two sets of runs were made at different loads, so their totals scatter more than the change, which adds about 0.6 s at the usual speed of 230 us of chip time per second.
+
+Held read and ``BC0_OFFSET`` write
+----------------------------------
+
+The sections for the held schedule read (``ring_sram``) and the ``BC0_OFFSET`` write (``bc0``) lengthen both runs, since each ``bc0`` round waits an orbit for a BC0 that matches the old offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - chip time before / after
+     - one core, median of 3, before / after
+   * - ``ring_sram``
+     - 553 / 931 us
+     - 2.7 / 4.1 s
+   * - ``bc0``
+     - 354 / 733 us
+     - 1.5 / 3.0 s
+
+All twelve runs took 38.3 s before and 41 s after under sign-off with four cores at a load of 9 to 10, 46 s in the test command beside its other lane, and 41.7 s in the fourth base's clean run, against the aim of 40 s.

@@ -649,3 +649,36 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - 0
      - 218,153 um2
      - third_base.rst; SIGNOFF OPEN on the 'tool:' row only; utilization 60.10% and 11 SRAM-pin delay cells beyond 40 um missed, the other scripts pass
+   * - fourth base, trial with a 0.25 ns SRAM clock lead
+     - ``glazingbar``
+     - e26fd4e
+     - stopped in the first shift session, in a clean clone
+     - -0.051 ns at slow (clock tree, placement wires)
+     -
+     - -0.355 ns (clock tree, before repair)
+     -
+     -
+     - 218,196 um2 after the fast session
+     - fourth_base.rst; the routed SRAM pins of banks 6 and 7 fell more than 0.5 ns ahead of the latest sink and got a delay pair back, and the fast session delayed 316 SRAM inputs (utilization 60.11% at that stage)
+   * - fourth base, clean run, ``link_framer``
+     - ``link_framer``
+     - 6604267
+     - sign-off (GDS), ``make signoff`` in a clean clone
+     - +0.331 ns at slow
+     - 0
+     - +0.115 ns
+     - 0
+     - 0
+     - 39,788 um2
+     - fourth_base.rst; SIGNOFF PASS, 27 passed
+   * - fourth base, clean run
+     - ``glazingbar``
+     - 6604267 (record rows of 12b10df)
+     - sign-off (GDS), ``make signoff`` in a clean clone
+     - +0.131 ns at slow (flat +0.131 ns)
+     - 0
+     - +0.050 ns fast (func and capture), +0.064 ns fast (shift)
+     - 0
+     - 0
+     - 216,766 um2
+     - fourth_base.rst; SIGNOFF FAIL on record (excepted endpoints and wire length, recorded again); utilization 60.06% and 11 SRAM-pin delay cells beyond 40 um missed, the other scripts pass
