@@ -103,6 +103,18 @@ The top failed only on ``record`` besides the 'tool:' row:
 The new RTL synthesizes 6,399 cells against 6,362 and times 10,027 endpoints against 10,032, and the clock lead moved the routing, so the top's figures were recorded from this build (``signoff run --record`` on ``design``, ``bench``, ``size``, ``placement``, ``routing``, ``power``, ``slack``, ``constrained`` and ``exceptions``, 12b10df).
 The ``lock`` check has nothing to compare in a clone outside the project's working folder; run from the working checkout, ``--only lock`` passed at both levels.
 
+The top's full sign-off then ran again at 12b10df on the same build folder, from the clean clone moved to that commit, whose changes from 6604267 are the record's figures:
+
+.. code-block:: text
+
+   PASS  slack        51 of 51 items passed, 104 s
+   OPEN  routing      5 of 6 items passed, 508 s
+   PASS  lvs          25 of 25 items passed, 735 s
+   PASS  mutants      2 of 2 items passed, 1070 s
+   PASS  drc          3 of 3 items passed, 2146 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN glazingbar (not signed off): 30 passed; open: routing; not applicable: lock, frozen, faults
+
 Sign-off's slack by mode, worst endpoint, in ns:
 
 .. list-table::
@@ -138,7 +150,20 @@ The project's scripts on this build:
 The utilization is 0.04 points better than the third base's and still 0.01 over the bar, about 310 um2 of cells.
 The capture sessions' 100 delay cells (1,633 um2) are new against release 1.3, which did not time that mode.
 A larger lead is held back by the latest sink, ``g_link[5].u_stage.align_a_reg`` at 2.905 ns, since the skew step keeps every sink within 0.5 ns of it, and the earliest SRAM clock pin stands at 2.421 ns, 0.016 ns inside that window.
-That sink was at 2.660 ns in the third base; why the routed tree put it 0.25 ns later was not worked through.
+The latest sink in the third base was at 2.660 ns.
+On this build's final database with sign-off's slow extraction and no derates, that register's clock runs through the gate of ``g_link[5].u_stage``, its buffer, two ``sg13g2_buf_1`` balance cells and a balance buffer, and then ``eco_clock_77204``, the ``sg13g2_buf_8`` that the first slow session's slew step gave a distant group of the leaf's sinks, which alone takes 0.317 ns:
+
+.. code-block:: text
+
+   clkbuf_2_3__f_g_link[5].u_stage.load_clk/X (sg13g2_buf_16)   2.446
+   clock_balance_1285692/X (sg13g2_buf_1)                      2.531
+   clock_balance_5046068/X (sg13g2_buf_1)                      2.693
+   clock_balance_1295693/X (sg13g2_buf_16)                     2.868
+   eco_clock_77204/X (sg13g2_buf_8)                            3.185   (pad edge at 0.283)
+   g_link[5].u_stage.align_a_reg/CLK                           3.185
+
+The skew step's late side only turns an upstream ``sg13g2_dlygate4sd1_1`` into a buffer, and this path has none, so the sink stays latest and every other sink, the SRAM clock pins among them, must stay within 0.5 ns of it.
+A late side that also removes an upstream balance buffer was not tried in this session.
 The falling tree of ``link_div_clk1`` arrives 0.72 ns after that of ``link_div_clk0`` at slow (5.249 against 4.531 ns, 4.497 ns in the third base), which takes the clock-to-out spread from 0.337 to 0.759 ns, inside its limit of 1.5 ns; this was not worked through either.
 Two trials on this build's databases were judged at their sessions and left out: an ``sg13g2_buf_1`` in place of the delay cell for SRAM inputs short of the margin by less than 0.03 ns saved 203 um2 in the fast session (8 more hold buffers followed), and a chain of delay cells at each short TTC group's driver in the slow capture session took 65 cells and left 32 hold buffers, against 20 and 69.
 An antenna repair with a ratio margin of 10 in place of 30 inserted the same 105 diodes in its first round.
@@ -156,3 +181,11 @@ The stricter copy of the kit's antenna deck (diodes only) ran on this build's fi
 
 The gates lie from x = 508 to 1577 um and y = 549 to 2167 um, most of them in the core column west of the framers, as in release 1.3 (26 gates, 22 over 220).
 They were not worked through; sign-off's antenna check and the kit's deck pass.
+
+Not run
+-------
+
+``signoff run --release`` was not run, since the 'tool:' row fails its bars.
+No ``make signoff`` of 12b10df itself from an empty folder was made: its layout inputs are those of 6604267, and the top's sign-off of it ran on the clean run's build.
+The test command ran on a clean clone of 812127f ("ci: 15 passed, 0 failed", 874 s on seven cores beside the sign-off).
+

@@ -682,3 +682,14 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - 0
      - 216,766 um2
      - fourth_base.rst; SIGNOFF FAIL on record (excepted endpoints and wire length, recorded again); utilization 60.06% and 11 SRAM-pin delay cells beyond 40 um missed, the other scripts pass
+   * - fourth base, top sign-off again
+     - ``glazingbar``
+     - 12b10df
+     - sign-off (GDS), ``signoff run`` on the clean run's build
+     - +0.131 ns at slow
+     - 0
+     - +0.050 ns fast (func and capture), +0.064 ns fast (shift)
+     - 0
+     - 0
+     - 216,766 um2
+     - fourth_base.rst; SIGNOFF OPEN on the 'tool:' row only, record 21 of 21

@@ -23,7 +23,7 @@ The third base, with the first two mends, had development builds only (`runs/thi
 
 The fourth base's clean run (`runs/fourth_base.rst`) gave:
 - `link_framer`: SIGNOFF PASS;
-- the top: every check passed but the 'tool:' row `routing:top_layer` and `record`, whose figures moved with the new RTL and layout and were then recorded from the same build (12b10df);
+- the top: every check passed but the 'tool:' row `routing:top_layer` and `record`, whose figures moved with the new RTL and layout and were then recorded from the same build (12b10df). The top's full sign-off of 12b10df on that build gave SIGNOFF OPEN, 30 passed, open only on the 'tool:' row, with setup and hold met in func, shift and capture at every corner;
 - the project's scripts: all pass but two, the utilization (60.06% against 60.05%, 60.37% with spares against 60.36%) and the distance of the SRAM-pin delay cells (11 of 67 beyond 40 um), both in `signoff/pending`.
 
 So the chip is not signed off, and the fourth base is not a release.
@@ -60,7 +60,7 @@ Figures of the fourth base's clean run (`runs/fourth_base.rst`, `make signoff` f
 
 ## Open items
 
-- **Utilization** (`signoff/pending`, `utilization`): the fourth base counts 60.06% without spares and 60.37% with them, about 310 um2 of cells over the bar. The capture sessions' 100 delay cells (1,633 um2) are new against release 1.3. The SRAM clock lead that took the fast session's SRAM-pin delay cells from 134 to 67 cannot grow while the latest sink, `g_link[5].u_stage.align_a_reg`, stands at 2.905 ns (the latest sink was at 2.660 ns in the third base), since the earliest SRAM clock pin is already at the edge of the post-route skew window.
+- **Utilization** (`signoff/pending`, `utilization`): the fourth base counts 60.06% without spares and 60.37% with them, about 310 um2 of cells over the bar. The capture sessions' 100 delay cells (1,633 um2) are new against release 1.3. The SRAM clock lead that took the fast session's SRAM-pin delay cells from 134 to 67 cannot grow while the latest sink, `g_link[5].u_stage.align_a_reg`, stands at 2.905 ns (the latest sink was at 2.660 ns in the third base), since the earliest SRAM clock pin is already at the edge of the post-route skew window. That sink is late by a buffer that the post-route slew step added on its leaf (0.317 ns at slow), which the skew step cannot speed up.
 - **SRAM-pin delay cells** (`signoff/pending`, `sram_pin_cells`): 11 of 67 stand 40.1 to 93.0 um from their pins, against the flow's 40 um, eight of them at bank 4's data, enable and read pins. Sign-off's electrical and timing checks pass on these pins.
 - **Clock-to-out spread:** the falling tree of `link_div_clk1` arrives 0.72 ns after that of `link_div_clk0` at slow, which takes the spread to 0.759 ns (0.337 ns in the third base), inside its limit of 1.5 ns. Not worked through.
 - **BC0 filter ECO:** the metal-only change of the BC0 filter on release 1.3's top (`ID` 0x47B4) is deferred. Its files stay in the tree, outside `make signoff` and `make ci`, and run at commit 963d34a (`runs/bc0_filter_layout.rst`).
@@ -77,7 +77,7 @@ Figures of the fourth base's clean run (`runs/fourth_base.rst`, `make signoff` f
     make ci
 
 It runs two lanes side by side within the 15 cores: `signoff run` of `lock,design,bench,mutants,coverage` on `link_framer`, and the same on the top followed by the top placed with the committed framer abstract (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both placed levels, the floorplan and scan check, the pad order table check, the phase-copy check and the scan shift simulation of the placed netlists, each check with its failing cases.
-It prints each lane's steps and the count of passed and failed steps, and fails if any step fails. `.ci/run` calls it on a clean checkout. On a clean clone of 56d1145 with an empty HOME and the machine to itself, it gave "ci: 15 passed, 0 failed" in 536 s (636 s for 6ccd80e, held to seven cores beside a layout run).
+It prints each lane's steps and the count of passed and failed steps, and fails if any step fails. `.ci/run` calls it on a clean checkout. On a clean clone of 812127f with an empty HOME, held to seven cores beside a sign-off run, it gave "ci: 15 passed, 0 failed" in 874 s (536 s for 56d1145 with the machine to itself).
 
 ## Sign-off
 
