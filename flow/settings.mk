@@ -48,8 +48,10 @@ SRAM_TO_FRAMER = 220
 READ_BAND = 40
 
 # power grid
+# The ring's VDD and VSS sides on TopMetal2 are lines wider than 5 um that run side by side for the whole core, so
+# the kit's recommended rule TM2.bR wants at least 5 um between them; 6 um is given.
 CORE_RING_WIDTH = 10
-CORE_RING_SPACING = 4
+CORE_RING_SPACING = 6
 GRID_PITCH = 75.6
 GRID_WIDTH = 2.2
 SRAM_STRAP_PITCH = 20
