@@ -22,7 +22,7 @@ PLACE_SETTINGS = DONT_USE_CELLS FRAMER_PLACE_DENSITY TOP_PLACE_DENSITY MIN_ROUTI
 CTS_SETTINGS = CTS_BALANCE_TARGET CTS_BALANCE_LIMIT CTS_BALANCE_STEP CTS_SRAM_LEAD CTS_TRUNK_STEP CTS_TRUNK_BUFFER CTS_SINK_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_ROOT_BUFFER_TOP \
 	CTS_BUFFERS_TOP CTS_BUFFER_DISTANCE_TOP SETUP_MARGIN \
 	HOLD_MARGIN HOLD_BUFFER_PERCENT
-ROUTE_SETTINGS = ANTENNA_CELL GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FILL_CELLS DECAP_CELLS DECAP_SHARE \
+ROUTE_SETTINGS = ANTENNA_CELL PIN_DIODE_DISTANCE GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FILL_CELLS DECAP_CELLS DECAP_SHARE \
 	DECAP_SRAM_BAND DECAP_FRAMER_BAND
 ECO_SETTINGS = ECO_CLOCK_SLEW ECO_CLOCK_GROUP ECO_CLOCK_LATE ECO_CLOCK_SKEW ECO_SIZE_MARGIN ECO_SIZE_ROUNDS ECO_DRIVE_BUFFER ECO_DRIVE_MACRO_SLEW ECO_DRIVE_FRAMER_SLEW ECO_DRIVE_CAP_MARGIN \
 	ECO_SRAM_HOLD_MARGIN ECO_SRAM_PIN_DISTANCE ECO_CAPTURE_HOLD_MARGIN
@@ -65,7 +65,7 @@ endef
 .PHONY: all synth-$(TOP) synth-$(FRAMER) floorplan-$(TOP) floorplan-$(FRAMER) place-$(TOP) place-$(FRAMER) \
 	abstract update-views picture ci ci-lane ci-function ci-function-$(TOP) ci-function-$(FRAMER) ci-early ci-rebuilt ci-place check-floorplan check-floorplan-fails \
 	check-floorplan-chain-fails check-floorplan-sync-fails check-floorplan-spares-fail pad-table check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails netlists scan-sim scan-sim-fails clean-$(TOP) clean-$(FRAMER) route-$(TOP) \
-	route-$(FRAMER) check-sram-pin-cells check-sram-pin-cells-fails decap-capacitance decap-map signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
+	route-$(FRAMER) check-sram-pin-cells check-sram-pin-cells-fails check-pin-diodes check-pin-diodes-fails decap-capacitance decap-map signoff signoff-$(TOP) signoff-$(FRAMER) scan-sim-final reset-xcheck-final reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-fails FORCE
 FORCE:
 
 all: place-$(FRAMER) place-$(TOP)
@@ -243,7 +243,7 @@ endef
 # top: a timing repair on the routed database, one corner a session, since with several corners loaded the
 # divided link clocks take a mixed latency; each session reads the wires extracted from its input
 ECO_INPUTS = flow/eco_timing.tcl flow/eco_clock.tcl flow/eco_size.tcl flow/eco_reroute.tcl flow/decap_cells.tcl \
-	flow/sram_pin_cells.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc $(FRAMER_LIBS)
+	flow/sram_pin_cells.tcl flow/pin_diodes.tcl flow/common.tcl flow/wire_rc.tcl constraints/$(TOP).sdc $(FRAMER_LIBS)
 EXTRACT = flow/extract.tcl flow/common.tcl flow/wire_rc.tcl
 
 # an extraction of a repair stage's input, keyed like every stage by the content of its database and scripts;
@@ -340,7 +340,7 @@ $(TOP_DIR)/eco_drive.odb: $(TOP_DIR)/eco_drive.sig
 	$(call run_stage,$@,LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) ECO_CORNER=slow ECO_INPUT=eco_capture_fast ECO_OUTPUT=eco_drive \
 	  ECO_CLOCK_STEPS="" ECO_SPEF=$(TOP_DIR)/eco_drive_input.spef $(OPENROAD) flow/eco_timing.tcl)
 
-$(TOP_DIR)/eco_antenna.sig: $(TOP_DIR)/eco_drive.odb flow/eco_antenna.tcl flow/decap_cells.tcl flow/common.tcl flow/wire_rc.tcl FORCE
+$(TOP_DIR)/eco_antenna.sig: $(TOP_DIR)/eco_drive.odb flow/eco_antenna.tcl flow/decap_cells.tcl flow/pin_diodes.tcl flow/common.tcl flow/wire_rc.tcl FORCE
 	$(call sign,$@,$^,$(ROUTE_SETTINGS))
 
 $(TOP_DIR)/eco_antenna.odb: $(TOP_DIR)/eco_antenna.sig
@@ -367,8 +367,19 @@ check-sram-pin-cells-fails: $(TOP_DIR)/eco_antenna.odb
 	moved=$$(sed -n 's/^moved //p' $(TOP_DIR)/sram_pin_cell_moved.log); test -n "$$moved" && \
 	  grep "^  $$moved at [0-9.]* um from" $(TOP_DIR)/sram_pin_cell_moved.log
 
+# every framer and SRAM pin of the routed top that flow/pin_diodes.tcl protects has a diode on its net within
+# PIN_DIODE_DISTANCE, and the check's failing case, the same top with one such diode taken off its net, which it
+# must name
+check-pin-diodes: $(TOP_DIR)/eco_antenna.odb
+	PIN_DIODES_INPUT=$< $(OPENROAD) flow/pin_diodes.tcl
+
+check-pin-diodes-fails: $(TOP_DIR)/eco_antenna.odb
+	! PIN_DIODES_CUT=$< $(OPENROAD) tests/cases/pin_diode_cut.tcl > $(TOP_DIR)/pin_diode_cut.log 2>&1
+	pin=$$(sed -n 's/^cut //p' $(TOP_DIR)/pin_diode_cut.log); test -n "$$pin" && \
+	  grep -F "  $$pin (net" $(TOP_DIR)/pin_diode_cut.log
+
 $(eval $(call backend,$(FRAMER),$(FRAMER_DIR),,,,eco))
-$(eval $(call backend,$(TOP),$(TOP_DIR),$(FRAMER_LIBS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/link_clock_skew.tcl flow/framer_antennas.tcl flow/route_repair.tcl,$(FRAMER_GDS),_streamed,eco_antenna))
+$(eval $(call backend,$(TOP),$(TOP_DIR),$(FRAMER_LIBS) flow/clock_trunk.tcl flow/clock_balance.tcl flow/link_clock_skew.tcl flow/pin_diodes.tcl flow/route_repair.tcl,$(FRAMER_GDS),_streamed,eco_antenna))
 
 # continuous integration: the top with the committed abstract, held to its constraints, macros and grid
 ci-place: $(TOP_DIR)/place.odb
@@ -580,7 +591,8 @@ scan-sim-final: $(TOP_DIR)/final/$(TOP).odb $(FRAMER_DIR)/final/$(FRAMER).odb
 reset-xcheck-final: $(TOP_DIR)/final/$(TOP).odb $(FRAMER_DIR)/final/$(FRAMER).odb
 	$(MAKE) --no-print-directory reset-xcheck-netlist XCHECK_TOP=$(TOP_DIR)/final.v XCHECK_FRAMER=$(FRAMER_DIR)/final.v
 
-SIGNOFF_SCRIPTS = scan-sim-final reset-xcheck-final checks check-sram-pin-cells check-sram-pin-cells-fails
+SIGNOFF_SCRIPTS = scan-sim-final reset-xcheck-final checks check-sram-pin-cells check-sram-pin-cells-fails \
+	check-pin-diodes check-pin-diodes-fails
 
 # sign-off: every level from the RTL to GDS, the command at each level, then the project's own scripts
 SIGNOFF_JOBS ?= 8

@@ -19,5 +19,7 @@ for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
   puts "antenna violations after round $round: $violations"
 }
 check_antennas -report_file $level_dir/eco_antenna_final.rpt
+source flow/pin_diodes.tcl
+pin_diodes_check [ord::get_db_block] 0
 global_connect
 write_stage eco_antenna

@@ -169,6 +169,9 @@ if {$mode eq "func"} {
   puts "eco: $delayed_macro SRAM inputs short of the hold margin delayed"
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# a buffer that this session put in front of a framer or SRAM pin took the pin off its diode's net
+source flow/pin_diodes.tcl
+pin_diodes_mend $block pin_diode_$output
 
 # only new and resized cells move; a resized cell that the floorplan fixed (the read multiplexer's first stage in
 # the SRAM channels, the output stage at the pads) is freed for this, since a wider cell left in place overlaps

@@ -5,9 +5,13 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# top: diodes at the framer pins
+# top: diodes at the framer and SRAM pins (flow/pin_diodes.tcl)
 if {$level eq "glazingbar"} {
-  source flow/framer_antennas.tcl
+  source flow/pin_diodes.tcl
+  pin_diodes_mend [ord::get_db_block] pin_diode_route
+  global_connect
+  detailed_placement -max_displacement {2000 200}
+  check_placement
   set_false_path -to [get_ports link_data*]
 
   # The tree builder gives the root net of each gated tree double width and spacing, and the gated banks'

@@ -12,7 +12,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
+# the repairs' buffers in front of framer and SRAM pins took them off their diodes' nets (flow/pin_diodes.tcl)
 global_route -start_incremental
+pin_diodes_mend [ord::get_db_block] pin_diode_repair
 detailed_placement -max_displacement {2000 200}
 global_route -end_incremental -congestion_report_file $level_dir/route_congestion_timing.rpt -allow_congestion
 global_connect

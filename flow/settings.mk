@@ -113,6 +113,10 @@ DECAP_SHARE = 0.5
 DECAP_SRAM_BAND = 70
 DECAP_FRAMER_BAND = 40
 ANTENNA_CELL = sg13g2_antennanp
+# largest distance from a framer or SRAM pin to the diode on its net that stands beside it (flow/pin_diodes.tcl),
+# in um from the pin to the diode's centre, along x and y: on the fourth base's clock tree, legalising a diode at
+# each of the 1,906 pins left 34 of them 40 to 91 um off, at the SRAM data pins where the channel is fullest
+PIN_DIODE_DISTANCE = 100
 
 # clock corrections on the routed top at slow (flow/eco_clock.tcl): sink slew that gets a buffer at distant sink
 # groups, the distance that makes a group, the latest sinks that lose a delay cell, and the skew below the
