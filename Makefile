@@ -592,7 +592,7 @@ reset-xcheck-final: $(TOP_DIR)/final/$(TOP).odb $(FRAMER_DIR)/final/$(FRAMER).od
 	$(MAKE) --no-print-directory reset-xcheck-netlist XCHECK_TOP=$(TOP_DIR)/final.v XCHECK_FRAMER=$(FRAMER_DIR)/final.v
 
 SIGNOFF_SCRIPTS = scan-sim-final reset-xcheck-final checks check-sram-pin-cells check-sram-pin-cells-fails \
-	check-pin-diodes check-pin-diodes-fails
+	check-pin-diodes check-pin-diodes-fails check-antenna-gds-fails check-recommended-rules-fails
 
 # sign-off: every level from the RTL to GDS, the command at each level, then the project's own scripts
 SIGNOFF_JOBS ?= 8
@@ -603,13 +603,14 @@ signoff-$(FRAMER): $(FRAMER_DIR)/final/$(FRAMER).gds
 signoff-$(TOP): $(TOP_DIR)/final/$(TOP).gds $(ABSTRACT_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)
 
-# The framer's sign-off runs beside the top's flow, which needs only the framer's GDS. The hand-off views of both
-# levels come last. Each step reports apart.
+# The framer's sign-off runs beside the top's flow, which needs only the framer's GDS, and the GDS rule checks of
+# the top beside the top's sign-off. The hand-off views of both levels come last. Each step reports apart.
 SIGNOFF_VIEWS = views-$(TOP) views-$(FRAMER)
 
 signoff:
 	@failed=0; \
-	for step in "-k -j 2 signoff-$(FRAMER) $(TOP_DIR)/final/$(TOP).gds" signoff-$(TOP) \
+	for step in "-k -j 2 signoff-$(FRAMER) $(TOP_DIR)/final/$(TOP).gds" \
+	  "-k -j 3 signoff-$(TOP) check-antenna-gds check-recommended-rules" \
 	  $(SIGNOFF_SCRIPTS) "-k -j 4 $(SIGNOFF_VIEWS)"; do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "sign-off step $$step failed"; }; \
 	done; \

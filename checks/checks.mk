@@ -11,7 +11,8 @@ UTILIZATION_LIMIT = 60.05
 SPARE_UTILIZATION_LIMIT = 60.36
 
 .PHONY: checks checks-fail check-flat-timing check-clock-tree check-link-skew check-hold-buffers \
-	check-utilization check-utilization-fails check-electromigration check-top-layer check-top-layer-fails
+	check-utilization check-utilization-fails check-electromigration check-top-layer check-top-layer-fails \
+	check-antenna-gds check-recommended-rules check-antenna-gds-fails check-recommended-rules-fails
 
 CHECKS = check-flat-timing check-clock-tree check-link-skew check-hold-buffers check-utilization \
 	check-electromigration check-top-layer
@@ -60,6 +61,35 @@ check-utilization:
 # signal nets above Metal5 on the top
 check-top-layer:
 	$(CHECKS_ODB_PYTHON) checks/top_layer.py --top $(CHECKS_TOP_ODB) --report $(CHECKS_DIR)/top_layer.rpt
+
+# kit rules on the finished GDS of the top that sign-off's checks leave out: antenna ratios with the framers' and
+# SRAMs' own metal and gates, counting a diode or driver only from the metal that joins it, and the recommended
+# rules (checks/gds_rules.py); the antenna deck takes over half an hour on the top
+CHECKS_TOP_GDS ?= $(FINISHED_GDS)
+CHECKS_GDS_TIMEOUT ?= 5400
+
+check-antenna-gds:
+	python3 checks/gds_rules.py antenna --gds $(CHECKS_TOP_GDS) --topcell $(TOP) --work $(CHECKS_DIR)/antenna_gds \
+	  --timeout $(CHECKS_GDS_TIMEOUT) --report $(CHECKS_DIR)/antenna_gds.rpt
+
+check-recommended-rules:
+	python3 checks/gds_rules.py recommended --gds $(CHECKS_TOP_GDS) --topcell $(TOP) --work $(CHECKS_DIR)/recommended \
+	  --timeout $(CHECKS_GDS_TIMEOUT) --report $(CHECKS_DIR)/recommended.rpt
+
+# each fails on a small layout of its own that breaks its rule (tests/cases/gds_rule_faults.py)
+check-antenna-gds-fails:
+	@mkdir -p $(FAIL_DIR)
+	$(PYTHON_EXE) tests/cases/gds_rule_faults.py antenna $(FAIL_DIR)/antenna_fault.gds
+	! python3 checks/gds_rules.py antenna --gds $(FAIL_DIR)/antenna_fault.gds --topcell fault \
+	  --work $(FAIL_DIR)/antenna_gds --report $(FAIL_DIR)/antenna_gds.rpt
+	grep -q "^FAIL: Ant.b_Metal1 ratio 1154 " $(FAIL_DIR)/antenna_gds.rpt
+
+check-recommended-rules-fails:
+	@mkdir -p $(FAIL_DIR)
+	$(PYTHON_EXE) tests/cases/gds_rule_faults.py recommended $(FAIL_DIR)/recommended_fault.gds
+	! python3 checks/gds_rules.py recommended --gds $(FAIL_DIR)/recommended_fault.gds --topcell fault \
+	  --work $(FAIL_DIR)/recommended --report $(FAIL_DIR)/recommended.rpt
+	grep -q "^FAIL: 1 markers of TM2.bR$$" $(FAIL_DIR)/recommended.rpt
 
 # supply currents of both levels
 check-electromigration:
