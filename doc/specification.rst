@@ -833,6 +833,8 @@ The outline is fixed at RTL freeze:
 
 The core size comes from 108,902 um2 of top-level cells, 16 framers of 28,450 um2 each and 1,200,819 um2 of SRAM at the first synthesis, which give 51.9% utilization.
 
+The core ring lies 4 um outside the core, with VDD and VSS sides 10 um wide on TopMetal1 (east and west) and TopMetal2 (south and north), 6 um apart: on TopMetal2 two lines that run side by side for more than 50 um, one of them wider than 5 um, need 5 um between them (the kit's recommended rule ``TM2.bR``).
+
 Timing repair after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -923,6 +925,30 @@ The flow reports counts, area and capacitance from these values.
 
 Decaps are spacer cells (``CORE SPACER``) without logic, so they stay out of the cell area in the utilization and hold buffer checks, as fill cells do.
 
+Antenna diodes at block pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's antenna check and repair at the top judge each net from the LEF views, which show only part of the gates and metal behind a block pin.
+The framer's abstract states no antenna areas, so the framer's own wire and gates behind an input are not seen, and a framer output drives the top's gates from a driver that joins the net only at the pin's layer, so the top's lower metal on such a net has no driver that the check counts.
+An SRAM input's view states a share of its own wire, but on the GDS that wire takes up to 41% of the limit of 200.
+The kit's antenna deck counts a diode anywhere on a net as protection, while a diode or driver protects a gate only from the metal that joins them at each layer.
+
+So at the top every such pin has an ``sg13g2_antennanp`` on its own net within ``PIN_DIODE_DISTANCE`` (100 um, from the pin to the diode's centre along x plus along y), placed by ``flow/pin_diodes.tcl``:
+
+- each input of a framer;
+- each standard-cell input that a framer output drives;
+- each SRAM input driven by logic. The SRAM inputs tied by a tie cell (``A_DLY`` and the BIST inputs) are left out, since the tie cell's own diffusion stands on those nets.
+
+The diodes are placed at the pins and legalised before global routing.
+A repair that puts a buffer in front of such a pin takes the pin onto a new net and leaves the diode on the driver's side.
+So after the repair at global route and after each post-route session's repairs, ahead of legalisation, an unused diode of the script's own within the distance is moved onto the pin's new net, or a new diode is placed at the pin.
+The last session (``eco_antenna``) reports every such pin without a diode beside it, and ``make check-pin-diodes``, part of ``make signoff``, fails on the repaired top when one has none.
+``make check-pin-diodes-fails`` shows it failing on the same top with the diodes beside one framer input taken off its net, which it must name.
+On the fifth base's clock tree, 1,906 pins took a diode each: 576 framer inputs, 202 gates on framer outputs and 1,128 SRAM inputs. Legalised, 34 of them stood 40 to 91 um from their pins, at SRAM data pins where the channel is fullest, which set the distance.
+The 1,128 SRAM diodes take 6,136 um2, 0.18 points of the chip's utilization count.
+
+Two checks read the finished GDS (``checks/gds_rules.py``, under Sign-off scripts): the kit's antenna deck changed at run time to count a diode or driver only from the metal that joins it, and the kit's recommended rules.
+
 Metal-only ECO
 --------------
 
@@ -1007,7 +1033,8 @@ Sign-off scripts
 ----------------
 
 The signoff command times each level alone, with the framer as its abstract at the top, and leaves the clock tree across both levels, the link output timing, the hold buffer share, the utilization and electromigration to the project's own scripts in ``checks/``.
-They read a finished sign-off run of both levels (``build/signoff/glazingbar`` and ``build/signoff/link_framer``) and the routed databases, and ``make checks`` runs them all.
+They read a finished sign-off run of both levels (``build/signoff/glazingbar`` and ``build/signoff/link_framer``) and the routed databases, and ``make checks`` runs them all but the two that read the top's finished GDS, which ``make signoff`` runs beside the top's sign-off.
+``make check-antenna-gds-fails`` and ``make check-recommended-rules-fails`` show those two failing on small layouts of their own (``tests/cases/gds_rule_faults.py``): a gate on a 1,000 um Metal1 wire without a diode (ratio 1,154) and a 10 um TopMetal2 line 4 um from a 3 um one over 100 um (one ``TM2.bR`` marker).
 Each writes its report to ``build/checks/`` and fails on a miss, and also on a missing or unreadable input, a missing section or a tool that stops or runs out of time.
 
 .. list-table::
@@ -1045,6 +1072,14 @@ Each writes its report to ``build/checks/`` and fails on a miss, and also on a m
      - ``top_layer.py``
      - signal nets with a wire, via or port pin on TopMetal1 or TopMetal2 in the routed top
      - each joins one IO pad cell pin and one bond pad only, with those shapes inside their outlines
+   * - ``check-antenna-gds``
+     - ``gds_rules.py antenna``
+     - cumulative antenna ratio of every gate on the top's finished GDS, framers and SRAMs included, from the kit's antenna deck changed at run time to count a diode or driver only from the metal that joins it at each layer
+     - 220 on metal and 22 on vias (the kit's 200 and 20 and 10% more); gates over 200 or 20 are listed
+   * - ``check-recommended-rules``
+     - ``gds_rules.py recommended``
+     - markers of the kit's recommended rules (names ending in R, such as ``TM2.bR``) on the top's finished GDS, from the kit's tables that hold them (TopMetal2, pad, MIM, npn substrate tie)
+     - no marker
 
 Flat timing
 ~~~~~~~~~~~

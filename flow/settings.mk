@@ -114,7 +114,7 @@ DECAP_SRAM_BAND = 70
 DECAP_FRAMER_BAND = 40
 ANTENNA_CELL = sg13g2_antennanp
 # largest distance from a framer or SRAM pin to the diode on its net that stands beside it (flow/pin_diodes.tcl),
-# in um from the pin to the diode's centre, along x and y: on the fourth base's clock tree, legalising a diode at
+# in um from the pin to the diode's centre, along x and y: on the fifth base's clock tree, legalising a diode at
 # each of the 1,906 pins left 34 of them 40 to 91 um off, at the SRAM data pins where the channel is fullest
 PIN_DIODE_DISTANCE = 100
 
