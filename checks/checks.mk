@@ -89,7 +89,7 @@ check-recommended-rules-fails:
 	$(PYTHON_EXE) tests/cases/gds_rule_faults.py recommended $(FAIL_DIR)/recommended_fault.gds
 	! python3 checks/gds_rules.py recommended --gds $(FAIL_DIR)/recommended_fault.gds --topcell fault \
 	  --work $(FAIL_DIR)/recommended --report $(FAIL_DIR)/recommended.rpt
-	grep -q "^FAIL: 1 markers of TM2.bR$$" $(FAIL_DIR)/recommended.rpt
+	grep -q "^FAIL: 1 markers of TM2.bR; 2 markers of TM2.bR (as stated)$$" $(FAIL_DIR)/recommended.rpt
 
 # supply currents of both levels
 check-electromigration:

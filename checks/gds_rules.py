@@ -7,7 +7,8 @@ lies over the kit's limit (200 for metal, 20 for vias) is listed, and one over t
 as does a marker of any other antenna rule.
 
 recommended: the kit's recommended rules (names ending in R, such as TM2.bR), from the kit's own tables that hold
-them, which sign-off's DRC does not run. Any marker fails.
+them, which sign-off's DRC does not run, and TM2.bR measured again as the rule states it, since the kit's table
+passes two wide lines too close. Any marker fails.
 
 A deck that does not finish, a report that is missing or that cannot be read fails as well.
 """
@@ -30,6 +31,9 @@ METAL_RATIO = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3
 VIA_RATIO = {"Via1": "sum_v1", "Via2": "sum_v1_v2", "Via3": "sum_v1_v3", "Via4": "sum_v1_v4",
              "TopVia1": "sum_v1_tv1", "TopVia2": "sum_v1_tv2"}
 RECOMMENDED_TABLES = ["topmetal2", "pad", "mim", "npnsubstratetie"]
+TM2_SPACE = 5.0
+TM2_WIDE = 5.0
+TM2_RUN = 50.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("check", choices=["antenna", "recommended"])
@@ -94,6 +98,36 @@ def marker_place(values):
             xs, ys = numbers[0::2], numbers[1::2]
             return f"({(min(xs) + max(xs)) / 2:.2f}, {(min(ys) + max(ys)) / 2:.2f})"
     return "(no shape)"
+
+
+def tm2_wide_spacing(gds, topcell):
+    """Places of TopMetal2 spaces under TM2_SPACE over a run of more than TM2_RUN where one side is a part wider
+    than TM2_WIDE, in um."""
+    import klayout.db as db
+    layout = db.Layout()
+    try:
+        layout.read(gds)
+    except RuntimeError as error:
+        report.abort(arguments.report, f"cannot read {gds}: {error}")
+    cell = layout.cell(topcell)
+    if cell is None:
+        report.abort(arguments.report, f"{gds} has no cell {topcell}")
+    scale = 1 / layout.dbu
+    metal = db.Region(cell.begin_shapes_rec(layout.layer(134, 0)))
+    metal -= db.Region(cell.begin_shapes_rec(layout.layer(27, 0)))  # inductors are exempt, as in the kit's rule
+    metal.merge()
+    half = round(TM2_WIDE / 2 * scale)
+    wide = metal.sized(-half).sized(half)
+    pairs = metal.space_check(round(TM2_SPACE * scale), False, db.Metrics.Euclidian, None,
+                              round(TM2_RUN * scale) + 1, None)
+    wide_edges = wide.edges()
+    places = []
+    for pair in pairs.each():
+        sides = db.Edges([pair.first, pair.second])
+        if not sides.interacting(wide_edges).is_empty() or not sides.inside_part(wide).is_empty():
+            box = pair.bbox()
+            places.append(f"({box.center().x / scale:.2f}, {box.center().y / scale:.2f})")
+    return places
 
 
 lines = []
@@ -189,8 +223,14 @@ else:
                 continue
             counts[category] = counts.get(category, 0) + 1
             places.setdefault(category, []).append(marker_place(values))
+    # TM2.bR measured as its text states: the kit's table measures TopMetal2 against its own parts wider than
+    # 5 um in a two-layer check, which passes two such wide lines 4 um apart (tests/cases/gds_rule_faults.py)
+    category = "TM2.bR (as stated)"
+    for place in tm2_wide_spacing(arguments.gds, arguments.topcell):
+        counts[category] = counts.get(category, 0) + 1
+        places.setdefault(category, []).append(place)
     for category in sorted(counts):
-        lines.append(f"{category:12} {counts[category]:5d} at {', '.join(places[category][:4])}")
+        lines.append(f"{category:20} {counts[category]:5d} at {', '.join(places[category][:4])}")
         failures.append(f"{counts[category]} markers of {category}")
     lines.append(f"{sum(counts.values())} markers of recommended rules")
 

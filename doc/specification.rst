@@ -1034,7 +1034,7 @@ Sign-off scripts
 
 The signoff command times each level alone, with the framer as its abstract at the top, and leaves the clock tree across both levels, the link output timing, the hold buffer share, the utilization and electromigration to the project's own scripts in ``checks/``.
 They read a finished sign-off run of both levels (``build/signoff/glazingbar`` and ``build/signoff/link_framer``) and the routed databases, and ``make checks`` runs them all but the two that read the top's finished GDS, which ``make signoff`` runs beside the top's sign-off.
-``make check-antenna-gds-fails`` and ``make check-recommended-rules-fails`` show those two failing on small layouts of their own (``tests/cases/gds_rule_faults.py``): a gate on a 1,000 um Metal1 wire without a diode (ratio 1,154) and a 10 um TopMetal2 line 4 um from a 3 um one over 100 um (one ``TM2.bR`` marker).
+``make check-antenna-gds-fails`` and ``make check-recommended-rules-fails`` show those two failing on small layouts of their own (``tests/cases/gds_rule_faults.py``): a gate on a 1,000 um Metal1 wire without a diode (ratio 1,154), and two pairs of TopMetal2 lines 4 um apart over 100 um, one of a 10 um and a 3 um line, which the kit's table and the own measure both mark, and one of two 10 um lines, as the core ring's sides once stood, which only the own measure marks.
 Each writes its report to ``build/checks/`` and fails on a miss, and also on a missing or unreadable input, a missing section or a tool that stops or runs out of time.
 
 .. list-table::
@@ -1078,7 +1078,7 @@ Each writes its report to ``build/checks/`` and fails on a miss, and also on a m
      - 220 on metal and 22 on vias (the kit's 200 and 20 and 10% more); gates over 200 or 20 are listed
    * - ``check-recommended-rules``
      - ``gds_rules.py recommended``
-     - markers of the kit's recommended rules (names ending in R, such as ``TM2.bR``) on the top's finished GDS, from the kit's tables that hold them (TopMetal2, pad, MIM, npn substrate tie)
+     - markers of the kit's recommended rules (names ending in R, such as ``TM2.bR``) on the top's finished GDS, from the kit's tables that hold them (TopMetal2, pad, MIM, npn substrate tie), and ``TM2.bR`` measured again as the rule states it, since the kit's table measures TopMetal2 against its own parts wider than 5 um in a two-layer check that passes two such lines 4 um apart
      - no marker
 
 Flat timing

@@ -3,8 +3,9 @@ checks/gds_rules.py.
 
 antenna: one transistor gate (2.0 x 0.13 um) whose poly joins a 1,000 um Metal1 wire with no diode, a cumulative
 Metal1 ratio of about 1,150 against the limit of 200.
-recommended: a TopMetal2 line 10 um wide and a line 3 um wide beside it, both 100 um long and 4 um apart, where
-TM2.bR wants 5 um.
+recommended: two TopMetal2 pairs 100 um long and 4 um apart, where TM2.bR wants 5 um: a line 10 um wide beside a
+line 3 um wide, which the kit's table and the check's own measure both mark, and two lines 10 um wide, as the core
+ring's sides once stood, which only the check's own measure marks.
 """
 import sys
 
@@ -29,6 +30,8 @@ if kind == "antenna":
 elif kind == "recommended":
     box(134, 0, 0.0, 0.0, 100.0, 10.0)   # TopMetal2
     box(134, 0, 0.0, 14.0, 100.0, 17.0)  # TopMetal2, 4 um above
+    box(134, 0, 0.0, 100.0, 100.0, 110.0)  # TopMetal2
+    box(134, 0, 0.0, 114.0, 100.0, 124.0)  # TopMetal2, 4 um above
 else:
     sys.exit(f"unknown kind {kind}")
 layout.write(path)
