@@ -4,20 +4,20 @@ glazingbar,bench_l1a_latency_spread_cycles,0
 glazingbar,bench_link_mbps,1282.1
 glazingbar,bench_workload_end_ns,278350
 glazingbar,bench_workload_start_ns,218774
-glazingbar,cell_area_um2,216766
+glazingbar,cell_area_um2,222904
 glazingbar,core_area_um2,3.4027e+06
 glazingbar,die_area_um2,7.20922e+06
 glazingbar,excepted_endpoints,580
 glazingbar,exceptions,33
-glazingbar,hold_slack_ns,0.049825
+glazingbar,hold_slack_ns,0.053934
 glazingbar,max_delays_ns,8.316
 glazingbar,multicycles,2
 glazingbar,period_ns,8.316
-glazingbar,power_mw,97.9208
-glazingbar,setup_slack_ns,0.130573
+glazingbar,power_mw,97.8865
+glazingbar,setup_slack_ns,0.138771
 glazingbar,synth_cells,6399
 glazingbar,timed_endpoints,10027
-glazingbar,wire_length_um,1.34598e+06
+glazingbar,wire_length_um,1.34672e+06
 glazingbar_eco,bench_l1a_latency_bx,2.95
 glazingbar_eco,bench_l1a_latency_spread_cycles,0
 glazingbar_eco,bench_link_mbps,1282.1
