@@ -518,14 +518,15 @@ clean-$(FRAMER):
 
 # the test command: sign-off of the function at both levels, the top placed with the committed abstract, the
 # early constraint checks, the floorplan check with its failing cases, the scan shift simulation with its failing
-# case. Two lanes run side by side within the core count: the framer's function sign-off (seven jobs), and the
-# top's (seven jobs) followed by the flow steps (NUM_THREADS); each lane's steps run in order.
+# case, and the two checks of the finished GDS on their failing layouts. Two lanes run side by side within the
+# core count: the framer's function sign-off (seven jobs), and the top's (seven jobs) followed by the flow steps
+# (NUM_THREADS); each lane's steps run in order.
 SIGNOFF_OUT = build/signoff
 CI_DIR = build/ci
 CI_LANE_FRAMER = ci-function-$(FRAMER)
 CI_LANE_MAIN = ci-function-$(TOP) ci-place ci-early check-floorplan check-floorplan-fails check-floorplan-chain-fails \
 	check-floorplan-sync-fails check-floorplan-spares-fail check-pad-table check-pad-table-fails check-phase-copies check-phase-copies-fails \
-	scan-sim scan-sim-fails
+	scan-sim scan-sim-fails check-antenna-gds-fails check-recommended-rules-fails
 CI_STEPS = $(CI_LANE_FRAMER) $(CI_LANE_MAIN)
 
 # the crossing timer's phase register and its seven copies stay apart through synthesis (specification,

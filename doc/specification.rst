@@ -1034,7 +1034,8 @@ Sign-off scripts
 
 The signoff command times each level alone, with the framer as its abstract at the top, and leaves the clock tree across both levels, the link output timing, the hold buffer share, the utilization and electromigration to the project's own scripts in ``checks/``.
 They read a finished sign-off run of both levels (``build/signoff/glazingbar`` and ``build/signoff/link_framer``) and the routed databases, and ``make checks`` runs them all but the two that read the top's finished GDS, which ``make signoff`` runs beside the top's sign-off.
-``make check-antenna-gds-fails`` and ``make check-recommended-rules-fails`` show those two failing on small layouts of their own (``tests/cases/gds_rule_faults.py``): a gate on a 1,000 um Metal1 wire without a diode (ratio 1,154), and two pairs of TopMetal2 lines 4 um apart over 100 um, one of a 10 um and a 3 um line, which the kit's table and the own measure both mark, and one of two 10 um lines, as the core ring's sides once stood, which only the own measure marks.
+``make check-antenna-gds-fails`` and ``make check-recommended-rules-fails`` show those two failing on small layouts of their own (``tests/cases/gds_rule_faults.py``): a gate on a 1,000 um Metal1 wire without a diode (ratio 1,154), and two pairs of TopMetal2 lines 4 um apart over 100 um, one of a 10 um and a 3 um line, which the kit's table and the own measure both mark, and one of two 10 um lines, which only the own measure marks, since the kit's table passes a pair whose lines are both wider than 5 um.
+The test command and ``make signoff`` both run these failing cases.
 Each writes its report to ``build/checks/`` and fails on a miss, and also on a missing or unreadable input, a missing section or a tool that stops or runs out of time.
 
 .. list-table::

@@ -4,8 +4,8 @@ checks/gds_rules.py.
 antenna: one transistor gate (2.0 x 0.13 um) whose poly joins a 1,000 um Metal1 wire with no diode, a cumulative
 Metal1 ratio of about 1,150 against the limit of 200.
 recommended: two TopMetal2 pairs 100 um long and 4 um apart, where TM2.bR wants 5 um: a line 10 um wide beside a
-line 3 um wide, which the kit's table and the check's own measure both mark, and two lines 10 um wide, as the core
-ring's sides once stood, which only the check's own measure marks.
+line 3 um wide, which the kit's table and the check's own measure both mark, and two lines 10 um wide, which only
+the check's own measure marks.
 """
 import sys
 
