@@ -399,3 +399,34 @@ Two defects of the third base, both in the RTL, are mended in one new layout, to
      - low
      - The interface requires the host to end the frame at the fall of ``rst_n`` and hold ``ring_in`` at 0 until the ring domain has left reset, two ``ring_clk`` cycles after ``rst_n`` rises.
      - not covered by a run; the interface's Resets section states the rule
+
+Antenna diodes at block pins and the core ring's TopMetal2 spacing
+------------------------------------------------------------------
+
+The fourth base's finished GDS broke two kit rules that sign-off's checks do not read: the cumulative antenna ratio behind block pins, with the framers' and SRAMs' own metal and gates counted, and the recommended TopMetal2 spacing beside wide lines.
+The fifth base mends both in a new layout of the same RTL, at revision 5 (``ID`` 0x47B5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-5
+     - The framer's abstract states no antenna areas, and a framer output joins the top's net only at its pin's layer, so the router's antenna check at the top saw neither the framer's gates behind an input nor the top's gates that a framer drives. The diodes that its repair placed stood on the driver's side once a later repair put a buffer in front of the pin. On the fourth base's GDS, with the framers' metal and gates counted and a diode or driver counted only from the metal that joins it, 8 nets into framer inputs stood from 253 to 803 on Metal4 against the limit of 200, the highest at ``g_link[15].u_framer/scan_in``, and 22 gates in all stood over 200.
+     - high
+     - Every framer input and every standard-cell input that a framer output drives has an ``sg13g2_antennanp`` on its own net within ``PIN_DIODE_DISTANCE`` (100 um), placed before global routing and moved onto the pin's new net, or placed anew, after each repair (specification, Antenna diodes at block pins).
+     - ``make check-pin-diodes`` on the repaired top, which ``make check-pin-diodes-fails`` shows failing with one framer input's diodes taken off its net, and ``make check-antenna-gds`` on the finished GDS, with its failing layout in ``make check-antenna-gds-fails``. In the fifth base's clean run of da7eb57 each of the 1,906 pins has a diode on its net within 100 um, the farthest at 95.1 um, and the strict deck on the finished GDS lists no gate over 200 on metal or 20 on vias
+   * - D-6
+     - An SRAM input's view states a share of its own wire, but on the GDS that wire takes up to 41% of the limit, so a net into an SRAM input that the router's check and repair pass from the view can break the limit on the GDS, where the SRAM's own wire is counted.
+     - medium
+     - Every SRAM input driven by logic has a diode beside it, as the framer pins do. The inputs tied by a tie cell are left out, since the tie cell's diffusion stands on their nets. The 1,128 diodes take 6,136 um2, 0.18 points of the utilization count.
+     - the same two checks, on the same run: each of the 1,128 SRAM inputs has its diode, and no gate behind them is listed. In the same run the fast functional session delayed 110 SRAM inputs against 67 in the fourth base, 39 of the 120 SRAM-pin delay cells stand beyond 40 um, and the utilization is 60.24% against 60.05%, so ``make check-sram-pin-cells`` and ``make check-utilization`` fail (``signoff/pending``). How much of the first two the diodes beside the SRAM pins cause was not measured
+   * - D-7
+     - The core ring's TopMetal2 sides at the core's south and north edges were 10 um wide and 4 um apart along the whole core, against the kit's recommended rule ``TM2.bR`` (5 um beside a line wider than 5 um over a run of more than 50 um), at (1315.44, 377.12) and (1315.44, 2253.76). The kit's table for that rule passes two lines that are both wider than 5 um, so it gave no marker there.
+     - low
+     - The ring's sides stand 6 um apart (``CORE_RING_SPACING``).
+     - ``make check-recommended-rules`` on the finished GDS: the kit's tables that hold recommended rules, and ``TM2.bR`` measured again as the rule states it; ``make check-recommended-rules-fails`` shows both failing on a 10 um line 4 um from a 3 um one and the own measure alone on two 10 um lines 4 um apart. On the fifth base's finished GDS (da7eb57) neither part gives a marker

@@ -693,3 +693,25 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - 0
      - 216,766 um2
      - fourth_base.rst; SIGNOFF OPEN on the 'tool:' row only, record 21 of 21
+   * - fifth base, clean run
+     - ``link_framer``
+     - da7eb57
+     - sign-off (GDS), ``make signoff`` in a clean clone
+     - +0.331 ns at slow
+     - 0
+     - +0.115 ns
+     - 0
+     - 0
+     - 39,788 um2
+     - fifth_base.rst; SIGNOFF PASS, 27 passed
+   * - fifth base, clean run
+     - ``glazingbar``
+     - da7eb57 (record rows of c195874)
+     - sign-off (GDS), ``make signoff`` in a clean clone
+     - +0.139 ns at slow (flat +0.139 ns)
+     - 0
+     - +0.054 ns fast (shift), +0.062 ns fast (func and capture)
+     - 0
+     - 0
+     - 222,904 um2
+     - fifth_base.rst; SIGNOFF FAIL on record (cell area, recorded again); no antenna ratio over 200 and no recommended-rule marker on the GDS; utilization 60.24% and 39 SRAM-pin delay cells beyond 40 um missed, the other scripts pass
