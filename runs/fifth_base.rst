@@ -55,6 +55,18 @@ The top failed only on ``record`` besides the 'tool:' row:
    SIGNOFF FAIL glazingbar (not signed off): 29 passed; failed: record; open: routing; not applicable: lock, frozen, faults
 
 The top's cells grew from 216,766 to 222,904 um2 with the pin diodes, so its figures were recorded from this build (``signoff run --record`` on ``design``, ``bench``, ``size``, ``placement``, ``routing``, ``power``, ``slack``, ``constrained`` and ``exceptions``, c195874).
+The top's full sign-off then ran again at c195874 on the same build folder, from the clean clone moved to that commit, whose change from da7eb57 that reaches sign-off is the record's figures:
+
+.. code-block:: text
+
+   PASS  slack        51 of 51 items passed, 254 s
+   OPEN  routing      5 of 6 items passed, 494 s
+   PASS  lvs          25 of 25 items passed, 953 s
+   PASS  mutants      2 of 2 items passed, 1308 s
+   PASS  drc          3 of 3 items passed, 2648 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN glazingbar (not signed off): 30 passed; open: routing; not applicable: lock, frozen, faults
+
 The ``lock`` check has nothing to compare in a clone outside the project's working folder; run from the working checkout, ``--only lock`` passed at both levels.
 
 Sign-off's slack by mode, worst endpoint, in ns:
@@ -110,3 +122,10 @@ The diodes stand on the sites beside the SRAM pins, where the delay cells are le
 Sign-off's electrical and timing checks pass on these pins.
 
 Neither miss was worked through in this build.
+
+Not run
+-------
+
+``signoff run --release`` was not run, since the 'tool:' row fails its bars.
+No ``make signoff`` of c195874 itself from an empty folder was made: its layout inputs are those of da7eb57, and the top's sign-off of it ran on the clean run's build.
+The test command ran on a clean clone of 2eb6bca with an empty ``HOME``, held to cores 7 to 14 beside the top's second sign-off: "ci: 17 passed, 0 failed, 1029 s".

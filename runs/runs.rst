@@ -715,3 +715,14 @@ The DRC column counts the markers that the kit's decks gave in sign-off's drc ch
      - 0
      - 222,904 um2
      - fifth_base.rst; SIGNOFF FAIL on record (cell area, recorded again); no antenna ratio over 200 and no recommended-rule marker on the GDS; utilization 60.24% and 39 SRAM-pin delay cells beyond 40 um missed, the other scripts pass
+   * - fifth base, top sign-off again
+     - ``glazingbar``
+     - c195874
+     - sign-off (GDS), ``signoff run`` on the clean run's build
+     - +0.139 ns at slow
+     - 0
+     - +0.054 ns fast (shift), +0.062 ns fast (func and capture)
+     - 0
+     - 0
+     - 222,904 um2
+     - fifth_base.rst; SIGNOFF OPEN on the 'tool:' row only, record 21 of 21
